@@ -1,0 +1,534 @@
+Inter-layer reference resampler: specification
+==============================================
+
+The inter-layer reference resampler (level ``ilr``, top module ``ilr``) is the
+block of a two-layer broadcast video decoder that turns reconstructed
+base-layer pictures into upsampled reference blocks for the enhancement layer.
+Base-layer cores write 10-bit 4:2:0 rows into a line buffer of ten SRAM banks.
+Two enhancement-layer cores ask for blocks by position and size, and each
+receives the upsampled samples on its own stream. The block is one flat ASAP7
+macro clocked at 1.188 GHz, with about 50,000 placed cells and ten
+``fakeram7_256x256`` SRAMs.
+
+This document is the plan of record. The ports, registers and the outcome of
+every collision are in the interface description (:doc:`interface`). The
+project's review of this plan is in :doc:`design_review`.
+
+Normal operation
+----------------
+
+Software writes the picture's sizes, scale factors and offsets over AHB-Lite
+and commits them. The base cores send the rows of a picture, two luma rows and
+then one Cb and one Cr row at a time, as credits allow. The write packer forms
+24-sample words and writes them into the line buffer, which keeps the newest 21
+luma rows and 9 chroma rows.
+
+Each enhancement core presents block requests in raster order of block rows.
+A request is accepted when the base rows under its filter window are written
+and the scheduler can start its first column walk within three cycles. A walk
+computes one output column for each of the ``LANES`` lanes, 16 output rows at
+most, and always takes 24 cycles. The first output beat leaves 21 cycles after
+the accept.
+
+When both cores have passed a base row, the row is released and a credit goes
+back to the base cores, so the buffer is refilled while the enhancement layer
+works down the picture.
+
+Data flow and units
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Unit
+     - Module
+     - Job
+   * - Write packer
+     - ``ilr_packer``
+     - Registers the base stream in a skid buffer, packs four samples a beat
+       into 24-sample (240-bit) words and writes each word to its bank and
+       address. Holds two words, so ``bl_tready`` drops only when both are
+       full.
+   * - Line buffer
+     - ``ilr_linebuf``, ``ilr_bank``
+     - Ten banks, each a ``fakeram7_256x256`` behind ``ilr_bank``. Reads of
+       the column walk always win over the packer's writes.
+   * - Request intake
+     - ``ilr_req`` (x2)
+     - Holds the presented request, applies the served-size rules and
+       computes its window rows while it waits.
+   * - Row tracker
+     - ``ilr_rowtrack``
+     - Keeps two picture contexts, counts rows written, holds each core's
+       progress and returns row credits.
+   * - Scheduler
+     - ``ilr_sched``
+     - Accepts ready requests, serves blocks whole in round robin between the
+       cores, starts a walk every 24 cycles and reserves output FIFO room.
+   * - Position generator
+     - ``ilr_posgen``
+     - Reference positions and phases of each lane's column and each output
+       row, and the read slots of the walk.
+   * - Read aligner
+     - ``ilr_aligner``
+     - Joins the two words of each base row and cuts one eight-sample window
+       for each lane, replicating edge samples.
+   * - Upsampler lanes
+     - ``ilr_lane`` (x ``LANES``)
+     - Horizontal filter, window of intermediates, vertical filter, rounding
+       and clipping.
+   * - Output streams
+     - ``ilr_out`` (x2)
+     - A 32-beat FIFO and AXI4-Stream master for each enhancement core.
+   * - Configuration
+     - ``ilr_ahb``
+     - AHB-Lite slave and registers on the fabric clock.
+   * - Clock-domain crossing
+     - ``ilr_cdc``
+     - Moves a committed configuration into the core domain and status back.
+   * - Infrastructure
+     - ``ilr_rst``, ``ilr_icg``, ``ilr_sync``
+     - Reset synchronizer and distribution, clock gate wrapper around the
+       ASAP7 ICG cell, two-flop synchronizer.
+
+``LANES`` is 3 or 4. It is set at the first full synthesis to the value that
+comes nearest 50,000 placed cells; the count and the choice are recorded in
+the runs record.
+
+Arithmetic
+----------
+
+Positions
+~~~~~~~~~
+
+For an enhancement coordinate ``p`` of a plane, with scale ``S`` (SCALE_X for
+columns, SCALE_Y for rows, base samples per enhancement sample in units of
+2\ :sup:`-16`) and the plane's signed offset ``O`` in 1/16 base sample::
+
+    pos16(p) = ((p * S + 2048) >> 12) + O
+    ref(p)   = pos16(p) >> 4        (floor)
+    phase(p) = pos16(p) & 15
+
+Luma uses the LUMA offsets, Cb and Cr the CHROMA offsets. SCALE values of
+32768 (2x) to 43691 (1.5x) are supported. Because ``p * S`` is exact, the row
+positions of one walk can be formed by adding ``S`` once a row.
+
+Filters
+~~~~~~~
+
+The lanes apply the 16-phase upsampling filters of the scalable extension of
+HEVC (Rec. ITU-T H.265, Annex H, resampling process, luma and chroma
+upsampling filter coefficient tables): eight taps for luma, four for chroma.
+Every phase's coefficients sum to 64 and phase 0 is the identity. The
+coefficient tables are typed in the reference model (``model/ilr_model.py``)
+and in the lanes.
+
+For output column ``x`` and row ``y`` of a plane of ``Wp`` x ``Hp`` base
+samples, with columns and rows clamped to the picture (edge replication)::
+
+    H_k = (sum_m fL[phase(x)][m] * B[clampR(ref(y) - 3 + k)][clampC(ref(x) - 3 + m)]) >> 2
+    V   = sum_k fL[phase(y)][k] * H_k
+    out = clip((V + 512) >> 10, 0, 1023)
+
+with ``k, m = 0..7`` for luma. Chroma uses ``fC``, ``k, m = 0..3`` and
+``ref - 1`` in place of ``ref - 3``. Shifts are arithmetic. Each ``H_k`` fits
+a 16-bit signed intermediate: the largest positive sum of one phase's
+coefficients is 88, so ``H`` lies within -6138 and 22506. ``V`` needs 23 bits.
+
+Line buffer
+-----------
+
+A word holds 24 samples of one row (240 bits; macro bits 255:240 are written
+as zero). A row of up to 1920 samples takes 80 words.
+
+- Luma rows are numbered continuously from the first row after a core reset,
+  across pictures. Physical row ``p`` (modulo 21) is in bank ``p mod 7``,
+  slot ``p div 7``, at address ``slot * 80 + word``. Banks 0 to 6.
+- Chroma rows likewise, modulo 9: bank ``7 + (p mod 3)``, slot ``p div 3``.
+  Cb takes words 0 to 39 of the slot and Cr words 40 to 79, so that each
+  half is laid out like a luma row. A chroma row counts as written when both
+  its Cb and its Cr row are.
+- Each picture records the physical row of its row 0 in each plane, so a
+  picture can start at any point of the ring.
+
+The macro has no write mask, so the packer writes whole words only. A partial
+last word of a row is padded with zeros, which are never read, because the
+aligner clamps every column to the picture.
+
+Column walk
+-----------
+
+A served block is split into walks of ``LANES`` adjacent columns. Each walk
+produces one beat per output row, 16 rows at most, one row of ``LANES``
+samples a cycle. A walk takes exactly 24 cycles at any ratio, and walks follow
+each other without a gap. A 16x16 luma block at four lanes therefore takes
+96 cycles.
+
+Read slots
+~~~~~~~~~~
+
+Each base row of the window is read as two adjacent words: the first word,
+holding the leftmost window column of lane 0, in the row's slot, and the next
+word in the following cycle. A window of four adjacent output columns at
+1.5x or more spans at most 11 base columns, so the 48 samples of the two
+words always hold it. In any cycle at most two banks are read, the first word
+of this slot's row and the second word of the previous slot's row, and they
+are always different banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Slots
+     - Luma
+     - Chroma
+   * - 0 to 3
+     - Rows T0 to T0+3 of output row 0's window
+     - Nothing
+   * - 4 to 7
+     - Rows T0+4 to T0+7
+     - Rows T0 to T0+3
+   * - 8 + j (j = 0..14)
+     - Row T(j+1)+7 if the window moves down one row, else nothing
+     - Row T(j+1)+3 if the window moves down one row, else nothing
+   * - 23
+     - Nothing
+     - Nothing
+
+``T(j)`` is the top window row of output row ``j``: ``ref(y+j) - 3`` for
+luma and ``ref(y+j) - 1`` for chroma. At ratios of 1.5x to 2x it moves down
+by 0 or 1 between output rows. A window row above the first or below the last
+row of the picture is not read again: the lane pushes a copy of its newest
+intermediate instead. The vertical filter of output row ``j`` takes the newest
+eight intermediates (four for chroma) after slot ``7 + j``.
+
+Rows ``r`` and ``r + 7`` share a luma bank (``c`` and ``c + 3`` a chroma
+bank). Within a walk they are read at least three slots apart, and across a
+walk boundary a bank is busy for at most four cycles in a row, so a write
+waits at most four cycles for its bank. The packer produces one word every
+six beats, so two word buffers absorb the wait.
+
+Read data path
+~~~~~~~~~~~~~~
+
+Each bank's read data is gated beside its pins by two registered selects, one
+for the first word and one for the second. Two 240-bit OR trees run along
+each bank row to the aligner, because two banks of one row can be read in
+the same cycle. The aligner ORs the north and south trees into the first and
+second word, holds the first word one cycle to pair it with its second word,
+shifts the 48-sample pair by the first column's position in its word, and
+cuts each lane's window.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the clock edge at which a request is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - 0
+     - Request accepted; its window rows were computed and found written
+       while it was presented
+   * - 1
+     - Scheduler registers the first walk
+   * - 2, 3
+     - Position generator: products, then positions and phases
+   * - 4
+     - Bank address and enables registered at the macro inputs (slot 0)
+   * - 6
+     - First word of row 0 captured in the aligner (SRAM read in cycle 5)
+   * - 7
+     - Second word of row 0 captured
+   * - 8
+     - Common shift of the 48-sample pair
+   * - 9
+     - Lane window registers, row 0
+   * - 10, 11
+     - Horizontal carry-save tree, then add and shift into the intermediate
+       window
+   * - 18
+     - Eighth intermediate (row 7) in the window
+   * - 19, 20
+     - Vertical carry-save tree, then add, round and clip
+   * - 21
+     - Output register; ``elN_tvalid`` rises
+
+The first beat leaves 21 cycles after the accept, against the requirement's
+24. The three spare cycles are the margin of the intake: a request may be
+accepted up to three cycles before its first walk can start. Nothing may be
+added to this table without taking a stage out.
+
+Output FIFO depth
+~~~~~~~~~~~~~~~~~
+
+A walk's beats leave the lanes 20 to 35 cycles after it starts, and the next
+walk starts 24 cycles after it. With the stream ready, at most two walks
+have beats reserved at once, so 32 beats (two walks of 16) give full rate
+with no stall. The scheduler reserves a walk's beats before starting it.
+
+Scheduling
+----------
+
+Blocks are served whole, in round robin between the two cores when both have
+work. A presented request is accepted only one cycle before its first walk
+starts, so every accepted request meets the latency. A core whose head request
+is not ready (base rows not written, picture not started) never blocks the
+other core. A core whose next walk cannot reserve room in its output FIFO,
+because its consumer has stopped, gives the walk slot to the other core; its
+block resumes when room returns. Beats of one core stay in request order.
+
+Row tracking and credits
+------------------------
+
+Block rows
+~~~~~~~~~~
+
+A block row (band) is 16 luma lines or 8 chroma lines: band ``y >> 4`` for
+luma and ``y >> 3`` for chroma. No request may cross a band edge. A core
+presents the requests of one picture in non-decreasing band order, all planes
+of a band before the next band. Requests that break these rules are served and
+flagged (ERR_BAND).
+
+Progress
+~~~~~~~~
+
+Each core has one progress value in its current picture: the band of its
+newest presented request, but only once every earlier accepted request of that
+core has finished its last bank read; until then, the band of the oldest
+request still reading. Progress never decreases within a picture. Because a
+presented request cannot be withdrawn, it counts from the cycle it is
+presented.
+
+Band ``b`` holds, in its picture, the luma rows from
+``clampR(ref_y(16b) - 3)`` and the chroma rows from ``clampR(ref_y(8b) - 1)``
+downward. One progress value releases both planes, which is what keeps the
+base order (two luma rows, then one chroma row) from deadlocking at 1.5x: a
+luma request of the next band releases the chroma rows of the previous one.
+
+A core holds no row of a picture in which it is disabled, after its request
+with ``elN_req_last`` has been accepted and has finished reading, or while it
+waits at a picture that the base stream has not started.
+
+Release and credits
+~~~~~~~~~~~~~~~~~~~
+
+A base row is released when neither core holds it. Released rows return one
+pulse each on ``bl_credit_luma`` or ``bl_credit_chroma``, in row order, at
+most one pulse a cycle per plane. A chroma credit allows one chroma row, Cb
+and Cr. After a core reset the block grants 21 luma and 9 chroma credits.
+
+The packer also protects the buffer: it holds the first beat of a row while
+that row would overwrite a row that is not yet released.
+
+Buffer capacity
+~~~~~~~~~~~~~~~
+
+A band's requests need at most 19 luma rows at 1.5x (16 output rows span 10.7
+base rows, plus seven for the taps and one for rounding) and 17 at 2x, against
+21. Chroma bands need at most 9 rows at 1.5x and 7 at 2x, against 9. A chroma
+request taller than 8 rows would need 12 rows at 2x and 14 at 1.5x, so it is
+served as 8 rows and flagged (ERR_CHROMA_HEIGHT). A core whose rows are held
+by the other core's lagging progress waits for that core, which can always
+proceed, so the two cores cannot deadlock each other.
+
+Pictures and configuration
+--------------------------
+
+The block keeps two picture contexts. A context is allocated when the base
+stream starts a picture (the picture-start beat) and holds the picture's
+configuration, the physical row of its row 0 in each plane and its rows
+written. It is freed when both cores have left the picture and the base has
+started a later one. The picture-start beat waits while both contexts are in
+use. Pictures are at least 32 luma rows high, more than the buffer, so two
+contexts are enough.
+
+Configuration is written on the fabric clock and committed by a toggle
+handshake. From the COMMIT write until its acknowledge, the registers are
+held and AHB writes to them wait. The core domain keeps the committed
+configuration as pending. The next base picture start takes it into its
+context, and it then applies to the whole picture for the base side and both
+cores, through the last walk of that picture's requests. A commit that comes
+while another is still pending replaces it. COMMIT_BUSY reads 1 until a
+picture start has taken the commit. A picture start with no new commit reuses
+the previous picture's configuration. After a core reset, the first picture
+start waits for a commit.
+
+Binding the configuration to the picture at its base start means that a
+disabled core needs no event of its own to take a commit, and that a commit
+made while the cores are still finishing the previous picture cannot reach
+that picture.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 841.75 ps (1.188 GHz)
+     - everything but configuration
+   * - ``hclk``
+     - ``hclk``
+     - 3367 ps (297 MHz)
+     - ``ilr_ahb`` and the fabric side of ``ilr_cdc``
+
+The clocks are asynchronous. Uncertainty is 25 ps for setup and 10 ps for
+hold. The modes are ``func`` and ``shift``; in ``shift`` both clocks run at
+10 ns and ``scan_en`` is 1. Crossing paths are bounded to one core period.
+
+Resets
+~~~~~~
+
+``core_rst_n`` is active low and may be asserted at any time. It passes a
+two-flop synchronizer in the core domain and one distribution register stage,
+so its effect starts and ends three core cycles after the port. Every
+register resets synchronously. Datapath registers carry no reset; their valid
+bits do.
+
+``hresetn`` is the AHB reset, asserted and released on ``hclk`` edges, so it
+is used directly as the synchronous reset of the small fabric domain. The
+first AHB transfer after it is captured.
+
+Each domain's reset is synchronized into the other and holds that side's end
+of the configuration handshake clear, so both ends clear together and no
+reset value is ever copied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Effect
+     - Minimum length
+   * - ``core_rst_n`` alone
+     - Clears the core domain: no rows written, pending and picture
+       configurations dropped, blocks and beats in flight dropped, errors
+       cleared. ``bl_tready``, ``elN_req_ready``, ``elN_tvalid`` and the
+       credit outputs are 0 while it acts. Afterwards 21 luma and 9 chroma
+       credits are granted, and requests wait for a commit and a picture
+       start. The fabric registers keep their values; a commit written while
+       the fabric side still sees the core reset is stored and sent once both
+       ends are out of reset.
+     - 16 core cycles: three for the synchronizer and distribution stage,
+       then three ``hclk`` edges (12 core cycles) so that the fabric side's
+       synchronizer sees the core reset and clears its end of the handshake.
+   * - ``hresetn`` alone
+     - Clears the AHB registers and the fabric end of the handshake; a commit
+       in flight is lost. The core domain, its configurations and the streams
+       are untouched.
+     - 2 ``hclk`` cycles, so that the core domain's synchronizer (two core
+       cycles) sees it and clears its end of the handshake.
+
+Scan
+~~~~
+
+Every flip-flop is scanned, in 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``: chains 0 to 14 on ``core_clk`` and chain 15 on ``hclk``.
+No chain mixes clocks, and none ends on a synchronizer's first stage. Clock
+gates take ``scan_en`` on their test enable. The chains are stitched by
+location after the first global placement, so the RTL ties ``scan_out`` low.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.3:1, long west to east, sized from 54%
+utilization (standard cells and macros over the core) of the netlist at RTL
+freeze. With ``A`` the cell area after scan insertion and 27,930 um\ :sup:`2`
+for the ten macros (33.25 x 84 um each), the core area is
+``(A + 27930) / 0.54``, its width ``sqrt(1.3 * area)`` and its height the
+width over 1.3. With ``A`` near 12,000 um\ :sup:`2` that is about 310 x
+240 um. The fixed figures are recorded in the runs record at freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Region
+     - Place
+     - Contents
+   * - North bank row
+     - West three quarters, on the north edge
+     - Banks 0 to 4
+   * - South bank row
+     - West three quarters, on the south edge
+     - Banks 5, 6 and the chroma banks 7 to 9
+   * - Middle band
+     - Between the rows
+     - Packer at the west end, row tracker, scheduler, position generator,
+       aligner at the east end
+   * - Lane region
+     - East quarter
+     - Lane 0 in the south slice to lane 3 in the north, each slice a
+       full-width band, fenced
+   * - East strip
+     - Along the east edge
+     - Request intakes and output FIFOs, ``el0_`` in the north half,
+       ``el1_`` in the south half
+   * - South-east corner
+     - Below lane 0
+     - ``ilr_ahb``, ``ilr_cdc``, reset synchronizers, clock entry
+
+Each macro keeps its pin edge vertical (orientation N or FN). In each row two
+pairs of macros face each other across a shared channel of at least 18 um, so
+that the channel's rows are wide enough for tap cells, and the fifth macro
+faces east into open rows. Macros sit flush with the die edge, so no row
+under 14 um is left beside them.
+
+Pins: the base stream and credits on the west edge, both enhancement ports on
+the east edge, AHB-Lite, clocks, resets and scan on the south edge. Signal
+routing uses M1 to M7; M8 and M9 carry power.
+
+Bit-slice placement
+~~~~~~~~~~~~~~~~~~~
+
+The pipeline registers of the aligner and the lanes (named ``stNN_*`` by
+pipeline edge) are placed by a script in bit-slice columns before the rest
+of the logic: one column per register, LSB at the south end, columns ordered
+west to east by edge, the aligner's columns at the east end of the middle
+band and each lane's columns in its slice. They are fixed before global
+placement, and each lane's logic is fenced in its slice.
+
+Clock tree
+~~~~~~~~~~
+
+The bank clock pins are balanced to arrive before the registers' clock by at
+least 32 ps at the fast corner, which pays the macro's 50 ps input hold.
+Clock slew stays within 60 ps at the typical corner.
+
+Power grid
+----------
+
+M1 rails with via stacks to an M8 and M9 mesh carry the supply; straps cross
+the macros' M4 supply pins. Power enters only at bump sites over the M9
+straps.
+
+The bump pitch follows from the drop limit of 3% per rail (21 mV at the
+typical 0.7 V). The block's power is estimated at 40 mW for the ten banks
+(4 mW each, an estimate) and about 100 mW for the logic, about 2 W/mm\
+:sup:`2` over the core. Each rail's bumps sit on a 40 um square lattice, the
+two rails offset by half a pitch in both directions (a checkerboard), so each
+site feeds 1,600 um\ :sup:`2` and draws about 5 mA. Measured drops on M9
+meshes of this kit at 50 um pitch and 1.6 W/mm\ :sup:`2` were 1.3% with
+pad-sized feed points, and the drop scales with the current per site, which is
+about 0.9 times that case here, so about 1.2% is expected, within 3%. The
+sign-off IR check gives the figure; it rests on the SRAM power estimate and is
+marked as an estimate.
+
+Errors
+------
+
+Sticky error bits in STATUS report rule breaks without stopping traffic:
+ERR_CHROMA_HEIGHT (a chroma request taller than 8 rows), ERR_BAND (a request
+across a band edge or out of band order), ERR_BASE_ROW (a malformed base row)
+and ERR_REQUEST (a width or height of 0 or above 16, or plane 3). The exact
+outcome of each is in :doc:`interface`.
