@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and had only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second reading of the
+plan added cases 2.1 to 2.6. Each row gives the failing case, its severity,
+the fix taken into :doc:`spec`, and the bench run (see :doc:`verification`)
+or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A two-entry intake queue accepted block B at edge 1 while block A ran;
+       B's first sample came 116 cycles after its accept.
+     - Serious
+     - No queue. A presented request is accepted only when its first walk can
+       start within three cycles (in the design, one cycle before).
+     - ``test=workload``: ``latency_cycles`` over back-to-back requests from
+       one core and from both
+   * - R2
+     - With core 1 idle, chroma band 1 needs a row whose credit waits for
+       core 1, which never sends a request: deadlock.
+     - Serious
+     - Per-core enable in the configuration; a disabled core holds no row.
+     - ``test=pictures``, case ``one_core``
+   * - R3
+     - A 16-row chroma request needs 12 to 14 chroma rows against 9.
+     - Serious
+     - Chroma height at most 8; taller requests are served as 8 rows and
+       flagged.
+     - ``test=errors``
+   * - R4
+     - Releasing rows plane by plane deadlocks at 1.5x with the base order of
+       two luma rows then one chroma row.
+     - Serious
+     - One progress value per core, in bands, releasing both planes.
+     - ``test=bands``, case ``band_1p5x``, credit-limited, one and two cores
+   * - R5
+     - One active configuration cannot serve three picture boundaries: picture
+       N's last bands are computed with picture N+1's scale.
+     - Serious
+     - Configuration bound to each picture at its base start; two picture
+       contexts (see also 2.2).
+     - ``test=pictures``, case ``two_pictures``
+   * - R6
+     - A one-sided reset copied reset values through the handshake, and a
+       write just after a commit changed data being sampled.
+     - Serious
+     - Registers held from commit to acknowledge with writes stalled; each
+       reset synchronized into the other domain to clear both ends.
+     - ``test=resets``, ``test=ahb``
+   * - R7
+     - A synchronized and pipelined ``hresetn`` lost the first AHB transfer.
+     - Moderate
+     - ``hresetn`` used directly as the synchronous fabric reset.
+     - ``test=ahb``, first-cycle write and read-back
+   * - R8
+     - The row check at edge 1 needed a product formed only at edges 2 and 3.
+     - Moderate
+     - The intake computes the window rows while the request is presented.
+     - ``test=workload`` latency figure
+   * - R9
+     - One OR tree per bank row could not separate the first and second words
+       read from two banks of one row.
+     - Serious
+     - Two selects per bank and two OR trees per row.
+     - ``test=cases``, case ``straddle``
+   * - R10
+     - 10 um channels left rows under 14 um with no tap cells.
+     - Serious
+     - Shared channels of at least 18 um between facing macros; the fifth
+       macro of a row faces open rows.
+     - Floorplan check in CI and the early sign-off tap rule
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 2.1
+     - Progress followed the newest presented request, so rows were credited
+       while an accepted block still had walks to read them; with its stream
+       stopped, the block later read overwritten rows.
+     - Serious
+     - Progress advances to a new request's band only after the core's
+       earlier requests have finished their last bank read.
+     - ``test=bands``, stalled-stream case
+   * - 2.2
+     - One commit could apply to different pictures on the base side and in
+       each core, or to the same picture with different scales in the two
+       cores.
+     - Serious
+     - The configuration is taken only at the base picture start and is
+       bound to that picture for all users.
+     - ``test=pictures``, case ``two_pictures`` with the commit in mid-picture
+   * - 2.3
+     - A disabled core never takes a commit, so it can never be enabled again,
+       and the first commit after reset waits for an event that never comes.
+     - Serious
+     - Fixed by 2.2: no per-core take; a disabled core moves with the pictures.
+     - ``test=pictures``, case ``one_core``
+   * - 2.4
+     - A stalled stream of one core blocked the other core, which had work
+       and idle lanes.
+     - Serious
+     - A core whose next walk cannot reserve FIFO room gives the slot to the
+       other core.
+     - ``test=stalls``
+   * - 2.5
+     - Progress could go backwards within a block row (16x8 luma requests,
+       then chroma), releasing chroma rows still needed.
+     - Serious
+     - Bands of 16 luma or 8 chroma lines that no request crosses; progress
+       is a band and never decreases.
+     - ``test=bands``, case ``band_1p5x``
+   * - 2.6
+     - A commit written during or just after a core reset was lost, and the
+       block waited for ever.
+     - Serious
+     - The fabric side stores such a commit, shows it busy and sends it once
+       both ends are out of reset.
+     - ``test=resets``
+
+Noted without a finding
+-----------------------
+
+- The middle band comes out near 55 to 70 um depending on the final outline;
+  the floorplan script derives it.
+- The bank clock pins need a driver strong enough for the 60 ps slew limit and
+  must lead the register clock by about 32 ps at the fast corner to pay the
+  macro's 50 ps input hold.
+- Over a macro the only horizontal signal layer is M6, so the read, write and
+  control buses are routed in the channels and the middle band.
+- The drop figure depends on the bump pitch, which :doc:`spec` derives.
