@@ -271,8 +271,12 @@ Outcomes where requests meet
      - Served at once from whatever the buffer holds, which may be rows of a
        later picture position; ERR_BAND is set.
    * - A request across a band edge
-     - Served in full, with its progress counted from its first line's band;
-       ERR_BAND is set.
+     - ERR_BAND is set when it is presented. It is served in full once its
+       rows are written, with its progress counted from its first line's
+       band. A crossing request whose window needs more rows than the buffer
+       keeps beyond that band's top row (more than 21 luma or 9 chroma rows)
+       never becomes ready, and the core's later requests wait behind it, so
+       a core must not send one.
    * - A commit during a picture
      - The configuration waits as pending and applies from the next picture
        start, for the base side and both cores. A second commit before that

@@ -292,7 +292,10 @@ A block row (band) is 16 luma lines or 8 chroma lines: band ``y >> 4`` for
 luma and ``y >> 3`` for chroma. No request may cross a band edge. A core
 presents the requests of one picture in non-decreasing band order, all planes
 of a band before the next band. Requests that break these rules are served and
-flagged (ERR_BAND).
+flagged (ERR_BAND). A request across a band edge can need more rows than the
+buffer keeps beyond its band's top row (a 16-row luma request starting on a
+band's last line needs about 23 rows at 2x); such a request never becomes
+ready, so the rule against crossing is binding on the cores.
 
 Progress
 ~~~~~~~~
