@@ -1,0 +1,18 @@
+# Unit tests of the walk datapath, run with the simulator
+#
+#   make -f tools/unit_datapath.mk unit-datapath [SEED=n]
+
+UNIT_BUILD ?= build/unit
+SEED ?= 1
+UNIT_SIM = poppy sim --seed $(SEED)
+
+UNIT_COMMON := rtl/ilr_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.sv rtl/ilr_icg.sv
+UNIT_LANE := $(UNIT_COMMON) rtl/ilr_lane.sv tests/unit/ilr_lane_tb.sv
+
+.PHONY: unit-datapath unit-lane
+
+unit-datapath: unit-lane
+
+unit-lane:
+	mkdir -p $(UNIT_BUILD)/lane
+	cd $(UNIT_BUILD)/lane && $(UNIT_SIM) $(addprefix $(CURDIR)/,$(UNIT_LANE)) --top ilr_lane_tb
