@@ -1,0 +1,45 @@
+# Tool commands for the build
+
+# Executables
+SYNTH_TOOL = gatesyn
+LAYOUT_TOOL = laypnr
+EQUIV_TOOL = eqcheck
+
+# Synthesis runs the script below with its settings in the environment
+SYNTHESIS = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout stages take OpenROAD scripts; the thread count is pinned so that runs repeat
+LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+LAYOUT_LOG = -log
+HOOK_DIR = tools/hooks
+
+# Equivalence of the last netlist with the RTL: the reference drops the scan
+# outputs, the netlist copy loses them too, and scan_en is held at 0.
+EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+define run_equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	    -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES)
+	env LAYOUT_IN=$(realpath $(1)) NETLIST_OUT=$(EQUIV_DIR)/in/netlist.v \
+	    $(LAYOUT) tools/strip_scan_outputs.tcl > $(EQUIV_DIR)/strip.log 2>&1
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: [$(subst $() ,$(comma) ,$(strip $(LIB_FILES)))]" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [core_clk, hclk]" \
+	    "constants: {scan_en: 0}" \
+	    "control_rule: off" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 3600" \
+	    "report_json: report.json" \
+	    "log_file: equivalence.log" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
+endef
+comma := ,
