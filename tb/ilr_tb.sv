@@ -1,0 +1,1869 @@
+// Resampler top-level testbench
+
+module ilr_tb;
+  import ilr_tb_pkg::*;
+
+  // file buffers for $readmemh
+  localparam int CONFIG_MAX = 4096;
+  localparam int BASE_MAX = 1 << 20;
+  localparam int REQUEST_MAX = 1 << 16;
+  localparam int EXPECT_MAX = 1 << 19;
+
+  // core and fabric clocks
+  real core_period = 0.84175;
+  real hclk_period = 3.3721;
+  real hclk_phase = 0.3;
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  longint cycle = 0;
+  longint hcycle = 0;
+  bit clocks_set = 1'b0;
+
+  initial begin : core_clock
+    realtime next_edge;
+    void'($value$plusargs("period_ns=%f", core_period));
+    clocks_set = 1'b1;
+    next_edge = core_period / 2.0;
+    forever begin
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      next_edge += core_period / 2.0;
+    end
+  end
+
+  // hclk runs 0.15% slow of 3367 ps, so its phase drifts across core_clk
+  initial begin : fabric_clock
+    realtime next_edge;
+    int unsigned phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    hclk_phase = 0.3 + 0.1 * (phase_seed % 7);
+    next_edge = hclk_phase;
+    forever begin
+      #(next_edge - $realtime);
+      hclk = ~hclk;
+      next_edge += hclk_period / 2.0;
+    end
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+  always @(posedge hclk) hcycle <= hcycle + 1;
+
+  // device under test
+  logic        core_rst_n = 1'b0;
+  logic        hresetn = 1'b0;
+  logic [63:0] bl_tdata = '0;
+  logic [3:0]  bl_tuser = '0;
+  logic        bl_tlast = 1'b0;
+  logic        bl_tvalid = 1'b0;
+  logic        bl_tready;
+  logic        bl_credit_luma;
+  logic        bl_credit_chroma;
+  logic [1:0]  req_valid = '0;
+  logic [1:0]  req_ready;
+  logic [11:0] req_x [2];
+  logic [11:0] req_y [2];
+  logic [4:0]  req_w [2];
+  logic [4:0]  req_h [2];
+  logic [1:0]  req_plane [2];
+  logic [1:0]  req_last = '0;
+  logic [63:0] out_tdata [2];
+  logic [1:0]  out_tlast;
+  logic [1:0]  out_tvalid;
+  logic [1:0]  out_tready = '0;
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = '0;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic [15:0] scan_out;
+
+  initial begin
+    for (int c = 0; c < 2; c++) begin
+      req_x[c] = '0;
+      req_y[c] = '0;
+      req_w[c] = '0;
+      req_h[c] = '0;
+      req_plane[c] = '0;
+    end
+  end
+
+  // one slave on the bus, so HREADY is its own HREADYOUT
+  assign hready = hreadyout;
+
+  ilr dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .hclk             (hclk),
+    .hresetn          (hresetn),
+    .bl_tdata         (bl_tdata),
+    .bl_tuser         (bl_tuser),
+    .bl_tlast         (bl_tlast),
+    .bl_tvalid        (bl_tvalid),
+    .bl_tready        (bl_tready),
+    .bl_credit_luma   (bl_credit_luma),
+    .bl_credit_chroma (bl_credit_chroma),
+    .el0_req_valid    (req_valid[0]),
+    .el0_req_ready    (req_ready[0]),
+    .el0_req_x        (req_x[0]),
+    .el0_req_y        (req_y[0]),
+    .el0_req_w        (req_w[0]),
+    .el0_req_h        (req_h[0]),
+    .el0_req_plane    (req_plane[0]),
+    .el0_req_last     (req_last[0]),
+    .el0_tdata        (out_tdata[0]),
+    .el0_tlast        (out_tlast[0]),
+    .el0_tvalid       (out_tvalid[0]),
+    .el0_tready       (out_tready[0]),
+    .el1_req_valid    (req_valid[1]),
+    .el1_req_ready    (req_ready[1]),
+    .el1_req_x        (req_x[1]),
+    .el1_req_y        (req_y[1]),
+    .el1_req_w        (req_w[1]),
+    .el1_req_h        (req_h[1]),
+    .el1_req_plane    (req_plane[1]),
+    .el1_req_last     (req_last[1]),
+    .el1_tdata        (out_tdata[1]),
+    .el1_tlast        (out_tlast[1]),
+    .el1_tvalid       (out_tvalid[1]),
+    .el1_tready       (out_tready[1]),
+    .hsel             (hsel),
+    .haddr            (haddr),
+    .htrans           (htrans),
+    .hwrite           (hwrite),
+    .hsize            (hsize),
+    .hwdata           (hwdata),
+    .hready           (hready),
+    .hrdata           (hrdata),
+    .hreadyout        (hreadyout),
+    .hresp            (hresp),
+    .scan_en          (1'b0),
+    .scan_in          (16'h0000),
+    .scan_out         (scan_out)
+  );
+
+  // run state
+  string test_name = "workload";
+  string case_list = "";
+  int unsigned seed = 1;
+  int unsigned rng = 32'h1234_5678;
+  int unsigned base_rng = 32'h2468_ACE1;
+  int unsigned request_rng = 32'h1357_9BDF;
+  int unsigned sink_rng = 32'h0F1E_2D3C;
+  longint cycle_limit = 2000000;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $time);
+    $finish;
+  endfunction
+
+  // traffic controls, written by the test sequence only
+  bit traffic_on = 1'b0;
+  int segment = 0;
+  int base_gap_pct = 0;
+  int request_gap_pct [2] = '{0, 0};
+  int ready_pct [2] = '{100, 100};
+  bit sink_hold [2] = '{1'b0, 1'b0};
+  int request_limit [2] = '{1 << 30, 1 << 30};
+  bit first_row_free = 1'b0;
+
+  // segment contents: configurations, base beats, requests, expected beats
+  config_t pic_config [$];
+  bit pic_commit [$];
+  bit pic_ready [$];
+  int pic_seed [$];
+  logic [63:0] config_words [$];
+  int config_first [$];
+  int config_last [$];
+  logic [71:0] base_beats [$];
+  logic [39:0] requests [2][$];
+  request_t served [2][$];
+  int request_pic [2][$];
+  logic [67:0] expected [2][$];
+  logic [31:0] segment_errors = 0;
+  bit hreset_after_commit [$];
+
+  // register values the bench has written (its view of the AHB shadow)
+  logic [31:0] reg_written [0:4] = '{default: '0};
+
+  // ------------------------------------------------------------------
+  // Base core: rows under credits
+  // ------------------------------------------------------------------
+
+  int base_segment = -1;
+  int base_pos = 0;
+  bit base_presenting = 1'b0;
+  int base_picture = -1;
+  int luma_granted = 0;
+  int chroma_granted = 0;
+  int luma_started = 0;
+  int cb_started = 0;
+  int cr_started = 0;
+  int pics_started = 0;
+  longint pic_start_cycle [$];
+  int rows_written [int];
+  longint row_written_at [longint];
+  int row_plane = 0;
+  longint base_activity = 0;
+  bit row_free_used = 1'b0;
+
+  function automatic longint row_key(int picture, int plane, int row);
+    return (longint'(picture) << 20) | (longint'(plane) << 16) | longint'(row);
+  endfunction
+
+  function automatic bit base_may_present(logic [71:0] word);
+    logic [3:0] tuser = word[68:65];
+    int plane = tuser[2:1];
+    if (tuser[3] && (base_picture + 1 >= pic_ready.size() || !pic_ready[base_picture + 1]))
+      return 1'b0;
+    if (!tuser[0]) return 1'b1;
+    if (first_row_free && !row_free_used) return 1'b1;
+    case (plane)
+      1: return cb_started < chroma_granted;
+      2: return cr_started < chroma_granted;
+      default: return luma_started < luma_granted;
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin : base_core
+    logic [71:0] word;
+
+    // count credits since the last core reset
+    if (!core_rst_n) begin
+      luma_granted = 0;
+      chroma_granted = 0;
+      luma_started = 0;
+      cb_started = 0;
+      cr_started = 0;
+    end else begin
+      luma_granted += int'(bl_credit_luma);
+      chroma_granted += int'(bl_credit_chroma);
+    end
+
+    // start a new segment
+    if (base_segment != segment) begin
+      base_segment = segment;
+      base_pos = 0;
+      base_presenting = 1'b0;
+      base_picture = -1;
+      pics_started = 0;
+      pic_start_cycle.delete();
+      rows_written.delete();
+      row_written_at.delete();
+      row_free_used = 1'b0;
+    end
+
+    if (!traffic_on || !core_rst_n) begin
+      base_presenting = 1'b0;
+      bl_tvalid <= 1'b0;
+    end else begin
+      // account for a transfer
+      if (base_presenting && bl_tready) begin
+        word = base_beats[base_pos];
+        if (word[68]) begin
+          base_picture++;
+          pics_started++;
+          pic_start_cycle.push_back(cycle);
+        end
+        if (word[65]) begin
+          row_plane = int'(word[67:66]);
+          if (first_row_free && !row_free_used) row_free_used = 1'b1;
+          case (row_plane)
+            1: cb_started++;
+            2: cr_started++;
+            default: luma_started++;
+          endcase
+        end
+        if (word[64] && base_picture >= 0) begin
+          int key = base_picture * 4 + row_plane;
+          int count = rows_written.exists(key) ? rows_written[key] : 0;
+          row_written_at[row_key(base_picture, row_plane, count)] = cycle;
+          rows_written[key] = count + 1;
+        end
+        base_pos++;
+        base_presenting = 1'b0;
+        base_activity = cycle;
+      end
+
+      // present the next beat
+      if (!base_presenting) begin
+        if (base_pos < base_beats.size() && !random_percent(base_rng, base_gap_pct)
+            && base_may_present(base_beats[base_pos])) begin
+          word = base_beats[base_pos];
+          bl_tdata <= word[63:0];
+          bl_tlast <= word[64];
+          bl_tuser <= word[68:65];
+          bl_tvalid <= 1'b1;
+          base_presenting = 1'b1;
+        end else begin
+          bl_tvalid <= 1'b0;
+        end
+      end
+    end
+
+    // credits in hand never exceed the buffer
+    if (luma_granted - luma_started > LUMA_CREDITS)
+      fail($sformatf("luma credits: %0d granted, %0d rows sent", luma_granted, luma_started));
+    if (chroma_granted - (cb_started > cr_started ? cb_started : cr_started) > CHROMA_CREDITS)
+      fail($sformatf("chroma credits: %0d granted, %0d Cb and %0d Cr rows sent", chroma_granted,
+                     cb_started, cr_started));
+  end
+
+  function automatic longint row_time(int picture, int plane, int row);
+    longint key = row_key(picture, plane, row);
+    return row_written_at.exists(key) ? row_written_at[key] : -1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Enhancement cores: requests
+  // ------------------------------------------------------------------
+
+  int request_segment = -1;
+  int request_pos [2] = '{0, 0};
+  bit request_presenting [2] = '{1'b0, 1'b0};
+  longint present_cycle [2][$];
+  longint accept_cycle [2][$];
+  longint request_activity = 0;
+
+  always @(posedge core_clk) begin : enhancement_requests
+    logic [39:0] word;
+
+    if (request_segment != segment) begin
+      request_segment = segment;
+      for (int c = 0; c < 2; c++) begin
+        request_pos[c] = 0;
+        request_presenting[c] = 1'b0;
+        present_cycle[c].delete();
+        accept_cycle[c].delete();
+      end
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      // ready only for a presented request
+      if (core_rst_n && req_ready[c] === 1'b1 && req_valid[c] !== 1'b1)
+        fail($sformatf("el%0d_req_ready high with no request presented", c));
+
+      if (!traffic_on || !core_rst_n) begin
+        request_presenting[c] = 1'b0;
+        req_valid[c] <= 1'b0;
+      end else begin
+        if (request_presenting[c] && req_ready[c] === 1'b1) begin
+          accept_cycle[c].push_back(cycle);
+          request_pos[c]++;
+          request_presenting[c] = 1'b0;
+          request_activity = cycle;
+        end
+        if (!request_presenting[c]) begin
+          if (request_pos[c] < requests[c].size() && request_pos[c] < request_limit[c]
+              && !random_percent(request_rng, request_gap_pct[c])) begin
+            word = requests[c][request_pos[c]];
+            req_x[c] <= word[36:25];
+            req_y[c] <= word[24:13];
+            req_w[c] <= word[12:8];
+            req_h[c] <= word[7:3];
+            req_plane[c] <= word[2:1];
+            req_last[c] <= word[0];
+            req_valid[c] <= 1'b1;
+            request_presenting[c] = 1'b1;
+            present_cycle[c].push_back(cycle);
+          end else begin
+            req_valid[c] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Output streams: back-pressure, scoreboard, latency and block time
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    longint cycle;
+    int core;
+    int block;
+  } block_start_t;
+
+  int sink_segment = -1;
+  int beats_checked [2] = '{0, 0};
+  int blocks_done [2] = '{0, 0};
+  int block_first_beat [2] = '{0, 0};
+  bit beat_shown [2] = '{1'b0, 1'b0};
+  bit in_block [2] = '{1'b0, 1'b0};
+  longint first_beat_cycle [2][$];
+  longint not_ready_cycle [2] = '{-1, -1};
+  block_start_t block_starts [$];
+  int latency_worst = -1;
+  int latency_count = 0;
+  longint sink_activity = 0;
+
+  function automatic string beat_text(logic [63:0] data, logic last);
+    return $sformatf("%03h %03h %03h %03h last %0d", data[57:48], data[41:32], data[25:16],
+                     data[9:0], last);
+  endfunction
+
+  function automatic void report_mismatch(int c, logic [63:0] data, logic last, logic [67:0] want);
+    int block = blocks_done[c];
+    int offset = beats_checked[c] - block_first_beat[c];
+    request_t r;
+    $display("  el%0d beat %0d (block %0d, beat %0d of the block) at cycle %0d", c, beats_checked[c],
+             block, offset, cycle);
+    if (block < served[c].size()) begin
+      r = served[c][block];
+      $display("  request x %0d y %0d w %0d h %0d plane %0d last %0d, picture %0d: walk %0d row %0d",
+               r.x, r.y, r.w, r.h, r.plane, r.last, request_pic[c][block], offset / r.h,
+               r.y + offset % r.h);
+    end
+    $display("  expected lanes 3..0: %s", beat_text(want[63:0], want[64]));
+    $display("  received lanes 3..0: %s", beat_text(data, last));
+  endfunction
+
+  always @(posedge core_clk) begin : output_streams
+    logic [67:0] want;
+    int latency;
+
+    if (sink_segment != segment) begin
+      sink_segment = segment;
+      for (int c = 0; c < 2; c++) begin
+        beats_checked[c] = 0;
+        blocks_done[c] = 0;
+        block_first_beat[c] = 0;
+        beat_shown[c] = 1'b0;
+        in_block[c] = 1'b0;
+        first_beat_cycle[c].delete();
+      end
+      block_starts.delete();
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      if (out_tready[c] !== 1'b1) not_ready_cycle[c] = cycle;
+      if (!core_rst_n) begin
+        beat_shown[c] = 1'b0;
+      end else if (out_tvalid[c] === 1'b1) begin
+        // first presentation of a block's first beat
+        if (!beat_shown[c] && !in_block[c]) begin
+          first_beat_cycle[c].push_back(cycle);
+          block_starts.push_back('{cycle, c, blocks_done[c]});
+          if (blocks_done[c] >= accept_cycle[c].size())
+            fail($sformatf("el%0d: block %0d presented before its request was accepted", c,
+                           blocks_done[c]));
+          latency = int'(cycle - 1 - accept_cycle[c][blocks_done[c]]);
+          if (not_ready_cycle[c] < accept_cycle[c][blocks_done[c]]) begin
+            latency_count++;
+            if (latency > latency_worst) latency_worst = latency;
+          end
+          in_block[c] = 1'b1;
+        end
+        beat_shown[c] = 1'b1;
+
+        // transfer
+        if (out_tready[c] === 1'b1) begin
+          if (beats_checked[c] >= expected[c].size()) begin
+            $display("  el%0d extra beat %s", c, beat_text(out_tdata[c], out_tlast[c]));
+            fail($sformatf("el%0d: beat %0d beyond the %0d expected", c, beats_checked[c],
+                           expected[c].size()));
+          end
+          want = expected[c][beats_checked[c]];
+          if (out_tlast[c] !== want[64] || (!want[67] && out_tdata[c] !== want[63:0])) begin
+            report_mismatch(c, out_tdata[c], out_tlast[c], want);
+            fail($sformatf("el%0d: beat %0d differs from the expected beat", c, beats_checked[c]));
+          end
+          beats_checked[c]++;
+          beat_shown[c] = 1'b0;
+          sink_activity = cycle;
+          if (out_tlast[c]) begin
+            blocks_done[c]++;
+            block_first_beat[c] = beats_checked[c];
+            in_block[c] = 1'b0;
+          end
+        end
+      end
+
+      // back-pressure for the next cycle
+      if (sink_hold[c]) out_tready[c] <= 1'b0;
+      else if (ready_pct[c] >= 100) out_tready[c] <= 1'b1;
+      else out_tready[c] <= random_percent(sink_rng, ready_pct[c]);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Stream protocol and reset checks
+  // ------------------------------------------------------------------
+
+  int hold_errors [5];
+  logic input_checks_on;
+  assign input_checks_on = core_rst_n && traffic_on;
+
+  ilr_tb_hold_check #(.WIDTH(69), .NAME("bl stream")) u_check_base (
+    .clk(core_clk), .active(input_checks_on), .valid(bl_tvalid), .ready(bl_tready),
+    .payload({bl_tuser, bl_tlast, bl_tdata}), .errors(hold_errors[0]));
+
+  ilr_tb_hold_check #(.WIDTH(65), .NAME("el0 stream")) u_check_out_0 (
+    .clk(core_clk), .active(core_rst_n), .valid(out_tvalid[0]), .ready(out_tready[0]),
+    .payload({out_tlast[0], out_tdata[0]}), .errors(hold_errors[1]));
+
+  ilr_tb_hold_check #(.WIDTH(65), .NAME("el1 stream")) u_check_out_1 (
+    .clk(core_clk), .active(core_rst_n), .valid(out_tvalid[1]), .ready(out_tready[1]),
+    .payload({out_tlast[1], out_tdata[1]}), .errors(hold_errors[2]));
+
+  ilr_tb_hold_check #(.WIDTH(37), .NAME("el0 request")) u_check_request_0 (
+    .clk(core_clk), .active(input_checks_on), .valid(req_valid[0]), .ready(req_ready[0]),
+    .payload({req_x[0], req_y[0], req_w[0], req_h[0], req_plane[0], req_last[0]}),
+    .errors(hold_errors[3]));
+
+  ilr_tb_hold_check #(.WIDTH(37), .NAME("el1 request")) u_check_request_1 (
+    .clk(core_clk), .active(input_checks_on), .valid(req_valid[1]), .ready(req_ready[1]),
+    .payload({req_x[1], req_y[1], req_w[1], req_h[1], req_plane[1], req_last[1]}),
+    .errors(hold_errors[4]));
+
+  // core reset window: effect from the third edge after the port falls to the third after it rises
+  int reset_low_edges = 0;
+  int reset_high_edges = 1 << 20;
+  int reset_last_low = 0;
+  bit core_reset_seen = 1'b0;
+  bit core_quiet;
+
+  always @(posedge core_clk) begin : reset_checks
+    if (!core_rst_n) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end else begin
+      if (reset_high_edges == 0) reset_last_low = reset_low_edges;
+      reset_low_edges = 0;
+      if (reset_high_edges < (1 << 20)) reset_high_edges++;
+    end
+    core_quiet = (!core_rst_n && reset_low_edges >= 5)
+                 || (core_rst_n && reset_last_low >= 5 && reset_high_edges <= 2);
+    if (core_quiet) core_reset_seen = 1'b1;
+
+    if (core_quiet && (bl_tready !== 1'b0 || req_ready !== 2'b00 || out_tvalid !== 2'b00
+                       || bl_credit_luma !== 1'b0 || bl_credit_chroma !== 1'b0))
+      fail($sformatf("core domain in reset but bl_tready %b, req_ready %b, tvalid %b, credits %b%b",
+                     bl_tready, req_ready, out_tvalid, bl_credit_luma, bl_credit_chroma));
+
+    // control outputs are known once the reset has acted
+    if (core_reset_seen && $isunknown({bl_tready, bl_credit_luma, bl_credit_chroma, req_ready,
+                                       out_tvalid, out_tlast}))
+      fail($sformatf("unknown control output: bl_tready %b credits %b%b req_ready %b tvalid %b tlast %b",
+                     bl_tready, bl_credit_luma, bl_credit_chroma, req_ready, out_tvalid, out_tlast));
+
+    for (int i = 0; i < 5; i++)
+      if (hold_errors[i] != 0) fail("stream rule broken");
+
+    if (cycle > cycle_limit) fail($sformatf("watchdog: run longer than %0d core cycles", cycle_limit));
+  end
+
+  bit fabric_reset_seen = 1'b0;
+
+  always @(posedge hclk) begin : fabric_checks
+    if (!hresetn) fabric_reset_seen <= 1'b1;
+    if (fabric_reset_seen && hresetn && $isunknown({hreadyout, hresp}))
+      fail($sformatf("unknown AHB output: hreadyout %b hresp %b", hreadyout, hresp));
+  end
+
+  // ------------------------------------------------------------------
+  // AHB-Lite master
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit error;
+    bit form_ok;
+    int waits;
+  } ahb_op_t;
+
+  ahb_op_t ahb_ops [$];
+  bit ahb_busy = 1'b0;
+
+  task automatic ahb_acquire();
+    while (ahb_busy) @(posedge hclk);
+    ahb_busy = 1'b1;
+  endtask
+
+  task automatic ahb_release();
+    ahb_busy = 1'b0;
+  endtask
+
+  // fabric inputs change a little after the hclk edge, and outputs are sampled at the falling
+  // edge, so that nothing in the bench races the block's own registers
+  localparam real DRIVE_DELAY = 0.05;
+
+  task automatic hclk_step();
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic ahb_drive_address(int index);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = ahb_ops[index].addr;
+    hwrite = ahb_ops[index].write;
+    hsize = ahb_ops[index].size;
+  endtask
+
+  // run ahb_ops back to back; call just after hclk_step
+  task automatic ahb_run();
+    int address_op = 0;
+    int data_op = -1;
+    int next_op = 1;
+    int error_waits = 0;
+    bit error_last = 1'b0;
+    bit ready;
+    bit response;
+    logic [31:0] read_data;
+
+    ahb_drive_address(0);
+    forever begin
+      @(negedge hclk);
+      ready = hreadyout === 1'b1;
+      response = hresp === 1'b1;
+      read_data = hrdata;
+      hclk_step();
+      if (data_op >= 0) begin
+        // two-cycle ERROR: HRESP high with HREADYOUT low, then both high
+        if (ready) begin
+          ahb_ops[data_op].error = response;
+          ahb_ops[data_op].rdata = read_data;
+          ahb_ops[data_op].form_ok = response ? error_last && error_waits == 1 : error_waits == 0;
+        end else begin
+          error_waits += int'(response);
+          error_last = response;
+          ahb_ops[data_op].waits++;
+          if (ahb_ops[data_op].waits > 4000) fail("AHB transfer stalled for 4000 hclk cycles");
+        end
+      end
+      if (ready) begin
+        data_op = address_op;
+        address_op = -1;
+        error_waits = 0;
+        error_last = 1'b0;
+        if (data_op >= 0) hwdata = ahb_ops[data_op].wdata;
+        if (next_op < ahb_ops.size()) begin
+          ahb_drive_address(next_op);
+          address_op = next_op;
+          next_op++;
+        end else begin
+          hsel = 1'b0;
+          htrans = 2'b00;
+        end
+        if (data_op < 0) break;
+      end
+    end
+  endtask
+
+  function automatic void ahb_queue(bit write, logic [11:0] addr, logic [31:0] data,
+                                    logic [2:0] size = 3'd2);
+    ahb_op_t op;
+    op.write = write;
+    op.addr = addr;
+    op.size = size;
+    op.wdata = data;
+    op.rdata = '0;
+    op.error = 1'b0;
+    op.form_ok = 1'b0;
+    op.waits = 0;
+    ahb_ops.push_back(op);
+  endfunction
+
+  // run the queued transfers and check that each got the response it should
+  task automatic ahb_execute(bit expect_error = 1'b0);
+    ahb_acquire();
+    hclk_step();
+    ahb_run();
+    foreach (ahb_ops[i]) begin
+      if (!ahb_ops[i].form_ok)
+        fail($sformatf("AHB %s 0x%03h: malformed response", ahb_ops[i].write ? "write" : "read",
+                       ahb_ops[i].addr));
+      if (ahb_ops[i].error != expect_error)
+        fail($sformatf("AHB %s 0x%03h size %0d: %s response, expected %s",
+                       ahb_ops[i].write ? "write" : "read", ahb_ops[i].addr, ahb_ops[i].size,
+                       ahb_ops[i].error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+      if (ahb_ops[i].write && !ahb_ops[i].error && ahb_ops[i].addr <= REG_COMMIT
+          && ahb_ops[i].addr[1:0] == 2'b00)
+        reg_written[ahb_ops[i].addr[4:2]] = ahb_ops[i].wdata;
+    end
+    ahb_release();
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] data, output int waits);
+    ahb_ops.delete();
+    ahb_queue(1'b1, addr, data);
+    ahb_execute();
+    waits = ahb_ops[0].waits;
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] data);
+    ahb_ops.delete();
+    ahb_queue(1'b0, addr, '0);
+    ahb_execute();
+    data = ahb_ops[0].rdata;
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    ahb_read(REG_STATUS, status);
+  endtask
+
+  // wait until STATUS shows exactly the wanted bits under the mask
+  task automatic wait_status(logic [31:0] mask, logic [31:0] want, int tries, string what);
+    logic [31:0] status;
+    for (int i = 0; i < tries; i++) begin
+      read_status(status);
+      if ((status & mask) == want) return;
+    end
+    fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h under mask 0x%08h", what, status, want, mask));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  // assert core_rst_n between edges and hold it for whole core cycles
+  task automatic core_reset(int cycles, real fraction = 0.37);
+    @(posedge core_clk);
+    #(core_period * fraction);
+    core_rst_n = 1'b0;
+    traffic_on = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(core_period * fraction);
+    core_rst_n = 1'b1;
+  endtask
+
+  // hresetn is synchronous: driven on hclk edges
+  task automatic fabric_reset(int cycles);
+    hclk_step();
+    hresetn = 1'b0;
+    repeat (cycles) hclk_step();
+    hresetn = 1'b1;
+    for (int i = 0; i < 5; i++) reg_written[i] = '0;
+  endtask
+
+  // wait for the credits that follow a core reset
+  task automatic expect_initial_credits(int luma_used = 0);
+    longint start = cycle;
+    while (luma_granted < LUMA_CREDITS || chroma_granted < CHROMA_CREDITS) begin
+      @(posedge core_clk);
+      if (cycle - start > 80)
+        fail($sformatf("after core reset: %0d luma and %0d chroma credits in 80 cycles",
+                       luma_granted, chroma_granted));
+    end
+    repeat (8) @(posedge core_clk);
+    if (luma_granted != LUMA_CREDITS && luma_used == 0)
+      fail($sformatf("after core reset: %0d luma credits, expected 21", luma_granted));
+    if (chroma_granted != CHROMA_CREDITS)
+      fail($sformatf("after core reset: %0d chroma credits, expected 9", chroma_granted));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Segment contents
+  // ------------------------------------------------------------------
+
+  function automatic void clear_segment();
+    pic_config.delete();
+    pic_commit.delete();
+    pic_ready.delete();
+    pic_seed.delete();
+    config_words.delete();
+    config_first.delete();
+    config_last.delete();
+    hreset_after_commit.delete();
+    base_beats.delete();
+    for (int c = 0; c < 2; c++) begin
+      requests[c].delete();
+      served[c].delete();
+      request_pic[c].delete();
+      expected[c].delete();
+    end
+    segment_errors = 0;
+  endfunction
+
+  // a picture whose configuration the segment writes (commit = 1) or that the test has committed
+  function automatic void add_config(config_t cfg, bit commit, int picture_seed);
+    logic [31:0] offsets;
+    offsets = {8'(cfg.chroma_y), 8'(cfg.chroma_x), 8'(cfg.luma_y), 8'(cfg.luma_x)};
+    pic_config.push_back(cfg);
+    pic_commit.push_back(commit);
+    pic_ready.push_back(1'b0);
+    pic_seed.push_back(picture_seed);
+    hreset_after_commit.push_back(1'b0);
+    config_first.push_back(config_words.size());
+    config_words.push_back({32'(REG_CTRL), 32'(cfg.enable)});
+    config_words.push_back({32'(REG_BASE_SIZE), 5'd0, 11'(cfg.height), 5'd0, 11'(cfg.width)});
+    config_words.push_back({32'(REG_SCALE), 16'(cfg.scale_y), 16'(cfg.scale_x)});
+    config_words.push_back({32'(REG_OFFSET), offsets});
+    config_words.push_back({32'(REG_COMMIT), 32'd1});
+    config_last.push_back(config_words.size() - 1);
+  endfunction
+
+  typedef enum int {ROW_NORMAL, ROW_SHORT, ROW_LONG} row_form_t;
+
+  // base beats of a generated picture; optionally one luma row ends early or late
+  function automatic void add_base_picture(int picture, bit junk, int odd_row = -1,
+                                           row_form_t odd_form = ROW_NORMAL);
+    config_t cfg = pic_config[picture];
+    int seed_value = pic_seed[picture];
+    int luma = 0;
+    int chroma = 0;
+    bit first = 1'b1;
+    int order_plane [$];
+    int order_row [$];
+    while (luma < cfg.height || chroma < cfg.height / 2) begin
+      for (int i = 0; i < 2; i++)
+        if (luma < cfg.height) begin
+          order_plane.push_back(0);
+          order_row.push_back(luma++);
+        end
+      if (chroma < cfg.height / 2) begin
+        order_plane.push_back(1);
+        order_row.push_back(chroma);
+        order_plane.push_back(2);
+        order_row.push_back(chroma++);
+      end
+    end
+    foreach (order_plane[i]) begin
+      int plane = order_plane[i];
+      int row = order_row[i];
+      int width = plane_width(cfg, plane);
+      int count = (width + 3) / 4;
+      int last_beat = count - 1;
+      if (plane == 0 && row == odd_row && odd_form == ROW_SHORT) last_beat = count - 3;
+      if (plane == 0 && row == odd_row && odd_form == ROW_LONG) last_beat = count + 1;
+      for (int beat = 0; beat <= last_beat; beat++) begin
+        logic [63:0] data = '0;
+        logic [3:0] tuser;
+        for (int slot = 0; slot < 4; slot++) begin
+          int column = 4 * beat + slot;
+          logic [15:0] container;
+          container = junk ? 16'(next_random(rng)) : 16'h0000;
+          if (column < width) begin
+            container[9:0] = 10'(base_sample(seed_value, picture, plane, row, column));
+            if (!junk) container[15:10] = '0;
+          end
+          data[16*slot +: 16] = container;
+        end
+        tuser = {first, 2'(plane), beat == 0};
+        first = 1'b0;
+        base_beats.push_back({3'b000, tuser, beat == last_beat, data});
+      end
+    end
+  endfunction
+
+  // one request and the beats the model expects for it
+  function automatic void add_request(int c, request_t r, int picture, bit dont_care = 1'b0);
+    logic [31:0] errors;
+    request_t s = serve(r, errors);
+    config_t cfg = pic_config[picture];
+    int walks = (s.w + LANES - 1) / LANES;
+    requests[c].push_back({1'b0, 12'(r.x), 12'(r.y), 5'(r.w), 5'(r.h), 2'(r.plane), 1'(r.last)});
+    served[c].push_back(s);
+    request_pic[c].push_back(picture);
+    segment_errors |= errors;
+    if (band_of(s.plane, s.y) != band_of(s.plane, s.y + s.h - 1)) segment_errors |= ERR_BAND;
+    for (int n = 0; n < walks; n++)
+      for (int j = 0; j < s.h; j++) begin
+        logic [63:0] data = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          int column = LANES * n + lane;
+          if (column < s.w && !dont_care)
+            data[16*lane +: 16] = 16'(out_sample(cfg, pic_seed[picture], picture, s.plane,
+                                                 s.x + column, s.y + j));
+        end
+        expected[c].push_back({dont_care, 2'b00, n == walks - 1 && j == s.h - 1, data});
+      end
+  endfunction
+
+  function automatic request_t make_request(int x, int y, int w, int h, int plane, int last = 0);
+    request_t r;
+    r.x = x;
+    r.y = y;
+    r.w = w;
+    r.h = h;
+    r.plane = plane;
+    r.last = last;
+    return r;
+  endfunction
+
+  function automatic config_t make_config(int enable, int width, int height, int scale_x,
+                                          int scale_y, int luma_x = 0, int luma_y = 0,
+                                          int chroma_x = 0, int chroma_y = 0);
+    config_t cfg;
+    cfg.enable = enable;
+    cfg.width = width;
+    cfg.height = height;
+    cfg.scale_x = scale_x;
+    cfg.scale_y = scale_y;
+    cfg.luma_x = luma_x;
+    cfg.luma_y = luma_y;
+    cfg.chroma_x = chroma_x;
+    cfg.chroma_y = chroma_y;
+    return cfg;
+  endfunction
+
+  // legal traffic for one picture: bands in order, every plane of a band before the next
+  typedef struct {
+    bit split_luma;
+    bit random_width;
+    bit random_order;
+    bit by_halves;
+    int max_bands;
+  } style_t;
+
+  function automatic void add_picture_requests(int picture, style_t style);
+    config_t cfg = pic_config[picture];
+    int luma_width = clamp((cfg.width * 65536) / cfg.scale_x, 4, 1024);
+    int luma_height = clamp((cfg.height * 65536) / cfg.scale_y, 2, 1024);
+    int bands = (luma_height + 15) / 16;
+    request_t items [$];
+    int owner [$];
+    int last_index [2] = '{-1, -1};
+    if (style.max_bands > 0 && bands > style.max_bands) bands = style.max_bands;
+    for (int b = 0; b < bands; b++) begin
+      request_t band_items [$];
+      for (int plane = 0; plane < 3; plane++) begin
+        int width = plane == 0 ? luma_width : luma_width / 2;
+        int height = plane == 0 ? luma_height : luma_height / 2;
+        int lines = plane == 0 ? 16 : 8;
+        int y0 = b * lines;
+        int x0 = 0;
+        int rows;
+        if (y0 >= height) continue;
+        rows = clamp(height - y0, 1, lines);
+        while (x0 < width) begin
+          int w = style.random_width ? random_range(rng, 1, 16) : 16;
+          if (x0 + w > width) w = width - x0;
+          if (plane == 0 && style.split_luma && rows > 8) begin
+            band_items.push_back(make_request(x0, y0, w, 8, plane));
+            band_items.push_back(make_request(x0, y0 + 8, w, rows - 8, plane));
+          end else begin
+            band_items.push_back(make_request(x0, y0, w, rows, plane));
+          end
+          x0 += w;
+        end
+      end
+      if (style.random_order)
+        for (int i = band_items.size() - 1; i > 0; i--) begin
+          int j = random_range(rng, 0, i);
+          request_t t = band_items[i];
+          band_items[i] = band_items[j];
+          band_items[j] = t;
+        end
+      foreach (band_items[i]) begin
+        int c;
+        if (cfg.enable == 1) c = 0;
+        else if (cfg.enable == 2) c = 1;
+        else if (style.by_halves) c = band_items[i].x * (band_items[i].plane == 0 ? 1 : 2) >= luma_width / 2;
+        else c = random_range(rng, 0, 1);
+        items.push_back(band_items[i]);
+        owner.push_back(c);
+        last_index[c] = items.size() - 1;
+      end
+    end
+
+    // every enabled core ends the picture with a request marked last
+    for (int c = 0; c < 2; c++)
+      if (cfg.enable[c] && last_index[c] < 0) begin
+        items.push_back(make_request(0, (bands - 1) * 16, 4, 1, 0));
+        owner.push_back(c);
+        last_index[c] = items.size() - 1;
+      end
+    foreach (items[i]) begin
+      request_t r = items[i];
+      r.last = i == last_index[owner[i]];
+      add_request(owner[i], r, picture);
+    end
+  endfunction
+
+  function automatic style_t make_style(bit split_luma, bit random_width, bit random_order,
+                                        bit by_halves, int max_bands = 0);
+    style_t style;
+    style.split_luma = split_luma;
+    style.random_width = random_width;
+    style.random_order = random_order;
+    style.by_halves = by_halves;
+    style.max_bands = max_bands;
+    return style;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Case files
+  // ------------------------------------------------------------------
+
+  logic [63:0] file_config [0:CONFIG_MAX-1];
+  logic [71:0] file_base [0:BASE_MAX-1];
+  logic [39:0] file_request [0:REQUEST_MAX-1];
+  logic [67:0] file_expected [0:EXPECT_MAX-1];
+
+  function automatic void need_file(string path);
+    int fd = $fopen(path, "r");
+    if (fd == 0) fail($sformatf("cannot read %s", path));
+    $fclose(fd);
+  endfunction
+
+  // decode one case folder into the segment
+  task automatic load_case(string name);
+    string folder = {"tests/cases/", name, "/"};
+    int count;
+    int pictures = 0;
+    logic [31:0] regs [0:3] = '{default: '0};
+    int next_picture [2] = '{0, 0};
+    int fd;
+    string line;
+    string key;
+    int value;
+
+    clear_segment();
+    need_file({folder, "config.hex"});
+    need_file({folder, "base.hex"});
+    need_file({folder, "req0.hex"});
+    need_file({folder, "req1.hex"});
+    need_file({folder, "exp0.hex"});
+    need_file({folder, "exp1.hex"});
+
+    // configurations, one per COMMIT
+    $readmemh({folder, "config.hex"}, file_config);
+    count = 0;
+    config_first.push_back(0);
+    while (file_config[count] !== {64{1'b1}}) begin
+      logic [63:0] word = file_config[count];
+      if (count >= CONFIG_MAX - 1) fail({name, ": config.hex has no end marker"});
+      config_words.push_back(word);
+      if (word[63:32] <= 32'h0C) regs[word[35:34]] = word[31:0];
+      if (word[63:32] == 32'h10 && word[0]) begin
+        config_t cfg;
+        cfg.enable = int'(regs[0][1:0]);
+        cfg.width = int'(regs[1][10:0]);
+        cfg.height = int'(regs[1][26:16]);
+        cfg.scale_x = int'(regs[2][15:0]);
+        cfg.scale_y = int'(regs[2][31:16]);
+        cfg.luma_x = signed8(int'(regs[3][7:0]));
+        cfg.luma_y = signed8(int'(regs[3][15:8]));
+        cfg.chroma_x = signed8(int'(regs[3][23:16]));
+        cfg.chroma_y = signed8(int'(regs[3][31:24]));
+        pic_config.push_back(cfg);
+        pic_commit.push_back(1'b1);
+        pic_ready.push_back(1'b0);
+        pic_seed.push_back(0);
+        hreset_after_commit.push_back(1'b0);
+        config_last.push_back(config_words.size() - 1);
+        config_first.push_back(config_words.size());
+      end
+      count++;
+    end
+    void'(config_first.pop_back());
+
+    // base beats
+    $readmemh({folder, "base.hex"}, file_base);
+    count = 0;
+    while (file_base[count] !== {72{1'b1}}) begin
+      if (count >= BASE_MAX - 1) fail({name, ": base.hex has no end marker"});
+      base_beats.push_back(file_base[count]);
+      if (file_base[count][68]) pictures++;
+      count++;
+    end
+
+    // pictures without a configuration of their own reuse the previous one
+    if (pic_config.size() == 0) fail({name, ": config.hex commits no configuration"});
+    while (pic_config.size() < pictures) begin
+      pic_config.push_back(pic_config[pic_config.size() - 1]);
+      pic_commit.push_back(1'b0);
+      pic_ready.push_back(1'b0);
+      pic_seed.push_back(0);
+      hreset_after_commit.push_back(1'b0);
+      config_first.push_back(0);
+      config_last.push_back(-1);
+    end
+
+    // requests and their pictures: a core skips pictures that disable it
+    for (int c = 0; c < 2; c++) begin
+      $readmemh({folder, $sformatf("req%0d.hex", c)}, file_request);
+      count = 0;
+      while (file_request[count] !== {40{1'b1}}) begin
+        logic [39:0] word = file_request[count];
+        request_t r;
+        logic [31:0] errors;
+        if (count >= REQUEST_MAX - 1) fail({name, ": request file has no end marker"});
+        while (next_picture[c] < pic_config.size() && !pic_config[next_picture[c]].enable[c])
+          next_picture[c]++;
+        r = make_request(int'(word[36:25]), int'(word[24:13]), int'(word[12:8]), int'(word[7:3]),
+                         int'(word[2:1]), int'(word[0]));
+        requests[c].push_back(word);
+        served[c].push_back(serve(r, errors));
+        request_pic[c].push_back(next_picture[c]);
+        if (r.last) next_picture[c]++;
+        count++;
+      end
+
+      $readmemh({folder, $sformatf("exp%0d.hex", c)}, file_expected);
+      count = 0;
+      while (file_expected[count] !== {68{1'b1}}) begin
+        if (count >= EXPECT_MAX - 1) fail({name, ": expected-beat file has no end marker"});
+        expected[c].push_back(file_expected[count] & {4'b0001, {64{1'b1}}});
+        count++;
+      end
+    end
+
+    // case.txt: picture count and the error bits the case leaves
+    need_file({folder, "case.txt"});
+    fd = $fopen({folder, "case.txt"}, "r");
+    while ($fgets(line, fd) != 0) begin
+      if ($sscanf(line, "pictures %d", value) == 1 && value != pictures)
+        fail($sformatf("%s: case.txt gives %0d pictures, base.hex has %0d", name, value, pictures));
+      if ($sscanf(line, "errors %h", value) == 1) segment_errors = 32'(value) & ERR_ALL;
+    end
+    $fclose(fd);
+    $display("case %s: %0d pictures, %0d base beats, requests %0d and %0d, beats %0d and %0d", name,
+             pictures, base_beats.size(), requests[0].size(), requests[1].size(), expected[0].size(),
+             expected[1].size());
+  endtask
+
+  // ------------------------------------------------------------------
+  // Running a segment
+  // ------------------------------------------------------------------
+
+  bit config_done = 1'b0;
+
+  // write each picture's configuration once the previous picture has taken its own
+  task automatic configure_pictures();
+    int waits;
+    logic [31:0] status;
+    for (int p = 0; p < pic_config.size(); p++) begin
+      if (!pic_commit[p]) begin
+        pic_ready[p] = 1'b1;
+        continue;
+      end
+      if (p > 0) begin
+        while (pics_started < p) @(posedge core_clk);
+        wait_status(COMMIT_BUSY, 0, 400, $sformatf("picture %0d start taking its commit", p - 1));
+      end
+      ahb_ops.delete();
+      for (int i = config_first[p]; i <= config_last[p]; i++)
+        ahb_queue(1'b1, config_words[i][43:32], config_words[i][31:0]);
+      ahb_execute();
+
+      // a second write to CTRL waits for the handshake, so the commit has reached the core
+      ahb_write(REG_CTRL, reg_written[0], waits);
+      read_status(status);
+      if (!status[0]) fail($sformatf("picture %0d: COMMIT_BUSY reads 0 before the picture start", p));
+      if (hreset_after_commit[p]) begin
+        ahb_acquire();
+        fabric_reset(2);
+        first_cycle_access();
+        ahb_release();
+      end
+      pic_ready[p] = 1'b1;
+    end
+    config_done = 1'b1;
+  endtask
+
+  // a write and read-back whose address phase is in the first hclk cycle after hresetn
+  task automatic first_cycle_access();
+    logic [31:0] value = 32'h1234_5678 ^ 32'(hcycle);
+    bit write_error;
+    ahb_ops.delete();
+    ahb_queue(1'b1, REG_OFFSET, value);
+    ahb_run();
+    write_error = ahb_ops[0].error || !ahb_ops[0].form_ok;
+    ahb_ops.delete();
+    ahb_queue(1'b0, REG_OFFSET, '0);
+    ahb_queue(1'b0, REG_SCALE, '0);
+    ahb_run();
+    if (write_error || ahb_ops[0].rdata !== value || ahb_ops[1].rdata !== 32'h0)
+      fail($sformatf("first cycle after hresetn: wrote OFFSET 0x%08h%s, read 0x%08h, SCALE 0x%08h",
+                     value, write_error ? " with ERROR" : "", ahb_ops[0].rdata, ahb_ops[1].rdata));
+    reg_written[3] = value;
+  endtask
+
+  function automatic bit segment_finished();
+    if (base_segment != segment || request_segment != segment || sink_segment != segment) return 1'b0;
+    if (base_pos < base_beats.size()) return 1'b0;
+    for (int c = 0; c < 2; c++)
+      if (request_pos[c] < requests[c].size() || beats_checked[c] < expected[c].size()) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic start_segment();
+    config_done = 1'b0;
+    segment++;
+    traffic_on = 1'b1;
+    fork
+      configure_pictures();
+    join_none
+    wait (base_segment == segment && request_segment == segment && sink_segment == segment);
+  endtask
+
+  // wait for every beat of the segment, then for the credits of every released row
+  task automatic finish_segment(string label, longint budget, bit check_status = 1'b1);
+    longint start = cycle;
+    longint activity;
+    logic [31:0] status;
+    while (!segment_finished() || !config_done) begin
+      @(posedge core_clk);
+      activity = base_activity;
+      if (request_activity > activity) activity = request_activity;
+      if (sink_activity > activity) activity = sink_activity;
+      if (activity < start) activity = start;
+      if (cycle - start > budget || cycle - activity > 20000) begin
+        $display("  base beat %0d of %0d (pictures started %0d, credits %0d/%0d, rows %0d/%0d/%0d)",
+                 base_pos, base_beats.size(), pics_started, luma_granted, chroma_granted,
+                 luma_started, cb_started, cr_started);
+        for (int c = 0; c < 2; c++)
+          $display("  el%0d request %0d of %0d, beat %0d of %0d", c, request_pos[c],
+                   requests[c].size(), beats_checked[c], expected[c].size());
+        fail($sformatf("%s: traffic stopped", label));
+      end
+    end
+
+    // no beat beyond the last, and every row released
+    repeat (64) @(posedge core_clk);
+    start = cycle;
+    while (luma_granted - luma_started != LUMA_CREDITS
+           || chroma_granted - cb_started != CHROMA_CREDITS) begin
+      @(posedge core_clk);
+      if (cycle - start > 400)
+        fail($sformatf("%s: credits not returned after the last picture: luma %0d granted for %0d rows, chroma %0d for %0d",
+                       label, luma_granted, luma_started, chroma_granted, cb_started));
+    end
+    if (check_status) begin
+      read_status(status);
+      if ((status & (ERR_ALL | COMMIT_BUSY)) != segment_errors)
+        fail($sformatf("%s: STATUS 0x%08h at the end, expected 0x%08h", label, status, segment_errors));
+    end
+    $display("%s: done at cycle %0d, %0d and %0d beats checked", label, cycle, beats_checked[0],
+             beats_checked[1]);
+  endtask
+
+  task automatic run_segment(string label, longint budget);
+    start_segment();
+    finish_segment(label, budget);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Figures
+  // ------------------------------------------------------------------
+
+  function automatic int window_done_cycle(int c, int index);
+    request_t s = served[c][index];
+    int picture = request_pic[c][index];
+    int last = window_last_row(pic_config[picture], s);
+    longint done;
+    if (is_chroma(s.plane)) begin
+      longint cb = row_time(picture, 1, last);
+      longint cr = row_time(picture, 2, last);
+      if (cb < 0 || cr < 0) return -1;
+      done = cb > cr ? cb : cr;
+    end else begin
+      done = row_time(picture, 0, last);
+    end
+    return int'(done);
+  endfunction
+
+  // largest first-beat spacing of two 16x16 luma blocks served back to back
+  task automatic block_figure();
+    int worst = -1;
+    int pairs = 0;
+    for (int i = 0; i + 1 < block_starts.size(); i++) begin
+      block_start_t a = block_starts[i];
+      block_start_t b = block_starts[i + 1];
+      request_t sa = served[a.core][a.block];
+      request_t sb = served[b.core][b.block];
+      longint a_accept = accept_cycle[a.core][a.block];
+      int spacing = int'(b.cycle - a.cycle);
+      int walks = (sa.w + LANES - 1) / LANES;
+      longint written;
+      if (not_ready_window(a_accept, b.cycle)) continue;
+      if (spacing < 24 * walks)
+        fail($sformatf("blocks %0d of el%0d and %0d of el%0d start %0d cycles apart, under %0d walks",
+                       a.block, a.core, b.block, b.core, spacing, walks));
+      if (sa.w != 16 || sa.h != 16 || sa.plane != 0 || sb.w != 16 || sb.h != 16 || sb.plane != 0)
+        continue;
+      written = window_done_cycle(b.core, b.block);
+      if (present_cycle[b.core][b.block] > a.cycle || written < 0 || written > a.cycle) continue;
+      pairs++;
+      if (spacing > worst) worst = spacing;
+    end
+    if (pairs == 0) fail("no two 16x16 luma blocks were served back to back");
+    $display("block time over %0d back-to-back 16x16 luma pairs", pairs);
+    $display("FIGURE block_cycles %0d", worst);
+    if (worst > 96) fail($sformatf("block time %0d cycles, over 96", worst));
+  endtask
+
+  // the streams were stopped at some edge in this window
+  bit measure_figures = 1'b0;
+  longint stall_edges [$];
+  always @(posedge core_clk)
+    if (measure_figures && traffic_on && (out_tready !== 2'b11)) stall_edges.push_back(cycle);
+
+  function automatic bit not_ready_window(longint from, longint to);
+    foreach (stall_edges[i])
+      if (stall_edges[i] >= from && stall_edges[i] <= to) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic latency_figure();
+    if (latency_count == 0) fail("no request was accepted with its stream ready");
+    $display("latency over %0d accepted requests", latency_count);
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    if (latency_worst > 24) fail($sformatf("latency %0d cycles, over 24", latency_worst));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  config_t config_2x;
+  config_t config_1p5x;
+
+  initial begin
+    config_2x = make_config(3, 48, 32, 32768, 32768);
+    config_1p5x = make_config(3, 48, 32, 43691, 43691, 3, -5, -2, 7);
+  end
+
+  task automatic power_up();
+    hresetn = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (24) @(posedge core_clk);
+    hclk_step();
+    hresetn = 1'b1;
+    #(core_period * 0.37);
+    core_rst_n = 1'b1;
+    expect_initial_credits();
+  endtask
+
+  task automatic test_cases(bit figures);
+    string names [$];
+    int first = 0;
+    for (int i = 0; i <= case_list.len(); i++)
+      if (i == case_list.len() || case_list.getc(i) == ",") begin
+        if (i > first) names.push_back(case_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    if (names.size() == 0) fail("no case given (+cases=NAME,...)");
+    foreach (names[i]) begin
+      if (i > 0) begin
+        core_reset(16, 0.2 + 0.1 * i);
+        expect_initial_credits();
+      end
+      load_case(names[i]);
+      measure_figures = figures;
+      run_segment({"case ", names[i]}, 2000000);
+      measure_figures = 1'b0;
+    end
+    if (figures) begin
+      latency_figure();
+      block_figure();
+    end
+  endtask
+
+  // random back-pressure and gaps, then one stream stopped for a long time
+  task automatic test_stalls();
+    config_t cfg;
+    clear_segment();
+    add_config(config_2x, 1'b1, seed);
+    cfg = config_1p5x;
+    cfg.width = 64;
+    add_config(cfg, 1'b1, seed + 1);
+    for (int p = 0; p < 2; p++) begin
+      add_base_picture(p, 1'b1);
+      add_picture_requests(p, make_style(1'b0, 1'b1, 1'b0, 1'b0));
+    end
+    ready_pct = '{45, 70};
+    base_gap_pct = 25;
+    request_gap_pct = '{20, 30};
+    run_segment("random back-pressure", 300000);
+
+    ready_pct = '{100, 100};
+    base_gap_pct = 0;
+    request_gap_pct = '{0, 0};
+    for (int stopped = 0; stopped < 2; stopped++) begin
+      int other = 1 - stopped;
+      longint start;
+      clear_segment();
+      add_config(make_config(3, 64, 32, 32768, 32768), 1'b1, seed + 2 + stopped);
+      add_base_picture(0, 1'b0);
+      for (int i = 0; i < 4; i++) begin
+        add_request(stopped, make_request(16 * i, 0, 16, 16, 0), 0);
+        add_request(other, make_request(64 + 16 * i, 0, 16, 16, 0), 0);
+      end
+      add_request(stopped, make_request(0, 16, 16, 16, 0, 1), 0);
+      add_request(other, make_request(64, 16, 16, 16, 0, 1), 0);
+      sink_hold[stopped] = 1'b1;
+      start_segment();
+      start = cycle;
+      while (beats_checked[other] < 4 * 64) begin
+        @(posedge core_clk);
+        if (cycle - start > 6000)
+          fail($sformatf("el%0d got %0d of 256 beats while el%0d was stopped", other,
+                         beats_checked[other], stopped));
+      end
+      $display("stalls: el%0d served %0d beats while el%0d was stopped", other,
+               beats_checked[other], stopped);
+      sink_hold[stopped] = 1'b0;
+      finish_segment($sformatf("el%0d stopped", stopped), 40000);
+    end
+  endtask
+
+  // malformed requests and base rows set their flags and are served as specified
+  typedef struct {
+    request_t request;
+    logic [31:0] flag;
+    string what;
+  } rule_break_t;
+
+  function automatic rule_break_t rule_break(request_t request, logic [31:0] flag, string what);
+    rule_break_t item;
+    item.request = request;
+    item.flag = flag;
+    item.what = what;
+    return item;
+  endfunction
+
+  task automatic test_errors();
+    config_t cfg = make_config(1, 64, 48, 32768, 32768);
+    rule_break_t breaks [$];
+    int waits;
+
+    if (case_list != "") begin
+      test_cases(1'b0);
+      core_reset(16);
+      expect_initial_credits();
+    end
+
+    breaks.push_back(rule_break(make_request(0, 0, 16, 16, 1), ERR_CHROMA_HEIGHT, "16-row chroma request"));
+    breaks.push_back(rule_break(make_request(8, 0, 0, 4, 0), ERR_REQUEST, "width 0"));
+    breaks.push_back(rule_break(make_request(12, 0, 23, 0, 0), ERR_REQUEST, "width 23, height 0"));
+    breaks.push_back(rule_break(make_request(30, 0, 7, 21, 2), ERR_REQUEST | ERR_CHROMA_HEIGHT,
+                                "height 21 chroma"));
+    breaks.push_back(rule_break(make_request(40, 0, 9, 31, 0), ERR_REQUEST, "height 31 luma"));
+    breaks.push_back(rule_break(make_request(4, 4, 5, 6, 3), ERR_REQUEST, "plane 3"));
+    breaks.push_back(rule_break(make_request(20, 8, 16, 16, 0), ERR_BAND, "request across a band edge"));
+
+    clear_segment();
+    add_config(cfg, 1'b1, seed);
+    add_base_picture(0, 1'b1);
+    foreach (breaks[i]) add_request(0, breaks[i].request, 0);
+    add_request(0, make_request(0, 32, 16, 16, 0), 0);
+    add_request(0, make_request(0, 16, 16, 8, 1, 1), 0);
+    request_limit[0] = 0;
+    start_segment();
+
+    // one rule break at a time: its flag alone, then CLEAR_ERRORS
+    foreach (breaks[i]) begin
+      request_limit[0] = i + 1;
+      while (blocks_done[0] < i + 1) @(posedge core_clk);
+      wait_status(ERR_ALL, breaks[i].flag, 40, breaks[i].what);
+      $display("errors: %s sets STATUS 0x%03h and is served as specified", breaks[i].what, breaks[i].flag);
+      ahb_write(REG_COMMIT, 32'h2, waits);
+      wait_status(ERR_ALL, 0, 40, {breaks[i].what, ": CLEAR_ERRORS"});
+    end
+    request_limit[0] = 1 << 30;
+    segment_errors = 0;
+    finish_segment("errors: requests", 40000);
+
+    // a short and a long base row, then a clean picture
+    for (int form = 1; form <= 2; form++) begin
+      clear_segment();
+      add_config(make_config(1, 48, 32, 32768, 32768), 1'b1, seed + form);
+      add_base_picture(0, 1'b0, 31, row_form_t'(form));
+      add_request(0, make_request(0, 0, 16, 16, 0, 1), 0);
+      segment_errors = ERR_BASE_ROW;
+      run_segment(form == 1 ? "errors: base row ending early" : "errors: base row ending late", 40000);
+      ahb_write(REG_COMMIT, 32'h2, waits);
+      wait_status(ERR_ALL, 0, 40, "base row flag: CLEAR_ERRORS");
+    end
+    clear_segment();
+    add_config(config_1p5x, 1'b1, seed + 5);
+    add_base_picture(0, 1'b1);
+    add_picture_requests(0, make_style(1'b0, 1'b1, 1'b1, 1'b0));
+    run_segment("errors: clean picture after", 100000);
+  endtask
+
+  // registers, responses, the stalled window of a commit and the first cycle after hresetn
+  task automatic test_ahb();
+    logic [31:0] value;
+    logic [31:0] masks [0:3] = '{32'h0000_0003, 32'h07FF_07FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    logic [11:0] regs [0:3] = '{REG_CTRL, REG_BASE_SIZE, REG_SCALE, REG_OFFSET};
+    config_t cfg_a;
+    config_t cfg_b;
+    config_t cfg_c;
+    int waits;
+
+    // reset values
+    for (int a = 0; a <= 6; a++) begin
+      ahb_read(12'(4 * a), value);
+      if (value !== (a == 6 ? ID_VALUE : 32'h0))
+        fail($sformatf("register 0x%02h reads 0x%08h after reset", 4 * a, value));
+    end
+
+    // write and read back, unused bits read 0
+    for (int pass = 0; pass < 3; pass++)
+      for (int a = 0; a < 4; a++) begin
+        logic [31:0] data = pass == 0 ? 32'hFFFF_FFFF : pass == 1 ? 32'h0 : next_random(rng);
+        ahb_write(regs[a], data, waits);
+        ahb_read(regs[a], value);
+        if (value !== (data & masks[a]))
+          fail($sformatf("register 0x%02h: wrote 0x%08h, read 0x%08h", regs[a], data, value));
+      end
+    ahb_read(REG_COMMIT, value);
+    if (value !== 0) fail($sformatf("COMMIT reads 0x%08h", value));
+
+    // STATUS and ID ignore writes
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF, waits);
+    ahb_write(REG_ID, 32'h0, waits);
+    ahb_read(REG_STATUS, value);
+    if (value !== 0) fail($sformatf("STATUS reads 0x%08h after a write", value));
+    ahb_read(REG_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads 0x%08h after a write", value));
+
+    // ERROR responses change nothing
+    ahb_write(REG_SCALE, 32'h1357_9BDF, waits);
+    ahb_ops.delete();
+    ahb_queue(1'b1, REG_SCALE, 32'h0, 3'd0);
+    ahb_queue(1'b1, REG_SCALE, 32'h0, 3'd1);
+    ahb_queue(1'b1, REG_SCALE, 32'h0, 3'd3);
+    ahb_queue(1'b1, REG_COMMIT, 32'h1, 3'd1);
+    ahb_queue(1'b1, 12'h01C, 32'h1);
+    ahb_queue(1'b1, 12'h020, 32'h1);
+    ahb_queue(1'b1, 12'hFFC, 32'h1);
+    ahb_queue(1'b0, 12'h01C, 32'h0);
+    ahb_queue(1'b0, 12'h800, 32'h0);
+    ahb_execute(1'b1);
+    ahb_read(REG_SCALE, value);
+    if (value !== 32'h1357_9BDF) fail($sformatf("SCALE 0x%08h after rejected writes", value));
+    ahb_read(REG_STATUS, value);
+    if (value !== 0) fail($sformatf("STATUS 0x%08h after a rejected COMMIT", value));
+    $display("ahb: reset values, read-back, ignored writes and ERROR responses checked");
+
+    // a write just after COMMIT waits for the handshake, a read does not
+    cfg_a = make_config(1, 48, 32, 32768, 32768);
+    cfg_b = make_config(1, 48, 32, 43691, 43691);
+    clear_segment();
+    add_config(cfg_a, 1'b0, seed);
+    add_base_picture(0, 1'b0);
+    add_request(0, make_request(4, 6, 16, 10, 0, 1), 0);
+    ahb_ops.delete();
+    for (int i = 0; i < 5; i++)
+      ahb_queue(1'b1, config_words[i][43:32], config_words[i][31:0]);
+    ahb_queue(1'b0, REG_STATUS, '0);
+    ahb_queue(1'b1, REG_SCALE, {16'(cfg_b.scale_y), 16'(cfg_b.scale_x)});
+    ahb_execute();
+    if (ahb_ops[5].waits != 0) fail($sformatf("read during the handshake waited %0d cycles", ahb_ops[5].waits));
+    if (ahb_ops[6].waits == 0) fail("write just after COMMIT was not stalled");
+    $display("ahb: write after COMMIT stalled %0d hclk cycles, read not stalled", ahb_ops[6].waits);
+    ahb_read(REG_SCALE, value);
+    if (value !== {16'(cfg_b.scale_y), 16'(cfg_b.scale_x)}) fail("stalled SCALE write was lost");
+    ahb_read(REG_STATUS, value);
+    if (!value[0]) fail("COMMIT_BUSY reads 0 after COMMIT, before the picture start");
+
+    // the committed picture uses the values from before the stalled write
+    run_segment("ahb: commit keeps the values before the stalled write", 40000);
+
+    // back-to-back commits: the last one applies
+    cfg_c = make_config(1, 48, 32, 38000, 35000, -6, 9, 4, -3);
+    clear_segment();
+    add_config(cfg_c, 1'b0, seed + 1);
+    add_base_picture(0, 1'b0);
+    add_request(0, make_request(8, 4, 12, 12, 0), 0);
+    add_request(0, make_request(3, 2, 9, 8, 2, 1), 0);
+    ahb_ops.delete();
+    ahb_queue(1'b1, REG_COMMIT, 32'h1);
+    ahb_queue(1'b1, REG_COMMIT, 32'h1);
+    ahb_queue(1'b1, REG_CTRL, 32'h1);
+    ahb_queue(1'b1, REG_BASE_SIZE, {5'd0, 11'(cfg_c.height), 5'd0, 11'(cfg_c.width)});
+    ahb_queue(1'b1, REG_SCALE, {16'(cfg_c.scale_y), 16'(cfg_c.scale_x)});
+    ahb_queue(1'b1, REG_OFFSET, {8'(cfg_c.chroma_y), 8'(cfg_c.chroma_x), 8'(cfg_c.luma_y), 8'(cfg_c.luma_x)});
+    ahb_queue(1'b1, REG_COMMIT, 32'h1);
+    ahb_queue(1'b1, REG_CTRL, 32'h1);
+    ahb_execute();
+    if (ahb_ops[1].waits == 0) fail("second COMMIT was not stalled");
+    run_segment("ahb: back-to-back commits", 40000);
+
+    // first cycle after hresetn
+    ahb_acquire();
+    fabric_reset(2);
+    first_cycle_access();
+    ahb_release();
+    for (int a = 0; a < 3; a++) begin
+      ahb_read(regs[a], value);
+      if (value !== 0) fail($sformatf("register 0x%02h reads 0x%08h after hresetn", regs[a], value));
+    end
+    $display("ahb: write and read-back in the first cycle after hresetn");
+
+    // the block still works with the cleared registers written again
+    clear_segment();
+    add_config(config_1p5x, 1'b1, seed + 2);
+    add_base_picture(0, 1'b1);
+    add_picture_requests(0, make_style(1'b0, 1'b1, 1'b0, 1'b0, 1));
+    run_segment("ahb: picture after hresetn", 60000);
+
+    // a read right behind a write to the same register returns the new value
+    for (int a = 0; a < 4; a++) begin
+      logic [31:0] data = next_random(rng);
+      ahb_ops.delete();
+      ahb_queue(1'b1, regs[a], data);
+      ahb_queue(1'b0, regs[a], '0);
+      ahb_execute();
+      if (ahb_ops[1].rdata !== (data & masks[a]))
+        fail($sformatf("register 0x%02h read right behind its write: 0x%08h, wrote 0x%08h", regs[a],
+                       ahb_ops[1].rdata, data));
+    end
+    $display("ahb: read right behind a write returns the written value");
+  endtask
+
+  // a small picture with one request for each enabled core
+  function automatic void small_picture(config_t cfg, bit commit, int picture_seed);
+    clear_segment();
+    add_config(cfg, commit, picture_seed);
+    add_base_picture(0, 1'b0);
+    if (cfg.enable[0]) add_request(0, make_request(5, 3, 8, 5, 0, 1), 0);
+    if (cfg.enable[1]) add_request(1, make_request(9, 1, 7, 6, 0, 1), 0);
+  endfunction
+
+  // resets in mid-traffic, at minimum length, and across one commit handshake
+  task automatic test_resets();
+    int handshake;
+    logic [31:0] status;
+    longint rise;
+
+    // core reset during blocks and base rows, with a commit written while it lasts
+    clear_segment();
+    add_config(make_config(3, 64, 48, 32768, 32768), 1'b1, seed);
+    add_base_picture(0, 1'b1);
+    add_picture_requests(0, make_style(1'b0, 1'b0, 1'b0, 1'b1));
+    start_segment();
+    while (beats_checked[0] < 40 || base_pos < 300 || !config_done) @(posedge core_clk);
+    fork
+      core_reset(120, 0.61);
+    join_none
+    repeat (8) @(posedge core_clk);
+    small_picture(config_1p5x, 1'b0, seed + 1);
+    add_request(0, make_request(20, 1, 16, 14, 0, 0), 0);
+    requests[0][0][0] = 1'b0;
+    requests[0][1][0] = 1'b1;
+    ahb_ops.delete();
+    for (int i = 0; i < 5; i++) ahb_queue(1'b1, config_words[i][43:32], config_words[i][31:0]);
+    ahb_execute();
+    read_status(status);
+    if (core_rst_n) fail("commit was not written during the core reset");
+    if (!status[0]) fail("commit during core reset: COMMIT_BUSY reads 0");
+
+    // the request and the picture start wait from the first cycle after the reset
+    first_row_free = 1'b1;
+    config_done = 1'b0;
+    segment++;
+    traffic_on = 1'b1;
+    fork
+      configure_pictures();
+    join_none
+    wait (core_rst_n);
+    rise = cycle;
+    expect_initial_credits(1);
+    while (pics_started == 0) @(posedge core_clk);
+    if (accept_cycle[0].size() > 0 && accept_cycle[0][0] <= pic_start_cycle[0])
+      fail("request accepted before the first picture start after core reset");
+    if (present_cycle[0].size() == 0 || present_cycle[0][0] > rise + 1)
+      fail("request not presented in the first cycle after core reset");
+    $display("resets: picture start taken %0d cycles after core reset, request waited for it",
+             pic_start_cycle[0] - rise);
+    finish_segment("resets: core reset in mid-traffic", 60000);
+    first_row_free = 1'b0;
+
+    // hresetn right after each of two commits, and in mid-traffic
+    clear_segment();
+    add_config(make_config(3, 48, 32, 32768, 32768), 1'b1, seed + 2);
+    add_config(make_config(3, 48, 32, 43691, 43691, -4, 6, 5, -7), 1'b1, seed + 3);
+    hreset_after_commit[0] = 1'b1;
+    hreset_after_commit[1] = 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      add_base_picture(p, 1'b1);
+      add_picture_requests(p, make_style(1'b1, 1'b0, 1'b0, 1'b0));
+    end
+    start_segment();
+    while (!config_done) @(posedge core_clk);
+    ahb_acquire();
+    fabric_reset(2);
+    first_cycle_access();
+    ahb_release();
+    $display("resets: hresetn at beat %0d of el0 and %0d of el1", beats_checked[0], beats_checked[1]);
+    finish_segment("resets: hresetn after commits and in mid-traffic", 60000);
+
+    // both resets together at minimum length in mid-traffic
+    clear_segment();
+    add_config(make_config(2, 48, 32, 32768, 32768), 1'b1, seed + 4);
+    add_base_picture(0, 1'b0);
+    add_picture_requests(0, make_style(1'b0, 1'b0, 1'b0, 1'b0));
+    start_segment();
+    while (beats_checked[1] < 60 || !config_done) @(posedge core_clk);
+    ahb_acquire();
+    fork
+      core_reset(16, 0.83);
+      fabric_reset(2);
+    join
+    ahb_release();
+    expect_initial_credits();
+    small_picture(config_1p5x, 1'b1, seed + 5);
+    run_segment("resets: both resets together", 20000);
+
+    // core reset alone at minimum length in mid-traffic
+    clear_segment();
+    add_config(make_config(3, 48, 32, 43691, 43691), 1'b1, seed + 6);
+    add_base_picture(0, 1'b1);
+    add_picture_requests(0, make_style(1'b0, 1'b1, 1'b0, 1'b0));
+    start_segment();
+    while (beats_checked[0] < 30 || !config_done) @(posedge core_clk);
+    core_reset(16, 0.05);
+    expect_initial_credits();
+    small_picture(config_2x, 1'b1, seed + 6);
+    run_segment("resets: core reset alone at minimum length", 20000);
+
+    // length of one commit handshake, in hclk cycles
+    small_picture(config_2x, 1'b0, seed + 7);
+    ahb_ops.delete();
+    for (int i = 0; i < 5; i++) ahb_queue(1'b1, config_words[i][43:32], config_words[i][31:0]);
+    ahb_queue(1'b1, REG_CTRL, 32'h3);
+    ahb_execute();
+    handshake = ahb_ops[5].waits + 1;
+    $display("resets: a commit stalls the next write for %0d hclk cycles", handshake - 1);
+    run_segment("resets: handshake length", 20000);
+
+    // start each reset in every cycle of one commit handshake
+    for (int kind = 0; kind < 3; kind++) begin
+      int points = kind == 0 ? 4 * handshake + 6 : handshake + 3;
+      for (int offset = 0; offset < points; offset++)
+        sweep_point(kind, offset, handshake);
+      $display("resets: %s started in each of %0d cycles from a COMMIT write",
+               kind == 0 ? "core_rst_n" : kind == 1 ? "hresetn" : "both resets", points);
+    end
+  endtask
+
+  // one reset started a given number of cycles after a COMMIT write
+  task automatic sweep_point(int kind, int offset, int handshake);
+    config_t swept = (offset % 2) ? config_2x : config_1p5x;
+    config_t after = (offset % 2) ? config_1p5x : config_2x;
+    bit late = kind == 1 && offset > handshake;
+    string label = $sformatf("resets: %s at %0d", kind == 0 ? "core_rst_n" : kind == 1 ? "hresetn" : "both",
+                             offset);
+
+    swept.enable = 1 + offset % 3;
+    small_picture(swept, 1'b0, seed + 100 + offset);
+    ahb_acquire();
+    ahb_ops.delete();
+    for (int i = 0; i < 5; i++) ahb_queue(1'b1, config_words[i][43:32], config_words[i][31:0]);
+    hclk_step();
+    ahb_run();
+    fork
+      if (kind != 1) begin
+        repeat (offset) @(posedge core_clk);
+        core_reset(16, 0.11 + 0.07 * (offset % 11));
+      end
+      if (kind != 0) begin
+        repeat (kind == 2 ? offset / 4 : offset) hclk_step();
+        fabric_reset(2);
+      end
+    join
+    ahb_release();
+
+    // a commit that the reset may have cut is written again, with other values
+    if (kind != 1) expect_initial_credits();
+    if (!late) begin
+      after.enable = 1 + (offset + 1) % 3;
+      small_picture(after, 1'b1, seed + 200 + offset);
+    end
+    run_segment(label, 20000);
+  endtask
+
+  // random legal traffic
+  task automatic test_random();
+    int pictures = 2 + seed % 2;
+    clear_segment();
+    for (int p = 0; p < pictures; p++) begin
+      config_t cfg;
+      cfg.enable = random_range(rng, 0, 5) == 0 ? random_range(rng, 1, 2) : 3;
+      cfg.width = 2 * random_range(rng, 24, 56);
+      cfg.height = 2 * random_range(rng, 16, 40);
+      cfg.scale_x = random_percent(rng, 30) ? (random_percent(rng, 50) ? 32768 : 43691)
+                                            : random_range(rng, 32768, 43691);
+      cfg.scale_y = random_percent(rng, 30) ? cfg.scale_x : random_range(rng, 32768, 43691);
+      cfg.luma_x = random_range(rng, -128, 127);
+      cfg.luma_y = random_range(rng, -128, 127);
+      cfg.chroma_x = random_range(rng, -128, 127);
+      cfg.chroma_y = random_range(rng, -128, 127);
+      add_config(cfg, 1'b1, seed * 16 + p);
+      add_base_picture(p, random_percent(rng, 50));
+      add_picture_requests(p, make_style(random_percent(rng, 30), random_percent(rng, 70),
+                                         random_percent(rng, 50), random_percent(rng, 30), 3));
+      $display("random: picture %0d %0dx%0d scale %0d/%0d offsets %0d %0d %0d %0d cores %0d", p,
+               cfg.width, cfg.height, cfg.scale_x, cfg.scale_y, cfg.luma_x, cfg.luma_y,
+               cfg.chroma_x, cfg.chroma_y, cfg.enable);
+    end
+    for (int c = 0; c < 2; c++) begin
+      ready_pct[c] = random_range(rng, 60, 100);
+      request_gap_pct[c] = random_range(rng, 0, 20);
+    end
+    base_gap_pct = random_range(rng, 0, 20);
+    run_segment("random", 400000);
+  endtask
+
+  // band rule: 16x8 luma requests at 1.5x, and rows kept for a block whose stream stopped
+  task automatic test_bands();
+    if (case_list != "") test_cases(1'b0);
+
+    for (int enable = 3; enable >= 1; enable -= 2) begin
+      clear_segment();
+      add_config(make_config(enable, 64, 96, 43691, 43691, 0, 4, 0, 2), 1'b1, seed + enable);
+      add_base_picture(0, 1'b0);
+      add_picture_requests(0, make_style(1'b1, 1'b0, 1'b0, 1'b1));
+      run_segment($sformatf("bands: 16x8 luma at 1.5x, cores %0d", enable), 200000);
+    end
+
+    // the stopped block must still read its own rows after the base has moved on
+    clear_segment();
+    add_config(make_config(1, 64, 96, 32768, 32768), 1'b1, seed + 7);
+    add_base_picture(0, 1'b0);
+    add_request(0, make_request(0, 0, 16, 16, 0), 0);
+    add_request(0, make_request(16, 64, 16, 16, 0), 0);
+    add_request(0, make_request(0, 80, 16, 16, 0, 1), 0);
+    sink_hold[0] = 1'b1;
+    start_segment();
+    repeat (3000) @(posedge core_clk);
+    $display("bands: el0 stopped for 3000 cycles; base at beat %0d of %0d, %0d luma rows sent", base_pos,
+             base_beats.size(), luma_started);
+    sink_hold[0] = 1'b0;
+    finish_segment("bands: rows held for a stopped block", 40000);
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_list));
+    void'($value$plusargs("seed=%d", seed));
+    rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (rng == 0) rng = 1;
+    if (test_name == "workload" && case_list == "") case_list = "workload";
+    $display("test %s, cases '%s', seed %0d, core_clk %0.5f ns", test_name, case_list, seed, core_period);
+    power_up();
+
+    case (test_name)
+      "workload": test_cases(1'b1);
+      "cases": test_cases(1'b0);
+      "pictures": test_cases(1'b0);
+      "stalls": test_stalls();
+      "errors": test_errors();
+      "ahb": test_ahb();
+      "resets": test_resets();
+      "bands": test_bands();
+      "random": test_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    $display("test %s: %0d core cycles", test_name, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
