@@ -62,7 +62,7 @@ module ilr_cdc
   end
 
   // send a stored commit once both ends are out of reset
-  assign launch = stored && (settle == 3'd0) && !core_rst_hclk;
+  assign launch = stored && (settle == 3'd0) && !core_rst_hclk && !hrst;
 
   always_ff @(posedge hclk) begin
     if (hrst) begin
