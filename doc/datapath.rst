@@ -131,6 +131,11 @@ and ``beat.last`` are registers of this module.
 ilr_linebuf
 ~~~~~~~~~~~
 
+Parameter ``LANES``. The second word of a row only ever contributes its first
+``LANES + 6`` samples to a lane window, because ``c0 mod 24`` is at most 23 and
+the windows of all lanes span at most ``LANES + 7`` columns from ``c0``. The
+second-word buses are that wide (100 bits at four lanes).
+
 .. list-table::
    :header-rows: 1
    :widths: 20 6 18 56
@@ -167,17 +172,20 @@ ilr_linebuf
      - out
      - 1
      - Combinational, low when ``wr_bank`` is read at the next edge
-   * - ``rd_north_first``, ``rd_north_second``
+   * - ``rd_north_first``, ``rd_south_first``
      - out
      - 240 each
-     - OR of the gated first and second words of banks 0 to 4
-   * - ``rd_south_first``, ``rd_south_second``
+     - OR of the gated first words of banks 0 to 4 and 5 to 9
+   * - ``rd_north_second``, ``rd_south_second``
      - out
-     - 240 each
-     - OR of the gated first and second words of banks 5 to 9
+     - ``(LANES+6)*10`` each
+     - OR of the gated second words (samples 0 to ``LANES + 5``) of banks 0
+       to 4 and 5 to 9
 
 ilr_bank
 ~~~~~~~~
+
+Parameter ``SECOND_SAMPLES`` (``LANES + 6``, set by ``ilr_linebuf``).
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +221,9 @@ ilr_bank
      - ``rd_out[239:0]`` while the first-word select is set, else zero
    * - ``second_data``
      - out
-     - 240
-     - ``rd_out[239:0]`` while the second-word select is set, else zero
+     - ``SECOND_SAMPLES*10``
+     - The first ``SECOND_SAMPLES`` samples of ``rd_out`` while the
+       second-word select is set, else zero
 
 ilr_aligner
 ~~~~~~~~~~~
@@ -235,7 +244,7 @@ Parameter ``LANES``.
      - First-word buses from the line buffer
    * - ``rd_north_second``, ``rd_south_second``
      - in
-     - 240 each
+     - ``(LANES+6)*10`` each
      - Second-word buses from the line buffer
    * - ``align_read``, ``align_shift``, ``align_index``
      - in
