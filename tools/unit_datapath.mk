@@ -8,11 +8,17 @@ UNIT_SIM = poppy sim --seed $(SEED)
 
 UNIT_COMMON := rtl/ilr_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.sv rtl/ilr_icg.sv
 UNIT_LANE := $(UNIT_COMMON) rtl/ilr_lane.sv tests/unit/ilr_lane_tb.sv
+UNIT_WALK := $(UNIT_COMMON) tb/fakeram7_256x256.sv rtl/ilr_bank.sv rtl/ilr_linebuf.sv rtl/ilr_aligner.sv \
+    rtl/ilr_posgen.sv rtl/ilr_lane.sv tests/unit/ilr_walk_tb.sv
 
-.PHONY: unit-datapath unit-lane
+.PHONY: unit-datapath unit-lane unit-walk
 
-unit-datapath: unit-lane
+unit-datapath: unit-lane unit-walk
 
 unit-lane:
 	mkdir -p $(UNIT_BUILD)/lane
 	cd $(UNIT_BUILD)/lane && $(UNIT_SIM) $(addprefix $(CURDIR)/,$(UNIT_LANE)) --top ilr_lane_tb
+
+unit-walk:
+	mkdir -p $(UNIT_BUILD)/walk
+	cd $(UNIT_BUILD)/walk && $(UNIT_SIM) $(addprefix $(CURDIR)/,$(UNIT_WALK)) --top ilr_walk_tb
