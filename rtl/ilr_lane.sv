@@ -147,6 +147,28 @@ module ilr_lane
     return NEG_BITS'(weight);
   endfunction
 
+  // Tabulate the digits and weights of all 32 phases at elaboration, so that
+  // a phase selects them through a small table rather than through the
+  // recoding and the weight sum
+  typedef struct packed {
+    digits_t             digits;
+    logic [NEG_BITS-1:0] weight;
+  } coef_t;
+
+  typedef coef_t [31:0] coef_table_t;
+
+  function automatic coef_table_t coefficient_table();
+    coef_table_t table_value;
+
+    for (int index = 0; index < 32; index++) begin
+      table_value[index].digits = booth_digits(4'(index), index >= 16);
+      table_value[index].weight = negative_weight(table_value[index].digits.neg, table_value[index].digits.minus);
+    end
+    return table_value;
+  endfunction
+
+  localparam coef_table_t COEF_TABLE = coefficient_table();
+
   // Pick the digit's multiple of a tap value, inverted when negative
   function automatic logic [INTER_BITS:0] booth_select(input logic one, input logic two, input logic neg,
                                                        input logic [INTER_BITS:0] value);
@@ -169,11 +191,9 @@ module ilr_lane
   digits_t                        st09_hdigit;
   logic [2*NEG_BITS-1:0]          st09_hconst;
   logic                           hcoef_clk;
-  digits_t                        hload_digit;
-  logic [NEG_BITS-1:0]            hload_weight;
+  coef_t                          hload_coef;
 
-  assign hload_digit = booth_digits(hphase, hchroma);
-  assign hload_weight = negative_weight(hload_digit.neg, hload_digit.minus);
+  assign hload_coef = COEF_TABLE[{hchroma, hphase}];
 
   ilr_icg u_gate_hcoef (
     .clk     (clk),
@@ -183,8 +203,8 @@ module ilr_lane
   );
 
   always_ff @(posedge hcoef_clk) begin
-    st09_hdigit <= hload_digit;
-    st09_hconst <= {-hload_weight, hload_weight};
+    st09_hdigit <= hload_coef.digits;
+    st09_hconst <= {-hload_coef.weight, hload_coef.weight};
   end
 
   // Build the horizontal rows. A row holds the selected multiple, and the
@@ -285,13 +305,13 @@ module ilr_lane
     .gclk    (vcoef_clk)
   );
 
-  digits_t                        rload_digit;
+  coef_t                          rload_coef;
 
-  assign rload_digit = booth_digits(rphase, rchroma);
+  assign rload_coef = COEF_TABLE[{rchroma, rphase}];
 
   always_ff @(posedge vcoef_clk) begin
-    st18_vdigit <= rload_digit;
-    st18_vconst <= negative_weight(rload_digit.neg, rload_digit.minus);
+    st18_vdigit <= rload_coef.digits;
+    st18_vconst <= rload_coef.weight;
     st18_chroma <= rchroma;
     st18_active <= 3'(LANE) < rlanes;
   end
