@@ -59,13 +59,35 @@ module ilr_posgen
 
   assign walk_chroma = walk.plane == PLANE_CB || walk.plane == PLANE_CR;
 
+  // Word index and offset of a column in its row
+  function automatic logic [11:0] divide_24(input logic [10:0] column);
+    logic [7:0] eighth;
+
+    eighth = column[10:3];
+    return {7'(eighth / 8'd3), 2'(eighth % 8'd3), column[2:0]};
+  endfunction
+
+  // Physical row of a picture row. A row number splits into 64s and a rest,
+  // and 64 is one more than a multiple of both 21 and 9, so the parts are
+  // added before the remainder is taken.
+  function automatic logic [4:0] physical_row(input logic [10:0] row, input logic [4:0] base, input logic chroma);
+    logic [6:0] folded;
+
+    folded = 7'(row[10:6]) + 7'(row[5:0]) + 7'(base);
+    return chroma ? 5'(folded % 7'd9) : 5'(folded % 7'd21);
+  endfunction
+
   // Multiply at edge 2. The rounding term, the offset and the step back to
   // the first window column (3) or row (3 luma, 1 chroma) are added in the
-  // same tree, so that the reference sits in the upper bits.
+  // same tree, so that the reference sits in the upper bits. The clamp
+  // values of the last column and row are prepared beside it.
   logic signed [POS_BITS-1:0] column_offset;
   logic signed [POS_BITS-1:0] row_offset;
   logic signed [POS_BITS-1:0] column_pos;
   logic signed [POS_BITS-1:0] row_pos;
+  logic [10:0]                last_column;
+  logic [11:0]                last_split;
+  logic [4:0]                 bottom_row;
   logic                       product_clk;
 
   assign column_offset = POS_BITS'(2048) + POS_BITS'($signed(walk.off_x) * 4096) - POS_BITS'(3 * 65536);
@@ -82,6 +104,9 @@ module ilr_posgen
   always_ff @(posedge product_clk) begin
     column_pos <= POS_BITS'(walk.x) * POS_BITS'(walk.scale_x) + column_offset;
     row_pos <= POS_BITS'(walk.y) * POS_BITS'(walk.scale_y) + row_offset;
+    last_column <= walk.plane_width - 11'd1;
+    last_split <= divide_24(walk.plane_width - 11'd1);
+    bottom_row <= physical_row(walk.plane_height - 11'd1, walk.row_base, walk_chroma);
   end
 
   // Lane columns at edge 3: column x + i is i steps of scale_x further
@@ -97,22 +122,13 @@ module ilr_posgen
   end
 
   // First window column c0, clamped into the plane, and its word and offset
-  function automatic logic [11:0] divide_24(input logic [10:0] column);
-    logic [7:0] eighth;
-
-    eighth = column[10:3];
-    return {7'(eighth / 8'd3), 2'(eighth % 8'd3), column[2:0]};
-  endfunction
-
   logic [REF_BITS-1:0] first_column;
-  logic [10:0]         last_column;
   logic [10:0]         column_clamped;
   logic [11:0]         column_split;
   logic                column_left;
   logic                column_right;
 
   assign first_column = column_pos[POS_BITS-1:16];
-  assign last_column = walk.plane_width - 11'd1;
   assign column_left = first_column[REF_BITS-1];
   assign column_right = !column_left && first_column >= REF_BITS'(walk.plane_width);
 
@@ -122,22 +138,14 @@ module ilr_posgen
       column_split = '0;
     end else if (column_right) begin
       column_clamped = last_column;
-      column_split = divide_24(last_column);
+      column_split = last_split;
     end else begin
       column_clamped = first_column[10:0];
       column_split = divide_24(first_column[10:0]);
     end
   end
 
-  // First window row T0, clamped, and its physical row in the buffer. A row
-  // number splits into 64s and a rest, and 64 is one more than a multiple of
-  // both 21 and 9, so the parts are added before the remainder is taken.
-  function automatic logic [4:0] physical_row(input logic [10:0] row, input logic [4:0] base, input logic chroma);
-    logic [6:0] folded;
-
-    folded = 7'(row[10:6]) + 7'(row[5:0]) + 7'(base);
-    return chroma ? 5'(folded % 7'd9) : 5'(folded % 7'd21);
-  endfunction
+  // First window row T0, clamped, and its physical row in the buffer
 
   logic [REF_BITS-1:0] first_row;
   logic [4:0]          row_start;
@@ -152,7 +160,7 @@ module ilr_posgen
     if (row_above) begin
       row_start = walk.row_base;
     end else if (row_below) begin
-      row_start = physical_row(walk.plane_height - 11'd1, walk.row_base, walk_chroma);
+      row_start = bottom_row;
     end else begin
       row_start = physical_row(first_row[10:0], walk.row_base, walk_chroma);
     end
@@ -323,7 +331,7 @@ module ilr_posgen
     assign start_limited[lane] = start < -REF_BITS'(8) ? -5'sd8 : (start > REF_BITS'(11) ? 5'sd11 : start[4:0]);
   end
 
-  assign room = walk.plane_width - 11'd1 - column_q;
+  assign room = last_column - column_q;
 
   ilr_icg u_gate_offset (
     .clk     (clk),

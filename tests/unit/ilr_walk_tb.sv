@@ -1,10 +1,11 @@
 // Walk datapath unit testbench
 
-module ilr_walk_tb;
+module ilr_walk_tb #(
+  parameter int LANES = 4
+);
 
   import ilr_pkg::*;
 
-  localparam int LANES = 4;
   localparam int MAX_WIDTH = 1920;
 
   // Rec. ITU-T H.265, Annex H, luma and chroma upsampling filter coefficients
@@ -521,6 +522,7 @@ module ilr_walk_tb;
     end
     #3;
     rst = 1'b0;
+    $display("walk: %0d lanes", LANES);
 
     // top of the picture, 2x, no offsets
     scenario("2x top", 64, 40, 32768, 0, 0, 0, 0, 0, 0, 40);
