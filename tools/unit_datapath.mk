@@ -21,4 +21,5 @@ unit-lane:
 
 unit-walk:
 	mkdir -p $(UNIT_BUILD)/walk
-	cd $(UNIT_BUILD)/walk && $(UNIT_SIM) $(addprefix $(CURDIR)/,$(UNIT_WALK)) --top ilr_walk_tb
+	cd $(UNIT_BUILD)/walk && $(UNIT_SIM) $(addprefix $(CURDIR)/,$(UNIT_WALK)) --top ilr_walk_tb -G LANES=4
+	cd $(UNIT_BUILD)/walk && $(UNIT_SIM) $(addprefix $(CURDIR)/,$(UNIT_WALK)) --top ilr_walk_tb -G LANES=3
