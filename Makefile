@@ -1,0 +1,123 @@
+# Resampler build
+
+include tools/tools.mk
+
+TOP := ilr
+BUILD := build/flow
+THREADS ?= 8
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+
+# Sources, as the design description lists them
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+
+# Slow corner, LVT and SLVT, the macro's view last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIB_FILES := $(foreach vt,LVT SLVT,\
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram7_256x256.lib
+
+# Cells left out: the smallest drives, flip-flops without a scan twin or with
+# an asynchronous control, latches, and the scan flops and clock gates that
+# only the scan swap and the RTL place
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
+
+FUNC_SDC := constraints/func.sdc
+LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB_FILES)" \
+    SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) HOOK_DIR=$(HOOK_DIR) DONT_USE="$(DONT_USE)"
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
+
+.PHONY: all synth floorplan place cts route finish gds views signoff eqcheck early check-floorplan \
+        check-slices check-slvt test-checks picture clean FORCE
+all: place
+
+# Redo a stage only when the content of its inputs changes: the stamp holds a
+# hash of the inputs and the settings given, and is rewritten only when it differs.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ printf '%s\n' $(2); cat $(sort $(filter-out FORCE,$^)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Synthesis
+synth: $(BUILD)/synth/$(TOP).v
+	$(PYTHON) scripts/check_slvt.py --units $<
+
+$(BUILD)/synth.stamp: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) tools/tools.mk FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
+	$(call stamp,"$(LIB_FILES)" "$(DONT_USE)" "$(RTL_FILES)")
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth.stamp
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	env SYNTH_DIR=$(BUILD)/synth THREADS=$(THREADS) LIB_FILES="$(LIB_FILES)" DONT_USE="$(DONT_USE)" \
+	    TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SIGNOFF_DIR=$(SIGNOFF_DIR) SDC_FILE=$(FUNC_SDC) \
+	    $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(BUILD)/synth/synth.log
+
+# Layout stages, each from the checkpoint before it
+define layout_stage
+$(BUILD)/$(1).stamp: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FUNC_SDC) $(4) FORCE
+	$$(call stamp,"$(LIB_FILES)" "$(DONT_USE)")
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	@echo "$(1)"; $$(LAYOUT_ENV) NETLIST=$(BUILD)/synth/$(TOP).v $$(LAYOUT) $$(LAYOUT_LOG) $(BUILD)/logs/$(1).log flow/$(3).tcl \
+	    > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+	@grep -E "^(outline|middle|lane|placed|scan|slices|power|[1-7]_)" $(BUILD)/logs/$(1).log || true
+endef
+
+$(shell mkdir -p $(BUILD)/logs)
+$(eval $(call layout_stage,1_floorplan,$(BUILD)/synth/$(TOP).v,floorplan,flow/pin_order.cfg))
+$(eval $(call layout_stage,2_scan,$(BUILD)/1_floorplan.odb,scan_swap,))
+$(eval $(call layout_stage,3_power,$(BUILD)/2_scan.odb,power,))
+$(eval $(call layout_stage,4_slices,$(BUILD)/3_power.odb,slices,))
+$(eval $(call layout_stage,5_global,$(BUILD)/4_slices.odb,global_place,))
+$(eval $(call layout_stage,6_stitch,$(BUILD)/5_global.odb,scan_stitch,))
+$(eval $(call layout_stage,7_placed,$(BUILD)/6_stitch.odb,detail_place,))
+
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/7_placed.odb check-floorplan check-slices check-slvt
+
+# Later stages
+cts route finish gds views signoff:
+	@echo "$@: this stage is not built yet"; exit 1
+
+# Checks of the placed design
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+
+check-floorplan: $(BUILD)/7_placed.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/7_placed.def --settings flow/settings.tcl \
+	    --regions $(BUILD)/floorplan.tcl --pin-order flow/pin_order.cfg --lef $(LEF_FILES)
+
+check-slices: $(BUILD)/7_placed.odb
+	$(PYTHON) scripts/check_slices.py --def $(BUILD)/7_placed.def --slots $(BUILD)/slices.tsv --lef $(LEF_FILES)
+
+check-slvt: $(BUILD)/7_placed.odb
+	$(PYTHON) scripts/check_slvt.py --def $(BUILD)/7_placed.def
+
+test-checks:
+	$(PYTHON) tests/flow/run_bad_inputs.py
+
+# Equivalence of the last netlist of the flow with the RTL
+eqcheck: $(BUILD)/7_placed.odb
+	$(call run_equivalence,$(BUILD)/7_placed.odb)
+
+# Early sign-off on the placed design
+early: $(BUILD)/7_placed.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/7_placed.def --out build/signoff-early
+
+# Picture of the placed design
+picture: doc/layout_placed.png
+doc/layout_placed.png: $(BUILD)/7_placed.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/7_placed.def IMAGE=$@ LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

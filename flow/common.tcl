@@ -1,0 +1,70 @@
+# Shared steps of the layout stages
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+proc read_kit {} {
+    global platform_dir tech_lef cell_lefs macro_lefs lib_files
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib $lib_files {
+        read_liberty $lib
+    }
+}
+
+# Read the constraints and stop on any command that matched nothing, so that a
+# renamed register or port cannot silently drop a constraint.
+proc read_constraints {sdc} {
+    with_output_to_variable log { read_sdc $sdc }
+    puts -nonewline $log
+    set misses [regexp -all -line -inline {^.*(not found|does nothing).*$} $log]
+    if {[llength $misses]} {
+        error "constraints in $sdc match nothing:\n[join $misses \n]"
+    }
+}
+
+proc set_wire_values {} {
+    global platform_dir
+    source [file join $platform_dir setRC.tcl]
+}
+
+proc open_stage {name} {
+    global flow_dir sdc_file
+    read_kit
+    read_db [file join $flow_dir $name.odb]
+    read_constraints $sdc_file
+    set_wire_values
+}
+
+proc save_stage {name} {
+    global flow_dir
+    write_db [file join $flow_dir $name.odb]
+    write_def [file join $flow_dir $name.def]
+}
+
+proc report_stage {name} {
+    global flow_dir
+    set report [file join $flow_dir reports $name.rpt]
+    file mkdir [file dirname $report]
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $report
+    report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+    report_tns -digits 1 >> $report
+    report_wns -digits 1 >> $report
+    report_worst_slack -max -digits 1 >> $report
+    report_worst_slack -min -digits 1 >> $report
+    report_design_area >> $report
+    puts "$name: worst setup slack [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
+}
+
+# Run a stage's own hook, if the tools provide one
+proc run_hook {name} {
+    global hook_dir
+    if {$hook_dir ne ""} {
+        set hook [file join $hook_dir $name.tcl]
+        if {[file exists $hook]} {
+            source $hook
+        }
+    }
+}

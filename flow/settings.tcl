@@ -1,0 +1,64 @@
+# Layout settings by stage
+
+# Design, kit and run
+set design ilr
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set lib_files $::env(LIB_FILES)
+set sdc_file $::env(SDC_FILE)
+set threads $::env(THREADS)
+set hook_dir [expr {[info exists ::env(HOOK_DIR)] ? $::env(HOOK_DIR) : ""}]
+set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set cell_lefs [list [file join $platform_dir lef asap7sc7p5t_28_L_1x_220121a.lef] \
+                    [file join $platform_dir lef asap7sc7p5t_28_SL_1x_220121a.lef]]
+set macro_lefs [list [file join $platform_dir lef fakeram7_256x256.lef]]
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Floorplan
+set utilization 0.54
+set aspect_ratio 1.3
+set macro_master fakeram7_256x256
+set bank_pattern {u_linebuf.u_bank_([0-9]+).u_ram}
+set banks_per_row 5
+set macro_channel 18.0
+set macro_halo 1.0
+set min_row_length 14.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+set pin_order_file [file join [file dirname [info script]] pin_order.cfg]
+set pin_length 0.4
+set lane_count 4
+set lane_share 0.25
+set strip_width 20.0
+set corner_height 20.0
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m8_width 1.6
+set m8_pitch 20.0
+set m9_width 1.6
+set m9_pitch 40.0
+set bump_pitch 40.0
+
+# Slice placement
+set slice_gap 2
+set slice_file [file join $flow_dir slices.tsv]
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set place_seed 1
+
+# Scan
+set scan_chains 16
+set fabric_chain 15
+set scan_cell_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+                   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+                   DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL}
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_fanout 24
