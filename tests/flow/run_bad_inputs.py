@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Each layout check, run on a bad input, must fail and say why."""
+
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+LEFS = [os.path.join(PLATFORM, "lef", name) for name in (
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x256.lef")]
+
+
+def case(path):
+    return os.path.join(HERE, path)
+
+
+CASES = [
+    ("SLVT share over the limit",
+     ["check_slvt.py", "--def", case("bad_cells.def")],
+     ["SLVT (50.0%, limit 28%)", "FAIL"]),
+    ("slice register moved, register unfixed, lane cell outside its slice",
+     ["check_slices.py", "--def", case("bad_slices.def"), "--slots", case("bad_slices.tsv"), "--lef"] + LEFS,
+     ["stands at", "not FIXED", "u_lane_0.sum_0 lies outside lane_0", "FAIL"]),
+    ("square outline, turned macro, keep-out, pin on the wrong edge, no chains",
+     ["check_floorplan.py", "--def", case("bad_floorplan.def"), "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
+      "--regions", case("bad_regions.tcl"), "--pin-order", case("bad_pin_order.cfg"), "--lef"] + LEFS,
+     ["is not 1.3:1", "stands S, not N or FN", "lies in a macro keep-out", "row ROW_0 is 5.40 um long",
+      "port bl_tvalid is not on the middle of the west edge", "chain 0 does not run", "FAIL"]),
+]
+
+
+def main():
+    failures = 0
+    for title, command, expected in CASES:
+        print(f"test-checks: {title}")
+        result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", command[0])] + command[1:],
+                                capture_output=True, text=True)
+        missing = [text for text in expected if text not in result.stdout]
+        if result.returncode == 0 or missing:
+            print(result.stdout)
+            print(f"test-checks: the check should have failed with {missing or 'a non-zero exit'}")
+            failures += 1
+        else:
+            print(f"test-checks: failed as expected ({result.stdout.strip().splitlines()[-1]})")
+    print("test-checks: pass" if not failures else f"test-checks: {failures} cases did not fail as expected")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
