@@ -30,6 +30,7 @@ define run_equivalence
 	    "verilog_design1_top: '$(TOP)'" \
 	    "verilog_design2_top: '$(TOP)'" \
 	    "liberty_files: [$(subst $() ,$(comma) ,$(strip $(LIB_FILES)))]" \
+	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
 	    "clock: [core_clk, hclk]" \
