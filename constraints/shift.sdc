@@ -8,6 +8,13 @@ create_clock -name hclk -period $shift_period [get_ports hclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# On-chip variation, and a wider one on the line buffer macros, whose only
+# timing view is typical
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+
 # Shift through every chain
 set_case_analysis 1 [get_ports scan_en]
 
