@@ -112,10 +112,13 @@ eqcheck: $(BUILD)/7_placed.odb
 early: $(BUILD)/7_placed.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/7_placed.def --out build/signoff-early
 
-# Picture of the placed design
+# Picture of the placed design: drawn large enough for the cells to show,
+# then scaled down to a modest file
 picture: doc/layout_placed.png
 doc/layout_placed.png: $(BUILD)/7_placed.odb flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/7_placed.def IMAGE=$@ LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/7_placed.def IMAGE=$(BUILD)/layout_placed_full.png WIDTH=2400 \
+	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	convert $(BUILD)/layout_placed_full.png -resize 1100x -colors 64 $@
 
 clean:
 	rm -rf $(BUILD)

@@ -6,7 +6,7 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(DEF_FILE)
 
 # Show cells, macros, pins and fences without the supply wires and tracks
-set options [list {Nets/Power false} {Nets/Ground false} {Tracks/Pref false} [list "Tracks/Non Pref" false] {Misc/Regions true} [list "Heat Maps/Placement Density" true]]
+set options [list {Nets/Power false} {Nets/Ground false} {Tracks/Pref false} [list "Tracks/Non Pref" false] {Misc/Regions true}]
 set arguments {}
 foreach option $options {
     lappend arguments -display_option $option
