@@ -27,20 +27,14 @@ module ilr_cdc
   input  logic [3:0] err_flags
 );
 
-  // Wait this many cycles after the fabric reset before the first launch,
-  // because the acknowledge of the cleared toggle can still be on its way.
-  localparam logic [2:0] SETTLE_CYCLES = 3'd4;
-
   logic       shadow_clk;
   cfg_t       shadow_cfg;
   logic [1:0] shadow_flags;
   logic       request;
   logic       stored;
   logic       sent;
-  logic [2:0] settle;
   logic       launch;
   logic       ack_sync;
-  logic       ack_late;
   logic       pending_sync;
 
   logic       request_sync;
@@ -62,7 +56,7 @@ module ilr_cdc
   end
 
   // send a stored commit once both ends are out of reset
-  assign launch = stored && (settle == 3'd0) && !core_rst_hclk && !hrst;
+  assign launch = stored && !core_rst_hclk && !hrst;
 
   always_ff @(posedge hclk) begin
     if (hrst) begin
@@ -82,14 +76,6 @@ module ilr_cdc
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (hrst_delayed) begin
-      settle <= SETTLE_CYCLES;
-    end else if (settle != 3'd0) begin
-      settle <= settle - 3'd1;
-    end
-  end
-
   // acknowledge and status from the core domain
   ilr_sync #(.WIDTH(6)) u_sync_status (
     .clk (hclk),
@@ -97,22 +83,19 @@ module ilr_cdc
     .q   ({ack_sync, pending_sync, status_errors})
   );
 
-  // Take the acknowledge one cycle later than the pending flag that crosses
-  // beside it, so that COMMIT_BUSY does not drop between the two.
-  always_ff @(posedge hclk) begin
-    ack_late <= ack_sync;
-  end
-
   always_ff @(posedge hclk) begin
     if (hrst) begin
       sent <= 1'b0;
     end else if (launch) begin
       sent <= 1'b1;
-    end else if (ack_late == request) begin
+    end else if (ack_sync == request) begin
       sent <= 1'b0;
     end
   end
 
+  // The pending flag leaves the core domain in the same cycle as the
+  // acknowledge and arrives at most one cycle after it, when sent has just
+  // fallen, so COMMIT_BUSY never drops between the two.
   assign handshake_busy = stored || sent;
   assign status_busy = stored || sent || pending_sync;
 
