@@ -316,8 +316,11 @@ module ilr_config_tb;
         if (!expect_stall && waits != 0) begin
           fail($sformatf("write %0h stalled %0d cycles with no commit in flight", item.addr, waits));
         end
-        if (handshake_busy) begin
-          fail($sformatf("write %0h completed while the handshake was busy", item.addr));
+        if (u_cdc.stored || u_cdc.sent) begin
+          fail($sformatf("write %0h completed before the acknowledge of the commit in flight", item.addr));
+        end
+        if (undelivered_required($realtime)) begin
+          fail($sformatf("write %0h completed before the core took the commit in flight", item.addr));
         end
       end else if (waits != 0) begin
         fail($sformatf("write %0h stalled", item.addr));
@@ -662,6 +665,11 @@ module ilr_config_tb;
       if ($isunknown({hreadyout, hresp, handshake_busy, status_busy, status_errors})) begin
         fail("fabric side output unknown");
       end
+      // an acknowledge must follow the capture of the commit it ends
+      if (u_cdc.sent && !hrst && !u_cdc.launch && (u_cdc.ack_sync == u_cdc.request) && flight_record >= 0
+          && !records[flight_record].delivered && !records[flight_record].lossable) begin
+        fail($sformatf("commit %0d acknowledged before the core captured it", flight_record));
+      end
       if (u_cdc.launch) begin
         if (core_rst_hclk) begin
           fail("commit launched while the core reset is seen");
@@ -708,7 +716,7 @@ module ilr_config_tb;
       if (!sync_model && edges != 3) begin
         fail($sformatf("core reset changed %0.1f ps (%0d edges) after its port", delay, edges));
       end
-      if (sync_model && (edges < 3 || edges > 4)) begin
+      if (sync_model && (edges < 3 || edges > 5)) begin
         fail($sformatf("core reset changed %0d edges after its port", edges));
       end
     end
@@ -946,13 +954,18 @@ module ilr_config_tb;
         fork
           fabric_reset(HRESET_CYCLES);
           begin
-            // first transfer after the reset, queued while it is asserted
+            // first transfers after the reset, queued while it is asserted:
+            // a commit at once, then a write and read-back stalled behind it
             @(negedge hclk);
             @(negedge hclk);
+            if (offset % 2 == 0) begin
+              void'(queue_transfer(1'b1, ADDR_COMMIT, 32'($urandom_range(3, 1))));
+            end
             tag_write = queue_transfer(1'b1, ADDR_SCALE, {16'hA5A5, 16'(unique_count)});
             unique_count++;
             tag_read = queue_transfer(1'b0, ADDR_SCALE, '0);
             void'(queue_transfer(1'b1, ADDR_COMMIT, 32'd1));
+            void'(queue_transfer(1'b0, ADDR_STATUS, '0));
           end
         join
         wait_tag(tag_read);

@@ -1,9 +1,9 @@
 // Synchronizer with random arrival, for unit benches
 
 // Stands in for the two-flop synchronizer. Each change of a bit reaches the
-// first flop after a random delay of up to one core period, which covers a
-// crossing path bounded to that period and a first flop that resolves
-// either way at the edge nearest the change.
+// first flop after a random delay of up to one core period plus 50 ps, which
+// covers a crossing path bounded to one core period and a first flop that
+// resolves either way when the change falls into its setup window.
 module ilr_sync #(
   parameter int WIDTH = 1
 ) (
@@ -15,7 +15,7 @@ module ilr_sync #(
   timeunit 1ps;
   timeprecision 1fs;
 
-  localparam int WINDOW_FS = 841750;
+  localparam int WINDOW_FS = 891750;
 
   logic [WIDTH-1:0] meta_q;
   logic [WIDTH-1:0] sync_q;
