@@ -160,7 +160,9 @@ module ilr_ahb
   end
 
   always_ff @(posedge hclk) begin
-    if (hreadyout_q && transfer && !hwrite) begin
+    if (hrst) begin
+      hrdata_q <= '0;
+    end else if (hreadyout_q && transfer && !hwrite) begin
       hrdata_q <= mapped ? read_value : '0;
     end
   end
