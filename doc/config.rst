@@ -128,9 +128,11 @@ therefore followed without a capture, and no reset value can be copied.
        edge, when the core domain already sees the fabric reset, so the core
        side follows it without a capture. A commit in flight is lost unless
        its toggle has reached the core side before the fabric reset did; it
-       then arrives once. The pending configuration, the sticky errors and
-       the core domain's streams are untouched, so COMMIT_BUSY and the error
-       bits of STATUS can read 1 right after ``hresetn``.
+       then arrives once, and shows in COMMIT_BUSY only when its pending
+       flag has crossed, a few cycles after the reset. The pending
+       configuration, the sticky errors and the core domain's streams are
+       untouched, so COMMIT_BUSY and the error bits of STATUS can read 1
+       right after ``hresetn``.
    * - Both
      - Each acts as above. The order and overlap are free.
 
