@@ -194,8 +194,9 @@ Registers
      - RO
      - 0x494C5204
 
-Unused bits read 0. A transfer with HSIZE other than a word, or to an address
-above 0x18, gets the two-cycle ERROR response and changes nothing. Writes to
+Unused bits read 0. A write with HSIZE other than a word, or any transfer to
+an address above 0x18, gets the two-cycle ERROR response and changes nothing.
+Reads of any size return the whole word; HADDR[1:0] is ignored. Writes to
 STATUS and ID are ignored with OKAY.
 
 A write of COMMIT with bit 0 set sends CTRL, BASE_SIZE, SCALE and OFFSET to
@@ -204,7 +205,8 @@ travel by one handshake. From that write until the handshake's acknowledge
 (a few ``hclk`` cycles), a write to CTRL, BASE_SIZE, SCALE, OFFSET or COMMIT
 is stalled with HREADYOUT low. Reads are never stalled. COMMIT_BUSY reads 1
 from the COMMIT write until a base picture start has taken the configuration,
-plus a few ``hclk`` cycles for the synchronizer.
+plus a few ``hclk`` cycles for the synchronizer. A write with only
+CLEAR_ERRORS set shows COMMIT_BUSY for the few cycles of its handshake.
 
 Requests and output
 -------------------
@@ -325,15 +327,18 @@ Resets
        cleared. While it acts, ``bl_tready``, ``elN_req_ready``,
        ``elN_tvalid`` and the credits are 0. Afterwards the 21 luma and 9
        chroma credits are sent, and requests wait for a commit and a picture
-       start. AHB stays usable; a commit written while the fabric side still
-       sees the core reset is stored (COMMIT_BUSY reads 1) and sent once both
-       ends are out of reset.
+       start. AHB stays usable. A commit that reaches the core side during
+       the reset is dropped; a commit written while the fabric side still
+       sees the core reset is stored (COMMIT_BUSY reads 1) and sent once it
+       sees the reset end.
      - 16 core cycles
    * - ``hresetn``
      - Clears the registers to their reset values and the fabric end of the
-       handshake; a commit in flight is lost. The first transfer whose address
-       phase is in the first cycle after ``hresetn`` rises is served. The core
-       domain is untouched.
+       handshake. A commit in flight is lost unless its toggle had already
+       reached the core side, in which case it arrives once. The first
+       transfer whose address phase is in the first cycle after ``hresetn``
+       rises is served. The core domain is untouched, so STATUS can show
+       COMMIT_BUSY and error bits right after ``hresetn``.
      - 2 ``hclk`` cycles
 
 The resets may be asserted together or apart, in any cycle. A reset of one

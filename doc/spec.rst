@@ -419,18 +419,27 @@ reset value is ever copied.
        cleared. ``bl_tready``, ``elN_req_ready``, ``elN_tvalid`` and the
        credit outputs are 0 while it acts. Afterwards 21 luma and 9 chroma
        credits are granted, and requests wait for a commit and a picture
-       start. The fabric registers keep their values; a commit written while
-       the fabric side still sees the core reset is stored and sent once both
-       ends are out of reset.
-     - 16 core cycles: three for the synchronizer and distribution stage,
-       then three ``hclk`` edges (12 core cycles) so that the fabric side's
-       synchronizer sees the core reset and clears its end of the handshake.
+       start. The fabric registers and the AHB port keep working. A commit
+       whose toggle reaches the core side during the reset is acknowledged
+       without a capture and so dropped; a commit written while the fabric
+       side sees the core reset is stored (COMMIT_BUSY reads 1) and sent once
+       the fabric side sees the reset end.
+     - 16 core cycles: the internal reset then lasts at least 15 cycles
+       (12.6 ns), which spans three ``hclk`` edges, so the fabric side's
+       synchronizer sees it for certain and holds back a commit written
+       during it.
    * - ``hresetn`` alone
-     - Clears the AHB registers and the fabric end of the handshake; a commit
-       in flight is lost. The core domain, its configurations and the streams
-       are untouched.
-     - 2 ``hclk`` cycles, so that the core domain's synchronizer (two core
-       cycles) sees it and clears its end of the handshake.
+     - Clears the AHB registers and the fabric end of the handshake. A commit
+       in flight is lost unless its toggle had reached the core side before
+       the fabric reset did; it then arrives once. The core domain, its
+       configurations, sticky errors and the streams are untouched, so
+       COMMIT_BUSY and the error bits can read 1 right after ``hresetn``.
+     - 2 ``hclk`` cycles: the toggle is cleared at the second reset edge by a
+       registered copy of the reset, which reached the core domain one cycle
+       earlier, so the core side follows the cleared toggle while it still
+       sees the fabric reset and copies nothing.
+
+The details of the handshake are in :doc:`config`.
 
 Scan
 ~~~~
