@@ -44,12 +44,21 @@ set_input_delay {*}$core_edge -min 0 $enhancement_inputs
 set_output_delay {*}$core_edge -max 340 $enhancement_outputs
 set_output_delay {*}$core_edge -min 0 $enhancement_outputs
 
-# Core reset and scan, 40% of the core period
-set core_test_inputs [get_ports {core_rst_n scan_en scan_in[*]}]
-set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_test_inputs
-set_input_delay {*}$core_edge -min 0 $core_test_inputs
-set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+# Core reset and scan, 40% of the period of the chain's clock
+set core_scan_inputs [get_ports {core_rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                                 scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+                                 scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                                  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
+                                  scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_input_delay {*}$fabric_edge -max [expr {0.4 * $fabric_period}] [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fabric_edge -max [expr {0.4 * $fabric_period}] [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[15]}]
 
 # AHB-Lite on the fabric clock
 set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
