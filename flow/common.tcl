@@ -36,6 +36,7 @@ proc open_stage {name} {
     read_db [file join $flow_dir $name.odb]
     read_constraints $sdc_file
     set_wire_values
+    run_hook constraints
 }
 
 proc save_stage {name} {

@@ -7,6 +7,7 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_constraints $sdc_file
 set_wire_values
+run_hook constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
