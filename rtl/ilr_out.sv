@@ -35,8 +35,9 @@ module ilr_out
   logic [4:0]            count;
   logic                  arrive;
   logic                  out_free;
-  logic                  bypass;
-  logic                  push;
+  logic                  store_empty;
+  logic [4:0]            write_next;
+  logic [4:0]            read_next;
   logic                  pop;
   logic                  sent;
 
@@ -72,29 +73,46 @@ module ilr_out
     assign store[entry] = value;
   end
 
-  assign head = store[read_ptr];
+  // read the head entry
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < STORE; entry++) begin
+      if (read_ptr == 5'(entry)) begin
+        head = head | store[entry];
+      end
+    end
+  end
 
   // hand-over to the output register
+  // tready only selects between next states prepared from registers, because
+  // it arrives late in the cycle.
   assign out_free = !tvalid || tready;
-  assign bypass = arrive && out_free && (count == 5'd0);
-  assign push = arrive && !bypass;
-  assign pop = out_free && (count != 5'd0);
+  assign store_empty = count == 5'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
+    end else if (out_free) begin
+      if (arrive && !store_empty) begin
+        write_ptr <= write_next;
+      end
+      if (!store_empty) begin
+        read_ptr <= read_next;
+        count <= count + 5'(arrive) - 5'd1;
+      end
     end else begin
-      if (push) begin
-        write_ptr <= (write_ptr == 5'(STORE - 1)) ? '0 : write_ptr + 5'd1;
+      if (arrive) begin
+        write_ptr <= write_next;
       end
-      if (pop) begin
-        read_ptr <= (read_ptr == 5'(STORE - 1)) ? '0 : read_ptr + 5'd1;
-      end
-      count <= count + 5'(push) - 5'(pop);
+      count <= count + 5'(arrive);
     end
   end
+
+  assign write_next = (write_ptr == 5'(STORE - 1)) ? '0 : write_ptr + 5'd1;
+  assign read_next = (read_ptr == 5'(STORE - 1)) ? '0 : read_ptr + 5'd1;
+  assign pop = out_free && !store_empty;
 
   // output register
   always_ff @(posedge clk) begin
@@ -107,7 +125,7 @@ module ilr_out
 
   always_ff @(posedge clk) begin
     if (out_free && (pop || arrive)) begin
-      out_entry <= pop ? head[ENTRY_BITS-2:0] : incoming[ENTRY_BITS-2:0];
+      out_entry <= store_empty ? incoming[ENTRY_BITS-2:0] : head[ENTRY_BITS-2:0];
     end
   end
 
@@ -116,7 +134,7 @@ module ilr_out
     if (rst) begin
       tlast <= 1'b0;
     end else if (out_free && (pop || arrive)) begin
-      tlast <= pop ? head[ENTRY_BITS-1] : beat.last;
+      tlast <= store_empty ? beat.last : head[ENTRY_BITS-1];
     end
   end
 

@@ -75,7 +75,8 @@ module ilr_req
   logic        s2_valid;
   logic        s2_luma;
   logic        s2_ctx;
-  logic [28:0] s2_product;
+  logic [22:0] s2_low;
+  logic [21:0] s2_high;
   logic signed [9:0] s2_offset;
   logic [10:0] s2_height;
 
@@ -85,7 +86,7 @@ module ilr_req
   logic signed [14:0] s3_row;
   logic [10:0] s3_height;
 
-  logic signed [18:0] position;
+  logic signed [31:0] position;
   logic [10:0] written;
   logic        rows_written;
 
@@ -187,7 +188,7 @@ module ilr_req
 
   assign present = s1_valid;
 
-  // stage 2: product of the last line and the row scale
+  // stage 2: product of the last line and the row scale, in two halves
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
@@ -199,15 +200,18 @@ module ilr_req
   always_ff @(posedge clk) begin
     s2_luma <= s1_luma;
     s2_ctx <= head_ctx;
-    s2_product <= s1_line * s1_scale;
+    s2_low <= s1_line[6:0] * s1_scale;
+    s2_high <= s1_line[12:7] * s1_scale;
     s2_offset <= s1_offset;
     s2_height <= s1_height;
   end
 
   // stage 3: last window row, before clamping
-  // The offset already carries the +4 (luma) or +2 (chroma) rows below the
+  // With P the product, ref + 4 = floor((P + 2048 + 4096 * O) / 65536), where
+  // the offset O already carries the +4 (luma) or +2 (chroma) rows below the
   // reference row, in 1/16 sample.
-  assign position = $signed({2'b00, s2_product[28:12]}) + 19'(s2_product[11]) + 19'(s2_offset);
+  assign position = $signed({3'b000, s2_high, 7'b0000000}) + $signed({9'b000000000, s2_low}) +
+                    (32'(s2_offset) <<< 12) + 32'sd2048;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -220,7 +224,7 @@ module ilr_req
   always_ff @(posedge clk) begin
     s3_luma <= s2_luma;
     s3_ctx <= s2_ctx;
-    s3_row <= position[18:4];
+    s3_row <= 15'(position >>> 16);
     s3_height <= s2_height;
   end
 

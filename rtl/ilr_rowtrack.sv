@@ -59,6 +59,9 @@ module ilr_rowtrack
   logic [10:0] luma_released [2];
   logic [9:0]  chroma_released [2];
   logic [9:0]  chroma_units [2];
+  logic        units_closed [2];
+  logic        luma_go_ctx [2];
+  logic        chroma_go_ctx [2];
   logic        luma_done [2];
   logic        chroma_done [2];
   logic        leaving [2];
@@ -91,7 +94,10 @@ module ilr_rowtrack
   logic        b_core;
   logic        b_zero;
   logic        b_hold;
-  logic [24:0] b_product;
+  logic [20:0] b_low;
+  logic [19:0] b_high;
+  logic signed [27:0] luma_sum;
+  logic signed [27:0] chroma_sum;
   logic signed [9:0] b_luma_offset;
   logic signed [9:0] b_chroma_offset;
   logic [10:0] b_luma_top;
@@ -156,12 +162,14 @@ module ilr_rowtrack
                            (cb_rows[ctx] == ctx_cfg[ctx].height[10:1]) &&
                            (cr_rows[ctx] == ctx_cfg[ctx].height[10:1]);
 
-    assign chroma_units[ctx] = ctx_closed[ctx] ?
-                               ((cb_rows[ctx] > cr_rows[ctx]) ? cb_rows[ctx] : cr_rows[ctx]) :
-                               ((cb_rows[ctx] < cr_rows[ctx]) ? cb_rows[ctx] : cr_rows[ctx]);
-
+    assign luma_go_ctx[ctx] = allocated[ctx] &&
+                              (luma_released[ctx] < ctx_luma_rows[ctx]) &&
+                              (luma_released[ctx] < luma_limit[ctx]);
+    assign chroma_go_ctx[ctx] = allocated[ctx] &&
+                                (chroma_released[ctx] < chroma_units[ctx]) &&
+                                (chroma_released[ctx] < chroma_limit[ctx]);
     assign luma_done[ctx] = ctx_closed[ctx] && (luma_released[ctx] == ctx_luma_rows[ctx]);
-    assign chroma_done[ctx] = ctx_closed[ctx] && (chroma_released[ctx] == chroma_units[ctx]);
+    assign chroma_done[ctx] = units_closed[ctx] && (chroma_released[ctx] == chroma_units[ctx]);
 
     // free the context once both cores have left it and its rows are out
     assign leaving[ctx] = allocated[ctx] && luma_done[ctx] && chroma_done[ctx] &&
@@ -180,6 +188,8 @@ module ilr_rowtrack
         cb_rows[ctx] <= '0;
         cr_rows[ctx] <= '0;
         ctx_chroma_rows[ctx] <= '0;
+        chroma_units[ctx] <= '0;
+        units_closed[ctx] <= 1'b0;
         luma_released[ctx] <= '0;
         chroma_released[ctx] <= '0;
       end else if (allocate && new_ctx == 1'(ctx)) begin
@@ -189,6 +199,8 @@ module ilr_rowtrack
         cb_rows[ctx] <= '0;
         cr_rows[ctx] <= '0;
         ctx_chroma_rows[ctx] <= '0;
+        chroma_units[ctx] <= '0;
+        units_closed[ctx] <= 1'b0;
         luma_released[ctx] <= '0;
         chroma_released[ctx] <= '0;
       end else begin
@@ -206,6 +218,17 @@ module ilr_rowtrack
           endcase
         end
         ctx_chroma_rows[ctx] <= (cb_rows[ctx] < cr_rows[ctx]) ? cb_rows[ctx] : cr_rows[ctx];
+
+        // A chroma row is released once both halves are written; a closed
+        // picture releases every row that either half reached. The count
+        // and its closed flag are one snapshot, so that no context is done
+        // before its last rows count.
+        if (ctx_closed[ctx]) begin
+          chroma_units[ctx] <= (cb_rows[ctx] > cr_rows[ctx]) ? cb_rows[ctx] : cr_rows[ctx];
+        end else begin
+          chroma_units[ctx] <= (cb_rows[ctx] < cr_rows[ctx]) ? cb_rows[ctx] : cr_rows[ctx];
+        end
+        units_closed[ctx] <= ctx_closed[ctx];
         if (luma_go && luma_ptr == 1'(ctx)) begin
           luma_released[ctx] <= luma_released[ctx] + 11'd1;
         end
@@ -314,24 +337,31 @@ module ilr_rowtrack
     b_core <= a_core;
     b_zero <= a_zero || !allocated[a_ctx];
     b_hold <= a_hold;
-    b_product <= a_band * a_scale;
+    b_low <= a_band[4:0] * a_scale;
+    b_high <= a_band[8:5] * a_scale;
     b_luma_offset <= a_luma_offset;
     b_chroma_offset <= a_chroma_offset;
     b_luma_top <= a_luma_top;
     b_chroma_top <= a_chroma_top;
 
-    // ref(16b) - 3 and ref(8b) - 1, with the row offsets folded in
     c_ctx <= b_ctx;
     c_core <= b_core;
     c_zero <= b_zero || !allocated[b_ctx];
     c_hold <= b_hold;
-    c_luma_row <= 15'(($signed({2'b00, b_product[24:8]}) + 19'(b_product[7]) +
-                       19'(b_luma_offset)) >>> 4);
-    c_chroma_row <= 15'(($signed({3'b000, b_product[24:9]}) + 19'(b_product[8]) +
-                         19'(b_chroma_offset)) >>> 4);
+    c_luma_row <= 15'(luma_sum >>> 12);
+    c_chroma_row <= 15'(chroma_sum >>> 13);
     c_luma_top <= b_luma_top;
     c_chroma_top <= b_chroma_top;
   end
+
+  // ref(16b) - 3 and ref(8b) - 1 in one sum each
+  // With P = band * SCALE_Y, ref(16b) - 3 = floor((P + 128 + 256 * (O - 48)) / 4096)
+  // and ref(8b) - 1 = floor((P + 256 + 512 * (O - 16)) / 8192); the product
+  // comes in two halves so that each stage stays short.
+  assign luma_sum = $signed({3'b000, b_high, 5'b00000}) + $signed({7'b0000000, b_low}) +
+                    (28'(b_luma_offset) <<< 8) + 28'sd128;
+  assign chroma_sum = $signed({3'b000, b_high, 5'b00000}) + $signed({7'b0000000, b_low}) +
+                      (28'(b_chroma_offset) <<< 9) + 28'sd256;
 
   // clamp and store
   // A context is held whole until its own pairs have passed the pipeline,
@@ -398,12 +428,8 @@ module ilr_rowtrack
   end
 
   // release rows in ring order and return credits
-  assign luma_go = (luma_init == 5'd0) && allocated[luma_ptr] &&
-                   (luma_released[luma_ptr] < ctx_luma_rows[luma_ptr]) &&
-                   (luma_released[luma_ptr] < luma_limit[luma_ptr]);
-  assign chroma_go = (chroma_init == 4'd0) && allocated[chroma_ptr] &&
-                     (chroma_released[chroma_ptr] < chroma_units[chroma_ptr]) &&
-                     (chroma_released[chroma_ptr] < chroma_limit[chroma_ptr]);
+  assign luma_go = (luma_init == 5'd0) && luma_go_ctx[luma_ptr];
+  assign chroma_go = (chroma_init == 4'd0) && chroma_go_ctx[chroma_ptr];
 
   always_ff @(posedge clk) begin
     if (rst) begin

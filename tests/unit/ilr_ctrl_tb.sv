@@ -715,6 +715,46 @@ module ilr_ctrl_tb;
     end
   end
 
+  // held rows of a core at its picture, once its progress has settled
+  int settled [2];
+  logic [8:0] band_seen [2];
+  int holds_checked;
+
+  for (genvar core = 0; core < 2; core++) begin : g_hold
+    always @(posedge clk) begin
+      if (rst || u_rowtrack.band[core] != band_seen[core] || !core_started[core]) begin
+        settled[core] <= 0;
+      end else begin
+        settled[core] <= settled[core] + 1;
+      end
+      band_seen[core] <= u_rowtrack.band[core];
+      if (settled[core] > 12 && u_rowtrack.band[core] == band_seen[core]) begin
+        int ctx;
+        cfg_t cfg;
+        int band;
+        int luma_row;
+        int chroma_row;
+        ctx = core_pic[core][0];
+        cfg = ctx_cfg[ctx];
+        band = u_rowtrack.band[core];
+        luma_row = clamp(ref_row(16 * band, cfg.scale_y, $signed(cfg.off_ly)) - 3, 0,
+                         int'(cfg.height) - 1);
+        chroma_row = clamp(ref_row(8 * band, cfg.scale_y, $signed(cfg.off_cy)) - 1, 0,
+                           int'(cfg.height) / 2 - 1);
+        if ((core ? cfg.el1_en : cfg.el0_en) &&
+            (u_rowtrack.hold[ctx][core] !== 1'b1 ||
+             int'(u_rowtrack.hold_luma[ctx][core]) != luma_row ||
+             int'(u_rowtrack.hold_chroma[ctx][core]) != chroma_row)) begin
+          $error("core %0d band %0d: holds luma %0d chroma %0d, expected %0d and %0d", core, band,
+                 u_rowtrack.hold_luma[ctx][core], u_rowtrack.hold_chroma[ctx][core], luma_row,
+                 chroma_row);
+          failures++;
+        end
+        holds_checked++;
+      end
+    end
+  end
+
   // ------------------------------------------------------------------
   // errors and picture bookkeeping
   // ------------------------------------------------------------------
@@ -898,8 +938,8 @@ module ilr_ctrl_tb;
   endtask
 
   task automatic report(string name, logic [3:0] want_errors);
-    $display("%s: %0d/%0d blocks, %0d windows checked, errors %b", name, accepted_count[0],
-             accepted_count[1], windows_checked, errors);
+    $display("%s: %0d/%0d blocks, %0d windows and %0d held rows checked, errors %b", name,
+             accepted_count[0], accepted_count[1], windows_checked, holds_checked, errors);
     if (errors !== want_errors) begin
       $error("%s: error bits %b, expected %b", name, errors, want_errors);
       failures++;
@@ -1171,6 +1211,7 @@ module ilr_ctrl_tb;
     failures = 0;
     cycle = 0;
     windows_checked = 0;
+    holds_checked = 0;
     measure_spacing = 1'b0;
     rst = 1'b1;
     scenario_timing();
