@@ -315,7 +315,9 @@ module ilr_packer
     end
   end
 
-  // A picture start ends the previous picture, complete or not.
+  // flag malformed rows
+  // A picture start ends the previous picture, complete or not, and flags it
+  // when rows are missing.
   always_comb begin
     error = drop || close_row;
     if (pack && (head.last != expected_last)) begin
