@@ -63,7 +63,7 @@ proc first_stage {inst} {
             return [expr {[dict get $domain $driver] ne [dict get $domain $inst]}]
         }
         set master [[$driver getMaster] getName]
-        if {![regexp {^(BUF|INV|HB)} $master]} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
             return 0
         }
         set net [[lindex [lmap iterm [$driver getITerms] {
@@ -170,11 +170,11 @@ proc scan_enable_leaves {net {inverted 0}} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master -> kind]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
             set output [[$inst findITerm Y] getNet]
             odb::dbInst_destroy $inst
             if {$output ne "NULL"} {
-                lappend leaves {*}[scan_enable_leaves $output [expr {$inverted ^ ($kind eq "INV")}]]
+                lappend leaves {*}[scan_enable_leaves $output [expr {$inverted ^ [string match *INV $kind]}]]
                 odb::dbNet_destroy $output
             }
         } elseif {$inverted} {

@@ -49,6 +49,12 @@ set slice_gap 2
 set slice_file [file join $flow_dir slices.tsv]
 
 # Placement
+# Repair may take SLVT cells, but those with slack to spare go back to LVT
+# until the share is under the target, below the limit of 28% of the cells
+set slvt_cells {*_ASAP7_75t_SL}
+set slvt_target 0.25
+set slvt_limit 0.28
+set slvt_margin 40.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62

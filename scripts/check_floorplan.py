@@ -23,7 +23,7 @@ POWER_LAYERS = ["M8", "M9"]
 MIN_BUMP_PITCH_UM = 40.0
 MACRO = "fakeram7_256x256"
 BANK = re.compile(r"^u_linebuf\.u_bank_(\d+)\.u_ram$")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 class Check:
