@@ -174,7 +174,8 @@ Registers
    * - 0x0C
      - OFFSET
      - [7:0] LUMA_X, [15:8] LUMA_Y, [23:16] CHROMA_X, [31:24] CHROMA_Y:
-       signed, in 1/16 base sample
+       signed, in 1/16 base sample; CHROMA_Y must lie within 16 of
+       LUMA_Y / 2
      - RW
      - 0
    * - 0x10

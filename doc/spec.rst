@@ -111,7 +111,13 @@ columns, SCALE_Y for rows, base samples per enhancement sample in units of
     phase(p) = pos16(p) & 15
 
 Luma uses the LUMA offsets, Cb and Cr the CHROMA offsets. SCALE values of
-32768 (2x) to 43691 (1.5x) are supported. Because ``p * S`` is exact, the row
+32768 (2x) to 43691 (1.5x) are supported. CHROMA_Y must lie within 16 (one
+chroma row) of LUMA_Y / 2. With a larger mismatch a band's chroma window
+lies so far below or above its luma window that, in the base order of two
+luma rows then one chroma row, one plane's buffer fills before the other
+plane's needed row arrives, and the base stream stops. A replay of rows,
+credits and requests in the reference model's tests stalls from a mismatch
+of about 20 at 1.5x and holds within 16 at both ratios. Because ``p * S`` is exact, the row
 positions of one walk can be formed by adding ``S`` once a row.
 
 Filters
