@@ -161,6 +161,18 @@ module ilr_tb;
     $finish;
   endfunction
 
+  // one draw of the traffic generator's own sequence
+  function automatic int draw(int low, int high);
+    rng = next_random(rng);
+    return low + int'(rng % (high - low + 1));
+  endfunction
+
+  // one core cycle of a wait that must end within a limit
+  task automatic step_within(longint start, int limit, string what);
+    @(posedge core_clk);
+    if (cycle - start > limit) fail($sformatf("%s: not within %0d cycles", what, limit));
+  endtask
+
   // traffic controls, written by the test sequence only
   bit traffic_on = 1'b0;
   int segment = 0;
@@ -231,6 +243,9 @@ module ilr_tb;
 
   always @(posedge core_clk) begin : base_core
     logic [71:0] word;
+    int key;
+    int count;
+    bit gap;
 
     // count credits since the last core reset
     if (!core_rst_n) begin
@@ -279,8 +294,8 @@ module ilr_tb;
           endcase
         end
         if (word[64] && base_picture >= 0) begin
-          int key = base_picture * 4 + row_plane;
-          int count = rows_written.exists(key) ? rows_written[key] : 0;
+          key = base_picture * 4 + row_plane;
+          count = rows_written.exists(key) ? rows_written[key] : 0;
           row_written_at[row_key(base_picture, row_plane, count)] = cycle;
           rows_written[key] = count + 1;
         end
@@ -290,9 +305,10 @@ module ilr_tb;
       end
 
       // present the next beat
+      base_rng = next_random(base_rng);
+      gap = int'(base_rng % 100) < base_gap_pct;
       if (!base_presenting) begin
-        if (base_pos < base_beats.size() && !random_percent(base_rng, base_gap_pct)
-            && base_may_present(base_beats[base_pos])) begin
+        if (base_pos < base_beats.size() && !gap && base_may_present(base_beats[base_pos])) begin
           word = base_beats[base_pos];
           bl_tdata <= word[63:0];
           bl_tlast <= word[64];
@@ -331,6 +347,7 @@ module ilr_tb;
 
   always @(posedge core_clk) begin : enhancement_requests
     logic [39:0] word;
+    bit gap;
 
     if (request_segment != segment) begin
       request_segment = segment;
@@ -357,9 +374,10 @@ module ilr_tb;
           request_presenting[c] = 1'b0;
           request_activity = cycle;
         end
+        request_rng = next_random(request_rng);
+        gap = int'(request_rng % 100) < request_gap_pct[c];
         if (!request_presenting[c]) begin
-          if (request_pos[c] < requests[c].size() && request_pos[c] < request_limit[c]
-              && !random_percent(request_rng, request_gap_pct[c])) begin
+          if (request_pos[c] < requests[c].size() && request_pos[c] < request_limit[c] && !gap) begin
             word = requests[c][request_pos[c]];
             req_x[c] <= word[36:25];
             req_y[c] <= word[24:13];
@@ -425,6 +443,7 @@ module ilr_tb;
   always @(posedge core_clk) begin : output_streams
     logic [67:0] want;
     int latency;
+    bit ready;
 
     if (sink_segment != segment) begin
       sink_segment = segment;
@@ -484,9 +503,9 @@ module ilr_tb;
       end
 
       // back-pressure for the next cycle
-      if (sink_hold[c]) out_tready[c] <= 1'b0;
-      else if (ready_pct[c] >= 100) out_tready[c] <= 1'b1;
-      else out_tready[c] <= random_percent(sink_rng, ready_pct[c]);
+      sink_rng = next_random(sink_rng);
+      ready = int'(sink_rng % 100) < ready_pct[c];
+      out_tready[c] <= !sink_hold[c] && ready;
     end
   end
 
@@ -841,7 +860,8 @@ module ilr_tb;
         for (int slot = 0; slot < 4; slot++) begin
           int column = 4 * beat + slot;
           logic [15:0] container;
-          container = junk ? 16'(next_random(rng)) : 16'h0000;
+          container = 16'(draw(0, 65535));
+          if (!junk) container = 16'h0000;
           if (column < width) begin
             container[9:0] = 10'(base_sample(seed_value, picture, plane, row, column));
             if (!junk) container[15:10] = '0;
@@ -936,7 +956,8 @@ module ilr_tb;
         if (y0 >= height) continue;
         rows = clamp(height - y0, 1, lines);
         while (x0 < width) begin
-          int w = style.random_width ? random_range(rng, 1, 16) : 16;
+          int w = draw(1, 16);
+          if (!style.random_width) w = 16;
           if (x0 + w > width) w = width - x0;
           if (plane == 0 && style.split_luma && rows > 8) begin
             band_items.push_back(make_request(x0, y0, w, 8, plane));
@@ -949,17 +970,16 @@ module ilr_tb;
       end
       if (style.random_order)
         for (int i = band_items.size() - 1; i > 0; i--) begin
-          int j = random_range(rng, 0, i);
+          int j = draw(0, i);
           request_t t = band_items[i];
           band_items[i] = band_items[j];
           band_items[j] = t;
         end
       foreach (band_items[i]) begin
-        int c;
+        int c = draw(0, 1);
         if (cfg.enable == 1) c = 0;
         else if (cfg.enable == 2) c = 1;
         else if (style.by_halves) c = band_items[i].x * (band_items[i].plane == 0 ? 1 : 2) >= luma_width / 2;
-        else c = random_range(rng, 0, 1);
         items.push_back(band_items[i]);
         owner.push_back(c);
         last_index[c] = items.size() - 1;
@@ -1139,7 +1159,10 @@ module ilr_tb;
         continue;
       end
       if (p > 0) begin
-        while (pics_started < p) @(posedge core_clk);
+        begin
+          longint start = cycle;
+          while (pics_started < p) step_within(start, 40000, $sformatf("picture %0d start", p - 1));
+        end
         wait_status(COMMIT_BUSY, 0, 400, $sformatf("picture %0d start taking its commit", p - 1));
       end
       ahb_ops.delete();
@@ -1158,6 +1181,7 @@ module ilr_tb;
         ahb_release();
       end
       pic_ready[p] = 1'b1;
+      $display("picture %0d: configuration committed at cycle %0d", p, cycle);
     end
     config_done = 1'b1;
   endtask
@@ -1235,6 +1259,7 @@ module ilr_tb;
       if ((status & (ERR_ALL | COMMIT_BUSY)) != segment_errors)
         fail($sformatf("%s: STATUS 0x%08h at the end, expected 0x%08h", label, status, segment_errors));
     end
+    traffic_on = 1'b0;
     $display("%s: done at cycle %0d, %0d and %0d beats checked", label, cycle, beats_checked[0],
              beats_checked[1]);
   endtask
@@ -1319,11 +1344,6 @@ module ilr_tb;
 
   config_t config_2x;
   config_t config_1p5x;
-
-  initial begin
-    config_2x = make_config(3, 48, 32, 32768, 32768);
-    config_1p5x = make_config(3, 48, 32, 43691, 43691, 3, -5, -2, 7);
-  end
 
   task automatic power_up();
     hresetn = 1'b0;
@@ -1456,7 +1476,10 @@ module ilr_tb;
     // one rule break at a time: its flag alone, then CLEAR_ERRORS
     foreach (breaks[i]) begin
       request_limit[0] = i + 1;
-      while (blocks_done[0] < i + 1) @(posedge core_clk);
+      begin
+        longint start = cycle;
+        while (blocks_done[0] < i + 1) step_within(start, 40000, "block of the rule break");
+      end
       wait_status(ERR_ALL, breaks[i].flag, 40, breaks[i].what);
       $display("errors: %s sets STATUS 0x%03h and is served as specified", breaks[i].what, breaks[i].flag);
       ahb_write(REG_COMMIT, 32'h2, waits);
@@ -1504,7 +1527,8 @@ module ilr_tb;
     // write and read back, unused bits read 0
     for (int pass = 0; pass < 3; pass++)
       for (int a = 0; a < 4; a++) begin
-        logic [31:0] data = pass == 0 ? 32'hFFFF_FFFF : pass == 1 ? 32'h0 : next_random(rng);
+        logic [31:0] data = {16'(draw(0, 65535)), 16'(draw(0, 65535))};
+        if (pass < 2) data = pass == 0 ? 32'hFFFF_FFFF : 32'h0;
         ahb_write(regs[a], data, waits);
         ahb_read(regs[a], value);
         if (value !== (data & masks[a]))
@@ -1570,7 +1594,7 @@ module ilr_tb;
     add_config(cfg_c, 1'b0, seed + 1);
     add_base_picture(0, 1'b0);
     add_request(0, make_request(8, 4, 12, 12, 0), 0);
-    add_request(0, make_request(3, 2, 9, 8, 2, 1), 0);
+    add_request(0, make_request(3, 0, 9, 8, 2, 1), 0);
     ahb_ops.delete();
     ahb_queue(1'b1, REG_COMMIT, 32'h1);
     ahb_queue(1'b1, REG_COMMIT, 32'h1);
@@ -1604,7 +1628,7 @@ module ilr_tb;
 
     // a read right behind a write to the same register returns the new value
     for (int a = 0; a < 4; a++) begin
-      logic [31:0] data = next_random(rng);
+      logic [31:0] data = {16'(draw(0, 65535)), 16'(draw(0, 65535))};
       ahb_ops.delete();
       ahb_queue(1'b1, regs[a], data);
       ahb_queue(1'b0, regs[a], '0);
@@ -1637,7 +1661,10 @@ module ilr_tb;
     add_base_picture(0, 1'b1);
     add_picture_requests(0, make_style(1'b0, 1'b0, 1'b0, 1'b1));
     start_segment();
-    while (beats_checked[0] < 40 || base_pos < 300 || !config_done) @(posedge core_clk);
+    begin
+      longint start = cycle;
+      while (beats_checked[0] < 40 || base_pos < 300 || !config_done) step_within(start, 40000, "traffic before the core reset");
+    end
     fork
       core_reset(120, 0.61);
     join_none
@@ -1664,7 +1691,10 @@ module ilr_tb;
     wait (core_rst_n);
     rise = cycle;
     expect_initial_credits(1);
-    while (pics_started == 0) @(posedge core_clk);
+    begin
+      longint start = cycle;
+      while (pics_started == 0) step_within(start, 40000, "picture start after the core reset");
+    end
     if (accept_cycle[0].size() > 0 && accept_cycle[0][0] <= pic_start_cycle[0])
       fail("request accepted before the first picture start after core reset");
     if (present_cycle[0].size() == 0 || present_cycle[0][0] > rise + 1)
@@ -1685,7 +1715,10 @@ module ilr_tb;
       add_picture_requests(p, make_style(1'b1, 1'b0, 1'b0, 1'b0));
     end
     start_segment();
-    while (!config_done) @(posedge core_clk);
+    begin
+      longint start = cycle;
+      while (!config_done) step_within(start, 40000, "configuration of both pictures");
+    end
     ahb_acquire();
     fabric_reset(2);
     first_cycle_access();
@@ -1699,7 +1732,10 @@ module ilr_tb;
     add_base_picture(0, 1'b0);
     add_picture_requests(0, make_style(1'b0, 1'b0, 1'b0, 1'b0));
     start_segment();
-    while (beats_checked[1] < 60 || !config_done) @(posedge core_clk);
+    begin
+      longint start = cycle;
+      while (beats_checked[1] < 60 || !config_done) step_within(start, 40000, "traffic before both resets");
+    end
     ahb_acquire();
     fork
       core_reset(16, 0.83);
@@ -1716,7 +1752,10 @@ module ilr_tb;
     add_base_picture(0, 1'b1);
     add_picture_requests(0, make_style(1'b0, 1'b1, 1'b0, 1'b0));
     start_segment();
-    while (beats_checked[0] < 30 || !config_done) @(posedge core_clk);
+    begin
+      longint start = cycle;
+      while (beats_checked[0] < 30 || !config_done) step_within(start, 40000, "traffic before the core reset");
+    end
     core_reset(16, 0.05);
     expect_initial_credits();
     small_picture(config_2x, 1'b1, seed + 6);
@@ -1784,29 +1823,39 @@ module ilr_tb;
     clear_segment();
     for (int p = 0; p < pictures; p++) begin
       config_t cfg;
-      cfg.enable = random_range(rng, 0, 5) == 0 ? random_range(rng, 1, 2) : 3;
-      cfg.width = 2 * random_range(rng, 24, 56);
-      cfg.height = 2 * random_range(rng, 16, 40);
-      cfg.scale_x = random_percent(rng, 30) ? (random_percent(rng, 50) ? 32768 : 43691)
-                                            : random_range(rng, 32768, 43691);
-      cfg.scale_y = random_percent(rng, 30) ? cfg.scale_x : random_range(rng, 32768, 43691);
-      cfg.luma_x = random_range(rng, -128, 127);
-      cfg.luma_y = random_range(rng, -128, 127);
-      cfg.chroma_x = random_range(rng, -128, 127);
-      cfg.chroma_y = random_range(rng, -128, 127);
+      int value [0:13];
+      bit junk;
+      style_t style;
+
+      // every draw in its own statement, so that each simulator takes them in the same order
+      for (int i = 0; i < 14; i++) value[i] = draw(0, 65535);
+      cfg.enable = value[0] % 6 == 0 ? 1 + value[1] % 2 : 3;
+      cfg.width = 2 * (24 + value[2] % 33);
+      cfg.height = 2 * (16 + value[3] % 25);
+      cfg.scale_x = 32768 + value[4] % 10924;
+      if (value[5] % 10 < 3) cfg.scale_x = value[5] % 2 ? 32768 : 43691;
+      cfg.scale_y = value[6] % 10 < 3 ? cfg.scale_x : 32768 + value[7] % 10924;
+      cfg.luma_x = value[8] % 256 - 128;
+      cfg.chroma_x = value[10] % 256 - 128;
+
+      // the chroma row offset stays within half a row of the luma one, as for co-sited planes;
+      // far apart, one plane's held rows stop the base stream before the other's window is written
+      cfg.luma_y = value[9] % 128 - 64;
+      cfg.chroma_y = cfg.luma_y / 2 + value[11] % 17 - 8;
+      junk = value[12] % 2;
+      style = make_style(value[13] % 10 < 3, value[13] % 7 < 5, value[12] % 4 < 2, value[13] % 3 == 0, 3);
       add_config(cfg, 1'b1, seed * 16 + p);
-      add_base_picture(p, random_percent(rng, 50));
-      add_picture_requests(p, make_style(random_percent(rng, 30), random_percent(rng, 70),
-                                         random_percent(rng, 50), random_percent(rng, 30), 3));
+      add_base_picture(p, junk);
+      add_picture_requests(p, style);
       $display("random: picture %0d %0dx%0d scale %0d/%0d offsets %0d %0d %0d %0d cores %0d", p,
                cfg.width, cfg.height, cfg.scale_x, cfg.scale_y, cfg.luma_x, cfg.luma_y,
                cfg.chroma_x, cfg.chroma_y, cfg.enable);
     end
     for (int c = 0; c < 2; c++) begin
-      ready_pct[c] = random_range(rng, 60, 100);
-      request_gap_pct[c] = random_range(rng, 0, 20);
+      ready_pct[c] = draw(60, 100);
+      request_gap_pct[c] = draw(0, 20);
     end
-    base_gap_pct = random_range(rng, 0, 20);
+    base_gap_pct = draw(0, 20);
     run_segment("random", 400000);
   endtask
 
@@ -1845,6 +1894,8 @@ module ilr_tb;
     rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (rng == 0) rng = 1;
     if (test_name == "workload" && case_list == "") case_list = "workload";
+    config_2x = make_config(3, 48, 32, 32768, 32768);
+    config_1p5x = make_config(3, 48, 32, 43691, 43691, 3, -5, -2, 7);
     $display("test %s, cases '%s', seed %0d, core_clk %0.5f ns", test_name, case_list, seed, core_period);
     power_up();
 

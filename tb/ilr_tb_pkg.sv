@@ -213,22 +213,12 @@ package ilr_tb_pkg;
     return clamp(int'((vertical + 512) >>> 10), 0, 1023);
   endfunction
 
-  // xorshift generator, so that a seed gives the same traffic in every simulator
-  function automatic int unsigned next_random(inout int unsigned state);
+  // xorshift step, so that a seed gives the same traffic in every simulator
+  function automatic int unsigned next_random(int unsigned state);
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
     return state;
-  endfunction
-
-  function automatic int random_range(inout int unsigned state, input int low, input int high);
-    int unsigned value = next_random(state);
-    return low + int'(value % (high - low + 1));
-  endfunction
-
-  function automatic bit random_percent(inout int unsigned state, input int percent);
-    int unsigned value = next_random(state);
-    return int'(value % 100) < percent;
   endfunction
 
 endpackage
