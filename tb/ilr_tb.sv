@@ -34,7 +34,8 @@ module ilr_tb;
   // hclk runs 0.15% slow of 3367 ps, so its phase drifts across core_clk
   initial begin : fabric_clock
     realtime next_edge;
-    int unsigned phase_seed = 1;
+    int unsigned phase_seed;
+    phase_seed = 1;
     void'($value$plusargs("seed=%d", phase_seed));
     hclk_phase = 0.3 + 0.1 * (phase_seed % 7);
     next_edge = hclk_phase;
@@ -1717,7 +1718,7 @@ module ilr_tb;
     start_segment();
     begin
       longint start = cycle;
-      while (!config_done) step_within(start, 40000, "configuration of both pictures");
+      while (!config_done || beats_checked[0] < 100) step_within(start, 40000, "traffic of the second picture");
     end
     ahb_acquire();
     fabric_reset(2);
@@ -1881,8 +1882,13 @@ module ilr_tb;
     sink_hold[0] = 1'b1;
     start_segment();
     repeat (3000) @(posedge core_clk);
-    $display("bands: el0 stopped for 3000 cycles; base at beat %0d of %0d, %0d luma rows sent", base_pos,
-             base_beats.size(), luma_started);
+    $display("bands: el0 stopped for 3000 cycles; base at beat %0d of %0d, %0d luma and %0d chroma rows written",
+             base_pos, base_beats.size(), rows_written[0], rows_written[1]);
+
+    // the first block holds its picture from row 0 until it has read its last row
+    if (rows_written[0] > LUMA_CREDITS || rows_written[1] > CHROMA_CREDITS)
+      fail($sformatf("rows released under a stopped block: %0d luma and %0d Cb rows written",
+                     rows_written[0], rows_written[1]));
     sink_hold[0] = 1'b0;
     finish_segment("bands: rows held for a stopped block", 40000);
   endtask
