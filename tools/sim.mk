@@ -22,7 +22,7 @@ SIM_RUNS := $(call design_query,'|'.join(a.replace(' ', '~') for a in d['bench']
 
 POPPY := poppy
 VERILATE := $(POPPY) verilate --binary --timing --timescale $(SIM_TIMESCALE) -Wno-fatal -Wno-lint \
-    -Wno-style --build-threads $(SIM_THREADS) -j $(SIM_THREADS)
+    -Wno-style -j $(SIM_THREADS)
 FOUR_STATE := $(POPPY) sim --timescale $(SIM_TIMESCALE) --threads 1
 
 # Run one binary or command per plusargs entry; a run passes on a last line BENCH PASS
