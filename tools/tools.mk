@@ -14,7 +14,9 @@ LAYOUT_LOG = -log
 HOOK_DIR = tools/hooks
 
 # Equivalence of the last netlist with the RTL: the reference drops the scan
-# outputs, the netlist copy loses them too, and scan_en is held at 0.
+# outputs, the netlist copy loses them too, and scan_en is held at 0. Both
+# designs start from the resets, and an x of the RTL (the reference lists each
+# in its findings) may take any value.
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -31,7 +33,9 @@ define run_equivalence
 	    "verilog_design2_top: '$(TOP)'" \
 	    "liberty_files: [$(subst $() ,$(comma) ,$(strip $(LIB_FILES)))]" \
 	    "mode: replace" \
-	    "golden_x: free" \
+	    "golden_x: dont_care" \
+	    "reset: {core_rst_n: 0, hresetn: 0}" \
+	    "reset_cycles: 8" \
 	    "coarse_cells: true" \
 	    "clock: [core_clk, hclk]" \
 	    "constants: {scan_en: 0}" \
