@@ -23,3 +23,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, so the RTL leaves scan_in unread and ties scan_out low"
+
+# The core reset may be asserted at any time, and passes a two-flop
+# synchronizer before it is distributed
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core_rst_n is asynchronous and reaches only the core reset synchronizer"
+
+# Each domain's reset reaches the other through a two-flop synchronizer, so
+# that both ends of the configuration handshake clear together
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst.core_rst_q*", "u_rst.hrst_q*"]
+reason = "resets seen in the other domain"
+
+# Configuration handshake: the request toggle goes to the core domain, and the
+# acknowledge, the pending flag and the sticky error bits come back to hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request$*", "u_cdc.request_seen*", "u_cdc.cfg_pending_valid*", "err_flags*"]
+reason = "toggle handshake and status, each bit through its own two-flop synchronizer"
+
+# The shadow registers hold the committed configuration from the commit until
+# the acknowledge, and the core domain loads them only in the cycle after the
+# synchronized request toggles
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.shadow_cfg*", "u_cdc.shadow_flags*"]
+reason = "configuration words held stable while the synchronized toggle qualifies their capture"
