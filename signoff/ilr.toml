@@ -52,3 +52,25 @@ reason = "toggle handshake and status, each bit through its own two-flop synchro
 scheme = "qualified"
 from = ["u_cdc.shadow_cfg*", "u_cdc.shadow_flags*"]
 reason = "configuration words held stable while the synchronized toggle qualifies their capture"
+
+# Bump sites over the M9 straps: each rail on a 40 um lattice, the other rail
+# half a pitch away in both directions. The flow writes them for the outline
+# (power stage, bumps.tsv); these are for 286.79 x 220.32 um.
+[power]
+sources.VDD = [
+    ["M9", 10.0, 10.0], ["M9", 10.0, 50.0], ["M9", 10.0, 90.0], ["M9", 10.0, 130.0], ["M9", 10.0, 170.0], ["M9", 10.0, 210.0],
+    ["M9", 50.0, 10.0], ["M9", 50.0, 50.0], ["M9", 50.0, 90.0], ["M9", 50.0, 130.0], ["M9", 50.0, 170.0], ["M9", 50.0, 210.0],
+    ["M9", 90.0, 10.0], ["M9", 90.0, 50.0], ["M9", 90.0, 90.0], ["M9", 90.0, 130.0], ["M9", 90.0, 170.0], ["M9", 90.0, 210.0],
+    ["M9", 130.0, 10.0], ["M9", 130.0, 50.0], ["M9", 130.0, 90.0], ["M9", 130.0, 130.0], ["M9", 130.0, 170.0], ["M9", 130.0, 210.0],
+    ["M9", 170.0, 10.0], ["M9", 170.0, 50.0], ["M9", 170.0, 90.0], ["M9", 170.0, 130.0], ["M9", 170.0, 170.0], ["M9", 170.0, 210.0],
+    ["M9", 210.0, 10.0], ["M9", 210.0, 50.0], ["M9", 210.0, 90.0], ["M9", 210.0, 130.0], ["M9", 210.0, 170.0], ["M9", 210.0, 210.0],
+    ["M9", 250.0, 10.0], ["M9", 250.0, 50.0], ["M9", 250.0, 90.0], ["M9", 250.0, 130.0], ["M9", 250.0, 170.0], ["M9", 250.0, 210.0],
+]
+sources.VSS = [
+    ["M9", 30.0, 30.0], ["M9", 30.0, 70.0], ["M9", 30.0, 110.0], ["M9", 30.0, 150.0], ["M9", 30.0, 190.0], ["M9", 70.0, 30.0],
+    ["M9", 70.0, 70.0], ["M9", 70.0, 110.0], ["M9", 70.0, 150.0], ["M9", 70.0, 190.0], ["M9", 110.0, 30.0], ["M9", 110.0, 70.0],
+    ["M9", 110.0, 110.0], ["M9", 110.0, 150.0], ["M9", 110.0, 190.0], ["M9", 150.0, 30.0], ["M9", 150.0, 70.0], ["M9", 150.0, 110.0],
+    ["M9", 150.0, 150.0], ["M9", 150.0, 190.0], ["M9", 190.0, 30.0], ["M9", 190.0, 70.0], ["M9", 190.0, 110.0], ["M9", 190.0, 150.0],
+    ["M9", 190.0, 190.0], ["M9", 230.0, 30.0], ["M9", 230.0, 70.0], ["M9", 230.0, 110.0], ["M9", 230.0, 150.0], ["M9", 230.0, 190.0],
+    ["M9", 270.0, 30.0], ["M9", 270.0, 70.0], ["M9", 270.0, 110.0], ["M9", 270.0, 150.0], ["M9", 270.0, 190.0],
+]
