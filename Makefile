@@ -41,7 +41,7 @@ all: place
 # hash of the inputs and the settings given, and is rewritten only when it differs.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ printf '%s\n' $(2); cat $(sort $(filter-out FORCE,$^)); } | sha256sum > $@.new
+	@{ printf '%s\n' $(1); cat $(sort $(filter-out FORCE,$^)); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
