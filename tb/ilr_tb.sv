@@ -233,7 +233,7 @@ module ilr_tb;
     int plane = tuser[2:1];
     if (tuser[3] && (base_picture + 1 >= pic_ready.size() || !pic_ready[base_picture + 1]))
       return 1'b0;
-    if (!tuser[0]) return 1'b1;
+    if (!tuser[0] || word[71]) return 1'b1;
     if (first_row_free && !row_free_used) return 1'b1;
     case (plane)
       1: return cb_started < chroma_granted;
@@ -286,15 +286,16 @@ module ilr_tb;
           pic_start_cycle.push_back(cycle);
         end
         if (word[65]) begin
-          row_plane = int'(word[67:66]);
+          row_plane = word[71] ? 3 : int'(word[67:66]);
           if (first_row_free && !row_free_used) row_free_used = 1'b1;
           case (row_plane)
+            0: luma_started++;
             1: cb_started++;
             2: cr_started++;
-            default: luma_started++;
+            default: ;
           endcase
         end
-        if (word[64] && base_picture >= 0) begin
+        if (word[64] && base_picture >= 0 && row_plane != 3) begin
           key = base_picture * 4 + row_plane;
           count = rows_written.exists(key) ? rows_written[key] : 0;
           row_written_at[row_key(base_picture, row_plane, count)] = cycle;
@@ -822,39 +823,62 @@ module ilr_tb;
     config_last.push_back(config_words.size() - 1);
   endfunction
 
-  typedef enum int {ROW_NORMAL, ROW_SHORT, ROW_LONG} row_form_t;
+  typedef enum int {ROW_NORMAL, ROW_SHORT, ROW_LONG, ROW_CUT, ROW_PLANE3, ROW_EXTRA} row_form_t;
 
-  // base beats of a generated picture; optionally one luma row ends early or late
+  // Base beats of a generated picture. Rows go in groups of two luma rows, a Cb and a Cr row,
+  // in that order or shuffled within each group. One luma row can be malformed: ending early
+  // or late, cut by the next row start, or followed by a plane-3 row or, after the last row,
+  // by a row the picture does not have. Bit 71 marks the start of a row that takes no credit.
   function automatic void add_base_picture(int picture, bit junk, int odd_row = -1,
-                                           row_form_t odd_form = ROW_NORMAL);
+                                           row_form_t odd_form = ROW_NORMAL, bit shuffle = 1'b0);
     config_t cfg = pic_config[picture];
     int seed_value = pic_seed[picture];
-    int luma = 0;
-    int chroma = 0;
+    int next_row [0:3] = '{0, 0, 0, 0};
     bit first = 1'b1;
     int order_plane [$];
     int order_row [$];
-    while (luma < cfg.height || chroma < cfg.height / 2) begin
-      for (int i = 0; i < 2; i++)
-        if (luma < cfg.height) begin
-          order_plane.push_back(0);
-          order_row.push_back(luma++);
+    bit order_free [$];
+
+    for (int group = 0; group < cfg.height / 2; group++) begin
+      int planes [0:3] = '{0, 0, 1, 2};
+      if (shuffle)
+        for (int i = 3; i > (group == 0 ? 1 : 0); i--) begin
+          int j = draw(group == 0 ? 1 : 0, i);
+          int t = planes[i];
+          planes[i] = planes[j];
+          planes[j] = t;
         end
-      if (chroma < cfg.height / 2) begin
-        order_plane.push_back(1);
-        order_row.push_back(chroma);
-        order_plane.push_back(2);
-        order_row.push_back(chroma++);
+      for (int i = 0; i < 4; i++) begin
+        order_plane.push_back(planes[i]);
+        order_row.push_back(next_row[planes[i]]++);
+        order_free.push_back(1'b0);
+        if (planes[i] == 0 && next_row[0] - 1 == odd_row && odd_form == ROW_PLANE3) begin
+          order_plane.push_back(3);
+          order_row.push_back(odd_row);
+          order_free.push_back(1'b1);
+        end
       end
     end
+    if (odd_form == ROW_EXTRA) begin
+      order_plane.push_back(0);
+      order_row.push_back(cfg.height);
+      order_free.push_back(1'b1);
+    end
+
     foreach (order_plane[i]) begin
       int plane = order_plane[i];
       int row = order_row[i];
-      int width = plane_width(cfg, plane);
+      int width = plane_width(cfg, plane == 3 ? 0 : plane);
       int count = (width + 3) / 4;
       int last_beat = count - 1;
-      if (plane == 0 && row == odd_row && odd_form == ROW_SHORT) last_beat = count - 3;
-      if (plane == 0 && row == odd_row && odd_form == ROW_LONG) last_beat = count + 1;
+      bit odd = plane == 0 && row == odd_row;
+      bit ends = 1'b1;
+      if (odd && odd_form == ROW_SHORT) last_beat = count - 3;
+      if (odd && odd_form == ROW_LONG) last_beat = count + 1;
+      if (odd && odd_form == ROW_CUT) begin
+        last_beat = count - 3;
+        ends = 1'b0;
+      end
       for (int beat = 0; beat <= last_beat; beat++) begin
         logic [63:0] data = '0;
         logic [3:0] tuser;
@@ -871,7 +895,7 @@ module ilr_tb;
         end
         tuser = {first, 2'(plane), beat == 0};
         first = 1'b0;
-        base_beats.push_back({3'b000, tuser, beat == last_beat, data});
+        base_beats.push_back({order_free[i] && beat == 0, 2'b00, tuser, ends && beat == last_beat, data});
       end
     end
   endfunction
@@ -1382,6 +1406,36 @@ module ilr_tb;
     end
   endtask
 
+  // one core leaves its picture early, a picture reuses its predecessor's configuration,
+  // and windows lie wholly above the first row
+  task automatic test_pictures();
+    config_t cfg;
+    if (case_list != "") test_cases(1'b0);
+
+    clear_segment();
+    add_config(make_config(3, 48, 96, 32768, 32768), 1'b1, seed);
+    add_config(make_config(3, 48, 96, 32768, 32768), 1'b0, seed + 1);
+    add_config(make_config(3, 64, 48, 43691, 40000, 5, -128, -3, -64), 1'b1, seed + 2);
+    for (int p = 0; p < 3; p++) add_base_picture(p, 1'b1);
+
+    // picture 0: el0 stops after its first band, el1 goes on to the bottom
+    for (int x = 0; x < 96; x += 16) add_request(0, make_request(x, 0, 16, 16, 0, x == 80), 0);
+    for (int b = 0; b < 12; b++)
+      for (int x = 96; x < 192; x += 32)
+        add_request(1, make_request(x - 96, 16 * b, 16, 16, 0, b == 11 && x == 160), 0);
+
+    // picture 1, on the committed configuration of picture 0
+    add_picture_requests(1, make_style(1'b0, 1'b1, 1'b0, 1'b1, 2));
+
+    // picture 2: at the top every window row is above row 0
+    add_request(0, make_request(0, 0, 16, 4, 0), 2);
+    add_request(0, make_request(7, 0, 9, 8, 1), 2);
+    add_request(0, make_request(3, 0, 16, 16, 0, 1), 2);
+    add_request(1, make_request(40, 0, 11, 6, 2), 2);
+    add_request(1, make_request(80, 0, 16, 1, 0, 1), 2);
+    run_segment("pictures: early leaver, reused configuration, windows above the picture", 200000);
+  endtask
+
   // random back-pressure and gaps, then one stream stopped for a long time
   task automatic test_stalls();
     config_t cfg;
@@ -1391,7 +1445,7 @@ module ilr_tb;
     cfg.width = 64;
     add_config(cfg, 1'b1, seed + 1);
     for (int p = 0; p < 2; p++) begin
-      add_base_picture(p, 1'b1);
+      add_base_picture(p, 1'b1, -1, ROW_NORMAL, 1'b1);
       add_picture_requests(p, make_style(1'b0, 1'b1, 1'b0, 1'b0));
     end
     ready_pct = '{45, 70};
@@ -1490,16 +1544,18 @@ module ilr_tb;
     segment_errors = 0;
     finish_segment("errors: requests", 40000);
 
-    // a short and a long base row, then a clean picture
-    for (int form = 1; form <= 2; form++) begin
+    // malformed base rows far below the request's window, then a clean picture
+    for (int form = int'(ROW_SHORT); form <= int'(ROW_EXTRA); form++) begin
+      string what [1:5] = '{"a row ending early", "a row ending late", "a row start in mid-row",
+                            "a plane-3 row", "a row beyond the picture"};
       clear_segment();
       add_config(make_config(1, 48, 32, 32768, 32768), 1'b1, seed + form);
-      add_base_picture(0, 1'b0, 31, row_form_t'(form));
+      add_base_picture(0, 1'b0, form == int'(ROW_PLANE3) ? 28 : 31, row_form_t'(form));
       add_request(0, make_request(0, 0, 16, 16, 0, 1), 0);
       segment_errors = ERR_BASE_ROW;
-      run_segment(form == 1 ? "errors: base row ending early" : "errors: base row ending late", 40000);
+      run_segment({"errors: ", what[form]}, 40000);
       ahb_write(REG_COMMIT, 32'h2, waits);
-      wait_status(ERR_ALL, 0, 40, "base row flag: CLEAR_ERRORS");
+      wait_status(ERR_ALL, 0, 40, {what[form], ": CLEAR_ERRORS"});
     end
     clear_segment();
     add_config(config_1p5x, 1'b1, seed + 5);
@@ -1517,6 +1573,7 @@ module ilr_tb;
     config_t cfg_b;
     config_t cfg_c;
     int waits;
+    int handshake;
 
     // reset values
     for (int a = 0; a <= 6; a++) begin
@@ -1580,6 +1637,7 @@ module ilr_tb;
     ahb_execute();
     if (ahb_ops[5].waits != 0) fail($sformatf("read during the handshake waited %0d cycles", ahb_ops[5].waits));
     if (ahb_ops[6].waits == 0) fail("write just after COMMIT was not stalled");
+    handshake = ahb_ops[6].waits + 1;
     $display("ahb: write after COMMIT stalled %0d hclk cycles, read not stalled", ahb_ops[6].waits);
     ahb_read(REG_SCALE, value);
     if (value !== {16'(cfg_b.scale_y), 16'(cfg_b.scale_x)}) fail("stalled SCALE write was lost");
@@ -1588,6 +1646,21 @@ module ilr_tb;
 
     // the committed picture uses the values from before the stalled write
     run_segment("ahb: commit keeps the values before the stalled write", 40000);
+
+    // a write started in any cycle of the handshake waits for its end, one well after it does not
+    for (int idle = 0; idle <= handshake + 2; idle++) begin
+      int waits_seen;
+      ahb_ops.delete();
+      ahb_queue(1'b1, REG_COMMIT, 32'h1);
+      for (int i = 0; i < idle; i++) ahb_queue(1'b0, REG_ID, '0);
+      ahb_queue(1'b1, REG_CTRL, 32'h1);
+      ahb_execute();
+      waits_seen = ahb_ops[idle + 1].waits;
+      if (idle + waits_seen < handshake - 1 || (idle > handshake + 1 && waits_seen != 0))
+        fail($sformatf("write %0d cycles after COMMIT waited %0d cycles, the handshake takes %0d", idle,
+                       waits_seen, handshake));
+    end
+    $display("ahb: writes in every cycle of the handshake wait for its end");
 
     // back-to-back commits: the last one applies
     cfg_c = make_config(1, 48, 32, 38000, 35000, -6, 9, 4, -3);
@@ -1841,12 +1914,12 @@ module ilr_tb;
 
       // the chroma row offset stays within half a row of the luma one, as for co-sited planes;
       // far apart, one plane's held rows stop the base stream before the other's window is written
-      cfg.luma_y = value[9] % 128 - 64;
-      cfg.chroma_y = cfg.luma_y / 2 + value[11] % 17 - 8;
+      cfg.luma_y = value[9] % 256 - 128;
+      cfg.chroma_y = clamp(cfg.luma_y / 2 + value[11] % 17 - 8, -128, 127);
       junk = value[12] % 2;
       style = make_style(value[13] % 10 < 3, value[13] % 7 < 5, value[12] % 4 < 2, value[13] % 3 == 0, 3);
       add_config(cfg, 1'b1, seed * 16 + p);
-      add_base_picture(p, junk);
+      add_base_picture(p, junk, -1, ROW_NORMAL, value[12] % 3 != 0);
       add_picture_requests(p, style);
       $display("random: picture %0d %0dx%0d scale %0d/%0d offsets %0d %0d %0d %0d cores %0d", p,
                cfg.width, cfg.height, cfg.scale_x, cfg.scale_y, cfg.luma_x, cfg.luma_y,
@@ -1908,7 +1981,7 @@ module ilr_tb;
     case (test_name)
       "workload": test_cases(1'b1);
       "cases": test_cases(1'b0);
-      "pictures": test_cases(1'b0);
+      "pictures": test_pictures();
       "stalls": test_stalls();
       "errors": test_errors();
       "ahb": test_ahb();
