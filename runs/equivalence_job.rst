@@ -4,10 +4,9 @@ Equivalence of the placed netlist
 The equivalence check proves the netlist of the last layout stage against the
 RTL, with ``scan_en`` held at 0 and the scan outputs removed from both
 designs. Its first form compared registers one to one from any start state.
-That stopped without a verdict: the flip-flops of the kit store the complement
-of their input, so registers that synthesis keeps under the RTL's names still
-did not pair, and with the registers left free the checker found no relation
-between them from an arbitrary start.
+That stopped without a verdict, with most registers of the reference left
+without a partner, and with the registers left free the checker found no
+relation between them from an arbitrary start.
 
 The job now starts both designs from the two resets held together, and lets a
 value that the RTL leaves unknown (an index past the end of an array, which
