@@ -33,7 +33,7 @@ LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB
     SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) HOOK_DIR=$(HOOK_DIR) DONT_USE="$(DONT_USE)"
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
-.PHONY: all synth floorplan place cts route finish gds views signoff eqcheck early check-floorplan \
+.PHONY: all ci synth floorplan place cts route finish gds views signoff eqcheck early check-floorplan \
         check-slices check-slvt test-checks picture clean FORCE
 all: place
 
@@ -107,6 +107,11 @@ test-checks:
 # Equivalence of the last netlist of the flow with the RTL
 eqcheck: $(BUILD)/7_placed.odb
 	$(call run_equivalence,$(BUILD)/7_placed.odb)
+
+# Checks of every landing: the bench, the flow through placement with its own
+# checks, equivalence of its last netlist, and early sign-off
+ci: test-checks place eqcheck early
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff-ci
 
 # Early sign-off on the placed design
 early: $(BUILD)/7_placed.odb
