@@ -1945,6 +1945,20 @@ module ilr_tb;
       run_segment($sformatf("bands: 16x8 luma at 1.5x, cores %0d", enable), 200000);
     end
 
+    // full-width rows: the last words of each row and blocks at the right edge
+    clear_segment();
+    add_config(make_config(3, 1920, 32, 32768, 43691, -7, 3, 5, 2), 1'b1, seed + 5);
+    add_base_picture(0, 1'b1);
+    add_request(0, make_request(0, 0, 16, 16, 0), 0);
+    add_request(0, make_request(1912, 0, 16, 16, 0), 0);
+    add_request(0, make_request(3824, 0, 16, 16, 0), 0);
+    add_request(0, make_request(1916, 0, 13, 8, 1), 0);
+    add_request(0, make_request(1910, 8, 16, 8, 2, 1), 0);
+    add_request(1, make_request(3830, 16, 16, 16, 0), 0);
+    add_request(1, make_request(3835, 16, 5, 6, 0), 0);
+    add_request(1, make_request(1918, 8, 2, 8, 1, 1), 0);
+    run_segment("bands: rows 1920 samples wide", 100000);
+
     // the stopped block must still read its own rows after the base has moved on
     clear_segment();
     add_config(make_config(1, 64, 96, 32768, 32768), 1'b1, seed + 7);
