@@ -63,9 +63,9 @@ sim: $(SIM_BUILD)/two_state/V$(SIM_TOP)
 # The block starts from random register and memory contents; the bench stays four-state.
 sim-random:
 	mkdir -p $(foreach start,$(RANDOM_STARTS),$(SIM_BUILD)/random/start$(start))
-	@for start in $(RANDOM_STARTS); do \
-	    ( $(call run_bench,$(FOUR_STATE) --two-state=random:$$start --two-state-module $(DUT_TOP) \
-	        --top $(SIM_TOP) $(SIM_FILES),+test=resets,$(SIM_BUILD)/random/start$$start) ) || exit 1; \
+	@for state in $(RANDOM_STARTS); do \
+	    ( $(call run_bench,$(FOUR_STATE) --two-state=random:$$state --two-state-module $(DUT_TOP) \
+	        --top $(SIM_TOP) $(SIM_FILES),+test=resets~+seed=$$state,$(SIM_BUILD)/random/start$$state) ) || exit 1; \
 	done
 
 # Every register and memory of the block starts unknown; the bench fails on an unknown control output.
