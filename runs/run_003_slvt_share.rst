@@ -57,5 +57,7 @@ gates, and in lane 2's vertical tree (``u_lane_2.st18_chroma`` to
 Hold is not repaired before the clock tree. The worst hold figure, -8.2 ps,
 is at the address and write data pins of the banks, which need 50 ps of hold;
 the clock tree stage has to clock the banks early, as the specification says.
-The runs ended at detailed placement, so no routing overflow or DRC count
-exists yet.
+The runs ended at detailed placement. A trial global route of run 3, outside
+the flow, left no overflow after seven rounds, with M6 the fullest layer at 20%
+of its tracks, and read 7.5 ps of setup slack on its wires. No detailed route
+or DRC count exists yet.
