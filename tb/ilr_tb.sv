@@ -17,12 +17,10 @@ module ilr_tb;
   logic hclk = 1'b0;
   longint cycle = 0;
   longint hcycle = 0;
-  bit clocks_set = 1'b0;
 
   initial begin : core_clock
     realtime next_edge;
     void'($value$plusargs("period_ns=%f", core_period));
-    clocks_set = 1'b1;
     next_edge = core_period / 2.0;
     forever begin
       #(next_edge - $realtime);
@@ -414,7 +412,6 @@ module ilr_tb;
   int block_first_beat [2] = '{0, 0};
   bit beat_shown [2] = '{1'b0, 1'b0};
   bit in_block [2] = '{1'b0, 1'b0};
-  longint first_beat_cycle [2][$];
   longint not_ready_cycle [2] = '{-1, -1};
   block_start_t block_starts [$];
   int latency_worst = -1;
@@ -455,7 +452,6 @@ module ilr_tb;
         block_first_beat[c] = 0;
         beat_shown[c] = 1'b0;
         in_block[c] = 1'b0;
-        first_beat_cycle[c].delete();
       end
       block_starts.delete();
     end
@@ -467,7 +463,6 @@ module ilr_tb;
       end else if (out_tvalid[c] === 1'b1) begin
         // first presentation of a block's first beat
         if (!beat_shown[c] && !in_block[c]) begin
-          first_beat_cycle[c].push_back(cycle);
           block_starts.push_back('{cycle, c, blocks_done[c]});
           if (blocks_done[c] >= accept_cycle[c].size())
             fail($sformatf("el%0d: block %0d presented before its request was accepted", c,
@@ -1276,7 +1271,7 @@ module ilr_tb;
            || chroma_granted - cb_started != CHROMA_CREDITS) begin
       @(posedge core_clk);
       if (cycle - start > 400)
-        fail($sformatf("%s: credits not returned after the last picture: luma %0d granted for %0d rows, chroma %0d for %0d",
+        fail($sformatf("%s: credits not returned: luma %0d granted for %0d rows, chroma %0d for %0d",
                        label, luma_granted, luma_started, chroma_granted, cb_started));
     end
     if (check_status) begin
@@ -1635,7 +1630,8 @@ module ilr_tb;
     ahb_queue(1'b0, REG_STATUS, '0);
     ahb_queue(1'b1, REG_SCALE, {16'(cfg_b.scale_y), 16'(cfg_b.scale_x)});
     ahb_execute();
-    if (ahb_ops[5].waits != 0) fail($sformatf("read during the handshake waited %0d cycles", ahb_ops[5].waits));
+    if (ahb_ops[5].waits != 0)
+      fail($sformatf("read during the handshake waited %0d cycles", ahb_ops[5].waits));
     if (ahb_ops[6].waits == 0) fail("write just after COMMIT was not stalled");
     handshake = ahb_ops[6].waits + 1;
     $display("ahb: write after COMMIT stalled %0d hclk cycles, read not stalled", ahb_ops[6].waits);
@@ -1737,7 +1733,8 @@ module ilr_tb;
     start_segment();
     begin
       longint start = cycle;
-      while (beats_checked[0] < 40 || base_pos < 300 || !config_done) step_within(start, 40000, "traffic before the core reset");
+      while (beats_checked[0] < 40 || base_pos < 300 || !config_done)
+        step_within(start, 40000, "traffic before the core reset");
     end
     fork
       core_reset(120, 0.61);
@@ -1791,7 +1788,8 @@ module ilr_tb;
     start_segment();
     begin
       longint start = cycle;
-      while (!config_done || beats_checked[0] < 100) step_within(start, 40000, "traffic of the second picture");
+      while (!config_done || beats_checked[0] < 100)
+        step_within(start, 40000, "traffic of the second picture");
     end
     ahb_acquire();
     fabric_reset(2);
@@ -1828,7 +1826,8 @@ module ilr_tb;
     start_segment();
     begin
       longint start = cycle;
-      while (beats_checked[0] < 30 || !config_done) step_within(start, 40000, "traffic before the core reset");
+      while (beats_checked[0] < 30 || !config_done)
+        step_within(start, 40000, "traffic before the core reset");
     end
     core_reset(16, 0.05);
     expect_initial_credits();
@@ -1969,7 +1968,7 @@ module ilr_tb;
     sink_hold[0] = 1'b1;
     start_segment();
     repeat (3000) @(posedge core_clk);
-    $display("bands: el0 stopped for 3000 cycles; base at beat %0d of %0d, %0d luma and %0d chroma rows written",
+    $display("bands: el0 stopped for 3000 cycles; base beat %0d of %0d, %0d luma and %0d chroma rows",
              base_pos, base_beats.size(), rows_written[0], rows_written[1]);
 
     // the first block holds its picture from row 0 until it has read its last row
