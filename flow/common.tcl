@@ -59,6 +59,34 @@ proc report_stage {name} {
     puts "$name: worst setup slack [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
 }
 
+# Put a new cell whose nets stay inside one lane into that lane's fence, so
+# that legalization does not push it out of the slice
+proc join_lane_groups {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set groups {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[llength [$net getBTerms]]} {
+                dict set groups NULL 1
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    dict set groups [[$other getInst] getGroup] 1
+                }
+            }
+        }
+        if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne "NULL"} {
+            [lindex [dict keys $groups] 0] addInst $inst
+            incr joined
+        }
+    }
+    return $joined
+}
+
 # Run a stage's own hook, if the tools provide one
 proc run_hook {name} {
     global hook_dir
