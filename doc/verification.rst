@@ -1,0 +1,326 @@
+Verification
+============
+
+The top-level testbench (module ``ilr_tb``) drives the resampler as the base
+cores, the two enhancement cores and the fabric's AHB master would, and
+checks every output beat bit for bit. It was written from :doc:`interface` and
+:doc:`spec` alone and looks only at the block's ports. It reads the case
+folders of ``tests/cases/`` (see :doc:`model`) and also makes its own traffic,
+whose expected beats come from its own copy of the arithmetic of
+:doc:`spec`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/ilr_tb.sv``
+     - Clocks and resets, the base core, the enhancement cores, the AHB
+       master, the scoreboards, the figures and the runs
+   * - ``tb/ilr_tb_pkg.sv``
+     - Positions, filter tables, served-size rules, generated base samples
+       and the output sample of the bench's own model
+   * - ``tb/ilr_tb_hold_check.sv``
+     - The valid and ready hold rule of one stream
+   * - ``tools/sim.mk``
+     - Make targets that build and run the bench with the simulator
+
+Running the bench
+-----------------
+
+Every run is one simulation of ``ilr_tb`` with plusargs. The sign-off
+command builds the bench with Verilator (``--binary --timing``, timescale
+1ns/1ps) from the project's root and runs it once for each ``plusargs``
+entry of the ``bench`` section of ``design.json``, with
+``+period_ns=0.84175`` added last. A run passes when its last line is
+``BENCH PASS``. It fails at the first broken check with a line
+``BENCH FAIL`` and the reason. For a beat that differs you also get the
+request, the walk, the output row and both beats lane by lane.
+
+You run the same set with the team's simulator (``tools/sim.mk``)::
+
+    make -f tools/sim.mk sim          # every run, two-state
+    make -f tools/sim.mk sim-random   # test=resets from random start states
+    make -f tools/sim.mk sim-x        # test=ahb in four states
+
+``sim`` prints one line a run with its result and time. ``sim-random`` lets
+every register and memory of the block start from a random value (three
+seeds), so the resets must bring the block into a known state by themselves.
+``sim-x`` starts the block from unknown values and fails if ``bl_tready``,
+the credits, ``elN_req_ready``, ``elN_tvalid``, ``elN_tlast``,
+``hreadyout`` or ``hresp`` is unknown once the resets have acted.
+
+The plusargs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - The run: ``workload``, ``cases``, ``pictures``, ``stalls``,
+       ``errors``, ``ahb``, ``resets``, ``bands`` or ``random``
+   * - ``+cases=A,B``
+     - Case folders to run, in order, with a core reset and a new
+       configuration between them (``workload`` defaults to the case
+       ``workload``)
+   * - ``+seed=N``
+     - Seed of the bench's own traffic and of the phase of ``hclk``
+   * - ``+period_ns=T``
+     - Period of ``core_clk`` (``hclk`` is fixed)
+
+How the bench drives the block
+------------------------------
+
+``core_clk`` has the period of ``+period_ns``. ``hclk`` runs at 3.372 ns,
+0.15% slower than 3.367 ns, so that its edges drift across ``core_clk``
+and every phase of the two clocks is met. The bench drives the AHB inputs
+50 ps after each ``hclk`` edge and samples the outputs at the falling edge.
+
+Each run starts with both resets and is made of segments. A segment is one
+case folder or one stretch of the bench's own traffic, and it ends when
+every base beat has been sent, every request accepted and every expected
+beat received. The base core counts the credit pulses
+and sends a luma row only with a luma credit in hand, and a Cb and a Cr row
+for each chroma credit. The enhancement cores present their requests in
+order and keep each one presented until it is accepted. The bench writes a
+picture's configuration once the previous picture has taken its own
+(COMMIT_BUSY reads 0) and then writes CTRL again with the same value. That
+write waits for the commit's handshake, so when it ends the configuration is
+in the core domain. Only then is the picture's first base beat presented.
+
+These checks run in every cycle of every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Fails when
+   * - Output beats
+     - A beat's ``tdata`` or ``tlast`` differs from the expected beat, or a
+       beat comes that is not expected
+   * - Stream rules
+     - Valid drops, or data changes, before ready on ``bl_``,
+       ``elN_t*`` or the request channels (the bench's own inputs included)
+   * - Request ready
+     - ``elN_req_ready`` is high with no request presented, or a block's
+       first beat comes before its request was accepted
+   * - Core reset
+     - From the fifth edge after ``core_rst_n`` falls to the second edge
+       after it rises, ``bl_tready``, ``elN_req_ready``, ``elN_tvalid`` or a
+       credit is not 0
+   * - Credits
+     - The base core holds more than 21 luma or 9 chroma credits, fewer than
+       21 and 9 pulses arrive within 80 cycles of a core reset, or, once
+       every beat of a segment has arrived, fewer than all rows are
+       credited back
+   * - STATUS
+     - At the end of each segment the error bits differ from those the
+       segment sets, or COMMIT_BUSY is still 1
+   * - AHB
+     - A response is not OKAY (or ERROR where expected), or an ERROR is not
+       exactly one cycle with HREADYOUT low followed by one with it high
+   * - Unknown outputs
+     - A control output is unknown after the resets have acted (four-state
+       runs only)
+   * - Watchdog
+     - Nothing moves for 20,000 core cycles, a segment runs past its budget,
+       an AHB transfer waits 4,000 cycles, or a run passes 2,000,000 cycles
+
+Figures
+-------
+
+The workload run prints two figures.
+
+``FIGURE latency_cycles N`` is the largest latency over every accepted
+request whose stream was ready at every edge from the accept to its first
+beat. Latency is counted in core cycles from the edge at which the request
+is accepted (valid and ready high) to the edge after which ``elN_tvalid``
+is high with the block's first beat. With this count the pipeline of
+:doc:`spec` gives 21. The run fails above 24.
+
+``FIGURE block_cycles N`` is the largest spacing between the first beats of
+two 16x16 luma blocks served back to back. Blocks of both streams are taken
+in the order of their first beats. A pair counts when the second request
+was presented, and every base row of its window written, by the time the
+first block's first beat appeared, and when both streams were ready from
+the first block's accept to the second block's first beat. The run fails
+above 96, fails if no pair counts, and fails if any block of the run starts
+less than 24 cycles a walk after the block before it.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``test=workload``
+     - Case ``workload``: both cores present back to back, streams always
+       ready, base rows as fast as credits allow. Bit-exact, and the two
+       figures.
+     - Requirements 3 and 4, R1, R8
+   * - ``test=cases``, ``cases=luma_2x,luma_1p5x,straddle``
+     - Luma at 2x and 1.5x, every width, both picture edges, and windows
+       across every word boundary of adjacent banks.
+     - Requirement 2, R9
+   * - ``test=cases``, ``cases=chroma_2x,chroma_1p5x,tall_chroma,band_edge``
+     - Chroma at both ratios, then the two cases that end with error bits
+       set (STATUS must read 0x900 and 0x200 after them).
+     - Requirement 2, R3
+   * - ``test=stalls``, ``seed=1``
+     - Two pictures with random back-pressure on both streams, random gaps
+       in base beats and requests, and the rows of each group of two luma
+       rows, a Cb and a Cr row in random order; then each stream stopped
+       while the other core must still receive 256 beats within 6,000
+       cycles.
+     - 2.4
+   * - ``test=pictures``, ``cases=two_pictures,one_core``
+     - Two pictures of different ratio with the second commit during the
+       first picture; one core alone over six bands, then the other. Then
+       three pictures of the bench's own: in the first, core 0 leaves after
+       its first band and presents the next picture's requests at once while
+       core 1 works down twelve bands; the second picture starts with no new
+       commit and must reuse the first one's configuration; in the third,
+       LUMA_Y of -128 puts every window row of the top requests above the
+       picture.
+     - R2, R5, 2.2, 2.3
+   * - ``test=errors``
+     - One rule break at a time, with its STATUS bit read and cleared:
+       16 and 21-row chroma, w and h of 0 and above 16, plane 3, a band
+       crossing. Then, one picture each, a base row ending early, one ending
+       late, one cut by the next row start, a plane-3 row and a row beyond
+       the picture's height (the flag, and the request of that picture whose
+       window is far from the row), and a clean picture after them.
+     - R3
+   * - ``test=ahb``
+     - Reset values, read-back with unused bits 0, ID, ignored writes,
+       ERROR for bad sizes and unmapped addresses, a write stalled behind
+       COMMIT while a read is not, the commit keeping the values from before
+       the stalled write, a write started in every cycle of the handshake
+       (it must end no earlier than the handshake, and one started two
+       cycles after it must not wait), back-to-back commits, a write in the
+       first cycle after ``hresetn`` and a read right behind a write.
+     - R6, R7
+   * - ``test=resets``
+     - A long core reset in mid-traffic with a commit written during it and
+       a request and a picture start presented in the first cycle after it;
+       ``hresetn`` right after each of two commits and in mid-traffic; both
+       resets together and the core reset alone at minimum length in
+       mid-traffic; then each reset, and both, started in every cycle of
+       one commit handshake, each followed by a picture.
+     - R6, 2.6
+   * - ``test=bands``, ``cases=band_1p5x``
+     - The case, then 16x8 luma blocks at 1.5x over nine bands with two
+       cores and with one; then a core whose stream stops for 3,000 cycles
+       after its block is accepted while its next request is four bands
+       down. No more than 21 luma and 9 chroma rows of that picture may be
+       written until the block has read its rows.
+     - R4, 2.1, 2.5
+   * - ``test=random``, ``seed=1`` and ``seed=2``
+     - Two or three pictures of random size (WIDTH 48 to 112, HEIGHT 32 to
+       80), ratio, offsets and core enables, random block sizes and order
+       within bands over the first three bands, base rows in random order
+       within each group, light random back-pressure and gaps. The chroma
+       row offset stays within half a chroma row of half the luma row
+       offset, inside the bound that :doc:`spec` sets.
+     - Requirement 2
+
+Results
+-------
+
+All eleven runs pass on the RTL, in Verilator as the sign-off command builds
+the bench and in the simulator (``make -f tools/sim.mk sim``). Times are
+wall-clock seconds for the run alone, without the build, on a machine shared
+with other jobs. The sign-off bench check measured 3.7 s for all runs
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 13 13 28
+
+   * - Run
+     - Verilator
+     - Simulator
+     - Figures
+   * - ``test=workload``
+     - 0.22
+     - 0.5
+     - latency 21, block 96
+   * - ``test=cases``, luma and straddle
+     - 0.15
+     - 0.2
+     -
+   * - ``test=cases``, chroma and error cases
+     - 0.15
+     - 0.2
+     -
+   * - ``test=stalls``
+     - 0.36
+     - 0.3
+     -
+   * - ``test=pictures``
+     - 0.37
+     - 0.6
+     -
+   * - ``test=errors``
+     - 0.28
+     - 0.2
+     -
+   * - ``test=ahb``
+     - 0.13
+     - 0.1
+     -
+   * - ``test=resets``
+     - 0.91
+     - 1.0
+     -
+   * - ``test=bands``
+     - 0.88
+     - 1.3
+     -
+   * - ``test=random``, seed 1
+     - 1.02
+     - 0.7
+     -
+   * - ``test=random``, seed 2
+     - 0.59
+     - 0.3
+     -
+   * - Total
+     - 5.1
+     - 5.4
+     -
+
+``sim-random`` (``test=resets`` from three random start states) and
+``sim-x`` (``test=ahb`` in four states) pass. The sign-off coverage check
+gives 98.8% of the RTL's lines and 98.5% of its branches, and its mutant
+check catches 27 of 30 mutants over all modules and 18 of 20 in control
+logic. The survivors are a constant in a window-row comparison whose two
+results give the same row, a one-beat row (a row of four samples or fewer,
+which no legal WIDTH gives), one bit of the Cb row count where it is
+compared with the Cr count, the grouping of a row cut short by the next row
+start, and the check that a core's next picture has started.
+
+What is not covered
+-------------------
+
+- Requests out of band order, which the block serves from whatever the
+  buffer holds, are not sent, because their output is not defined.
+- Of the malformed base streams, beats before the first picture start and
+  a picture start before all rows of the previous picture are not sent.
+- Scan chains, which the layout stitches, are not simulated.
+- ``LANES`` = 3 is not run. The bench expects the beat layout of four lanes,
+  as the case files do.
+- ``scan_en`` is held at 0 in every run.
+- No run uses a WIDTH above 256 or a HEIGHT above 96, so rows of the
+  full 1920-sample width (80 words) are not written.
+- The random runs draw chroma row offsets near half the luma ones. Offsets
+  far apart can stop the credits by the release rule, which no run
+  exercises.
