@@ -155,9 +155,10 @@ module ilr_tb;
   int unsigned sink_rng = 32'h0F1E_2D3C;
   longint cycle_limit = 2000000;
 
+  // $fatal and not $finish, which would let the calling process run on to its next delay
   function automatic void fail(string message);
     $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $time);
-    $finish;
+    $fatal(1, "bench check failed");
   endfunction
 
   // one draw of the traffic generator's own sequence
