@@ -110,8 +110,13 @@ eqcheck: $(BUILD)/7_placed.odb
 
 # Checks of every landing: the bench, the flow through placement with its own
 # checks, equivalence of its last netlist, and early sign-off
-ci: test-checks place eqcheck early
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff-ci
+ci: test-model test-checks place eqcheck early
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-ci
+
+# Reference model tests and the case files against their generator
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_offset_bound.py
+	$(PYTHON) model/gen_cases.py --check
 
 # Early sign-off on the placed design
 early: $(BUILD)/7_placed.odb
