@@ -39,8 +39,8 @@ coefficients are constants of the phase, so each tap's Booth digits come from
 a small table and most partial-product rows have only two or three possible
 values. The lanes therefore take about 11,000 cells instead of 32,000.
 
-With three lanes the placed count would be about 41,000; with four it is
-43,600. Four lanes is nearest the 50,000 cells of the plan, and it keeps the
+Taking one lane's placed cells away gives about 41,200 cells for three
+lanes (an estimate by subtraction, not a run); four lanes give 43,600. Four lanes is nearest the 50,000 cells of the plan, and it keeps the
 16x16 luma block at 96 cycles (three lanes would take 144). ``LANES`` stays
 at 4. The block lands about 13% under the plan's size because the lanes are
 smaller than estimated; no logic was added to reach a size.
