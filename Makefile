@@ -33,7 +33,7 @@ LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB
     SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) HOOK_DIR=$(HOOK_DIR) DONT_USE="$(DONT_USE)"
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
-.PHONY: all ci synth floorplan place cts route finish gds views signoff eqcheck early check-floorplan \
+.PHONY: all ci synth floorplan place cts route finish gds views signoff equiv early check-floorplan \
         check-slices check-slvt test-checks picture clean FORCE
 all: place
 
@@ -105,12 +105,12 @@ test-checks:
 	$(PYTHON) tests/flow/run_bad_inputs.py
 
 # Equivalence of the last netlist of the flow with the RTL
-eqcheck: $(BUILD)/7_placed.odb
+equiv: $(BUILD)/7_placed.odb
 	$(call run_equivalence,$(BUILD)/7_placed.odb)
 
 # Checks of every landing: the bench, the flow through placement with its own
 # checks, equivalence of its last netlist, and early sign-off
-ci: test-model test-checks place eqcheck early
+ci: test-model test-checks place equiv early
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-ci
 
 # Reference model tests and the case files against their generator
