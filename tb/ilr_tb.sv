@@ -215,6 +215,9 @@ module ilr_tb;
   int luma_started = 0;
   int cb_started = 0;
   int cr_started = 0;
+  int chroma_taken = 0;
+  int cb_in_picture = 0;
+  int cr_in_picture = 0;
   int pics_started = 0;
   longint pic_start_cycle [$];
   int rows_written [int];
@@ -235,8 +238,8 @@ module ilr_tb;
     if (!tuser[0] || word[71]) return 1'b1;
     if (first_row_free && !row_free_used) return 1'b1;
     case (plane)
-      1: return cb_started < chroma_granted;
-      2: return cr_started < chroma_granted;
+      1: return cb_in_picture < cr_in_picture || chroma_taken < chroma_granted;
+      2: return cr_in_picture < cb_in_picture || chroma_taken < chroma_granted;
       default: return luma_started < luma_granted;
     endcase
   endfunction
@@ -254,6 +257,9 @@ module ilr_tb;
       luma_started = 0;
       cb_started = 0;
       cr_started = 0;
+      chroma_taken = 0;
+      cb_in_picture = 0;
+      cr_in_picture = 0;
     end else begin
       luma_granted += int'(bl_credit_luma);
       chroma_granted += int'(bl_credit_chroma);
@@ -283,14 +289,24 @@ module ilr_tb;
           base_picture++;
           pics_started++;
           pic_start_cycle.push_back(cycle);
+          cb_in_picture = 0;
+          cr_in_picture = 0;
         end
         if (word[65]) begin
           row_plane = word[71] ? 3 : int'(word[67:66]);
           if (first_row_free && !row_free_used) row_free_used = 1'b1;
           case (row_plane)
             0: luma_started++;
-            1: cb_started++;
-            2: cr_started++;
+            1: begin
+              if (cb_in_picture >= cr_in_picture) chroma_taken++;
+              cb_in_picture++;
+              cb_started++;
+            end
+            2: begin
+              if (cr_in_picture >= cb_in_picture) chroma_taken++;
+              cr_in_picture++;
+              cr_started++;
+            end
             default: ;
           endcase
         end
@@ -325,9 +341,9 @@ module ilr_tb;
     // credits in hand never exceed the buffer
     if (luma_granted - luma_started > LUMA_CREDITS)
       fail($sformatf("luma credits: %0d granted, %0d rows sent", luma_granted, luma_started));
-    if (chroma_granted - (cb_started > cr_started ? cb_started : cr_started) > CHROMA_CREDITS)
-      fail($sformatf("chroma credits: %0d granted, %0d Cb and %0d Cr rows sent", chroma_granted,
-                     cb_started, cr_started));
+    if (chroma_granted - chroma_taken > CHROMA_CREDITS)
+      fail($sformatf("chroma credits: %0d granted, %0d taken by %0d Cb and %0d Cr rows",
+                     chroma_granted, chroma_taken, cb_started, cr_started));
   end
 
   function automatic longint row_time(int picture, int plane, int row);
@@ -828,7 +844,6 @@ module ilr_tb;
   function automatic void add_base_picture(int picture, bit junk, int odd_row = -1,
                                            row_form_t odd_form = ROW_NORMAL, bit shuffle = 1'b0);
     config_t cfg = pic_config[picture];
-    int seed_value = pic_seed[picture];
     int next_row [0:3] = '{0, 0, 0, 0};
     bit first = 1'b1;
     int order_plane [$];
@@ -864,8 +879,7 @@ module ilr_tb;
     foreach (order_plane[i]) begin
       int plane = order_plane[i];
       int row = order_row[i];
-      int width = plane_width(cfg, plane == 3 ? 0 : plane);
-      int count = (width + 3) / 4;
+      int count = (plane_width(cfg, plane == 3 ? 0 : plane) + 3) / 4;
       int last_beat = count - 1;
       bit odd = plane == 0 && row == odd_row;
       bit ends = 1'b1;
@@ -875,25 +889,48 @@ module ilr_tb;
         last_beat = count - 3;
         ends = 1'b0;
       end
-      for (int beat = 0; beat <= last_beat; beat++) begin
-        logic [63:0] data = '0;
-        logic [3:0] tuser;
-        for (int slot = 0; slot < 4; slot++) begin
-          int column = 4 * beat + slot;
-          logic [15:0] container;
-          container = 16'(draw(0, 65535));
-          if (!junk) container = 16'h0000;
-          if (column < width) begin
-            container[9:0] = 10'(base_sample(seed_value, picture, plane, row, column));
-            if (!junk) container[15:10] = '0;
-          end
-          data[16*slot +: 16] = container;
-        end
-        tuser = {first, 2'(plane), beat == 0};
-        first = 1'b0;
-        base_beats.push_back({order_free[i] && beat == 0, 2'b00, tuser, ends && beat == last_beat, data});
-      end
+      add_base_row(picture, plane, row, junk, first, last_beat, ends, order_free[i]);
+      first = 1'b0;
     end
+  endfunction
+
+  // beats 0 to last_beat of one base row, with tlast on the last one if the row ends there
+  function automatic void add_base_row(int picture, int plane, int row, bit junk, bit first,
+                                       int last_beat, bit ends = 1'b1, bit free = 1'b0);
+    int width = plane_width(pic_config[picture], plane == 3 ? 0 : plane);
+    for (int beat = 0; beat <= last_beat; beat++) begin
+      logic [63:0] data = '0;
+      logic [3:0] tuser;
+      for (int slot = 0; slot < 4; slot++) begin
+        int column = 4 * beat + slot;
+        logic [15:0] container;
+        container = 16'(draw(0, 65535));
+        if (!junk) container = 16'h0000;
+        if (column < width) begin
+          container[9:0] = 10'(base_sample(pic_seed[picture], picture, plane, row, column));
+          if (!junk) container[15:10] = '0;
+        end
+        data[16*slot +: 16] = container;
+      end
+      tuser = {first && beat == 0, 2'(plane), beat == 0};
+      base_beats.push_back({free && beat == 0, 2'b00, tuser, ends && beat == last_beat, data});
+    end
+  endfunction
+
+  // The first rows of a picture, which the next picture start cuts short: two luma rows, a Cb
+  // and a Cr row in each group while each plane has rows left.
+  function automatic void add_cut_picture(int picture, int luma_rows, int cb_rows, int cr_rows);
+    int rows [0:2] = '{luma_rows, cb_rows, cr_rows};
+    bit first = 1'b1;
+    for (int group = 0; 2 * group < luma_rows || group < cb_rows || group < cr_rows; group++)
+      for (int i = 0; i < 4; i++) begin
+        int plane = i < 2 ? 0 : i - 1;
+        int row = i < 2 ? 2 * group + i : group;
+        if (row >= rows[plane]) continue;
+        add_base_row(picture, plane, row, 1'b0, first,
+                     (plane_width(pic_config[picture], plane) + 3) / 4 - 1);
+        first = 1'b0;
+      end
   endfunction
 
   // one request and the beats the model expects for it
@@ -1269,11 +1306,11 @@ module ilr_tb;
     repeat (64) @(posedge core_clk);
     start = cycle;
     while (luma_granted - luma_started != LUMA_CREDITS
-           || chroma_granted - cb_started != CHROMA_CREDITS) begin
+           || chroma_granted - chroma_taken != CHROMA_CREDITS) begin
       @(posedge core_clk);
       if (cycle - start > 400)
         fail($sformatf("%s: credits not returned: luma %0d granted for %0d rows, chroma %0d for %0d",
-                       label, luma_granted, luma_started, chroma_granted, cb_started));
+                       label, luma_granted, luma_started, chroma_granted, chroma_taken));
     end
     if (check_status) begin
       read_status(status);
@@ -1544,15 +1581,40 @@ module ilr_tb;
     for (int form = int'(ROW_SHORT); form <= int'(ROW_EXTRA); form++) begin
       string what [1:5] = '{"a row ending early", "a row ending late", "a row start in mid-row",
                             "a plane-3 row", "a row beyond the picture"};
+      bit cut = form == int'(ROW_CUT);
       clear_segment();
       add_config(make_config(1, 48, 32, 32768, 32768), 1'b1, seed + form);
-      add_base_picture(0, 1'b0, form == int'(ROW_PLANE3) ? 28 : 31, row_form_t'(form));
-      add_request(0, make_request(0, 0, 16, 16, 0, 1), 0);
+      add_base_picture(0, 1'b0, cut ? 5 : form == int'(ROW_PLANE3) ? 28 : 31, row_form_t'(form));
+      add_request(0, make_request(0, 0, 16, 16, 0, !cut), 0);
+
+      // The cut row sends columns 0 to 39, so its second word holds 16 samples. Columns 56 to 71
+      // filter columns 25 to 39 of it, and so read that word as the row left it.
+      if (cut) add_request(0, make_request(56, 0, 16, 16, 0, 1), 0);
       segment_errors = ERR_BASE_ROW;
       run_segment({"errors: ", what[form]}, 40000);
       ahb_write(REG_COMMIT, 32'h2, waits);
       wait_status(ERR_ALL, 0, 40, {what[form], ": CLEAR_ERRORS"});
     end
+
+    // Pictures cut short by the next picture start, two with more Cb than Cr rows and one with
+    // more Cr rows, so that both contexts close with unequal halves. Every chroma row that
+    // either half reached must come back as a credit.
+    clear_segment();
+    for (int p = 0; p < 4; p++) add_config(make_config(1, 48, 32, 32768, 32768), 1'b1, seed + 6 + p);
+    add_cut_picture(0, 12, 9, 6);
+    add_cut_picture(1, 12, 9, 6);
+    add_cut_picture(2, 12, 6, 9);
+    add_base_picture(3, 1'b0);
+    for (int p = 0; p < 3; p++) begin
+      add_request(0, make_request(0, 0, 16, 16, 0), p);
+      add_request(0, make_request(0, 0, 16, 8, 1), p);
+      add_request(0, make_request(0, 0, 16, 8, 2, 1), p);
+    end
+    add_picture_requests(3, make_style(1'b0, 1'b1, 1'b0, 1'b0));
+    segment_errors = ERR_BASE_ROW;
+    run_segment("errors: pictures cut short by the next picture start", 60000);
+    ahb_write(REG_COMMIT, 32'h2, waits);
+    wait_status(ERR_ALL, 0, 40, "pictures cut short: CLEAR_ERRORS");
     clear_segment();
     add_config(config_1p5x, 1'b1, seed + 5);
     add_base_picture(0, 1'b1);
