@@ -84,7 +84,10 @@ case folder or one stretch of the bench's own traffic, and it ends when
 every base beat has been sent, every request accepted and every expected
 beat received. The base core counts the credit pulses
 and sends a luma row only with a luma credit in hand, and a Cb and a Cr row
-for each chroma credit. The enhancement cores present their requests in
+for each chroma credit. Of a picture's Cb and Cr rows of one number, the
+first one sent takes the chroma credit, so a picture that ends with more
+rows of one half than of the other has taken one credit for each row that
+either half reached. The enhancement cores present their requests in
 order and keep each one presented until it is accepted. The bench writes a
 picture's configuration once the previous picture has taken its own
 (COMMIT_BUSY reads 0) and then writes CTRL again with the same value. That
@@ -195,9 +198,15 @@ Runs
      - One rule break at a time, with its STATUS bit read and cleared:
        16 and 21-row chroma, w and h of 0 and above 16, plane 3, a band
        crossing. Then, one picture each, a base row ending early, one ending
-       late, one cut by the next row start, a plane-3 row and a row beyond
-       the picture's height (the flag, and the request of that picture whose
-       window is far from the row), and a clean picture after them.
+       late, a plane-3 row and a row beyond the picture's height, each far
+       below the picture's request, and a luma row cut after 40 of its 48
+       samples by the next row start. The cut row lies in the windows of
+       two requests, and the second one filters columns 25 to 39, which the
+       row left in its partly filled second word. Then three pictures cut
+       short by the next picture start, two with nine Cb and six Cr rows and
+       one with six Cb and nine Cr rows, whose requests read only rows that
+       were sent, and a full picture after them. Every chroma row that either
+       half reached must come back as a credit. Last, a clean picture.
      - R3
    * - ``test=ahb``
      - Reset values, read-back with unused bits 0, ID, ignored writes,
@@ -218,7 +227,9 @@ Runs
      - R6, 2.6
    * - ``test=bands``, ``cases=band_1p5x``
      - The case, then 16x8 luma blocks at 1.5x over nine bands with two
-       cores and with one; then a core whose stream stops for 3,000 cycles
+       cores and with one; then a picture 1920 samples wide with blocks at
+       its right edge in every plane; then a core whose
+       stream stops for 3,000 cycles
        after its block is accepted while its next request is four bands
        down. No more than 21 luma and 9 chroma rows of that picture may be
        written until the block has read its rows.
@@ -238,8 +249,8 @@ Results
 All eleven runs pass on the RTL, in Verilator as the sign-off command builds
 the bench and in the simulator (``make -f tools/sim.mk sim``). Times are
 wall-clock seconds for the run alone, without the build, on a machine shared
-with other jobs. The sign-off bench check measured 3.7 s for all runs
-together.
+with other jobs. The Verilator times are those of the sign-off bench check,
+3.8 s for all runs together.
 
 .. list-table::
    :header-rows: 1
@@ -250,77 +261,115 @@ together.
      - Simulator
      - Figures
    * - ``test=workload``
-     - 0.22
-     - 0.5
+     - 0.17
+     - 0.6
      - latency 21, block 96
    * - ``test=cases``, luma and straddle
-     - 0.15
+     - 0.05
      - 0.2
      -
    * - ``test=cases``, chroma and error cases
-     - 0.15
+     - 0.06
      - 0.2
      -
    * - ``test=stalls``
-     - 0.36
-     - 0.3
+     - 0.30
+     - 0.5
      -
    * - ``test=pictures``
-     - 0.37
-     - 0.6
+     - 0.30
+     - 0.5
      -
    * - ``test=errors``
      - 0.28
-     - 0.2
+     - 0.4
      -
    * - ``test=ahb``
-     - 0.13
+     - 0.04
      - 0.1
      -
    * - ``test=resets``
-     - 0.91
-     - 1.0
+     - 0.84
+     - 1.1
      -
    * - ``test=bands``
-     - 0.88
-     - 1.3
+     - 0.83
+     - 1.2
      -
    * - ``test=random``, seed 1
-     - 1.02
-     - 0.7
+     - 0.59
+     - 1.4
      -
    * - ``test=random``, seed 2
-     - 0.59
-     - 0.3
+     - 0.34
+     - 0.6
      -
    * - Total
-     - 5.1
-     - 5.4
+     - 3.8
+     - 6.8
      -
 
 ``sim-random`` (``test=resets`` from three random start states) and
 ``sim-x`` (``test=ahb`` in four states) pass. The sign-off coverage check
-gives 98.8% of the RTL's lines and 98.5% of its branches, and its mutant
-check catches 27 of 30 mutants over all modules and 18 of 20 in control
-logic. The survivors are a constant in a window-row comparison whose two
-results give the same row, a one-beat row (a row of four samples or fewer,
-which no legal WIDTH gives), one bit of the Cb row count where it is
-compared with the Cr count, the grouping of a row cut short by the next row
-start, and the check that a core's next picture has started.
+gives 99.1% of the RTL's lines and 98.9% of its branches.
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check catches 28 of 30 mutants over all modules and 19
+of 20 in control logic. ``test=errors`` catches two that the earlier runs
+missed. One leaves the partly filled last word of a row cut by the next row
+start unwritten, so the second request of that picture reads stale samples.
+The other misreads the Cb row count when a picture closes with more Cb than
+Cr rows, so fewer chroma credits come back and the base stream stops.
+
+The three survivors change nothing at the ports for any input that
+:doc:`interface` allows, so no test can catch them. Copies of the RTL with
+each of them pass every run of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - ``ilr_req``, last window row test ``s3_row < 0`` made ``s3_row < 1``
+     - A last window row of 0 now takes the first branch, which gives
+       ``written != 0``. The third branch gives ``0 < written`` for that row,
+       the same result. The two differ only for a plane height of 0, and a
+       legal HEIGHT gives plane heights of 16 rows or more.
+   * - ``ilr_packer``, bit 1 of ``start_beats`` held at 0 where it is
+       compared with 1
+     - A row of three beats would be taken as a row of one beat. Three beats
+       carry 9 to 12 samples, which only a luma WIDTH of 9 to 12 or a WIDTH
+       of 18 to 25 for chroma gives. A WIDTH of 48 or more gives at least 12
+       luma and 6 chroma beats a row.
+   * - ``ilr_rowtrack``, picture number test of ``next_started`` held at 1
+     - Take a core disabled in picture P while the other context still holds
+       P-1. The core moves on to P+1 at once instead of when P+1 starts. At a
+       picture that has not started it holds no rows and none of its
+       requests can be accepted, as at the picture that disables it. P+1 is
+       then allocated in the context that P-1 leaves, and from the cycle
+       after that start the core's picture agrees with the design's. The
+       rows it holds in P+1 settle a cycle or two earlier than in the design,
+       still before the first row of P+1 can be written, which takes 15
+       cycles or more at the narrowest WIDTH. The context of P may now be freed
+       before P+1 starts, but contexts are allocated in turn, so P+1 and P+2
+       go to the same contexts as in the design.
 
 What is not covered
 -------------------
 
 - Requests out of band order, which the block serves from whatever the
   buffer holds, are not sent, because their output is not defined.
-- Of the malformed base streams, beats before the first picture start and
-  a picture start before all rows of the previous picture are not sent.
+- Of the malformed base streams, beats before the first picture start are
+  not sent. Requests into the rows that a picture cut short never sent
+  are not made, because their content is not defined.
 - Scan chains, which the layout stitches, are not simulated.
 - ``LANES`` = 3 is not run. The bench expects the beat layout of four lanes,
   as the case files do.
 - ``scan_en`` is held at 0 in every run.
-- No run uses a WIDTH above 256 or a HEIGHT above 96, so rows of the
-  full 1920-sample width (80 words) are not written.
+- No run uses a HEIGHT above 96.
 - The random runs draw chroma row offsets near half the luma ones. Offsets
   far apart can stop the credits by the release rule, which no run
   exercises.
