@@ -3,14 +3,25 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-proc read_kit {} {
+# Read the kit, with the slow corner's libraries alone, or with each corner's
+# when a list of corners and their process names is given
+proc read_kit {{corners {}}} {
     global platform_dir tech_lef cell_lefs macro_lefs lib_files
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
     }
-    foreach lib $lib_files {
-        read_liberty $lib
+    if {![llength $corners]} {
+        foreach lib $lib_files {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners {*}[dict keys $corners]
+    dict for {corner process} $corners {
+        foreach lib $lib_files {
+            read_liberty -corner $corner [string map [list _SS_ _${process}_] $lib]
+        }
     }
 }
 
@@ -30,9 +41,9 @@ proc set_wire_values {} {
     source [file join $platform_dir setRC.tcl]
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners {}}} {
     global flow_dir sdc_file
-    read_kit
+    read_kit $corners
     read_db [file join $flow_dir $name.odb]
     read_constraints $sdc_file
     set_wire_values
@@ -85,6 +96,72 @@ proc join_lane_groups {} {
         }
     }
     return $joined
+}
+
+# Put a new cell that stands inside a lane's fence into that lane's group,
+# as the tree builder and repair leave their cells in no group
+proc join_fenced_cells {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        if {$group eq ""} continue
+        foreach box [$region getBoundaries] {
+            foreach inst [$block getInsts] {
+                if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+                lassign [$inst getLocation] x y
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr joined
+                }
+            }
+        }
+    }
+    return $joined
+}
+
+# Share of SLVT among the standard cells, and the cells that could go back to
+# LVT, with the worst slack at their outputs
+proc slvt_cells {} {
+    global slvt_cells
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set total 0
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        incr total
+        if {![string match $slvt_cells [$master getName]]} continue
+        set twin [$db findMaster [regsub {_SL$} [$master getName] _L]]
+        set slack 1e30
+        foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
+            if {[get_property $pin direction] eq "output"} {
+                set slack [expr {min($slack, [get_property $pin slack_max])}]
+            }
+        }
+        lappend cells [list $slack $inst $twin]
+    }
+    list $total $cells
+}
+
+# Hand the SLVT cells with the most slack back to LVT, down to the target
+# share, never one with less slack than the margin
+proc return_slvt {stage} {
+    global slvt_target slvt_margin
+    lassign [slvt_cells] total cells
+    set count [llength $cells]
+    set swapped 0
+    foreach entry [lsort -real -decreasing -index 0 $cells] {
+        lassign $entry slack inst twin
+        if {$count <= $slvt_target * $total || $slack < $slvt_margin} break
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr count -1
+            incr swapped
+        }
+    }
+    puts [format "%s: %d cells back to LVT, SLVT %.1f%% of %d cells" $stage $swapped [expr {100.0 * $count / $total}] $total]
 }
 
 # Run a stage's own hook, if the tools provide one
