@@ -38,6 +38,9 @@ set corner_height 20.0
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
+# Half a pitch in from the edge, so that the straps' via stacks keep clear of
+# the ends of the M4 pins on the west and east edges
+set m5_offset 2.7
 set m8_width 1.6
 set m8_pitch 20.0
 set m9_width 1.6
