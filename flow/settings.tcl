@@ -71,3 +71,24 @@ set scan_cell_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L 
                    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL}
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_fanout 24
+
+# Clock tree
+# Corners from here on: slow for setup, fast for hold, typical for clock slew
+set corners {slow SS fast FF typical TT}
+set slew_corner typical
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 25.0
+set clock_max_slew 50.0
+set hold_margin 5.0
+
+# Bank clocks lead the registers' mean by the bank lead at the fast corner
+# (ps), through chains of buffers a segment (um) apart. The stage delay is a
+# first guess, and the best ranked feeds are tried in turn.
+set macro_clock_pin clk
+set bank_buffer BUFx12f_ASAP7_75t_L
+set bank_lead 45.0
+set bank_segment 90.0
+set bank_stage_delay 22.0
+set bank_trials 12
