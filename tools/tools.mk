@@ -48,3 +48,7 @@ define run_equivalence
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
 endef
 comma := ,
+
+# Scan shift test of the final netlist: the simulator compiles and runs the
+# testbench in four states, and exits 1 on an error
+SCAN_SIM = poppy sim --timescale 1ns/1ps --threads 1
