@@ -29,6 +29,10 @@ CASES = [
       "--regions", case("bad_regions.tcl"), "--pin-order", case("bad_pin_order.cfg"), "--lef"] + LEFS,
      ["is not 1.3:1", "stands S, not N or FN", "lies in a macro keep-out", "row ROW_0 is 5.40 um long",
       "port bl_tvalid is not on the middle of the west edge", "chain 0 does not run", "FAIL"]),
+    ("signal net routed on M8, supply without its M8 and M9 mesh",
+     ["check_floorplan.py", "--def", case("bad_routing.def"), "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
+      "--regions", case("bad_regions.tcl"), "--pin-order", case("bad_pin_order.cfg"), "--lef"] + LEFS,
+     ["net bl_tvalid is routed on ['M8']", "VDD has no mesh on M8 and M9", "VSS has no mesh on M8 and M9", "FAIL"]),
 ]
 
 
