@@ -34,7 +34,7 @@ LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
 .PHONY: all ci synth floorplan place cts route finish gds views signoff equiv early check-floorplan \
-        check-slices check-slvt test-checks picture clean FORCE
+        check-slices check-slvt check-routed scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
 # Redo a stage only when the content of its inputs changes: the stamp holds a
@@ -68,7 +68,7 @@ $(BUILD)/$(1).stamp: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FUNC_SDC) $(4) FORCE
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@echo "$(1)"; $$(LAYOUT_ENV) NETLIST=$(BUILD)/synth/$(TOP).v $$(LAYOUT) $$(LAYOUT_LOG) $(BUILD)/logs/$(1).log flow/$(3).tcl \
 	    > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
-	@grep -E "^(outline|middle|lane|placed|scan|slices|power|[1-7]_)" $(BUILD)/logs/$(1).log || true
+	@grep -E "^(outline|middle|lane|placed|scan|slices|power|clock|route|eco|final|[0-9]+_)" $(BUILD)/logs/$(1).log || true
 endef
 
 $(shell mkdir -p $(BUILD)/logs)
@@ -79,12 +79,75 @@ $(eval $(call layout_stage,4_slices,$(BUILD)/3_power.odb,slices,))
 $(eval $(call layout_stage,5_global,$(BUILD)/4_slices.odb,global_place,))
 $(eval $(call layout_stage,6_stitch,$(BUILD)/5_global.odb,scan_stitch,))
 $(eval $(call layout_stage,7_placed,$(BUILD)/6_stitch.odb,detail_place,))
+$(eval $(call layout_stage,8_cts,$(BUILD)/7_placed.odb,cts,flow/clock_report.tcl))
+$(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route,flow/clock_report.tcl))
+$(eval $(call layout_stage,10_routed,$(BUILD)/9_global_route.odb,detail_route,))
+$(eval $(call layout_stage,11_eco,$(BUILD)/10_routed.odb,eco,))
+$(eval $(call layout_stage,12_final,$(BUILD)/11_eco.odb,final,flow/clock_report.tcl))
 
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/7_placed.odb check-floorplan check-slices check-slvt
 
+cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/10_routed.odb
+finish: $(BUILD)/12_final.odb
+
+# GDS: the final DEF streamed with the cells' layouts by the kit's KLayout
+# technology, whose LEF paths count from the DEF's folder. The banks have no
+# layout in the platform and stay black boxes.
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/12_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD)
+	env GDS_ALLOW_EMPTY=fakeram7_256x256 klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	grep -E "WARNING|ERROR" $(BUILD)/logs/gds.log || true
+
+# Checks of the routed design: the placement checks again on the final DEF
+check-routed: $(BUILD)/12_final.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings.tcl \
+	    --regions $(BUILD)/floorplan.tcl --pin-order flow/pin_order.cfg --lef $(LEF_FILES)
+	$(PYTHON) scripts/check_slices.py --def $(BUILD)/final.def --slots $(BUILD)/slices.tsv --lef $(LEF_FILES)
+	$(PYTHON) scripts/check_slvt.py --def $(BUILD)/final.def
+
+# Scan shift through every chain of the final netlist, four-state, with the
+# cells' models read from their Liberty functions (the clock gate's from the
+# bench) and a stand-in for the banks, which are on no chain
+SCAN_BUILD := $(BUILD)/scan
+SCAN_SOURCES := tests/scan/ilr_scan_tb.sv $(SCAN_BUILD)/cells.v tb/cells/ICGx1_ASAP7_75t_L.sv tests/scan/fakeram7_256x256.sv
+$(SCAN_BUILD)/cells.v: $(BUILD)/12_final.odb
+	mkdir -p $(SCAN_BUILD)
+	yosys -q -l $(SCAN_BUILD)/cells.log -p "$(foreach lib,$(filter-out %fakeram7_256x256.lib,$(LIB_FILES)),\
+	    read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) delete ICG*; write_verilog -noattr $@"
+$(SCAN_BUILD)/scan_chains.svh: $(BUILD)/12_final.odb
+	mkdir -p $(SCAN_BUILD)
+	$(PYTHON) scripts/scan_chains.py --def $(BUILD)/final.def --lef $(LEF_FILES) --out $@
+
+scan-shift: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/scan_chains.svh
+	$(SCAN_SIM) +incdir+$(SCAN_BUILD) --top ilr_scan_tb $(SCAN_SOURCES) $(BUILD)/final.v > $(SCAN_BUILD)/shift.log 2>&1; \
+	    status=$$?; grep -E "^scan shift|passed" $(SCAN_BUILD)/shift.log; exit $$status
+
+# The scan shift test must fail on a netlist with one chain cut
+test-scan-shift: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/scan_chains.svh
+	$(PYTHON) tests/scan/break_chain.py $(BUILD)/final.v $(SCAN_BUILD)/broken.v
+	if $(SCAN_SIM) +incdir+$(SCAN_BUILD) --top ilr_scan_tb $(SCAN_SOURCES) $(SCAN_BUILD)/broken.v \
+	        > $(SCAN_BUILD)/broken.log 2>&1; then \
+	    echo "test-scan-shift: the cut chain passed"; exit 1; \
+	fi; grep -E "passed" $(SCAN_BUILD)/broken.log; echo "test-scan-shift: failed as expected"
+
+# Sign-off of the whole design, both modes and every corner, then the own
+# checks that it does not make; every part runs, and any failure fails the target
+signoff: gds
+	status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	exit $$status
+
 # Later stages
-cts route finish gds views signoff:
+views:
 	@echo "$@: this stage is not built yet"; exit 1
 
 # Checks of the placed design
@@ -122,13 +185,17 @@ test-model:
 early: $(BUILD)/7_placed.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/7_placed.def --out build/signoff-early
 
-# Picture of the placed design: drawn large enough for the cells to show,
-# then scaled down to a modest file
-picture: doc/layout_placed.png
+# Pictures of the placed and the routed design: drawn large enough for the
+# cells to show, then scaled down to a modest file
+picture: doc/layout_placed.png doc/layout_routed.png
 doc/layout_placed.png: $(BUILD)/7_placed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/7_placed.def IMAGE=$(BUILD)/layout_placed_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	convert $(BUILD)/layout_placed_full.png -resize 1100x -colors 64 $@
+doc/layout_routed.png: $(BUILD)/12_final.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final.def IMAGE=$(BUILD)/layout_routed_full.png WIDTH=2400 \
+	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
+	convert $(BUILD)/layout_routed_full.png -resize 1100x -colors 64 $@
 
 clean:
 	rm -rf $(BUILD)

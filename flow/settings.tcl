@@ -92,3 +92,20 @@ set bank_lead 45.0
 set bank_segment 90.0
 set bank_stage_delay 22.0
 set bank_trials 12
+
+# Routing
+# The stock quarter off every layer's capacity, for the vias and pins of a
+# dense row
+set route_adjustment 0.25
+# Fill of each flavour, as the filler cells must match the implant of the
+# cells beside them
+set filler_cells {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+set extraction_rules [file join $platform_dir rcx_patterns.rules]
+
+# Routed repair
+set eco_rounds 2
