@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/ilr.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -57,6 +59,7 @@ reason = "configuration words held stable while the synchronized toggle qualifie
 # half a pitch away in both directions. The flow writes them for the outline
 # (power stage, bumps.tsv); these are for 286.79 x 220.32 um.
 [power]
+workload = "test=workload"
 sources.VDD = [
     ["M9", 10.0, 10.0], ["M9", 10.0, 50.0], ["M9", 10.0, 90.0], ["M9", 10.0, 130.0], ["M9", 10.0, 170.0], ["M9", 10.0, 210.0],
     ["M9", 50.0, 10.0], ["M9", 50.0, 50.0], ["M9", 50.0, 90.0], ["M9", 50.0, 130.0], ["M9", 50.0, 170.0], ["M9", 50.0, 210.0],
