@@ -464,8 +464,11 @@ utilization (standard cells and macros over the core) of the netlist at RTL
 freeze. With ``A`` the cell area after scan insertion and 27,930 um\ :sup:`2`
 for the ten macros (33.25 x 84 um each), the core area is
 ``(A + 27930) / 0.54``, its width ``sqrt(1.3 * area)`` and its height the
-width over 1.3. With ``A`` near 12,000 um\ :sup:`2` that is about 310 x
-240 um. The fixed figures are recorded in the runs record at freeze.
+width over 1.3. At RTL freeze ``A`` is 6,231 um\ :sup:`2` (ASAP7 cells after
+the scan swap), so the core is 63,186 um\ :sup:`2`: 286.794 x 220.320 um,
+die equal to core. Two bank rows of 84 um leave a middle band of about 50 um
+between their halos. These figures are fixed from freeze on (see the runs
+record of the freeze).
 
 .. list-table::
    :header-rows: 1
