@@ -23,8 +23,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Space the stacked cuts to the deck's V6 and V8 rules, which the default
-# via arrays break
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# via arrays break. Eight rows at most keep the M6 landing of an M5 to M8
+# stack under M6's greatest width (0.64 um), and give V6 and V7 the same
+# rows, so that the M7 landing encloses V7.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Banks: the M5 straps cross the macros' M4 supply pins

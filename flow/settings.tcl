@@ -45,6 +45,7 @@ set m8_width 1.6
 set m8_pitch 20.0
 set m9_width 1.6
 set m9_pitch 40.0
+set stack_rows 8
 set bump_pitch 40.0
 
 # Slice placement
