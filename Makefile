@@ -195,7 +195,7 @@ doc/layout_placed.png: $(BUILD)/7_placed.odb flow/picture.tcl
 doc/layout_routed.png: $(BUILD)/12_final.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final.def IMAGE=$(BUILD)/layout_routed_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
-	convert $(BUILD)/layout_routed_full.png -resize 1100x -colors 64 $@
+	convert $(BUILD)/layout_routed_full.png -resize 900x -colors 32 $@
 
 clean:
 	rm -rf $(BUILD)
