@@ -2,3 +2,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 1,2026-12-22,6790713,placed,55.5,0.0,-4.9,,,,45312,first placement of the full RTL; SLVT 30.4% of cells over the 28% limit
 2,2026-12-22,6790713,placed,5.1,0.0,-7.4,,,,47917,repair kept to LVT; SLVT 0.2% and about 50 ps less slack; not kept
 3,2026-12-22,d5d307d,placed,14.5,0.0,-8.2,0,,34997,43604,repair in both flavours then SLVT cells with slack back to LVT; SLVT 24.9%; netlist proved equal to the RTL; early sign-off partial with no failure; overflow from a trial global route outside the flow
+4,2026-12-23,5e4c448,cts,5.2,0.0,5.0,,,36047,55323,banks hung on the register tree by buffer chains 90 um apart; lead 42.5 to 75.7 ps at fast; skew 24.0 ps; SLVT 19.5%
+5,2026-12-23,29ba905,global route,23.7,0.0,5.1,0,,36485,58231,ports timed from the mean arrival after the tree; before that fix -221.7 ps setup and 5122 needless hold buffers; 67 gcell edges over the adjusted capacity and none over the tracks
+6,2026-12-23,ec43bf3,detailed route,22.2,0.0,5.3,0,0,36579,57277,M5 straps half a pitch in from the edge; 19 end-of-line faults on the west M4 pins before
+7,2026-12-23,4cfdee4,final,10.0,0.0,5.3,0,0,36300,58828,first whole sign-off: setup 66.9 ps and hold 11.1 ps there; failed structure (container bits unlisted); IR 3.19% on VDD with point feeds; 373 DRC markers on the M5 to M8 via stacks
+8,2026-12-23,9b3566b,final,31.9,0.0,5.3,0,0,36300,57191,via stacks of eight rows; bumps fed over 16 um pads; sign-off setup 82.1 ps and hold 10.5 ps; IR 1.26% VDD and 1.58% VSS; DRC clean
