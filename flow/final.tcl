@@ -8,10 +8,11 @@ set ::clock_tree_built 1
 open_stage 11_eco $corners
 set_propagated_clock [all_clocks]
 
-# Write the layout for sign-off and the netlist without the physical cells
-set physical [lsort -unique [lmap cell [concat $filler_cells [list $tap_cell]] { set cell }]]
+# Write the layout for sign-off, its checkpoint, and the netlist without the
+# physical cells
+set physical [lsort -unique [concat $filler_cells [list $tap_cell]]]
 write_def [file join $flow_dir final.def]
-write_db [file join $flow_dir final.odb]
+write_db [file join $flow_dir 12_final.odb]
 write_verilog -remove_cells $physical [file join $flow_dir final.v]
 
 # Report the clock trees and timing on extracted wires
