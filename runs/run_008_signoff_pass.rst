@@ -46,6 +46,22 @@ yet:
      - 89.2 mW
      - 88.9 mW
 
+``make signoff`` then ran the command again on the same layout, followed by
+the checks on the routed design and the scan shift, and everything passed,
+the record check included:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ilr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   check_floorplan: pass
+   check_slices: pass
+   check_slvt: pass
+   16 passed, 0 failed
+
+A fresh clone of the repository rebuilt the same final DEF, byte for byte,
+from synthesis to GDS in 7 minutes on 8 threads.
+
 The flow's own figures on the same layout, from extracted wires, were 31.9 ps
 of setup slack at the slow corner and 5.3 ps of hold slack at the fast one,
 with 57,191 standard cells, 23.2% of them SLVT. The bank clocks led the
