@@ -174,7 +174,7 @@ equiv: $(BUILD)/7_placed.odb
 # Checks of every landing: the bench, the flow through placement with its own
 # checks, equivalence of its last netlist, and early sign-off
 ci: test-model test-checks place equiv early
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Reference model tests and the case files against their generator
 test-model:
