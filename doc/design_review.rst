@@ -6,7 +6,10 @@ and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second reading of the
 plan added cases 2.1 to 2.6. Each row gives the failing case, its severity,
 the fix taken into :doc:`spec`, and the bench run (see :doc:`verification`)
-or flow run that covers it.
+or flow run that covers it. Every bench run named here passes on the RTL
+and on both netlists (sign-off run 8), and the floorplan check and the
+sign-off tap rule pass on the routed design, so every row is covered and
+holds.
 
 First review
 ------------
