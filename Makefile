@@ -34,7 +34,7 @@ LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
 .PHONY: all ci synth floorplan place cts route finish gds views signoff equiv early check-floorplan \
-        check-slices check-slvt check-routed scan-shift test-scan-shift test-checks picture clean FORCE
+        check-slices check-slvt check-routed check-views scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
 # Redo a stage only when the content of its inputs changes: the stamp holds a
@@ -146,9 +146,29 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	exit $$status
 
-# Later stages
-views:
-	@echo "$@: this stage is not built yet"; exit 1
+# Hand-off views of the routed block. Each corner's timing model is written in
+# a session with that corner alone, from the functional constraints without the
+# port driving cell, which the model would otherwise count into every arc.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+MODEL_SDC := $(BUILD)/views_model.sdc
+views: $(BUILD)/final.gds flow/views.tcl $(FUNC_SDC) constraints/shift.sdc
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(MODEL_SDC)
+	@for view in abstract $(VIEW_CORNERS); do \
+	    echo "views: $$view"; \
+	    $(LAYOUT_ENV) SDC_FILE=$(MODEL_SDC) VIEWS_DIR=$(VIEWS) VIEW=$$view $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_$$view.log \
+	        flow/views.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/views_$$view.log; exit 1; }; \
+	    grep -E "^views" $(BUILD)/logs/views_$$view.log; \
+	done
+	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
+	cp $(FUNC_SDC) constraints/shift.sdc $(VIEWS)/
+	$(MAKE) --no-print-directory check-views
+
+check-views:
+	$(PYTHON) scripts/check_views.py --def $(BUILD)/final.def --lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v \
+	    --sdc $(MODEL_SDC) --allowances signoff/$(TOP).toml $(foreach corner,$(VIEW_CORNERS),--lib $(VIEWS)/$(TOP)_$(corner).lib)
 
 # Checks of the placed design
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
