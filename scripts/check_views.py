@@ -215,7 +215,7 @@ def main():
             if not any(arc["related"] in clocks for arc in pin["arcs"]):
                 faults.append(f"port {name} has no clocked arc in the {corner} model")
         print(f"check_views: {corner} model, clocks {sorted(clocks)}, "
-              f"{sum(bool(pin['arcs']) for pin in pins.values())} pins with arcs, {len(exempt)} ports left untimed")
+              f"{sum(bool(pin['arcs']) for pin in pins.values())} pins with arcs, untimed ports {len(exempt)}")
 
     # Compare clock-to-output across the corners, late arcs at the first table entry
     corners = [corner for corner in CORNER_ORDER if corner in models]

@@ -33,6 +33,13 @@ CASES = [
      ["check_floorplan.py", "--def", case("bad_routing.def"), "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
       "--regions", case("bad_regions.tcl"), "--pin-order", case("bad_pin_order.cfg"), "--lef"] + LEFS,
      ["net bl_tvalid is routed on ['M8']", "VDD has no mesh on M8 and M9", "VSS has no mesh on M8 and M9", "FAIL"]),
+    ("abstract taller than the die, pin turned round, pin missing, arc missing, fast corner slower than typical",
+     ["check_views.py", "--def", case("bad_cells.def"), "--lef", case("bad_views.lef"), "--netlist", case("bad_views.v"),
+      "--sdc", case("bad_views.sdc")] + [arg for corner in ("slow", "typical", "fast")
+                                         for arg in ("--lib", case(f"bad_views_{corner}.lib"))],
+     ["abstract size (20.0, 16.0) is not the die (20.0, 15.0)", "port d is input in the netlist and output in the abstract",
+      "port rdy has no abstract pin", "port en[1] has no clocked arc in the fast model",
+      "clock-to-output of q is not slow > typical > fast", "FAIL"]),
 ]
 
 
