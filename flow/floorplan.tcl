@@ -30,16 +30,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Size the outline from the utilization, long west to east
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {sqrt($aspect_ratio * $core_area)}]
-set height [expr {$width / $aspect_ratio}]
-
-# Snap the height to rows and M4 tracks together, so that the north macros sit
-# flush with the edge and their pins on track; the width to sites
-set height_step [expr {2.16}]
-set height [expr {round($height / $height_step) * $height_step}]
-set width [expr {round($width / $site_width) * $site_width}]
+# Take the outline fixed at RTL freeze, long west to east
+set width $die_width
+set height $die_height
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
           $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site

@@ -19,6 +19,11 @@ set site_width 0.054
 # Floorplan
 set utilization 0.54
 set aspect_ratio 1.3
+
+# Outline fixed at RTL freeze: 54% of the frozen netlist's cells and macros
+# at 1.3:1, snapped to rows, tracks and sites
+set die_width 286.794
+set die_height 220.320
 set macro_master fakeram7_256x256
 set bank_pattern {u_linebuf.u_bank_([0-9]+).u_ram}
 set banks_per_row 5
