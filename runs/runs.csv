@@ -7,3 +7,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 6,2026-12-23,ec43bf3,detailed route,22.2,0.0,5.3,0,0,36579,57277,M5 straps half a pitch in from the edge; 19 end-of-line faults on the west M4 pins before
 7,2026-12-23,4cfdee4,final,10.0,0.0,5.3,0,0,36300,58828,first whole sign-off: setup 66.9 ps and hold 11.1 ps there; failed structure (container bits unlisted); IR 3.19% on VDD with point feeds; 373 DRC markers on the M5 to M8 via stacks
 8,2026-12-23,9b3566b,final,31.9,0.0,5.3,0,0,36300,57191,via stacks of eight rows; bumps fed over 16 um pads; sign-off setup 82.1 ps and hold 10.5 ps; IR 1.26% VDD and 1.58% VSS; DRC clean
+9,2026-12-23,4ab1a45,signoff,82.1,0.0,10.5,0,0,36300,57191,fresh clone make signoff: SIGNOFF PASS with the outline fixed at freeze; final DEF identical to run 8; sign-off slack figures
