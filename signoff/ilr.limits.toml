@@ -95,3 +95,8 @@ max = 24
 [[goal]]
 figure = "bench_block_cycles"
 max = 96
+
+# outline at RTL freeze: 286.794 x 220.320 um, from 54% utilization at 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 63187
