@@ -50,6 +50,17 @@ proc open_stage {name {corners {}}} {
     run_hook constraints
 }
 
+# Read the constraints again once the tree and its wires are timed. The port
+# budgets count from the register whose clock arrives nearest the mean, and
+# that register is chosen when the constraints are read, so a choice made
+# before the wires are known can be 7 ps away from the one that sign-off makes.
+proc time_ports_from_tree {} {
+    global sdc_file
+    read_constraints $sdc_file
+    set_propagated_clock [all_clocks]
+    run_hook constraints
+}
+
 proc save_stage {name} {
     global flow_dir
     write_db [file join $flow_dir $name.odb]

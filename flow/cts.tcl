@@ -191,10 +191,9 @@ detailed_placement
 
 # Time the ports from the mean clock arrival, now that the tree stands
 set ::clock_tree_built 1
-read_constraints $sdc_file
 set_propagated_clock [all_clocks]
-run_hook constraints
 estimate_parasitics -placement
+time_ports_from_tree
 report_clock_tree [dict keys $corners] $slew_corner $macro_clock_pin
 
 # Repair setup, then hold at both corners, on the tree as built. Hold repair

@@ -42,5 +42,6 @@ extract_parasitics -ext_model_file $extraction_rules
 set spef [file join $flow_dir 10_routed.spef]
 write_spef $spef
 read_spef $spef
+time_ports_from_tree
 report_stage 10_routed
 report_design_area

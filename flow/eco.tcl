@@ -19,6 +19,7 @@ proc extract_and_read {name} {
     set spef [file join $flow_dir $name.spef]
     write_spef $spef
     read_spef $spef
+    time_ports_from_tree
 }
 
 # Misses that the routed design may still have: hold at either corner, and

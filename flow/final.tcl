@@ -19,6 +19,7 @@ write_verilog -remove_cells $physical [file join $flow_dir final.v]
 extract_parasitics -ext_model_file $extraction_rules
 write_spef [file join $flow_dir final.spef]
 read_spef [file join $flow_dir final.spef]
+time_ports_from_tree
 report_clock_tree [dict keys $corners] $slew_corner $macro_clock_pin
 foreach corner [dict keys $corners] {
     puts [format "final %s: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" $corner \

@@ -16,6 +16,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set congestion [file join $flow_dir reports 9_congestion.rpt]
 global_route -congestion_report_file $congestion
 estimate_parasitics -global_routing
+time_ports_from_tree
 report_clock_tree [dict keys $corners] $slew_corner $macro_clock_pin
 report_stage 9_routed_before_repair
 

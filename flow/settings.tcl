@@ -87,7 +87,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 25.0
 set clock_max_slew 50.0
-set hold_margin 5.0
+# Hold is repaired to 10 ps at every corner, because timing of the whole chip
+# reads hold inside a block a few picoseconds worse than the block alone
+set hold_margin 10.0
 
 # Bank clocks lead the registers' mean by the bank lead at the fast corner
 # (ps), through chains of buffers a segment (um) apart. The stage delay is a
