@@ -22,8 +22,8 @@ proc extract_and_read {name} {
     time_ports_from_tree
 }
 
-# Misses that the routed design may still have: hold at either corner, and
-# slew or load over a limit
+# Misses that the routed design may still have: hold under its margin at
+# any corner, and slew or load over a limit
 proc misses {} {
     list [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
@@ -34,7 +34,7 @@ puts [format "eco: before repair, worst hold slack %.1f ps, %d slew and %d load 
 
 # Repair on the extracted wires, with only the new and changed cells moving,
 # then route the nets that the repair touched
-for {set round 1} {$round <= $eco_rounds && ($hold < 0 || $slews || $loads)} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ($hold < $hold_margin || $slews || $loads)} {incr round} {
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
@@ -48,7 +48,7 @@ for {set round 1} {$round <= $eco_rounds && ($hold < 0 || $slews || $loads)} {in
     if {$slews || $loads} {
         repair_design
     }
-    if {$hold < 0} {
+    if {$hold < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin
     }
     detailed_placement
