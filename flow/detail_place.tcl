@@ -5,6 +5,23 @@ open_stage 6_stitch
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
+
+# Keep the port buffers through repair, which can take one out to win time on
+# a port's path and leave the port on logic. The chains are stitched by now,
+# so the scan outputs' buffers have their last drivers.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "placed: $port_buffers port buffers kept from repair"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Repair slew, capacitance and fan-out, then legalize

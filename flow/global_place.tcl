@@ -58,8 +58,9 @@ foreach inst $macros {
     }
 }
 
-# Buffer the ports, which the RTL registers right behind them
-buffer_ports
+# Buffer the ports, which the RTL registers right behind them. Both kinds are
+# named, because the plain command leaves out ports whose paths are tight.
+buffer_ports -inputs -outputs
 global_connect
 
 # Stop on a supply pin off the grid
