@@ -34,7 +34,7 @@ LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
 .PHONY: all ci synth floorplan place cts route finish gds views signoff equiv early check-floorplan \
-        check-slices check-slvt check-routed check-views scan-shift test-scan-shift test-checks picture clean FORCE
+        check-slices check-slvt check-routed check-views correlation scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
 # Redo a stage only when the content of its inputs changes: the stamp holds a
@@ -139,12 +139,22 @@ test-scan-shift: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/scan_chains.svh
 
 # Sign-off of the whole design, both modes and every corner, then the own
 # checks that it does not make; every part runs, and any failure fails the target
+SIGNOFF_OUT := build/signoff-full
 signoff: gds
 	status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff-full || status=1; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status
+
+# The flow's timing of the final design against sign-off's, at the ten worst
+# endpoints of each timer in the functional mode
+CORRELATION := $(BUILD)/reports/correlation.tsv
+correlation: $(BUILD)/12_final.odb flow/correlation.tcl
+	$(LAYOUT_ENV) CORRELATION_FILE=$(CORRELATION) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/func $(LAYOUT) $(LAYOUT_LOG) \
+	    $(BUILD)/logs/correlation.log flow/correlation.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/correlation.log; exit 1; }
+	$(PYTHON) scripts/correlation.py $(CORRELATION) --report $(SIGNOFF_OUT)/report.json --def $(BUILD)/final.def
 
 # Hand-off views of the routed block. Each corner's timing model is written in
 # a session with that corner alone, from the functional constraints without the

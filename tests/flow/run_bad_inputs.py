@@ -40,6 +40,10 @@ CASES = [
      ["abstract size (20.0, 16.0) is not the die (20.0, 15.0)", "port d is input in the netlist and output in the abstract",
       "port rdy has no abstract pin", "port en[1] has no clocked arc in the fast model",
       "clock-to-output of q is not slow > typical > fast", "FAIL"]),
+    ("flow 30 ps off sign-off at the slow corner, a corner without hold endpoints",
+     ["correlation.py", case("bad_correlation.tsv")],
+     ["slow setup: worst slack 52.0 in the flow and 82.0 at sign-off, more than 15 ps apart",
+      "fast hold: a timer has no endpoints", "FAIL"]),
 ]
 
 
