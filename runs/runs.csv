@@ -8,3 +8,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 7,2026-12-23,4cfdee4,final,10.0,0.0,5.3,0,0,36300,58828,first whole sign-off: setup 66.9 ps and hold 11.1 ps there; failed structure (container bits unlisted); IR 3.19% on VDD with point feeds; 373 DRC markers on the M5 to M8 via stacks
 8,2026-12-23,9b3566b,final,31.9,0.0,5.3,0,0,36300,57191,via stacks of eight rows; bumps fed over 16 um pads; sign-off setup 82.1 ps and hold 10.5 ps; IR 1.26% VDD and 1.58% VSS; DRC clean
 9,2026-12-23,4ab1a45,signoff,82.1,0.0,10.5,0,0,36300,57191,fresh clone make signoff: SIGNOFF PASS with the outline fixed at freeze; final DEF identical to run 8; sign-off slack figures
+10,2026-12-23,4b1f297,signoff (slack clocks electrical),48.0,0.0,10.7,0,,,47931,timing aim of a sign-off by tables and port budgets chosen after extraction; hold margin 10 ps; flow final 40.0 ps setup and 11.5 ps hold; electrical failed on four ports without a buffer
+11,2026-12-23,6e87496,signoff (slack clocks electrical),33.4,0.0,10.0,0,,35486,48066,every port buffered and its buffer kept; flow final 28.3 ps setup and 10.3 ps hold; worst slacks within 8 ps of sign-off's at every corner; SLVT 14.2%
