@@ -294,6 +294,7 @@ module ilr
   ilr_rowtrack u_rowtrack (
     .clk               (core_clk),
     .rst               (core_rst[0]),
+    .scan_en           (scan_en),
     .cfg_pending_valid (cfg_pending_valid),
     .cfg_pending       (cfg_pending),
     .cfg_take          (cfg_take),
@@ -353,6 +354,7 @@ module ilr
   ilr_req #(.CORE(1'b0)) u_req_0 (
     .clk               (core_clk),
     .rst               (core_rst[3]),
+    .scan_en           (scan_en),
     .req_valid         (req_valid[0]),
     .req_x             (req_x[0]),
     .req_y             (req_y[0]),
@@ -386,6 +388,7 @@ module ilr
   ilr_req #(.CORE(1'b1)) u_req_1 (
     .clk               (core_clk),
     .rst               (core_rst[3]),
+    .scan_en           (scan_en),
     .req_valid         (req_valid[1]),
     .req_x             (req_x[1]),
     .req_y             (req_y[1]),
@@ -419,6 +422,7 @@ module ilr
   ilr_sched #(.LANES(LANES)) u_sched (
     .clk             (core_clk),
     .rst             (core_rst[0]),
+    .scan_en         (scan_en),
     .startable       (startable),
     .head_x          (head_x),
     .head_y          (head_y),

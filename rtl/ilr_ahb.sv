@@ -50,6 +50,8 @@ module ilr_ahb
   logic        stall;
   logic        write_done;
   logic        config_clk;
+  logic        read_clk;
+  logic        read_load;
 
   logic [1:0]  ctrl_q;
   logic [10:0] width_q;
@@ -159,10 +161,21 @@ module ilr_ahb
     endcase
   end
 
-  always_ff @(posedge hclk) begin
+  // The enable comes from the address phase inputs, whose 1.5 ns budget
+  // leaves more than 1.5 ns of the fabric period for the gate.
+  assign read_load = hreadyout_q && transfer && !hwrite;
+
+  ilr_icg u_icg_read (
+    .clk     (hclk),
+    .en      (hrst || read_load),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (hrst) begin
       hrdata_q <= '0;
-    end else if (hreadyout_q && transfer && !hwrite) begin
+    end else if (read_load) begin
       hrdata_q <= mapped ? read_value : '0;
     end
   end

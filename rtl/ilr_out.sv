@@ -40,6 +40,7 @@ module ilr_out
   logic [4:0]            read_next;
   logic                  pop;
   logic                  sent;
+  logic                  out_clk;
 
   // keep the live bits of a beat
   always_comb begin
@@ -123,7 +124,16 @@ module ilr_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate leaves tready out of its enable and opens whenever a beat
+  // arrives or one is stored, which covers every load of the register.
+  ilr_icg u_icg_out (
+    .clk     (clk),
+    .en      (arrive || !store_empty),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (out_free && (pop || arrive)) begin
       out_entry <= store_empty ? incoming[ENTRY_BITS-2:0] : head[ENTRY_BITS-2:0];
     end

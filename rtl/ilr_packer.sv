@@ -52,12 +52,19 @@ module ilr_packer
   logic        port_valid;
   logic        ready_seen;
   logic        taken;
-  beat_in_t    skid [2];
+  beat_in_t    skid_first;
+  beat_in_t    skid_second;
   logic [1:0]  skid_count;
   logic [1:0]  skid_next;
   beat_in_t    head;
   logic        head_valid;
   logic        consume;
+  logic        port_clk;
+  logic        first_clk;
+  logic        second_clk;
+  logic        ring_clk;
+  logic        size_clk;
+  logic        row_clk;
 
   // picture
   logic        have_pic;
@@ -132,7 +139,17 @@ module ilr_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A beat is read from the port register only after a transfer. bl_tvalid
+  // comes straight from its port, and its 420 ps budget leaves the gate
+  // about 300 ps.
+  ilr_icg u_icg_port (
+    .clk     (clk),
+    .en      (bl_tvalid && bl_tready),
+    .test_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     port_beat.picture <= bl_tuser[3];
     port_beat.plane <= bl_tuser[2:1];
     port_beat.start <= bl_tuser[0];
@@ -145,7 +162,7 @@ module ilr_packer
   // The beat in the port register was transferred at the previous edge.
   assign taken = port_valid && ready_seen;
   assign head_valid = (skid_count != 2'd0) || taken;
-  assign head = (skid_count != 2'd0) ? skid[0] : port_beat;
+  assign head = (skid_count != 2'd0) ? skid_first : port_beat;
   assign skid_next = skid_count + 2'(taken) - 2'(consume);
 
   always_ff @(posedge clk) begin
@@ -160,17 +177,34 @@ module ilr_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A skid entry is read only while the count covers it, and it comes to
+  // hold a beat only at a transfer or, for the first entry, by the shift
+  // from a full skid, so its gate opens only then.
+  ilr_icg u_icg_first (
+    .clk     (clk),
+    .en      (taken || skid_count == 2'd2),
+    .test_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (consume) begin
-      skid[0] <= (skid_count == 2'd2) ? skid[1] : port_beat;
-      skid[1] <= port_beat;
-    end else begin
-      if (skid_count == 2'd0) begin
-        skid[0] <= port_beat;
-      end
-      if (skid_count == 2'd1) begin
-        skid[1] <= port_beat;
-      end
+      skid_first <= (skid_count == 2'd2) ? skid_second : port_beat;
+    end else if (skid_count == 2'd0) begin
+      skid_first <= port_beat;
+    end
+  end
+
+  ilr_icg u_icg_second (
+    .clk     (clk),
+    .en      (taken),
+    .test_en (scan_en),
+    .gclk    (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    if (consume || skid_count == 2'd1) begin
+      skid_second <= port_beat;
     end
   end
 
@@ -238,12 +272,56 @@ module ilr_packer
   assign row_end = head.last || expected_last;
   assign move = word_full && !wr_valid;
 
-  // count rows and walk the ring
+  // follow the picture and the row
   always_ff @(posedge clk) begin
     if (rst) begin
       have_pic <= 1'b0;
       pic_granted <= 1'b0;
       pic_request <= 1'b0;
+      in_row <= 1'b0;
+      draining <= 1'b0;
+      err_base_row <= 1'b0;
+    end else begin
+      pic_request <= head_valid && head.picture && !in_row && !pic_granted && drained &&
+                     !pic_grant;
+      err_base_row <= error;
+
+      if (pic_grant) begin
+        have_pic <= 1'b1;
+        pic_granted <= 1'b1;
+      end else if (start_row) begin
+        pic_granted <= 1'b0;
+      end
+
+      if (close_row) begin
+        in_row <= 1'b0;
+      end else if (pack) begin
+        in_row <= !row_end;
+      end
+
+      if (pack) begin
+        draining <= expected_last && !head.last;
+      end else if (drop) begin
+        draining <= !head.last;
+      end else if (new_row && head_valid) begin
+        draining <= 1'b0;
+      end
+    end
+  end
+
+  // count rows and walk the ring
+  // The counts change only at a grant, a release or a row start, and a row
+  // starts only from a head beat outside a row, so the gate needs no part of
+  // the longer start decision.
+  ilr_icg u_icg_ring (
+    .clk     (clk),
+    .en      (rst || pic_grant || release_luma || release_chroma || (head_valid && !in_row)),
+    .test_en (scan_en),
+    .gclk    (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (rst) begin
       luma_count <= '0;
       cb_count <= '0;
       cr_count <= '0;
@@ -253,25 +331,15 @@ module ilr_packer
       luma_used <= '0;
       cb_used <= '0;
       cr_used <= '0;
-      in_row <= 1'b0;
-      draining <= 1'b0;
-      err_base_row <= 1'b0;
     end else begin
-      pic_request <= head_valid && head.picture && !in_row && !pic_granted && drained &&
-                     !pic_grant;
-      err_base_row <= error;
-
       // take a granted picture start
       if (pic_grant) begin
-        have_pic <= 1'b1;
-        pic_granted <= 1'b1;
         luma_count <= '0;
         cb_count <= '0;
         cr_count <= '0;
         cb_next <= pic_chroma_base;
         cr_next <= pic_chroma_base;
       end else if (start_row) begin
-        pic_granted <= 1'b0;
         case (start_plane)
           PLANE_Y: begin
             luma_count <= luma_count + 11'd1;
@@ -297,21 +365,6 @@ module ilr_packer
         cb_used <= cb_used + 4'(start_row && start_plane == PLANE_CB) - 4'(release_chroma);
         cr_used <= cr_used + 4'(start_row && start_plane == PLANE_CR) - 4'(release_chroma);
       end
-
-      // follow the row
-      if (close_row) begin
-        in_row <= 1'b0;
-      end else if (pack) begin
-        in_row <= !row_end;
-      end
-
-      if (pack) begin
-        draining <= expected_last && !head.last;
-      end else if (drop) begin
-        draining <= !head.last;
-      end else if (new_row && head_valid) begin
-        draining <= 1'b0;
-      end
     end
   end
 
@@ -332,16 +385,30 @@ module ilr_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pic_grant) begin
-      luma_beats <= 9'((base_cfg.width + 11'd3) >> 2);
-      chroma_beats <= 9'((base_cfg.width[10:1] + 10'd3) >> 2);
-      luma_height <= base_cfg.height;
-      chroma_height <= base_cfg.height[10:1];
-    end
+  // picture sizes at the grant
+  ilr_icg u_icg_size (
+    .clk     (clk),
+    .en      (pic_grant),
+    .test_en (scan_en),
+    .gclk    (size_clk)
+  );
+
+  always_ff @(posedge size_clk) begin
+    luma_beats <= 9'((base_cfg.width + 11'd3) >> 2);
+    chroma_beats <= 9'((base_cfg.width[10:1] + 10'd3) >> 2);
+    luma_height <= base_cfg.height;
+    chroma_height <= base_cfg.height[10:1];
   end
 
-  always_ff @(posedge clk) begin
+  // row in progress, clocked while a head beat waits or a word moves on
+  ilr_icg u_icg_row (
+    .clk     (clk),
+    .en      (head_valid || move),
+    .test_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (start_row) begin
       cur_plane <= start_plane;
       cur_ctx <= base_ctx;
@@ -400,7 +467,7 @@ module ilr_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     if (start_row) begin
       word_addr <= start_addr;
     end else if (move) begin

@@ -211,6 +211,7 @@ module ilr_posgen
   logic               seq_first;
   logic [4:0]         seq_row;
   logic [REF_BITS-1:0] seq_next;
+  logic               sequence_clk;
 
   always_comb begin
     if (seq_slot < 5'd8) begin
@@ -237,7 +238,15 @@ module ilr_posgen
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The window rows and the row fraction below change only during a walk.
+  ilr_icg u_gate_sequence (
+    .clk     (clk),
+    .en      (seq_busy),
+    .test_en (scan_en),
+    .gclk    (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (walk_first) begin
       seq_first <= !read_first;
       seq_row <= row_start;
@@ -254,7 +263,7 @@ module ilr_posgen
   // Row step of output row j at edge 10 + j: carry out of the row fraction
   logic [15:0] read_fraction;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (seq_busy && seq_slot == 5'd6) begin
       read_fraction <= row_pos[15:0];
     end else if (seq_busy) begin
@@ -405,6 +414,8 @@ module ilr_posgen
   logic        row_core;
   logic        row_block_last;
   logic        row_load;
+  logic        row_clk;
+  logic        count_clk;
 
   assign row_load = seq_busy && seq_slot == 5'd14;
 
@@ -418,15 +429,32 @@ module ilr_posgen
     end
   end
 
-  always_ff @(posedge clk) begin
+  ilr_icg u_gate_row (
+    .clk     (clk),
+    .en      (row_load),
+    .test_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_step <= walk.scale_y;
+    row_chroma <= walk_chroma;
+    row_lanes <= walk.lanes;
+    row_core <= walk.core;
+    row_block_last <= walk.last;
+  end
+
+  ilr_icg u_gate_count (
+    .clk     (clk),
+    .en      (row_load || row_valid),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (row_load) begin
       rows_left <= 4'(walk.rows - 5'd1);
       row_fraction <= row_pos[15:0];
-      row_step <= walk.scale_y;
-      row_chroma <= walk_chroma;
-      row_lanes <= walk.lanes;
-      row_core <= walk.core;
-      row_block_last <= walk.last;
     end else if (row_valid) begin
       rows_left <= rows_left - 4'd1;
       row_fraction <= row_fraction + row_step;

@@ -7,6 +7,7 @@ module ilr_req
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        req_valid,
   input  logic [11:0] req_x,
@@ -93,6 +94,12 @@ module ilr_req
   logic [8:0]  band_high;
   logic        band_seen;
 
+  logic        port_clk;
+  logic        head_clk;
+  logic        product_clk;
+  logic        row_clk;
+  logic        band_clk;
+
   // capture the port
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,7 +109,18 @@ module ilr_req
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage 1 reads the port registers only in a cycle of port_valid or
+  // startable, which req_valid and s3_valid give one cycle ahead. req_valid
+  // comes straight from its port, and its 340 ps budget leaves the gate
+  // about 400 ps.
+  ilr_icg u_gate_port (
+    .clk     (clk),
+    .en      (req_valid || s3_valid),
+    .test_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     port_x <= req_x;
     port_y <= req_y;
     port_w <= req_w;
@@ -165,7 +183,16 @@ module ilr_req
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage 1 is read only in the cycle after a steady port or after an
+  // accept, and both need port_valid or startable in the cycle before.
+  ilr_icg u_gate_head (
+    .clk     (clk),
+    .en      (port_valid || startable),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     head_x <= port_x;
     head_y <= port_y;
     head_w <= served_w;
@@ -197,7 +224,14 @@ module ilr_req
     end
   end
 
-  always_ff @(posedge clk) begin
+  ilr_icg u_gate_product (
+    .clk     (clk),
+    .en      (s1_valid),
+    .test_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     s2_luma <= s1_luma;
     s2_ctx <= head_ctx;
     s2_low <= s1_line[6:0] * s1_scale;
@@ -221,7 +255,14 @@ module ilr_req
     end
   end
 
-  always_ff @(posedge clk) begin
+  ilr_icg u_gate_row (
+    .clk     (clk),
+    .en      (s2_valid),
+    .test_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     s3_luma <= s2_luma;
     s3_ctx <= s2_ctx;
     s3_row <= 15'(position >>> 16);
@@ -255,7 +296,6 @@ module ilr_req
       err_request <= 1'b0;
       err_chroma_height <= 1'b0;
       err_band <= 1'b0;
-      band_high <= '0;
       band_seen <= 1'b0;
     end else begin
       err_request <= req_ready && s1_err_request;
@@ -265,10 +305,23 @@ module ilr_req
         band_seen <= 1'b0;
       end else if (req_ready) begin
         band_seen <= !head_last;
-        if (!band_seen || head_band > band_high) begin
-          band_high <= head_band;
-        end
       end
+    end
+  end
+
+  // keep the highest band of the picture
+  ilr_icg u_gate_band (
+    .clk     (clk),
+    .en      (rst || req_ready),
+    .test_en (scan_en),
+    .gclk    (band_clk)
+  );
+
+  always_ff @(posedge band_clk) begin
+    if (rst) begin
+      band_high <= '0;
+    end else if (core_pic == pic_seen && req_ready && (!band_seen || head_band > band_high)) begin
+      band_high <= head_band;
     end
   end
 

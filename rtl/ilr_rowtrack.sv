@@ -5,6 +5,7 @@ module ilr_rowtrack
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // configuration from the crossing
   input  logic        cfg_pending_valid,
@@ -66,6 +67,7 @@ module ilr_rowtrack
   logic        chroma_done [2];
   logic        leaving [2];
   logic        complete [2];
+  logic        allocate_ctx [2];
   logic [1:0]  base_pic;
   logic        cfg_seen;
   logic        new_ctx;
@@ -155,6 +157,20 @@ module ilr_rowtrack
   end
 
   for (genvar ctx = 0; ctx < 2; ctx++) begin : g_ctx
+    logic        row_here;
+    logic        rows_clk;
+    logic        picture_clk;
+    logic [10:0] luma_rows_q;
+    logic [9:0]  cb_rows_q;
+    logic [9:0]  cr_rows_q;
+    logic [1:0]  pic_q;
+    cfg_t        cfg_q;
+    logic [4:0]  luma_base_q;
+    logic [3:0]  chroma_base_q;
+
+    assign allocate_ctx[ctx] = allocate && new_ctx == 1'(ctx);
+    assign row_here = row_written && row_ctx == 1'(ctx);
+
     // A picture closes when all its rows are written, or when the next
     // picture starts before that.
     assign complete[ctx] = allocated[ctx] &&
@@ -184,20 +200,14 @@ module ilr_rowtrack
       if (rst) begin
         allocated[ctx] <= 1'b0;
         ctx_closed[ctx] <= 1'b0;
-        ctx_luma_rows[ctx] <= '0;
-        cb_rows[ctx] <= '0;
-        cr_rows[ctx] <= '0;
         ctx_chroma_rows[ctx] <= '0;
         chroma_units[ctx] <= '0;
         units_closed[ctx] <= 1'b0;
         luma_released[ctx] <= '0;
         chroma_released[ctx] <= '0;
-      end else if (allocate && new_ctx == 1'(ctx)) begin
+      end else if (allocate_ctx[ctx]) begin
         allocated[ctx] <= 1'b1;
         ctx_closed[ctx] <= 1'b0;
-        ctx_luma_rows[ctx] <= '0;
-        cb_rows[ctx] <= '0;
-        cr_rows[ctx] <= '0;
         ctx_chroma_rows[ctx] <= '0;
         chroma_units[ctx] <= '0;
         units_closed[ctx] <= 1'b0;
@@ -209,13 +219,6 @@ module ilr_rowtrack
         end
         if ((allocate && base_ctx == 1'(ctx)) || complete[ctx]) begin
           ctx_closed[ctx] <= 1'b1;
-        end
-        if (row_written && row_ctx == 1'(ctx)) begin
-          case (row_plane)
-            PLANE_Y: ctx_luma_rows[ctx] <= ctx_luma_rows[ctx] + 11'd1;
-            PLANE_CB: cb_rows[ctx] <= cb_rows[ctx] + 10'd1;
-            default: cr_rows[ctx] <= cr_rows[ctx] + 10'd1;
-          endcase
         end
         ctx_chroma_rows[ctx] <= (cb_rows[ctx] < cr_rows[ctx]) ? cb_rows[ctx] : cr_rows[ctx];
 
@@ -238,14 +241,51 @@ module ilr_rowtrack
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (allocate && new_ctx == 1'(ctx)) begin
-        ctx_pic[ctx] <= base_pic + 2'd1;
-        ctx_cfg[ctx] <= cfg_pending_valid ? cfg_pending : ctx_cfg[base_ctx];
-        ctx_luma_base[ctx] <= pic_luma_base;
-        ctx_chroma_base[ctx] <= pic_chroma_base;
+    // count the rows written
+    ilr_icg u_gate_rows (
+      .clk     (clk),
+      .en      (rst || allocate_ctx[ctx] || row_here),
+      .test_en (scan_en),
+      .gclk    (rows_clk)
+    );
+
+    always_ff @(posedge rows_clk) begin
+      if (rst || allocate_ctx[ctx]) begin
+        luma_rows_q <= '0;
+        cb_rows_q <= '0;
+        cr_rows_q <= '0;
+      end else if (row_here) begin
+        case (row_plane)
+          PLANE_Y: luma_rows_q <= luma_rows_q + 11'd1;
+          PLANE_CB: cb_rows_q <= cb_rows_q + 10'd1;
+          default: cr_rows_q <= cr_rows_q + 10'd1;
+        endcase
       end
     end
+
+    assign ctx_luma_rows[ctx] = luma_rows_q;
+    assign cb_rows[ctx] = cb_rows_q;
+    assign cr_rows[ctx] = cr_rows_q;
+
+    // load the picture context at its allocation
+    ilr_icg u_gate_picture (
+      .clk     (clk),
+      .en      (allocate_ctx[ctx]),
+      .test_en (scan_en),
+      .gclk    (picture_clk)
+    );
+
+    always_ff @(posedge picture_clk) begin
+      pic_q <= base_pic + 2'd1;
+      cfg_q <= cfg_pending_valid ? cfg_pending : ctx_cfg[base_ctx];
+      luma_base_q <= pic_luma_base;
+      chroma_base_q <= pic_chroma_base;
+    end
+
+    assign ctx_pic[ctx] = pic_q;
+    assign ctx_cfg[ctx] = cfg_q;
+    assign ctx_luma_base[ctx] = luma_base_q;
+    assign ctx_chroma_base[ctx] = chroma_base_q;
   end
 
   // follow each core from picture to picture
@@ -368,38 +408,55 @@ module ilr_rowtrack
   // so entries computed for its previous picture are dropped at allocation.
   assign c_clear = c_zero || !allocated[c_ctx];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int ctx = 0; ctx < 2; ctx++) begin
-        for (int core = 0; core < 2; core++) begin
-          hold[ctx][core] <= 1'b1;
-          hold_luma[ctx][core] <= '0;
-          hold_chroma[ctx][core] <= '0;
+  for (genvar ctx = 0; ctx < 2; ctx++) begin : g_hold_ctx
+    for (genvar core = 0; core < 2; core++) begin : g_hold_core
+      logic        entry;
+      logic        hold_clk;
+      logic        hold_q;
+      logic [10:0] luma_q;
+      logic [9:0]  chroma_q;
+
+      assign entry = c_ctx == 1'(ctx) && c_core == 1'(core);
+
+      // clock the entry when the pipeline reaches it or its context opens
+      ilr_icg u_gate_hold (
+        .clk     (clk),
+        .en      (rst || allocate_ctx[ctx] || entry),
+        .test_en (scan_en),
+        .gclk    (hold_clk)
+      );
+
+      always_ff @(posedge hold_clk) begin
+        if (rst) begin
+          hold_q <= 1'b1;
+          luma_q <= '0;
+          chroma_q <= '0;
+        end else if (entry) begin
+          hold_q <= c_hold || c_clear;
+          if (c_clear || c_luma_row < 0) begin
+            luma_q <= '0;
+          end else if (c_luma_row > $signed({4'b0000, c_luma_top})) begin
+            luma_q <= c_luma_top;
+          end else begin
+            luma_q <= c_luma_row[10:0];
+          end
+          if (c_clear || c_chroma_row < 0) begin
+            chroma_q <= '0;
+          end else if (c_chroma_row > $signed({5'b00000, c_chroma_top})) begin
+            chroma_q <= c_chroma_top;
+          end else begin
+            chroma_q <= c_chroma_row[9:0];
+          end
+        end else if (allocate_ctx[ctx]) begin
+          hold_q <= 1'b1;
+          luma_q <= '0;
+          chroma_q <= '0;
         end
       end
-    end else begin
-      if (allocate) begin
-        for (int core = 0; core < 2; core++) begin
-          hold[new_ctx][core] <= 1'b1;
-          hold_luma[new_ctx][core] <= '0;
-          hold_chroma[new_ctx][core] <= '0;
-        end
-      end
-      hold[c_ctx][c_core] <= c_hold || c_clear;
-      if (c_clear || c_luma_row < 0) begin
-        hold_luma[c_ctx][c_core] <= '0;
-      end else if (c_luma_row > $signed({4'b0000, c_luma_top})) begin
-        hold_luma[c_ctx][c_core] <= c_luma_top;
-      end else begin
-        hold_luma[c_ctx][c_core] <= c_luma_row[10:0];
-      end
-      if (c_clear || c_chroma_row < 0) begin
-        hold_chroma[c_ctx][c_core] <= '0;
-      end else if (c_chroma_row > $signed({5'b00000, c_chroma_top})) begin
-        hold_chroma[c_ctx][c_core] <= c_chroma_top;
-      end else begin
-        hold_chroma[c_ctx][c_core] <= c_chroma_row[9:0];
-      end
+
+      assign hold[ctx][core] = hold_q;
+      assign hold_luma[ctx][core] = luma_q;
+      assign hold_chroma[ctx][core] = chroma_q;
     end
   end
 

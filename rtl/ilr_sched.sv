@@ -7,6 +7,7 @@ module ilr_sched
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // presented requests
   input  logic        startable [2],
@@ -70,6 +71,7 @@ module ilr_sched
   cfg_t        cfg;
   logic        luma;
   logic        walk_last;
+  logic        walk_clk;
 
   // pick the core for the next walk slot
   always_comb begin
@@ -134,18 +136,35 @@ module ilr_sched
   assign walk_last = block_left[form_core] <= 5'(LANES);
 
   for (genvar core = 0; core < 2; core++) begin : g_block
+    logic        load;
+    logic        step;
+    logic        load_clk;
+    logic        step_clk;
+    logic [11:0] x_q;
+    logic [11:0] y_q;
+    logic [4:0]  left_q;
+    logic [4:0]  rows_q;
+    logic [1:0]  plane_q;
+    logic        ctx_q;
+    logic [8:0]  band_q;
+    logic        tail_ctx_q;
+    logic [8:0]  tail_band_q;
+
+    assign load = pick_valid && pick_new && pick_core == 1'(core);
+    assign step = form_valid && form_core == 1'(core);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         block_busy[core] <= 1'b0;
         tail_count[core] <= '0;
       end else begin
-        if (pick_valid && pick_new && pick_core == 1'(core)) begin
+        if (load) begin
           block_busy[core] <= 1'b1;
-        end else if (form_valid && form_core == 1'(core) && walk_last) begin
+        end else if (step && walk_last) begin
           block_busy[core] <= 1'b0;
         end
 
-        if (form_valid && form_core == 1'(core) && walk_last) begin
+        if (step && walk_last) begin
           tail_count[core] <= READ_CYCLES;
         end else if (tail_count[core] != 5'd0) begin
           tail_count[core] <= tail_count[core] - 5'd1;
@@ -153,26 +172,54 @@ module ilr_sched
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pick_valid && pick_new && pick_core == 1'(core)) begin
-        block_x[core] <= head_x[core];
-        block_y[core] <= head_y[core];
-        block_left[core] <= head_w[core];
-        block_rows[core] <= head_rows[core];
-        block_plane[core] <= head_plane[core];
-        block_ctx[core] <= head_ctx[core];
-        block_band[core] <= head_band[core];
-      end else if (form_valid && form_core == 1'(core)) begin
-        block_x[core] <= block_x[core] + 12'(LANES);
-        block_left[core] <= block_left[core] - 5'(LANES);
+    // fixed fields of the block, clocked at its load
+    ilr_icg u_gate_load (
+      .clk     (clk),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      y_q <= head_y[core];
+      rows_q <= head_rows[core];
+      plane_q <= head_plane[core];
+      ctx_q <= head_ctx[core];
+      band_q <= head_band[core];
+    end
+
+    // column, columns left and tail, clocked at the load and at each walk
+    ilr_icg u_gate_step (
+      .clk     (clk),
+      .en      (load || step),
+      .test_en (scan_en),
+      .gclk    (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      if (load) begin
+        x_q <= head_x[core];
+        left_q <= head_w[core];
+      end else begin
+        x_q <= x_q + 12'(LANES);
+        left_q <= left_q - 5'(LANES);
       end
 
-      if (form_valid && form_core == 1'(core) && walk_last) begin
-        tail_ctx[core] <= block_ctx[core];
-        tail_band[core] <= block_band[core];
+      if (step && walk_last) begin
+        tail_ctx_q <= ctx_q;
+        tail_band_q <= band_q;
       end
     end
 
+    assign block_x[core] = x_q;
+    assign block_y[core] = y_q;
+    assign block_left[core] = left_q;
+    assign block_rows[core] = rows_q;
+    assign block_plane[core] = plane_q;
+    assign block_ctx[core] = ctx_q;
+    assign block_band[core] = band_q;
+    assign tail_ctx[core] = tail_ctx_q;
+    assign tail_band[core] = tail_band_q;
     assign tail_busy[core] = tail_count[core] != 5'd0;
   end
 
@@ -188,24 +235,29 @@ module ilr_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (form_valid) begin
-      walk.core <= form_core;
-      walk.plane <= block_plane[form_core];
-      walk.x <= block_x[form_core];
-      walk.y <= block_y[form_core];
-      walk.rows <= block_rows[form_core];
-      walk.lanes <= walk_last ? block_left[form_core][2:0] : 3'(LANES);
-      walk.last <= walk_last;
-      walk.plane_width <= luma ? cfg.width : {1'b0, cfg.width[10:1]};
-      walk.plane_height <= luma ? cfg.height : {1'b0, cfg.height[10:1]};
-      walk.scale_x <= cfg.scale_x;
-      walk.scale_y <= cfg.scale_y;
-      walk.off_x <= luma ? cfg.off_lx : cfg.off_cx;
-      walk.off_y <= luma ? cfg.off_ly : cfg.off_cy;
-      walk.row_base <= luma ? ctx_luma_base[block_ctx[form_core]] :
-                              {1'b0, ctx_chroma_base[block_ctx[form_core]]};
-    end
+  ilr_icg u_gate_walk (
+    .clk     (clk),
+    .en      (form_valid),
+    .test_en (scan_en),
+    .gclk    (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    walk.core <= form_core;
+    walk.plane <= block_plane[form_core];
+    walk.x <= block_x[form_core];
+    walk.y <= block_y[form_core];
+    walk.rows <= block_rows[form_core];
+    walk.lanes <= walk_last ? block_left[form_core][2:0] : 3'(LANES);
+    walk.last <= walk_last;
+    walk.plane_width <= luma ? cfg.width : {1'b0, cfg.width[10:1]};
+    walk.plane_height <= luma ? cfg.height : {1'b0, cfg.height[10:1]};
+    walk.scale_x <= cfg.scale_x;
+    walk.scale_y <= cfg.scale_y;
+    walk.off_x <= luma ? cfg.off_lx : cfg.off_cx;
+    walk.off_y <= luma ? cfg.off_ly : cfg.off_cy;
+    walk.row_base <= luma ? ctx_luma_base[block_ctx[form_core]] :
+                            {1'b0, ctx_chroma_base[block_ctx[form_core]]};
   end
 
 endmodule
