@@ -40,6 +40,11 @@ CASES = [
      ["abstract size (20.0, 16.0) is not the die (20.0, 15.0)", "port d is input in the netlist and output in the abstract",
       "port rdy has no abstract pin", "port en[1] has no clocked arc in the fast model",
       "clock-to-output of q is not slow > typical > fast", "FAIL"]),
+    ("register clock driven by nothing, register clocked by a logic gate, gated share below the least",
+     ["check_gating.py", case("bad_gating.v"), "--min-share", "60"],
+     ["u_other.value[0]$_DFF_P_: clock traces to net floating, which nothing drives",
+      "u_other.value[1]$_DFF_P_: clock traces to net mixed, driven by AND2x2_ASAP7_75t_L",
+      "(25.0%, least 60.0%)", "total share is below the least share", "FAIL"]),
 ]
 
 
