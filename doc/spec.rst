@@ -456,6 +456,232 @@ No chain mixes clocks, and none ends on a synchronizer's first stage. Clock
 gates take ``scan_en`` on their test enable. The chains are stitched by
 location after the first global placement, so the RTL ties ``scan_out`` low.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every group of eight or more registers that loads under an enable, or that
+carries data only while a valid bit is set, is clocked through ``ilr_icg``.
+A gated register keeps the load condition of its source, and its gate opens
+in every cycle in which that condition can hold, so the gate only removes
+edges at which the register would keep its value or take one that is never
+read. The behaviour at the ports is the same as with a free-running clock.
+Valid bits keep their synchronous reset on the free-running clock. Where a
+gated group has a reset, the reset is part of the gate's enable.
+
+The ICG needs its enable about 50 ps before its clock edge at the slow
+corner, and it sits ahead of its registers in the clock tree. You should
+therefore take each enable from a register or from a few gates after
+registers. Three enables come from ports: ``elN_req_valid`` (340 ps
+budget), ``bl_tvalid`` (420 ps) and the AHB address phase (1.5 ns of the
+fabric period). Each still leaves the gate about 300 ps or more.
+
+The gates below were added to the request intakes, the row tracker and the
+scheduler, and to the groups of other units that had none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 8 28
+
+   * - Unit
+     - Registers
+     - Bits
+     - Enable
+   * - ``ilr_req``
+     - Port registers
+     - 37
+     - ``req_valid`` or ``s3_valid``
+   * - ``ilr_req``
+     - Stage 1 and the presented request (``head_*``)
+     - 101
+     - ``port_valid`` or ``startable``
+   * - ``ilr_req``
+     - Stage 2, the product halves
+     - 61
+     - ``s1_valid``
+   * - ``ilr_req``
+     - Stage 3, the last window row
+     - 28
+     - ``s2_valid``
+   * - ``ilr_req``
+     - Highest band of the picture
+     - 9
+     - reset or ``req_ready``
+   * - ``ilr_rowtrack``
+     - Picture context: configuration, picture number, row bases
+     - 99 each
+     - allocation of the context
+   * - ``ilr_rowtrack``
+     - Rows written to a context, luma, Cb and Cr
+     - 31 each
+     - reset, allocation, or a row written to the context
+   * - ``ilr_rowtrack``
+     - Held rows of one core in one context
+     - 22 each
+     - reset, allocation, or the hold pipeline's turn of the entry
+   * - ``ilr_sched``
+     - Row, size, plane, context and band of a core's block
+     - 29 each
+     - load of the block
+   * - ``ilr_sched``
+     - Column, columns left and the tail of a core's block
+     - 27 each
+     - load or walk of the block
+   * - ``ilr_sched``
+     - Walk
+     - 111
+     - ``form_valid``
+   * - ``ilr_posgen``
+     - Window rows and row fraction of the walk
+     - 37
+     - ``seq_busy``
+   * - ``ilr_posgen``
+     - Output row step, plane, lanes, core and last flag
+     - 22
+     - slot 14 of the walk
+   * - ``ilr_posgen``
+     - Output rows left and row fraction
+     - 20
+     - slot 14 or ``row_valid``
+   * - ``ilr_packer``
+     - Port register
+     - 45
+     - ``bl_tvalid`` and ``bl_tready``
+   * - ``ilr_packer``
+     - Skid entries
+     - 45 each
+     - a transfer, and for the first entry also a full skid
+   * - ``ilr_packer``
+     - Row counts, ring positions and rows in use
+     - 57
+     - reset, grant, release, or a head beat outside a row
+   * - ``ilr_packer``
+     - Picture sizes
+     - 39
+     - ``pic_grant``
+   * - ``ilr_packer``
+     - Row in progress and word address
+     - 24
+     - a head beat or a word handed on
+   * - ``ilr_out``
+     - Output register
+     - 40
+     - a beat arrives or one is stored
+   * - ``ilr_ahb``
+     - Read data
+     - 32
+     - reset or a read transfer
+
+The share of flip-flops behind a clock gate, counted in the synthesis
+netlist before and after these gates, is given below. The final netlist of
+the frozen RTL gives the same figures as its synthesis netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20
+
+   * - Unit
+     - Registers
+     - Before
+     - After
+   * - ``u_req_0``, ``u_req_1``
+     - 249 each
+     - 0%
+     - 94.8%
+   * - ``u_rowtrack``
+     - 729
+     - 0%
+     - 47.7%
+   * - ``u_sched``
+     - 254
+     - 0%
+     - 87.8%
+   * - ``u_lane_0`` to ``u_lane_3``
+     - 328 each
+     - 98.8%
+     - 98.8%
+   * - ``u_aligner``
+     - 1,013
+     - 99.7%
+     - 99.7%
+   * - ``u_posgen``
+     - 457
+     - 73.7%
+     - 91.0%
+   * - ``u_packer``
+     - 772
+     - 64.2%
+     - 97.3%
+   * - ``u_linebuf``
+     - 380
+     - 84.2%
+     - 84.2%
+   * - ``u_out_0``, ``u_out_1``
+     - 1,335 each
+     - 95.2%
+     - 98.2%
+   * - ``u_ahb``
+     - 126
+     - 69.8%
+     - 95.2%
+   * - ``u_cdc``
+     - 198
+     - 89.9%
+     - 89.9%
+   * - ``u_rst``
+     - 11
+     - 0%
+     - 0%
+   * - Top level (``err_flags``)
+     - 4
+     - 0%
+     - 0%
+   * - Total
+     - 8,424
+     - 74.4% (115 gates)
+     - 92.1% (150 gates)
+
+``scripts/check_gating.py`` gives these figures from a synthesis or final
+netlist. It traces each flip-flop's clock pin through buffers and inverters
+to a gate or a port, and it fails on a clock that reaches neither and on a
+total share below the least share of 90%.
+
+The groups of eight or more left on the free-running clock are listed
+below. The other ungated registers are valid bits, state bits, counters and
+groups of fewer than eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Unit
+     - Registers
+     - Reason
+   * - ``ilr_rowtrack``
+     - Hold pipeline stages ``a_*``, ``b_*`` and ``c_*`` (206 bits)
+     - They load in every cycle. A free-running counter passes the four
+       core and context pairs through them in turn, and the held rows
+       depend on its phase.
+   * - ``ilr_rowtrack``
+     - ``luma_limit``, ``chroma_limit``, ``ctx_chroma_rows``,
+       ``chroma_units``
+     - They load in every cycle, as the registered minimum or maximum of
+       other registers.
+   * - ``ilr_rowtrack``
+     - ``luma_released``, ``chroma_released``
+     - The enable is the release decision itself, two 11-bit comparisons
+       after the context select. It arrives at 581 ps in synthesis's report.
+   * - ``ilr_rowtrack``
+     - ``band`` of each core
+     - The enable is the result of the progress comparisons. It arrives at
+       686 ps in synthesis's report.
+   * - ``ilr_sched``
+     - ``tail_count`` of each core
+     - Counters that must see every cycle.
+   * - ``ilr_cdc``, ``ilr_rst``
+     - Synchronizers and the reset distribution
+     - A synchronizer stage must see every edge, and a reset must act
+       without an enable.
+
 Floorplan
 ---------
 
