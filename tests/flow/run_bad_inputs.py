@@ -44,6 +44,11 @@ CASES = [
      ["correlation.py", case("bad_correlation.tsv")],
      ["slow setup: worst slack 52.0 in the flow and 82.0 at sign-off, more than 15 ps apart",
       "fast hold: a timer has no endpoints", "FAIL"]),
+    ("register clock driven by nothing, register clocked by a logic gate, gated share below the least",
+     ["check_gating.py", case("bad_gating.v"), "--min-share", "60"],
+     ["u_other.value[0]$_DFF_P_: clock traces to net floating, which nothing drives",
+      "u_other.value[1]$_DFF_P_: clock traces to net mixed, driven by AND2x2_ASAP7_75t_L",
+      "(25.0%, least 60.0%)", "total share is below the least share", "FAIL"]),
 ]
 
 

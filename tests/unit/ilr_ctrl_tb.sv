@@ -117,7 +117,7 @@ module ilr_ctrl_tb;
   );
 
   ilr_rowtrack u_rowtrack (
-    .clk (clk), .rst (rst),
+    .clk (clk), .rst (rst), .scan_en (1'b0),
     .cfg_pending_valid (cfg_pending_valid), .cfg_pending (cfg_pending), .cfg_take (cfg_take),
     .pic_request (pic_request), .pic_luma_base (pic_luma_base),
     .pic_chroma_base (pic_chroma_base), .pic_grant (pic_grant), .base_ctx (base_ctx),
@@ -135,7 +135,7 @@ module ilr_ctrl_tb;
 
   for (genvar core = 0; core < 2; core++) begin : g_core
     ilr_req #(.CORE(core)) u_req (
-      .clk (clk), .rst (rst),
+      .clk (clk), .rst (rst), .scan_en (1'b0),
       .req_valid (req_valid[core]), .req_x (req_x[core]), .req_y (req_y[core]),
       .req_w (req_w[core]), .req_h (req_h[core]), .req_plane (req_plane[core]),
       .req_last (req_last[core]), .req_ready (req_ready[core]),
@@ -162,7 +162,7 @@ module ilr_ctrl_tb;
   end
 
   ilr_sched #(.LANES(LANES)) u_sched (
-    .clk (clk), .rst (rst),
+    .clk (clk), .rst (rst), .scan_en (1'b0),
     .startable (startable), .head_x (head_x), .head_y (head_y), .head_w (head_w),
     .head_rows (head_rows), .head_plane (head_plane), .head_ctx (head_ctx),
     .head_band (head_band), .accept (accept),
