@@ -34,7 +34,7 @@ LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
 .PHONY: all ci synth floorplan place cts route finish gds views signoff equiv early check-floorplan \
-        check-slices check-slvt check-routed check-views correlation scan-shift test-scan-shift test-checks picture clean FORCE
+        check-slices check-slvt check-gating check-routed check-views correlation scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
 # Redo a stage only when the content of its inputs changes: the stamp holds a
@@ -86,7 +86,7 @@ $(eval $(call layout_stage,11_eco,$(BUILD)/10_routed.odb,eco,))
 $(eval $(call layout_stage,12_final,$(BUILD)/11_eco.odb,final,flow/clock_report.tcl))
 
 floorplan: $(BUILD)/1_floorplan.odb
-place: $(BUILD)/7_placed.odb check-floorplan check-slices check-slvt
+place: $(BUILD)/7_placed.odb check-floorplan check-slices check-slvt check-gating
 
 cts: $(BUILD)/8_cts.odb
 route: $(BUILD)/10_routed.odb
@@ -111,6 +111,7 @@ check-routed: $(BUILD)/12_final.odb
 	    --regions $(BUILD)/floorplan.tcl --pin-order flow/pin_order.cfg --lef $(LEF_FILES)
 	$(PYTHON) scripts/check_slices.py --def $(BUILD)/final.def --slots $(BUILD)/slices.tsv --lef $(LEF_FILES)
 	$(PYTHON) scripts/check_slvt.py --def $(BUILD)/final.def
+	$(PYTHON) scripts/check_gating.py --min-share $(GATED_SHARE) $(BUILD)/final.v
 
 # Scan shift through every chain of the final netlist, four-state, with the
 # cells' models read from their Liberty functions (the clock gate's from the
@@ -193,6 +194,11 @@ check-slices: $(BUILD)/7_placed.odb
 
 check-slvt: $(BUILD)/7_placed.odb
 	$(PYTHON) scripts/check_slvt.py --def $(BUILD)/7_placed.def
+
+# Share of the registers behind a clock gate, by unit, in the placed netlist
+GATED_SHARE := 90
+check-gating: $(BUILD)/7_placed.odb
+	$(PYTHON) scripts/check_gating.py --min-share $(GATED_SHARE) $(BUILD)/7_placed.v
 
 test-checks:
 	$(PYTHON) tests/flow/run_bad_inputs.py

@@ -470,9 +470,11 @@ lecture 13*, bit-sliced design):
      - ``st20_out``
      - Output sample, zero for an inactive lane
 
-Clock gates (``ilr_icg``) clock the product and walk registers of the position
-generator, every bank's address register, the shared write data, each aligner
-stage and each lane stage, enabled by the valid bit or load pulse of that stage.
+Clock gates (``ilr_icg``) clock the product, walk, sequence and row registers
+of the position generator, every bank's address register, the shared write
+data, each aligner stage and each lane stage, enabled by the valid bit or load
+pulse of that stage. The share of gated registers in each unit is given in
+:doc:`spec`, under clock gating.
 
 Size and stage depth
 --------------------
