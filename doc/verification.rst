@@ -222,8 +222,9 @@ Runs
        a request and a picture start presented in the first cycle after it;
        ``hresetn`` right after each of two commits and in mid-traffic; both
        resets together and the core reset alone at minimum length in
-       mid-traffic; then each reset, and both, started in every cycle of
-       one commit handshake, each followed by a picture.
+       mid-traffic; ``hresetn`` alone at minimum length while blocks stream,
+       three times (see below); then each reset, and both, started in every
+       cycle of one commit handshake, each followed by a picture.
      - R6, 2.6
    * - ``test=bands``, ``cases=band_1p5x``
      - The case, then 16x8 luma blocks at 1.5x over nine bands with two
@@ -242,6 +243,32 @@ Runs
        row offset stays within half a chroma row of half the luma row
        offset, inside the bound that :doc:`spec` sets.
      - Requirement 2
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+``test=resets`` asserts ``hresetn`` alone for two ``hclk`` cycles while both
+enhancement streams carry beats, in three cases:
+
+- The next picture's commit has reached the core domain and waits there, and
+  ERR_CHROMA_HEIGHT is set.
+- ``hresetn`` is low from the edge after a COMMIT write, so the request toggle
+  never flips. The commit must be lost, and the next picture must reuse the
+  configuration of the one before.
+- ``hresetn`` is low from one edge later. The toggle then leads the fabric
+  reset into the core domain by one ``hclk`` cycle, and the core side
+  captures within that cycle, so the commit must arrive once and apply to
+  the next picture.
+
+In each case a write to OFFSET has its address phase in the first ``hclk``
+cycle after ``hresetn`` rises. It must complete without wait states and read
+back at once, and CTRL, BASE_SIZE, SCALE and COMMIT must read 0. Eight STATUS
+reads follow. They must show the error bits that the core domain holds, and
+COMMIT_BUSY as follows: 1 in every read with the commit waiting, 0 in every
+read with the commit lost, and with the commit arriving, 1 from some read on
+and never falling again. The next picture starts only after these reads, and
+every beat of both streams, the credits and STATUS at the end of the segment
+are checked as in any other segment.
 
 Results
 -------

@@ -772,6 +772,11 @@ module ilr_tb;
   // hresetn is synchronous: driven on hclk edges
   task automatic fabric_reset(int cycles);
     hclk_step();
+    fabric_reset_from_next_edge(cycles);
+  endtask
+
+  // hresetn low from the next hclk edge on; call just after hclk_step
+  task automatic fabric_reset_from_next_edge(int cycles);
     hresetn = 1'b0;
     repeat (cycles) hclk_step();
     hresetn = 1'b1;
@@ -1897,6 +1902,8 @@ module ilr_tb;
     small_picture(config_2x, 1'b1, seed + 6);
     run_segment("resets: core reset alone at minimum length", 20000);
 
+    fabric_reset_in_traffic();
+
     // length of one commit handshake, in hclk cycles
     small_picture(config_2x, 1'b0, seed + 7);
     ahb_ops.delete();
@@ -1915,6 +1922,148 @@ module ilr_tb;
       $display("resets: %s started in each of %0d cycles from a COMMIT write",
                kind == 0 ? "core_rst_n" : kind == 1 ? "hresetn" : "both resets", points);
     end
+  endtask
+
+  // wait for a beat on el0 with the configurations written
+  task automatic wait_streaming(int beats, string what);
+    longint start = cycle;
+    while (beats_checked[0] < beats || !config_done || out_tvalid[0] !== 1'b1)
+      step_within(start, 40000, what);
+  endtask
+
+  // a picture whose commit the test writes itself, with its rows and requests
+  function automatic void add_held_picture(config_t cfg, bit commit, int picture_seed);
+    int picture = pic_config.size();
+    add_config(cfg, commit, picture_seed);
+    add_base_picture(picture, 1'b1);
+    add_picture_requests(picture, make_style(1'b0, 1'b1, 1'b0, 1'b1, 1));
+  endfunction
+
+  // Write and read back OFFSET from the first cycle after hresetn, then read the other
+  // registers and STATUS eight times. With busy_late, COMMIT_BUSY may read 0 at first, until
+  // the pending flag of a commit that beat the reset has crossed.
+  task automatic after_fabric_reset(string label, logic [31:0] errors, bit busy, bit busy_late);
+    logic [31:0] value = 32'hA5C3_0000 ^ 32'(hcycle);
+    logic [11:0] regs [0:5] = '{REG_OFFSET, REG_CTRL, REG_BASE_SIZE, REG_SCALE, REG_COMMIT, REG_ID};
+    logic [31:0] want [0:5] = '{value, 32'h0, 32'h0, 32'h0, 32'h0, ID_VALUE};
+    bit busy_seen = 1'b0;
+
+    ahb_ops.delete();
+    ahb_queue(1'b1, REG_OFFSET, value);
+    foreach (regs[i]) ahb_queue(1'b0, regs[i], '0);
+    repeat (8) ahb_queue(1'b0, REG_STATUS, '0);
+    ahb_run();
+    foreach (ahb_ops[i])
+      if (ahb_ops[i].error || !ahb_ops[i].form_ok)
+        fail($sformatf("%s: transfer %0d after hresetn got a bad response", label, i));
+    if (ahb_ops[0].waits != 0)
+      fail($sformatf("%s: write in the first cycle after hresetn waited %0d cycles", label,
+                     ahb_ops[0].waits));
+    reg_written[3] = value;
+
+    // registers at their reset values, apart from the one just written
+    foreach (regs[i])
+      if (ahb_ops[1 + i].rdata !== want[i])
+        fail($sformatf("%s: register 0x%02h reads 0x%08h after hresetn, expected 0x%08h", label,
+                       regs[i], ahb_ops[1 + i].rdata, want[i]));
+
+    // STATUS keeps the core domain's view; COMMIT_BUSY never falls before a picture start
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] status = ahb_ops[7 + i].rdata;
+      if ((status & ~COMMIT_BUSY) !== errors || (!status[0] && (busy_seen || (busy && !busy_late))))
+        fail($sformatf("%s: STATUS read %0d after hresetn is 0x%08h, expected 0x%08h", label, i,
+                       status, errors | (busy ? COMMIT_BUSY : 0)));
+      busy_seen |= status[0];
+    end
+    if (busy_seen != busy)
+      fail($sformatf("%s: COMMIT_BUSY reads %0d after hresetn, expected %0d", label, busy_seen, busy));
+  endtask
+
+  // hresetn alone at its minimum length while blocks stream, then the next picture
+  task automatic fabric_reset_while_streaming(string label, logic [31:0] errors, bit busy,
+                                              bit busy_late, int delay);
+    int beats = beats_checked[0] + beats_checked[1];
+    repeat (delay) hclk_step();
+    fabric_reset_from_next_edge(2);
+    after_fabric_reset(label, errors, busy, busy_late);
+    ahb_release();
+    $display("%s: %0d beats during hresetn and its checks, STATUS as the core domain holds it", label,
+             beats_checked[0] + beats_checked[1] - beats);
+    pic_ready[pic_config.size() - 1] = 1'b1;
+  endtask
+
+  // write a configuration and COMMIT back to back; returns just after the edge that ends the
+  // COMMIT write, with the bus still held
+  task automatic write_commit_held(config_t cfg);
+    ahb_acquire();
+    ahb_ops.delete();
+    ahb_queue(1'b1, REG_CTRL, 32'(cfg.enable));
+    ahb_queue(1'b1, REG_BASE_SIZE, {5'd0, 11'(cfg.height), 5'd0, 11'(cfg.width)});
+    ahb_queue(1'b1, REG_SCALE, {16'(cfg.scale_y), 16'(cfg.scale_x)});
+    ahb_queue(1'b1, REG_OFFSET, {8'(cfg.chroma_y), 8'(cfg.chroma_x), 8'(cfg.luma_y), 8'(cfg.luma_x)});
+    ahb_queue(1'b1, REG_COMMIT, 32'h1);
+    hclk_step();
+    ahb_run();
+  endtask
+
+  // hresetn alone in mid-traffic: the core domain, its pending configuration, its error bits and
+  // its streams go on, and a commit in flight is lost or arrives once by where the reset falls
+  task automatic fabric_reset_in_traffic();
+    config_t first = make_config(3, 64, 48, 32768, 32768);
+    config_t other = make_config(3, 48, 32, 40000, 36000, -6, 9, 4, 3);
+    int waits;
+    int beats;
+    logic [31:0] status;
+
+    // the next picture's commit pending in the core domain and an error bit set
+    clear_segment();
+    add_config(first, 1'b1, seed + 8);
+    add_base_picture(0, 1'b1);
+    add_request(0, make_request(0, 0, 12, 12, 1), 0);
+    add_picture_requests(0, make_style(1'b0, 1'b1, 1'b0, 1'b1, 1));
+    start_segment();
+    wait_streaming(30, "traffic before hresetn");
+    wait_status(ERR_ALL, ERR_CHROMA_HEIGHT, 40, "chroma height error before hresetn");
+    add_held_picture(config_1p5x, 1'b1, seed + 9);
+    write_commit_held(config_1p5x);
+    ahb_release();
+    ahb_write(REG_CTRL, reg_written[0], waits);
+    read_status(status);
+    if (!status[0]) fail("commit before hresetn: COMMIT_BUSY reads 0");
+    wait_streaming(60, "traffic before hresetn");
+    ahb_acquire();
+    hclk_step();
+    fabric_reset_while_streaming("resets: hresetn alone, commit pending", ERR_CHROMA_HEIGHT, 1'b1,
+                                 1'b0, 0);
+    finish_segment("resets: hresetn alone at minimum length, commit pending", 60000);
+    ahb_write(REG_COMMIT, 32'h2, waits);
+    wait_status(ERR_ALL, 0, 40, "hresetn alone: CLEAR_ERRORS");
+
+    // A reset from the edge after the COMMIT write keeps the toggle from flipping, so the commit
+    // is lost and the next picture reuses the configuration before it. From one edge later the
+    // toggle reaches the core domain a cycle ahead of the reset, so the commit arrives.
+    clear_segment();
+    add_config(first, 1'b1, seed + 10);
+    add_base_picture(0, 1'b1);
+    add_request(1, make_request(8, 0, 0, 16, 0), 0);
+    add_picture_requests(0, make_style(1'b0, 1'b1, 1'b0, 1'b1, 1));
+    start_segment();
+    wait_streaming(30, "traffic before hresetn");
+    wait_status(ERR_ALL, ERR_REQUEST, 40, "request error before hresetn");
+    beats = expected[0].size();
+    add_held_picture(first, 1'b0, seed + 11);
+    wait_streaming(60, "traffic before hresetn");
+    write_commit_held(other);
+    fabric_reset_while_streaming("resets: hresetn alone on the edge after COMMIT", ERR_REQUEST, 1'b0,
+                                 1'b0, 0);
+    wait_streaming(beats + 30, "traffic of the picture after the lost commit");
+    add_held_picture(other, 1'b1, seed + 12);
+    write_commit_held(other);
+    fabric_reset_while_streaming("resets: hresetn alone one edge after COMMIT", ERR_REQUEST, 1'b1,
+                                 1'b1, 1);
+    finish_segment("resets: hresetn alone at minimum length, commit in flight", 60000);
+    ahb_write(REG_COMMIT, 32'h2, waits);
+    wait_status(ERR_ALL, 0, 40, "hresetn alone: CLEAR_ERRORS");
   endtask
 
   // one reset started a given number of cycles after a COMMIT write
