@@ -182,6 +182,7 @@ module ilr_tb;
   bit sink_hold [2] = '{1'b0, 1'b0};
   int request_limit [2] = '{1 << 30, 1 << 30};
   bit first_row_free = 1'b0;
+  bit ignore_credits = 1'b0;
 
   // segment contents: configurations, base beats, requests, expected beats
   config_t pic_config [$];
@@ -237,6 +238,7 @@ module ilr_tb;
       return 1'b0;
     if (!tuser[0] || word[71]) return 1'b1;
     if (first_row_free && !row_free_used) return 1'b1;
+    if (ignore_credits) return 1'b1;
     case (plane)
       1: return cb_in_picture < cr_in_picture || chroma_taken < chroma_granted;
       2: return cr_in_picture < cb_in_picture || chroma_taken < chroma_granted;
@@ -840,12 +842,14 @@ module ilr_tb;
     config_last.push_back(config_words.size() - 1);
   endfunction
 
-  typedef enum int {ROW_NORMAL, ROW_SHORT, ROW_LONG, ROW_CUT, ROW_PLANE3, ROW_EXTRA} row_form_t;
+  typedef enum int {ROW_NORMAL, ROW_SHORT, ROW_LONG, ROW_CUT, ROW_PLANE3, ROW_EXTRA, ROW_CUT_WORD,
+                    ROW_CUT_PLANE3} row_form_t;
 
   // Base beats of a generated picture. Rows go in groups of two luma rows, a Cb and a Cr row,
   // in that order or shuffled within each group. One luma row can be malformed: ending early
-  // or late, cut by the next row start, or followed by a plane-3 row or, after the last row,
-  // by a row the picture does not have. Bit 71 marks the start of a row that takes no credit.
+  // or late, cut by the next row start after 40 samples or after its first word, followed by a
+  // plane-3 row, whole or after its first word, or, after the last row, followed by a row the
+  // picture does not have. Bit 71 marks the start of a row that takes no credit.
   function automatic void add_base_picture(int picture, bit junk, int odd_row = -1,
                                            row_form_t odd_form = ROW_NORMAL, bit shuffle = 1'b0);
     config_t cfg = pic_config[picture];
@@ -868,7 +872,8 @@ module ilr_tb;
         order_plane.push_back(planes[i]);
         order_row.push_back(next_row[planes[i]]++);
         order_free.push_back(1'b0);
-        if (planes[i] == 0 && next_row[0] - 1 == odd_row && odd_form == ROW_PLANE3) begin
+        if (planes[i] == 0 && next_row[0] - 1 == odd_row
+            && (odd_form == ROW_PLANE3 || odd_form == ROW_CUT_PLANE3)) begin
           order_plane.push_back(3);
           order_row.push_back(odd_row);
           order_free.push_back(1'b1);
@@ -890,8 +895,8 @@ module ilr_tb;
       bit ends = 1'b1;
       if (odd && odd_form == ROW_SHORT) last_beat = count - 3;
       if (odd && odd_form == ROW_LONG) last_beat = count + 1;
-      if (odd && odd_form == ROW_CUT) begin
-        last_beat = count - 3;
+      if (odd && (odd_form == ROW_CUT || odd_form == ROW_CUT_WORD || odd_form == ROW_CUT_PLANE3)) begin
+        last_beat = odd_form == ROW_CUT ? count - 3 : 5;
         ends = 1'b0;
       end
       add_base_row(picture, plane, row, junk, first, last_beat, ends, order_free[i]);
@@ -939,7 +944,8 @@ module ilr_tb;
   endfunction
 
   // one request and the beats the model expects for it
-  function automatic void add_request(int c, request_t r, int picture, bit dont_care = 1'b0);
+  function automatic void add_request(int c, request_t r, int picture, bit dont_care = 1'b0,
+                                      int stale_row = -1, int stale_column = 0);
     logic [31:0] errors;
     request_t s = serve(r, errors);
     config_t cfg = pic_config[picture];
@@ -956,7 +962,7 @@ module ilr_tb;
           int column = LANES * n + lane;
           if (column < s.w && !dont_care)
             data[16*lane +: 16] = 16'(out_sample(cfg, pic_seed[picture], picture, s.plane,
-                                                 s.x + column, s.y + j));
+                                                 s.x + column, s.y + j, stale_row, stale_column));
         end
         expected[c].push_back({dont_care, 2'b00, n == walks - 1 && j == s.h - 1, data});
       end
@@ -1520,6 +1526,147 @@ module ilr_tb;
       sink_hold[stopped] = 1'b0;
       finish_segment($sformatf("el%0d stopped", stopped), 40000);
     end
+
+    stalls_full_fifo();
+    stalls_round_robin();
+    stalls_across_pictures();
+  endtask
+
+  // wait until a core has had a number of requests accepted, or blocks delivered
+  task automatic wait_accepts(int c, int count, string what);
+    longint start = cycle;
+    while (accept_cycle[c].size() < count) step_within(start, 4000, what);
+  endtask
+
+  task automatic wait_blocks(int c, int count, string what);
+    longint start = cycle;
+    while (blocks_done[c] < count) step_within(start, 4000, what);
+  endtask
+
+  // Each stream stopped until its FIFO holds 32 beats while the other core's beats go by, 32
+  // times. Between two stops two beats pass through the stopped FIFO, so that the held beats
+  // start one entry further on each time.
+  task automatic stalls_full_fifo();
+    for (int stopped = 0; stopped < 2; stopped++) begin
+      int other = 1 - stopped;
+      clear_segment();
+      add_config(make_config(3, 64, 32, 32768, 32768), 1'b1, seed + 4 + stopped);
+      add_base_picture(0, 1'b0);
+      for (int i = 0; i < 32; i++) begin
+        add_request(stopped, make_request(4 * (i % 16), 0, 4, 2, 0), 0);
+        add_request(stopped, make_request(8 * (i % 8), 0, 8, 16, 0, i == 31), 0);
+        add_request(other, make_request(64 + 8 * (i % 8), 0, 8, 16, 0, i == 31), 0);
+      end
+      request_limit = '{0, 0};
+      start_segment();
+      for (int i = 0; i < 32; i++) begin
+        // two beats in and out of the stopped FIFO
+        sink_hold[stopped] = 1'b1;
+        request_limit[stopped] = 2 * i + 1;
+        wait_accepts(stopped, 2 * i + 1, "two-beat block");
+        repeat (40) @(posedge core_clk);
+        sink_hold[stopped] = 1'b0;
+        wait_blocks(stopped, 2 * i + 1, "two-beat block");
+
+        // 32 beats held while two walks of the other core go by
+        sink_hold[stopped] = 1'b1;
+        request_limit[stopped] = 2 * i + 2;
+        wait_accepts(stopped, 2 * i + 2, "block that fills the FIFO");
+        request_limit[other] = i + 1;
+        wait_blocks(other, i + 1, "other core's block beside a full FIFO");
+        sink_hold[stopped] = 1'b0;
+        wait_blocks(stopped, 2 * i + 2, "block that filled the FIFO");
+      end
+      request_limit = '{1 << 30, 1 << 30};
+      finish_segment($sformatf("stalls: el%0d FIFO full at 32 offsets", stopped), 40000);
+    end
+  endtask
+
+  // Both cores keep ready requests presented: blocks alternate between the cores, and each
+  // block is served whole before the next is accepted.
+  task automatic stalls_round_robin();
+    int widths [2][8] = '{'{16, 4, 16, 16, 4, 8, 16, 12}, '{16, 16, 4, 8, 16, 4, 12, 16}};
+    int order [$];
+    longint at [$];
+    int walks [$];
+    int index [2] = '{0, 0};
+
+    clear_segment();
+    add_config(make_config(3, 64, 32, 32768, 32768), 1'b1, seed + 6);
+    add_base_picture(0, 1'b0);
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < 8; i++)
+        add_request(c, make_request(16 * (i % 4) + 64 * c, 0, widths[c][i], 16, 0, i == 7), 0);
+    request_limit = '{0, 0};
+    start_segment();
+    begin
+      longint start = cycle;
+      while (!rows_written.exists(0) || rows_written[0] < 12)
+        step_within(start, 4000, "rows of the first band");
+    end
+    request_limit = '{1 << 30, 1 << 30};
+    finish_segment("stalls: round robin", 40000);
+
+    // accepts in time order
+    while (index[0] < 8 || index[1] < 8) begin
+      int c = index[1] >= 8 || (index[0] < 8 && accept_cycle[0][index[0]] < accept_cycle[1][index[1]])
+              ? 0 : 1;
+      order.push_back(c);
+      at.push_back(accept_cycle[c][index[c]]);
+      walks.push_back((widths[c][index[c]] + LANES - 1) / LANES);
+      index[c]++;
+    end
+    for (int k = 1; k < order.size(); k++) begin
+      bit other_waits = 1'b0;
+      for (int later = k + 1; later < order.size(); later++) other_waits |= order[later] != order[k];
+      if (order[k] == order[k - 1] && other_waits)
+        fail($sformatf("round robin: blocks %0d and %0d both of el%0d", k - 1, k, order[k]));
+      if (at[k] - at[k - 1] < 24 * walks[k - 1])
+        fail($sformatf("round robin: block %0d accepted %0d cycles after block %0d of %0d walks", k,
+                       at[k] - at[k - 1], k - 1, walks[k - 1]));
+    end
+    $display("stalls: 16 blocks alternate between the cores, each served whole");
+  endtask
+
+  // A core stopped in mid-block must not hold back a picture start that waits only for the
+  // older context to be freed. The other core reads the last band of the first picture for 16
+  // walks, long after the stopped block of the second picture has started, and then leaves it.
+  // The second picture is cut short after 12 luma rows, so the base reaches the third picture's
+  // start while the stopped block still reads, and the other core's blocks of the third picture
+  // must be served meanwhile. Each core is stopped twice, so that with three pictures a segment
+  // the first picture takes each context once.
+  task automatic stalls_across_pictures();
+    int waits;
+    for (int round = 0; round < 4; round++) begin
+      int stopped = round / 2;
+      int other = 1 - stopped;
+      longint start;
+      clear_segment();
+      for (int p = 0; p < 3; p++)
+        add_config(make_config(3, 48, 32, 32768, 32768), 1'b1, seed + 7 + 3 * round + p);
+      add_base_picture(0, 1'b0);
+      add_cut_picture(1, 12, 6, 6);
+      add_base_picture(2, 1'b0);
+      add_request(stopped, make_request(0, 0, 4, 4, 0, 1), 0);
+      for (int x = 0; x < 64; x += 16) add_request(other, make_request(x, 48, 16, 16, 0, x == 48), 0);
+      add_request(stopped, make_request(0, 0, 16, 12, 0, 1), 1);
+      add_request(other, make_request(16, 0, 8, 4, 0, 1), 1);
+      add_request(other, make_request(0, 0, 16, 4, 0), 2);
+      add_request(other, make_request(32, 0, 16, 4, 0, 1), 2);
+      add_request(stopped, make_request(0, 0, 4, 4, 0, 1), 2);
+      segment_errors = ERR_BASE_ROW;
+      sink_hold[stopped] = 1'b1;
+      start_segment();
+      start = cycle;
+      while (beats_checked[other] < expected[other].size())
+        step_within(start, 6000, $sformatf("el%0d's next picture while el%0d is stopped", other, stopped));
+      $display("stalls: el%0d served its next picture while el%0d was stopped in mid-block", other,
+               stopped);
+      sink_hold[stopped] = 1'b0;
+      finish_segment($sformatf("stalls: el%0d stopped across a picture start", stopped), 40000);
+      ahb_write(REG_COMMIT, 32'h2, waits);
+      wait_status(ERR_ALL, 0, 40, "stopped across a picture start: CLEAR_ERRORS");
+    end
   endtask
 
   // malformed requests and base rows set their flags and are served as specified
@@ -1582,19 +1729,37 @@ module ilr_tb;
     segment_errors = 0;
     finish_segment("errors: requests", 40000);
 
+    // Output row 2048 at an odd SCALE_Y is the one row whose p * S + 2048 is a multiple of 4096
+    // when the block starts on an odd row, so a slip of one unit in the walk's row positions
+    // shows there. Its window takes rows 1013 to 1028, and the request crosses into band 128.
+    clear_segment();
+    add_config(make_config(1, 48, 1032, 40000, 32769), 1'b1, seed + 20);
+    add_base_picture(0, 1'b0);
+    add_request(0, make_request(20, 2047, 16, 2, 0, 1), 0);
+    run_segment("errors: a band crossing at output row 2048", 60000);
+    ahb_write(REG_COMMIT, 32'h2, waits);
+    wait_status(ERR_ALL, 0, 40, "band crossing at row 2048: CLEAR_ERRORS");
+
     // malformed base rows far below the request's window, then a clean picture
-    for (int form = int'(ROW_SHORT); form <= int'(ROW_EXTRA); form++) begin
-      string what [1:5] = '{"a row ending early", "a row ending late", "a row start in mid-row",
-                            "a plane-3 row", "a row beyond the picture"};
+    for (int form = int'(ROW_SHORT); form <= int'(ROW_CUT_PLANE3); form++) begin
+      string what [1:7] = '{"a row ending early", "a row ending late", "a row start in mid-row",
+                            "a plane-3 row", "a row beyond the picture", "a row cut after one word",
+                            "a row cut by a plane-3 row"};
       bit cut = form == int'(ROW_CUT);
+      bit stale = form == int'(ROW_CUT_PLANE3);
       clear_segment();
       add_config(make_config(1, 48, 32, 32768, 32768), 1'b1, seed + form);
-      add_base_picture(0, 1'b0, cut ? 5 : form == int'(ROW_PLANE3) ? 28 : 31, row_form_t'(form));
-      add_request(0, make_request(0, 0, 16, 16, 0, !cut), 0);
+      add_base_picture(0, 1'b0, cut ? 5 : form == int'(ROW_PLANE3) ? 28 : stale ? 24 : 31,
+                       row_form_t'(form));
+      add_request(0, make_request(0, 0, 16, 16, 0, !cut && !stale), 0);
 
       // The cut row sends columns 0 to 39, so its second word holds 16 samples. Columns 56 to 71
       // filter columns 25 to 39 of it, and so read that word as the row left it.
       if (cut) add_request(0, make_request(56, 0, 16, 16, 0, 1), 0);
+
+      // Row 24 sends its first word before the plane-3 row cuts it, so its second word keeps
+      // row 3's samples, and the plane-3 row's beats go nowhere. Rows 40 to 47 filter row 24.
+      if (stale) add_request(0, make_request(56, 40, 16, 8, 0, 1), 0, 1'b0, 24, 24);
       segment_errors = ERR_BASE_ROW;
       run_segment({"errors: ", what[form]}, 40000);
       ahb_write(REG_COMMIT, 32'h2, waits);
@@ -1710,6 +1875,17 @@ module ilr_tb;
 
     // the committed picture uses the values from before the stalled write
     run_segment("ahb: commit keeps the values before the stalled write", 40000);
+
+    // COMMIT_BUSY reads 1 in every cycle from a COMMIT until a picture start takes it
+    wait_status(COMMIT_BUSY, 0, 40, "picture start taking its commit");
+    ahb_ops.delete();
+    ahb_queue(1'b1, REG_COMMIT, 32'h1);
+    repeat (16) ahb_queue(1'b0, REG_STATUS, '0);
+    ahb_execute();
+    for (int i = 1; i <= 16; i++)
+      if (!ahb_ops[i].rdata[0])
+        fail($sformatf("STATUS read %0d cycles after COMMIT shows COMMIT_BUSY 0", i));
+    $display("ahb: COMMIT_BUSY reads 1 in each of the 16 cycles after COMMIT");
 
     // a write started in any cycle of the handshake waits for its end, one well after it does not
     for (int idle = 0; idle <= handshake + 2; idle++) begin
@@ -1903,6 +2079,7 @@ module ilr_tb;
     run_segment("resets: core reset alone at minimum length", 20000);
 
     fabric_reset_in_traffic();
+    release_after_core_reset();
 
     // length of one commit handshake, in hclk cycles
     small_picture(config_2x, 1'b0, seed + 7);
@@ -1922,6 +2099,44 @@ module ilr_tb;
       $display("resets: %s started in each of %0d cycles from a COMMIT write",
                kind == 0 ? "core_rst_n" : kind == 1 ? "hresetn" : "both resets", points);
     end
+  endtask
+
+  // Rows released in the first cycles after a core reset: the commit is written during the
+  // reset, the picture disables both cores and each of its rows is one beat long, so every row is
+  // released as soon as it is written. Each release adds a credit to the 21 of the reset.
+  task automatic release_after_core_reset();
+    int waits;
+    for (int point = 0; point < 8; point++) begin
+      bit first = 1'b1;
+      clear_segment();
+      add_config(make_config(0, 48, 32, 32768, 32768), 1'b0, seed + 30 + point);
+      for (int group = 0; group < 16; group++)
+        for (int i = 0; i < 4; i++) begin
+          add_base_row(0, i < 2 ? 0 : i - 1, i < 2 ? 2 * group + i : group, 1'b0, first, 0);
+          first = 1'b0;
+        end
+      segment_errors = ERR_BASE_ROW;
+      fork
+        core_reset(60 + point, 0.1 * point);
+      join_none
+      repeat (4) @(posedge core_clk);
+      ahb_ops.delete();
+      for (int i = 0; i < 5; i++) ahb_queue(1'b1, config_words[i][43:32], config_words[i][31:0]);
+      ahb_execute();
+      if (core_rst_n) fail("early release: commit not written during the core reset");
+      first_row_free = 1'b1;
+      config_done = 1'b0;
+      segment++;
+      traffic_on = 1'b1;
+      fork
+        configure_pictures();
+      join_none
+      wait (core_rst_n);
+      finish_segment($sformatf("resets: rows released right after a core reset, %0d", point), 20000);
+      first_row_free = 1'b0;
+    end
+    ahb_write(REG_COMMIT, 32'h2, waits);
+    wait_status(ERR_ALL, 0, 40, "early release: CLEAR_ERRORS");
   endtask
 
   // wait for a beat on el0 with the configurations written
@@ -2189,6 +2404,44 @@ module ilr_tb;
                      rows_written[0], rows_written[1]));
     sink_hold[0] = 1'b0;
     finish_segment("bands: rows held for a stopped block", 40000);
+
+    bands_without_credits();
+  endtask
+
+  // The base core ignores its credits while a stopped block holds the last chroma rows of its
+  // picture and the next picture starts. The block must hold each row's first beat until the
+  // row it would overwrite is released, so the waiting Cb block reads its rows intact.
+  task automatic bands_without_credits();
+    config_t cfg = make_config(1, 48, 32, 32768, 32768, 0, -32, 0, -16);
+    int count;
+    clear_segment();
+    add_config(cfg, 1'b1, seed + 8);
+    add_base_picture(0, 1'b1);
+    for (int b = 0; b < 3; b++) begin
+      add_request(0, make_request(0, 16 * b, 16, 16, 0), 0);
+      add_request(0, make_request(0, 8 * b, 16, 8, 1), 0);
+    end
+    add_request(0, make_request(0, 24, 16, 8, 2), 0);
+    add_request(0, make_request(0, 24, 16, 8, 1, 1), 0);
+    count = requests[0].size();
+    ignore_credits = 1'b1;
+    request_limit[0] = count - 2;
+    start_segment();
+    wait_blocks(0, count - 2, "blocks above the last band");
+
+    // the Cr block fills the stopped FIFO, the Cb block waits presented
+    sink_hold[0] = 1'b1;
+    request_limit[0] = 1 << 30;
+    wait_accepts(0, count - 1, "Cr block of the last band");
+    repeat (200) @(posedge core_clk);
+    add_held_picture(cfg, 1'b0, seed + 9);
+    pic_ready[1] = 1'b1;
+    repeat (2000) @(posedge core_clk);
+    $display("bands: base core without credits, el0 stopped; %0d Cb rows of the next picture written",
+             rows_written.exists(5) ? rows_written[5] : 0);
+    sink_hold[0] = 1'b0;
+    finish_segment("bands: base core ignoring its credits", 40000);
+    ignore_credits = 1'b0;
   endtask
 
   initial begin : main

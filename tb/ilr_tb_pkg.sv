@@ -184,8 +184,10 @@ package ilr_tb_pkg;
     endcase
   endfunction
 
-  // one output sample of a generated picture
-  function automatic int out_sample(config_t cfg, int seed, int picture, int plane, int x, int y);
+  // One output sample of a generated picture. Columns from stale_column on of luma row
+  // stale_row hold the samples of row stale_row - 21, which used the same buffer row.
+  function automatic int out_sample(config_t cfg, int seed, int picture, int plane, int x, int y,
+                                    int stale_row = -1, int stale_column = 0);
     bit chroma = is_chroma(plane);
     int taps = chroma ? 4 : 8;
     int half = chroma ? 1 : 3;
@@ -205,7 +207,9 @@ package ilr_tb_pkg;
       for (int m = 0; m < taps; m++) begin
         int column = clamp(column_ref - half + m, 0, last_column);
         int column_tap = chroma ? chroma_tap(column_phase, m) : luma_tap(column_phase, m);
-        horizontal += column_tap * base_sample(seed, picture, plane, row, column);
+        int source_row = row;
+        if (plane == 0 && row == stale_row && column >= stale_column) source_row = row - LUMA_CREDITS;
+        horizontal += column_tap * base_sample(seed, picture, plane, source_row, column);
       end
       horizontal = horizontal >>> 2;
       vertical += longint'(row_tap) * longint'(horizontal);
