@@ -146,29 +146,60 @@ signoff: gds
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	exit $$status
 
-# Hand-off views of the routed block. Each corner's timing model is written in
-# a session with that corner alone, from the functional constraints without the
-# port driving cell, which the model would otherwise count into every arc.
+# Hand-off views of the routed block, one session for each corner so that no
+# corner takes another's delays. The layout tool writes the abstract and each
+# corner's extraction and clock figures. OpenROAD reads the committed
+# constraints as sign-off does and writes them for each mode and corner with
+# every budget's reference register resolved. OpenSTA writes each corner's
+# timing model from the functional ones without the port driving cell, which
+# would otherwise count into every arc.
 VIEWS := $(BUILD)/views
+VIEWS_REFERENCE := $(BUILD)/views_reference
 VIEW_CORNERS := slow typical fast
-MODEL_SDC := $(BUILD)/views_model.sdc
-views: $(BUILD)/final.gds flow/views.tcl $(FUNC_SDC) constraints/shift.sdc
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(MODEL_SDC)
-	@for view in abstract $(VIEW_CORNERS); do \
-	    echo "views: $$view"; \
-	    $(LAYOUT_ENV) SDC_FILE=$(MODEL_SDC) VIEWS_DIR=$(VIEWS) VIEW=$$view $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_$$view.log \
-	        flow/views.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/views_$$view.log; exit 1; }; \
-	    grep -E "^views" $(BUILD)/logs/views_$$view.log; \
-	done
+VIEW_MODES := func shift
+HANDOFF := $(TOP).gds $(TOP).lef $(TOP).v pin_order.cfg slices.tcl \
+    $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef \
+        $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode)_$(corner).sdc))
+MODEL_LIMIT := 2
+OPENROAD ?= openroad
+STA ?= sta
+VIEW_ENV = $(LAYOUT_ENV) HOOK_DIR= VIEWS_DIR=$(VIEWS) REFERENCE_DIR=$(VIEWS_REFERENCE)
+views: $(BUILD)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl flow/clock_report.tcl \
+        $(FUNC_SDC) constraints/shift.sdc flow/pin_order.cfg flow/slices.tcl
+	rm -rf $(VIEWS) $(VIEWS_REFERENCE) && mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
 	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
-	cp $(FUNC_SDC) constraints/shift.sdc $(VIEWS)/
+	cp flow/pin_order.cfg flow/slices.tcl $(VIEWS)/
+	@for view in abstract $(VIEW_CORNERS); do \
+	    echo "views: $$view"; \
+	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS) VIEW=$$view $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_$$view.log \
+	        flow/views.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/views_$$view.log; exit 1; }; \
+	    grep -E "^(views|clock)" $(BUILD)/logs/views_$$view.log; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+	    for mode in $(VIEW_MODES); do \
+	        log=$(BUILD)/logs/views_$${mode}_$$corner.log; \
+	        $(VIEW_ENV) SDC_FILE=constraints/$$mode.sdc VIEW=$$corner MODE=$$mode \
+	            $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views_sdc.tcl > $$log 2>&1 \
+	            || { tail -30 $$log; exit 1; }; \
+	        grep -E "^views" $$log; \
+	    done; \
+	    grep -v '^set_driving_cell' $(VIEWS)/$(TOP)_func_$$corner.sdc > $(BUILD)/views_model_$$corner.sdc; \
+	    log=$(BUILD)/logs/views_model_$$corner.log; \
+	    $(VIEW_ENV) SDC_FILE=$(BUILD)/views_model_$$corner.sdc VIEW=$$corner \
+	        $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/views_model.tcl > $$log 2>&1 \
+	        || { tail -30 $$log; exit 1; }; \
+	    grep -E "^views" $$log; \
+	done
 	$(MAKE) --no-print-directory check-views
 
+# The views against each other, the die, the committed constraints and the
+# block's own timing; the corners' sessions run side by side on a thread each
 check-views:
-	$(PYTHON) scripts/check_views.py --def $(BUILD)/final.def --lef $(VIEWS)/$(TOP).lef --netlist $(VIEWS)/$(TOP).v \
-	    --sdc $(MODEL_SDC) --allowances signoff/$(TOP).toml $(foreach corner,$(VIEW_CORNERS),--lib $(VIEWS)/$(TOP)_$(corner).lib)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top $(TOP) --handoff $(HANDOFF) --def $(BUILD)/final.def \
+	    --settings flow/settings.tcl --libs $(LIB_FILES) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+	    --reference $(VIEWS_REFERENCE) --model-sdc $(BUILD)/views_model_CORNER.sdc --limit $(MODEL_LIMIT) \
+	    --allowances signoff/$(TOP).toml --work $(BUILD)/views_check
 
 # Checks of the placed design
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -1,6 +1,7 @@
 # Hand-off views
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 set views_dir $::env(VIEWS_DIR)
 set view $::env(VIEW)
@@ -15,8 +16,8 @@ if {$view eq "abstract"} {
     exit
 }
 
-# Load one corner only, so that every arc of the model comes from that
-# corner's libraries and not from the slowest of those loaded
+# Load one corner only, so that the extraction and the clock figures are that
+# corner's and not the slowest of those loaded
 if {![dict exists $corners $view]} {
     error "views: no corner named $view, only [dict keys $corners]"
 }
@@ -32,6 +33,31 @@ read_spef $spef
 puts [format "views %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $view \
           [worst_slack -max] [worst_slack -min]]
 
-# Write the block's timing model
-write_timing_model -library_name ${design}_$view -cell_name $design [file join $views_dir ${design}_$view.lib]
-puts "views $view: timing model written"
+# Report the clock trees at this corner, as the final stage does for all
+report_clock_tree [list $view] $view $macro_clock_pin
+
+# Report the spread of the port registers alone, which the top's paths into
+# and out of the block see
+set port_flops {}
+foreach name [port_registers {core_clk hclk scan_en}] {
+    dict set port_flops $name 1
+}
+set block [ord::get_db_block]
+foreach clock {core_clk hclk} {
+    set latencies {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {![dict exists $port_flops [$inst getName]]} continue
+        set latency [clock_latency $pin $view $clock]
+        if {$latency ne ""} {
+            lappend latencies $latency
+        }
+    }
+    if {![llength $latencies]} {
+        error "views $view: no port register is clocked by $clock"
+    }
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    puts [format "views %s: %s port registers %d, insertion %.1f to %.1f ps, skew %.1f ps" $view $clock \
+              [llength $latencies] $low $high [expr {$high - $low}]]
+}

@@ -1,13 +1,100 @@
 #!/usr/bin/env python3
-"""Agreement of the hand-off views with each other and the layout."""
+"""Agreement of the hand-off views with each other, the layout, the committed
+constraints and the block's own timing."""
 
 import argparse
+import concurrent.futures
+import os
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 import tomllib
 
 CORNER_ORDER = ("slow", "typical", "fast")
 SUPPLY_USES = ("POWER", "GROUND")
+
+# Operating point of the model comparison: a transition between the model's
+# table points on every input, clocks too, and the constraints' output load
+COMPARE_TRANSITION_PS = 30.0
+COMPARE_LOAD_FF = 5.0
+SLACK_TOLERANCE_PS = 0.001
+STA_TIMEOUT_S = 1800
+
+# Port paths of a session, one line each: port, direction, edge, side, the
+# launching clock of an output or the capturing clock of an input, the end's
+# kind and target clock, the slack, the data arrival and the arrival at the
+# path's start, all in ps. Each call's ends are used before the next call,
+# which frees them.
+DUMP_TCL = r"""
+proc write_ends {out name direction edge clock ends} {
+    foreach end $ends {
+        set path [$end path]
+        set target [$end target_clk]
+        set target_name [expr {$target eq "NULL" ? "-" : [get_name $target]}]
+        if {$clock eq "-"} {
+            set clock $target_name
+        }
+        set kind [expr {[$end is_check] ? "check" : [$end is_output_delay] ? "output" : [$end is_path_delay] ? "bound" : "other"}]
+        set times [lmap time [list [$end slack] [$end data_arrival_time] [[$path start_path] arrival]] {sta::time_sta_ui $time}]
+        puts $out [list $name $direction $edge [$end min_max] $clock $kind $target_name {*}$times]
+    }
+}
+
+proc write_port_paths {file_name} {
+    set out [open $file_name w]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+        puts $out [list clock [get_name $clock] [get_property $clock period] [get_full_name [get_property $clock sources]]]
+    }
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} continue
+        set direction [get_property $port direction]
+        foreach edge {rise fall} {
+            if {$direction eq "input"} {
+                write_ends $out $name input $edge - \
+                    [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
+                continue
+            }
+            foreach clock [all_clocks] {
+                write_ends $out $name output $edge [get_name $clock] \
+                    [find_timing_paths -from $clock -${edge}_to $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
+            }
+        }
+    }
+    close $out
+}
+
+proc write_port_slacks {file_name} {
+    set out [open $file_name w]
+    foreach port [get_ports *] {
+        set slacks [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {get_property $port $property}]
+        puts $out "[get_full_name $port] $slacks"
+    }
+    close $out
+}
+
+# Read constraints, keeping their messages apart from the libraries'
+proc read_constraints_logged {sdc log_name} {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc} message]
+    set log [sta::redirect_string_end]
+    set out [open $log_name w]
+    puts -nonewline $out $log
+    if {$failed} {
+        if {![string match Error* $message]} {
+            set message "Error: $message"
+        }
+        puts $out $message
+    }
+    close $out
+}
+"""
 
 
 def die_size(path):
@@ -155,31 +242,354 @@ def untimed_ports(sdc_path, allowances_path):
     return ports
 
 
+def tcl_settings(path):
+    """Values of the plain 'set name value' lines of a Tcl file."""
+    values = {}
+    with open(path) as settings:
+        for line in settings:
+            match = re.match(r"^\s*set\s+(\w+)\s+(\{.*?\}|\S+)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2).strip("{}")
+    return values
+
+
+def corner_libraries(libraries, process):
+    """The cells' libraries of one process corner, from the slow corner's names."""
+    return [path.replace("_SS_", f"_{process}_") for path in libraries]
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def run_sta(name, script, work, threads):
+    """Run one OpenSTA session; its log is kept beside its script."""
+    script_path = os.path.join(work, f"{name}.tcl")
+    log_path = os.path.join(work, f"{name}.log")
+    with open(script_path, "w") as out:
+        out.write(DUMP_TCL + script)
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", script_path],
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=STA_TIMEOUT_S)
+        status = result.returncode
+    except FileNotFoundError:
+        return "OpenSTA (sta) is not installed"
+    except subprocess.TimeoutExpired:
+        return f"session {name} timed out after {STA_TIMEOUT_S} s"
+    if status != 0:
+        with open(log_path) as log:
+            tail = log.read().strip().splitlines()[-3:]
+        return f"session {name} exited with {status}: {' | '.join(tail)}"
+    return None
+
+
+def design_script(libraries, netlist, top, spef):
+    lines = [f"read_liberty {tcl_word(path)}" for path in libraries]
+    lines += [f"read_verilog {tcl_word(netlist)}", f"link_design {top}", f"read_spef {tcl_word(spef)}"]
+    return "\n".join(lines) + "\n"
+
+
+def sdc_problems(log_path):
+    """Lines of a constraints log that show a command that did not resolve."""
+    if not os.path.exists(log_path):
+        return [f"no constraints log {log_path}"]
+    with open(log_path) as log:
+        return [line.strip() for line in log if re.search(r"Error|Warning|not found|does nothing", line)]
+
+
+def read_slacks(path):
+    slacks = {}
+    with open(path) as table:
+        for line in table:
+            words = line.split()
+            if words:
+                slacks[words[0]] = words[1:]
+    return slacks
+
+
+def compare_slacks(reference_path, handoff_path, label, faults):
+    """Port slacks from the hand-off constraints against those from the committed ones."""
+    if not os.path.exists(reference_path):
+        faults.append(f"{label}: no reference slacks {reference_path}")
+        return
+    reference = read_slacks(reference_path)
+    handoff = read_slacks(handoff_path)
+    worst = 0.0
+    compared = 0
+    for port in sorted(set(reference) | set(handoff)):
+        if port not in reference or port not in handoff:
+            faults.append(f"{label}: port {port} is in only one of the slack tables")
+            continue
+        for expected, found in zip(reference[port], handoff[port]):
+            if expected == found:
+                compared += 1
+                continue
+            try:
+                difference = abs(float(expected) - float(found))
+            except ValueError:
+                faults.append(f"{label}: port {port} slack {found}, the committed constraints give {expected}")
+                continue
+            compared += 1
+            worst = max(worst, difference)
+            if difference > SLACK_TOLERANCE_PS:
+                faults.append(f"{label}: port {port} slack {found} ps, the committed constraints give {expected} ps")
+    print(f"check_views: {label}: {compared} port slacks, largest difference from the committed constraints "
+          f"{worst:.3f} ps")
+    if not compared:
+        faults.append(f"{label}: no port slack was compared")
+
+
+def read_port_paths(path):
+    """Clocks and port path ends written by write_port_paths."""
+    clocks = {}
+    ends = {}
+    with open(path) as table:
+        for line in table:
+            words = re.findall(r"\{[^}]*\}|\S+", line)
+            words = [word.strip("{}") for word in words]
+            if words[0] == "clock":
+                clocks[words[1]] = (float(words[2]), words[3])
+                continue
+            port, direction, edge, side, clock, kind, target = words[:7]
+            slack, arrival, start = (float(value) for value in words[7:10])
+            ends[(port, direction, edge, side, clock)] = {"kind": kind, "target": target, "slack": slack,
+                                                         "arrival": arrival, "start": start}
+    return clocks, ends
+
+
+ARC_NAMES = {("input", "max"): "setup", ("input", "min"): "hold",
+             ("output", "max"): "clock-to-output late", ("output", "min"): "clock-to-output early"}
+
+
+def arc_value(direction, side, end, period):
+    """The arc as a model holds it: setup and hold against the clock edge at
+    the block's clock pin, and clock-to-output from that edge."""
+    if direction == "output":
+        return end["arrival"]
+    if side == "max":
+        return period - end["slack"] - end["start"]
+    return end["start"] - end["slack"]
+
+
+def slack_difference(direction, side, block, model):
+    """Slack through the model less the block's own, for the same port path."""
+    if direction == "output" and side == "min":
+        return model - block
+    return block - model
+
+
+def crossing_faults(ends, label, faults):
+    for (port, direction, edge, side, clock), end in sorted(ends.items()):
+        if end["kind"] not in ("check", "output") or end["target"] != clock:
+            faults.append(f"{label}: {port} {edge} {side} runs from {clock} to {end['target']} ({end['kind']}), "
+                          "a crossing that the model cannot hold")
+
+
+def compare_arcs(block_ends, model_ends, clocks, label, limit, faults):
+    """Every port arc of the model against the block's own timing of the path."""
+    worst = {}
+    for key in sorted(set(block_ends) | set(model_ends)):
+        port, direction, edge, side, clock = key
+        name = f"{ARC_NAMES[(direction, side)]} {clock}"
+        if key not in model_ends:
+            faults.append(f"{label}: the model has no {name} arc of {port} ({edge})")
+            continue
+        if key not in block_ends:
+            faults.append(f"{label}: the model has a {name} arc of {port} ({edge}) that the block does not time")
+            continue
+        period = clocks[clock][0] if clock in clocks else 0.0
+        block = arc_value(direction, side, block_ends[key], period)
+        model = arc_value(direction, side, model_ends[key], period)
+        difference = slack_difference(direction, side, block, model)
+        if name not in worst or abs(difference) > abs(worst[name][0]):
+            worst[name] = (difference, port, edge, block)
+        if limit is not None and abs(difference) > limit:
+            faults.append(f"{label}: {name} of {port} ({edge}) differs from the block's timing by "
+                          f"{difference:+.2f} ps (block {block:.2f} ps, model {model:.2f} ps), limit {limit:g} ps")
+    for name, (difference, port, edge, block) in sorted(worst.items()):
+        print(f"check_views: {label}: {name}, largest difference {difference:+.2f} ps at {port} ({edge}), "
+              f"arc {block:.2f} ps")
+    if not worst:
+        faults.append(f"{label}: no arc was compared")
+    return worst
+
+
+def wrapper_files(work, name, top, netlist_path, clocks, ends, environment):
+    """A top that holds the block as one cell, with the clocks and the port
+    environment of the block's session and every budget at 0."""
+    declarations = []
+    with open(netlist_path) as netlist:
+        for line in netlist:
+            match = re.match(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([A-Za-z_][A-Za-z0-9_$]*)\s*;", line)
+            if match:
+                declarations.append((match.group(1), (match.group(2) or "").strip(), match.group(3)))
+            if line.startswith("endmodule"):
+                break
+    names = [declaration[2] for declaration in declarations]
+    verilog = [f"module {top}_top ({', '.join(names)});"]
+    verilog += ["  " + " ".join(word for word in declaration if word) + ";" for declaration in declarations]
+    verilog += [f"  {top} u_{top} ({', '.join(f'.{port_name}({port_name})' for port_name in names)});", "endmodule"]
+    sdc = []
+    for clock, (period, source) in sorted(clocks.items()):
+        sdc.append(f"create_clock -name {clock} -period {period} [get_ports {tcl_word(source)}]")
+    sdc.append("set_propagated_clock [all_clocks]")
+    sdc += environment
+    port_clocks = {}
+    for (port, direction, edge, side, clock) in ends:
+        port_clocks[(port, direction)] = clock
+    for (port, direction), clock in sorted(port_clocks.items()):
+        command = "set_input_delay" if direction == "input" else "set_output_delay"
+        sdc.append(f"{command} 0 -clock {clock} [get_ports {tcl_word(port)}]")
+    verilog_path = os.path.join(work, f"{name}.v")
+    sdc_path = os.path.join(work, f"{name}.sdc")
+    with open(verilog_path, "w") as out:
+        out.write("\n".join(verilog) + "\n")
+    with open(sdc_path, "w") as out:
+        out.write("\n".join(sdc) + "\n")
+    return verilog_path, sdc_path
+
+
+def corner_sessions(corner, args, libraries, work, faults):
+    """The hand-off constraints of each mode, and the model against the block,
+    at one corner; returns the figures of the comparisons."""
+    spef = os.path.join(args.views, f"{args.top}_{corner}.spef")
+    netlist = os.path.join(args.views, f"{args.top}.v")
+    model = os.path.join(args.views, f"{args.top}_{corner}.lib")
+    design = design_script(libraries, netlist, args.top, spef)
+    local = []
+
+    # Read each mode's hand-off constraints with nothing but the views, and
+    # time the ports; in the functional mode keep the port paths too, with the
+    # uncertainty left to the top as in the model
+    for mode in args.modes:
+        name = f"{mode}_{corner}"
+        sdc = os.path.join(args.views, f"{args.top}_{mode}_{corner}.sdc")
+        script = design + f"read_constraints_logged {tcl_word(sdc)} {tcl_word(os.path.join(work, name + '.sdc.log'))}\n"
+        script += f"worst_slack -max\nwrite_port_slacks {tcl_word(os.path.join(work, name + '.slacks'))}\n"
+        if mode == args.modes[0]:
+            script += "set_clock_uncertainty 0 [all_clocks]\n"
+            script += f"write_port_paths {tcl_word(os.path.join(work, name + '.paths'))}\n"
+        problem = run_sta(name, script, work, args.threads)
+        unresolved = sdc_problems(os.path.join(work, name + ".sdc.log"))
+        for line in unresolved:
+            local.append(f"{mode} {corner}: {os.path.basename(sdc)} does not resolve: {line}")
+        if problem:
+            local.append(f"{mode} {corner}: {problem}")
+        if problem or unresolved:
+            continue
+        compare_slacks(os.path.join(args.reference, f"{mode}_{corner}.txt"), os.path.join(work, name + ".slacks"),
+                       f"{mode} {corner}", local)
+
+    # Time the block from the constraints that the model was written from, at
+    # the comparison point, with the uncertainty left to the top
+    model_sdc = args.model_sdc.replace("CORNER", corner)
+    environment = [f"set_input_transition {COMPARE_TRANSITION_PS:g} [all_inputs]",
+                   f"set_load {COMPARE_LOAD_FF:g} [all_outputs]"]
+    name = f"block_{corner}"
+    script = design + f"read_constraints_logged {tcl_word(model_sdc)} {tcl_word(os.path.join(work, name + '.sdc.log'))}\n"
+    script += "set_clock_uncertainty 0 [all_clocks]\n" + "\n".join(environment) + "\n"
+    script += f"write_port_paths {tcl_word(os.path.join(work, name + '.paths'))}\n"
+    problem = run_sta(name, script, work, args.threads)
+    for line in sdc_problems(os.path.join(work, name + ".sdc.log")):
+        local.append(f"{corner}: {os.path.basename(model_sdc)} does not resolve: {line}")
+    if problem:
+        local.append(f"{corner}: {problem}")
+        faults.extend(local)
+        return {}
+    clocks, block_ends = read_port_paths(os.path.join(work, name + ".paths"))
+    crossing_faults(block_ends, f"{corner} block", local)
+
+    # Time the same port paths through the model in a top of its own
+    name = f"model_{corner}"
+    verilog, sdc = wrapper_files(work, name, args.top, netlist, clocks, block_ends, environment)
+    script = f"read_liberty {tcl_word(model)}\nread_verilog {tcl_word(verilog)}\nlink_design {args.top}_top\n"
+    script += f"read_constraints_logged {tcl_word(sdc)} {tcl_word(os.path.join(work, name + '.sdc.log'))}\n"
+    script += f"write_port_paths {tcl_word(os.path.join(work, name + '.paths'))}\n"
+    problem = run_sta(name, script, work, 1)
+    figures = {}
+    if problem:
+        local.append(f"{corner}: {problem}")
+    else:
+        _, model_ends = read_port_paths(os.path.join(work, name + ".paths"))
+        figures["model"] = compare_arcs(block_ends, model_ends, clocks, f"{corner} model", args.limit, local)
+
+    # Time the ports again with the driving cell of the hand-off constraints,
+    # which the top's delay calculation sees with a lumped pin load
+    name = f"{args.modes[0]}_{corner}"
+    paths = os.path.join(work, name + ".paths")
+    if os.path.exists(paths):
+        with open(os.path.join(args.views, f"{args.top}_{name}.sdc")) as handoff:
+            environment = [line.strip() for line in handoff if re.match(r"\s*(set_driving_cell|set_load)\b", line)]
+        clocks, driven_ends = read_port_paths(paths)
+        driven = f"driven_{corner}"
+        verilog, sdc = wrapper_files(work, driven, args.top, netlist, clocks, driven_ends, environment)
+        script = "".join(f"read_liberty {tcl_word(path)}\n" for path in libraries if "fakeram" not in path)
+        script += f"read_liberty {tcl_word(model)}\nread_verilog {tcl_word(verilog)}\nlink_design {args.top}_top\n"
+        script += f"read_constraints_logged {tcl_word(sdc)} {tcl_word(os.path.join(work, driven + '.sdc.log'))}\n"
+        script += f"write_port_paths {tcl_word(os.path.join(work, driven + '.paths'))}\n"
+        problem = run_sta(driven, script, work, 1)
+        if problem:
+            local.append(f"{corner}: {problem}")
+        else:
+            _, model_ends = read_port_paths(os.path.join(work, driven + ".paths"))
+            figures["driven"] = compare_arcs(driven_ends, model_ends, clocks, f"{corner} model with the driving cell",
+                                             None, local)
+    faults.extend(local)
+    return figures
+
+
+def check_handoff(args, faults):
+    """Every file of the hand-off list, and nothing else, in the views folder."""
+    present = set(os.listdir(args.views)) if os.path.isdir(args.views) else set()
+    for name in args.handoff:
+        path = os.path.join(args.views, name)
+        if not os.path.isfile(path):
+            faults.append(f"hand-off file {name} is missing")
+        elif os.path.getsize(path) == 0:
+            faults.append(f"hand-off file {name} is empty")
+    for name in sorted(present - set(args.handoff)):
+        faults.append(f"{name} in the views is not on the hand-off list")
+    print(f"check_views: hand-off list of {len(args.handoff)} files, {len(present & set(args.handoff))} present")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--top", required=True, help="name of the block")
+    parser.add_argument("--handoff", nargs="+", required=True, help="files that the hand-off holds")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
-    parser.add_argument("--lef", required=True, help="abstract of the block")
-    parser.add_argument("--netlist", required=True, help="final netlist")
-    parser.add_argument("--lib", action="append", required=True,
-                        help="timing model of a corner, named NAME_CORNER.lib; slow, typical and fast")
-    parser.add_argument("--sdc", required=True, help="constraints the models were written from")
+    parser.add_argument("--settings", required=True, help="layout settings, for the corners' process names")
+    parser.add_argument("--libs", nargs="+", required=True, help="cells' libraries of the slow corner")
+    parser.add_argument("--corners", nargs="+", default=list(CORNER_ORDER))
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes, the functional one first")
+    parser.add_argument("--reference", required=True, help="port slacks from the committed constraints")
+    parser.add_argument("--model-sdc", required=True, help="constraints the models were written from, CORNER for the corner")
+    parser.add_argument("--limit", type=float, required=True, help="largest difference of a model arc, ps")
     parser.add_argument("--allowances", help="sign-off configuration listing unread inputs and constant outputs")
+    parser.add_argument("--work", help="folder for the sessions' scripts and logs")
+    parser.add_argument("--threads", type=int, default=1, help="threads of each timing session")
     args = parser.parse_args()
     faults = []
 
+    check_handoff(args, faults)
+
     # Compare the abstract's size with the die
     die = die_size(args.def_file)
-    size, lef_pins = lef_macro(args.lef)
+    abstract = os.path.join(args.views, f"{args.top}.lef")
+    size, lef_pins = lef_macro(abstract) if os.path.isfile(abstract) else (None, {})
     print(f"check_views: die {die}, abstract {size}")
     if die is None or size is None or any(abs(a - b) > 0.0005 for a, b in zip(die, size)):
         faults.append(f"abstract size {size} is not the die {die}")
 
     # Match every port with a pin of the abstract and of each model
-    ports = netlist_ports(args.netlist)
+    netlist = os.path.join(args.views, f"{args.top}.v")
+    ports = netlist_ports(netlist) if os.path.isfile(netlist) else {}
     models = {}
-    for path in args.lib:
-        corner = re.search(r"_([a-z]+)\.lib$", path)
-        models[corner.group(1) if corner else path] = liberty_pins(path)
+    for corner in args.corners:
+        path = os.path.join(args.views, f"{args.top}_{corner}.lib")
+        if os.path.isfile(path):
+            models[corner] = liberty_pins(path)
     print(f"check_views: {len(ports)} ports, {len(lef_pins)} abstract pins, "
           + ", ".join(f"{corner} model {len(pins)} pins" for corner, pins in models.items()))
     if not ports:
@@ -204,7 +614,8 @@ def main():
             faults.append(f"{corner} model pin {name} is no port of the netlist")
 
     # Require arcs on every port that a clock times
-    exempt = untimed_ports(args.sdc, args.allowances)
+    exempt = untimed_ports(os.path.join(args.views, f"{args.top}_{args.modes[0]}_{args.corners[0]}.sdc"),
+                           args.allowances)
     for corner, pins in models.items():
         clocks = {name for name, pin in pins.items() if pin["clock"]}
         if not clocks:
@@ -244,6 +655,40 @@ def main():
               + ", ".join(f"{corner} {worst.get(corner, 0.0):.1f} ps" for corner in corners))
         if not compared:
             faults.append("no output has a clock-to-output arc in every model")
+
+    # Time the hand-off constraints and the models, one session a corner and
+    # the corners side by side
+    settings = tcl_settings(args.settings)
+    processes = dict(zip(*[iter(settings.get("corners", "").split())] * 2))
+    if args.work:
+        work = args.work
+        shutil.rmtree(work, ignore_errors=True)
+        os.makedirs(work)
+    else:
+        work = tempfile.mkdtemp(prefix="check_views_")
+    print(f"check_views: timing sessions in {work}")
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.corners)) as pool:
+        jobs = {}
+        for corner in args.corners:
+            if corner not in processes:
+                faults.append(f"corner {corner} is not among the settings' corners {sorted(processes)}")
+                continue
+            corner_faults = []
+            jobs[corner] = (pool.submit(corner_sessions, corner, args, corner_libraries(args.libs, processes[corner]),
+                                        work, corner_faults), corner_faults)
+        for corner, (job, corner_faults) in jobs.items():
+            try:
+                results[corner] = job.result()
+            except Exception as error:
+                corner_faults.append(f"{corner}: the timing sessions failed: {error!r}")
+            faults.extend(corner_faults)
+    for corner in args.corners:
+        model = results.get(corner, {}).get("model")
+        if model:
+            largest = max(abs(difference) for difference, *_ in model.values())
+            print(f"check_views: {corner} model, largest difference from the block {largest:.2f} ps "
+                  f"(limit {args.limit:g} ps)")
 
     for fault in faults:
         print(f"check_views: {fault}")

@@ -11,6 +11,12 @@ PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 LEFS = [os.path.join(PLATFORM, "lef", name) for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x256.lef")]
+LIB_DIR = os.path.join(PLATFORM, "lib", "NLDM")
+TINY_LIBS = [os.path.join(LIB_DIR, name) for name in (
+    "asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+    "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib")]
+CORNERS = ("slow", "typical", "fast")
+WORK = os.environ.get("CHECK_WORK", os.path.join(ROOT, "build", "test-checks"))
 
 
 def case(path):
@@ -33,13 +39,23 @@ CASES = [
      ["check_floorplan.py", "--def", case("bad_routing.def"), "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
       "--regions", case("bad_regions.tcl"), "--pin-order", case("bad_pin_order.cfg"), "--lef"] + LEFS,
      ["net bl_tvalid is routed on ['M8']", "VDD has no mesh on M8 and M9", "VSS has no mesh on M8 and M9", "FAIL"]),
-    ("abstract taller than the die, pin turned round, pin missing, arc missing, fast corner slower than typical",
-     ["check_views.py", "--def", case("bad_cells.def"), "--lef", case("bad_views.lef"), "--netlist", case("bad_views.v"),
-      "--sdc", case("bad_views.sdc")] + [arg for corner in ("slow", "typical", "fast")
-                                         for arg in ("--lib", case(f"bad_views_{corner}.lib"))],
-     ["abstract size (20.0, 16.0) is not the die (20.0, 15.0)", "port d is input in the netlist and output in the abstract",
-      "port rdy has no abstract pin", "port en[1] has no clocked arc in the fast model",
-      "clock-to-output of q is not slow > typical > fast", "FAIL"]),
+    ("abstract taller than the die, pin turned round, pin missing, arc missing, fast corner slower than typical, "
+     "hand-off file missing, constraints that do not resolve, a slack off the committed constraints, "
+     "a model arc over the limit",
+     ["check_views.py", "--views", case("bad_views"), "--top", "tiny", "--def", case("bad_cells.def"),
+      "--handoff", "tiny.gds", "tiny.lef", "tiny.v"] + [f"tiny_{corner}.{kind}" for corner in CORNERS
+                                                       for kind in ("lib", "spef")]
+     + [f"tiny_{mode}_{corner}.sdc" for mode in ("func", "shift") for corner in CORNERS]
+     + ["--settings", os.path.join(ROOT, "flow", "settings.tcl"), "--libs"] + TINY_LIBS
+     + ["--reference", case("bad_views_reference"), "--model-sdc", case("bad_views_model_CORNER.sdc"),
+        "--limit", "2", "--work", os.path.join(WORK, "bad_views")],
+     ["hand-off file tiny.gds is missing", "abstract size (20.0, 16.0) is not the die (20.0, 15.0)",
+      "port d is input in the netlist and output in the abstract", "port rdy has no abstract pin",
+      "port en[1] has no clocked arc in the fast model", "clock-to-output of q is not slow > typical > fast",
+      "tiny_func_slow.sdc does not resolve: Warning", "tiny_shift_typical.sdc does not resolve: Error",
+      "tiny_func_fast.sdc does not resolve: Error", "shift slow: port q slack 284.116730 ps",
+      "slow model: setup clk of d (rise) differs from the block's timing by -3.",
+      "fast model: the model has no setup clk arc of en[1]", "FAIL"]),
 ]
 
 
