@@ -5,32 +5,19 @@ The resampler is delivered as one flat hard macro, ``ilr``, for the decoder
 SoC's top level. This page lists what you need to place, connect, constrain
 and bring it up. Port meanings and register fields are in :doc:`interface`.
 
+Every figure below is from the routed layout of run 9 (commit 4ab1a45) and
+names the command that gives it again. ``make views`` rebuilds the hand-off
+and prints the figures of the views, and the final stage prints the clock
+report into ``build/flow/logs/12_final.log``.
+
 Hand-off
 --------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Source
-   * - GDS, LEF abstract, Liberty (slow, typical, fast), netlist, SPEF
-     - Built by ``make views`` from the final database into
-       ``build/flow/views/``, as the next section describes
-   * - Constraints
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
-   * - Pin order
-     - ``flow/pin_order.cfg``: the order of the pins along each edge
-   * - Slice script
-     - ``flow/slices.tcl``: the bit-slice placement of the aligner's and the
-       lanes' pipeline registers, with ``scripts/check_slices.py``
-
-Views
------
-
-``make views`` writes the views of the signed-off layout and then runs
-``scripts/check_views.py`` on them. Nothing that feeds the final DEF or GDS is
-run again.
+``make views`` writes the hand-off into ``build/flow/views/`` from the
+signed-off layout, without running any stage that feeds the final DEF or GDS,
+and then runs the views check on it. The files are those of the Makefile's
+``HANDOFF`` list, which the check also uses. It fails if a file is missing or
+empty, or if the folder holds a file that is not on the list.
 
 .. list-table::
    :header-rows: 1
@@ -48,38 +35,317 @@ run again.
        ends of the M1 and M2 rails at the west and east edges. Obstructions
        cover the metal of M1 to M7, grown so that neighbouring shapes merge,
        and on M8 and M9 they cover the straps alone.
+   * - ``ilr.v``
+     - The final netlist, without fill, decap and tap cells
    * - ``ilr_slow.lib``, ``ilr_typical.lib``, ``ilr_fast.lib``
      - Timing model of the block at SS, TT and FF, one cell ``ilr``
    * - ``ilr_slow.spef``, ``ilr_typical.spef``, ``ilr_fast.spef``
-     - Extraction of the routed wires that each model was timed on
-   * - ``ilr.v``
-     - The final netlist, without fill, decap and tap cells
-   * - ``func.sdc``, ``shift.sdc``
-     - The block's constraints of the functional and the scan shift mode
+     - Extraction of the routed wires at each corner
+   * - ``ilr_func_slow.sdc`` to ``ilr_shift_fast.sdc``
+     - Constraints of the functional and the scan shift mode, one file for
+       each mode and corner
+   * - ``pin_order.cfg``
+     - The order of the pins along each edge, a copy of
+       ``flow/pin_order.cfg``
+   * - ``slices.tcl``
+     - The bit-slice placement of the aligner's and the lanes' pipeline
+       registers, a copy of ``flow/slices.tcl``, against which
+       ``scripts/check_slices.py`` checks a layout
 
-Each model is written in a session that has only that corner's libraries
-loaded, because with several corners loaded every model would take the slow
-clock-to-output. The session reads the functional constraints without their
-``set_driving_cell`` line, so that no arc of the model includes a driver
-that the top's own constraints will add again. The constraints keep the
-block's on-chip variation derates. The kit's extraction rules hold one
-process corner, so the three SPEF files carry the same parasitics to rounding.
-
-Inputs that the block ignores (the top six bits of each ``bl_tdata`` sample,
-``haddr[1:0]``, ``htrans[0]``), the constant top bits of each ``el0_tdata``
-and ``el1_tdata`` sample, and ``scan_en``, which the functional mode holds at
-0, have no timing arc. Every other port has one.
+The layout tool writes the abstract and, in a session for each corner, that
+corner's extraction. The kit's extraction rules hold one process corner, so
+the three SPEF files carry the same parasitics to rounding. OpenROAD writes
+the constraints and OpenSTA the timing models, again one session for each
+corner, because a session with several corners loaded would give the fast
+model the slow corner's delays.
 
 Note that metal of the power grid reaches up to 23 nm past the north and
 south edges of the die (the ends of the M9 straps and of some M3 to M5
 shapes). Leave that much room to a neighbouring block.
 
-The check compares the abstract's size with the die of the final DEF, and
-requires every port of the netlist to be a pin of the abstract and of each
-model with the same direction. It requires a clocked arc on every port except
-those listed above, and a clock-to-output at every output that falls from
-slow to typical to fast. ``make test-checks`` runs it on a set of bad views,
-on which it must fail.
+The check also compares the abstract's size with the die of the final DEF,
+and requires every port of the netlist to be a pin of the abstract and of
+each model with the same direction. It requires a clocked arc on every port
+except those without one (listed under Timing models), and a late
+clock-to-output at every output that falls from slow to typical to fast.
+``make test-checks`` runs it on a set of bad views, on which it must fail.
+
+Constraints
+-----------
+
+The committed constraints (``constraints/func.sdc`` and
+``constraints/shift.sdc``) count each port budget from the mean clock arrival
+at the block's registers, which the sign-off tool's ``at_mean_arrival``
+finds in a session with the routed block. You have neither that procedure
+nor the block's clock tree in your session, so the hand-off files state each
+budget against the clock pin of the register that the procedure picks, with
+``-reference_pin``, and propagate the clocks. Everything else is as
+committed: the clocks and their uncertainty (25 ps setup, 10 ps hold), the
+derates, the case analysis on ``scan_en``, the port driving cell and load,
+and the crossing bounds.
+
+A reference pin keeps each budget exactly, since the timer takes that pin's
+early arrival in hold checks and its late one in setup checks, which a single
+number could not. The procedure picks a different register at each corner
+and in each mode, so each mode and corner has its own file. ``make views``
+prints the picks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - Mode
+     - Corner
+     - ``core_clk`` budgets count from
+     - ``hclk`` budgets count from
+   * - func
+     - slow
+     - ``u_rowtrack.ctx_chroma_rows[7]$_DFF_P_/CLK``
+     - ``u_ahb.offset_q[16]$_SDFFE_PP0P_/CLK``
+   * - func
+     - typical
+     - ``u_out_0.g_entry[22].value[2]$_DFF_P_/CLK``
+     - ``u_cdc.shadow_cfg[41]$_DFF_P_/CLK``
+   * - func
+     - fast
+     - ``u_packer.skid[1][10]$_DFFE_PP_/CLK``
+     - ``u_cdc.shadow_cfg[65]$_DFF_P_/CLK``
+   * - shift
+     - slow
+     - ``u_rowtrack.ctx_cfg[53]$_DFFE_PP_/CLK``
+     - ``u_ahb.hrdata_q[16]$_SDFFE_PP0P_/CLK``
+   * - shift
+     - typical
+     - ``u_rowtrack.luma_limit[1][5]$_DFF_P_/CLK``
+     - ``u_ahb.hrdata_q[25]$_SDFFE_PP0P_/CLK``
+   * - shift
+     - fast
+     - ``u_packer.port_beat[27]$_DFF_P_/CLK``
+     - ``u_ahb.hrdata_q[21]$_SDFFE_PP0P_/CLK``
+
+The views check reads each file in OpenSTA with nothing but the netlist, the
+cells' Liberty of the corner and the corner's SPEF. It fails on any command
+that does not resolve, such as a name that matches nothing, an unknown
+command or an unset variable. It then compares the setup and hold slack of
+every port, rising and falling, with what the committed constraints give in
+OpenROAD on the final DEF at the same corner, and requires them to be equal
+within 0.001 ps. On run 9 all 1,632 slacks of each mode and corner were
+equal, the largest difference 0.000 ps (``make check-views``, lines
+``check_views: MODE CORNER: ... port slacks``).
+
+Timing models
+-------------
+
+Each model is written by ``flow/views_model.tcl`` from the block's own
+timing, in a session with the netlist, the corner's libraries and SPEF, and
+the functional hand-off constraints without their ``set_driving_cell`` line,
+so that no arc holds a driver that your constraints will add again. It has
+these arcs:
+
+- Setup and hold of every timed input against its clock, as tables over the
+  transition at the clock pin (0 to 80 ps) and at the input (0 to 320 ps).
+- A late and an early clock-to-output of every timed output, as tables over
+  the clock pin's transition and the load (1.44 to 92.16 fF), with the output
+  transition. The early arc is the timing group with an ``sdf_cond``, so that
+  a timer keeps both arcs and takes each for its own side.
+- The least early and the greatest late insertion of each clock at the
+  registers, as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the
+  clock pin.
+
+Each input pin's capacitance is that of the whole port net, its wire and
+pins.
+
+The models include the block's derates (5% early and late on every cell and
+net, 10% on the banks) and the clock insertion. Every arc counts from the
+clock edge at the block's clock pin, so time the model with propagated
+clocks. Under an ideal clock OpenSTA takes the clock tree path insertion off
+the arcs. Do not derate the block's instance again, since the arcs already
+hold the block's derates, and give your own uncertainty at the block's
+pins, since the models leave the block's out.
+
+The models leave out the crossings between ``core_clk`` and ``hclk``. No
+port path crosses between them: every port of the block is timed by one
+clock only, as the budgets below list, and the model writer stops if a port
+path crosses or runs straight from an input to an output. The block's own
+crossings lie inside it, bounded to one core period with no hold check, and
+have no arc. The model therefore joins no path of one clock to the other,
+and you must bound the crossings of your own logic between the two clocks
+(``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, as
+the block does), or they stay unconstrained.
+
+The inputs that the block ignores (the top six bits of each ``bl_tdata``
+sample, ``haddr[1:0]``, ``htrans[0]``), the constant top bits of each
+``el0_tdata`` and ``el1_tdata`` sample, and ``scan_en``, which the functional
+mode holds at 0, have no arc, 76 ports in all.
+
+The views check builds a top that holds the model as one cell, times every
+port path through it in OpenSTA, and times the same paths in the block with
+the constraints that the model was written from. Both sessions take a 30 ps
+transition on every input and clock, which falls between the tables' points,
+5 fF on every output and no uncertainty. Each arc of the model may differ
+from the block's own timing of its path by 2 ps at most. That limit is a
+fifth of the hold slack that the block closes with at the fast corner, and
+more than twice the largest difference on run 9 (0.82 ps), which comes from
+reading the tables between their points. The largest differences, as model
+slack less the block's own slack (a positive figure means the model is
+optimistic), were these (``make check-views``, lines ``check_views: CORNER
+model: ARC``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - Setup
+     - +0.42 ps
+     - +0.40 ps
+     - +0.35 ps
+   * - Hold
+     - -0.37 ps
+     - -0.34 ps
+     - -0.29 ps
+   * - Clock-to-output, late
+     - -0.82 ps
+     - -0.49 ps
+     - +0.43 ps
+   * - Clock-to-output, early
+     - +0.75 ps
+     - +0.45 ps
+     - -0.38 ps
+
+The check times the same paths again with the hand-off constraints' driving
+cell (``BUFx4_ASAP7_75t_L``) on every input and clock. Your delay
+calculation then sees each block input as a lumped capacitance rather than
+the routed net, and the driver's delay into it differs from a flat session.
+That difference is no fault of the model and is not limited, but you should
+allow for it (lines ``check_views: CORNER model with the driving cell``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - Setup
+     - -4.60 ps
+     - -4.56 ps
+     - -3.96 ps
+   * - Hold
+     - +7.93 ps
+     - +6.69 ps
+     - +5.45 ps
+   * - Clock-to-output, early
+     - +2.53 ps
+     - +1.65 ps
+     - +1.10 ps
+
+The largest hold figure is at ``el0_req_y[2]`` falling. The enhancement
+request inputs have the largest port nets of the block, up to 17.5 fF (the
+pin capacitances of the models).
+
+Clocks
+------
+
+Clock both ``core_clk`` and ``hclk`` from your tree at the block's pins. The
+port budgets count from the mean insertion of each clock at the block's
+registers, so balance your tree so that your registers on paths to and from
+the block see the clock about that much later than the block's pin does. The
+bank clocks lead the block's registers by design. Balance to the registers,
+not to the banks, whose lead the models' insertion leaves out.
+
+The figures below are the final stage's clock report on run 9
+(``grep '^clock' build/flow/logs/12_final.log``) and, for the port
+registers' spread, ``make views`` (lines ``views CORNER: CLOCK port
+registers``). Insertion counts midway between each register's early and late
+arrival. The port registers are those that a port reaches through logic
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 22 12 24 20
+
+   * - Clock
+     - Corner
+     - Insertion, all registers
+     - Mean
+     - Port registers (skew)
+     - Banks ahead of the mean
+   * - ``core_clk``
+     - slow
+     - 264.8 to 314.2 ps
+     - 291.9 ps
+     - 274.2 to 305.5 ps (31.2 ps)
+     - 81.9 to 101.0 ps
+   * - ``core_clk``
+     - typical
+     - 202.3 to 240.3 ps
+     - 224.2 ps
+     - 210.1 to 234.6 ps (24.6 ps)
+     - 64.2 to 75.8 ps
+   * - ``core_clk``
+     - fast
+     - 166.8 to 199.2 ps
+     - 186.5 ps
+     - 173.4 to 195.6 ps (22.1 ps)
+     - 51.3 to 61.8 ps
+   * - ``hclk``
+     - slow
+     - 175.3 to 178.0 ps
+     - 176.3 ps
+     - 175.3 to 178.0 ps (2.6 ps)
+     -
+   * - ``hclk``
+     - typical
+     - 132.7 to 137.8 ps
+     - 134.3 ps
+     - 132.7 to 137.8 ps (5.1 ps)
+     -
+   * - ``hclk``
+     - fast
+     - 108.5 to 115.2 ps
+     - 110.5 ps
+     - 108.5 to 115.2 ps (6.7 ps)
+     -
+
+All 273 port registers of ``core_clk`` lie within 17.6 ps (slow), 14.2 ps
+(typical) and 13.1 ps (fast) of the mean, and all 133 of ``hclk`` within
+1.7, 3.5 and 4.7 ps.
+
+Hold margin
+-----------
+
+The block closes hold at +10.5 ps at the fast corner (sign-off run 9,
+``hold_slack_ns`` in ``runs/signoff.csv``, which ``signoff run signoff/ilr.toml
+--only slack --out build/signoff-slack`` gives again). Flat timing of the whole
+SoC reads hold inside a block a few picoseconds worse than the block alone (the
+sign-off tool's closing notes for this kit), which that slack covers.
+
+On your own paths into the block, timed through the model with a driver,
+hold reads up to 7.9 ps better than the block's own timing of the same path
+with that driver (the table above), and on paths from its outputs up to
+2.5 ps better. Keep at least 8 ps of hold slack at the block's inputs and
+3 ps at your registers that its outputs reach, at every corner, or time those
+paths flat with ``ilr.v`` and the corner's SPEF before sign-off.
+
+Power
+-----
+
+The block's own static drop is 1.26% of the supply on VDD and 1.58% on VSS
+(sign-off run 8, check ``ir``, whose figures ``ir_drop_pct`` the command
+``signoff run signoff/ilr.toml --only ir --out build/signoff-ir`` gives again).
+Run 9 rebuilt the same layout and passed ``ir`` again. Both are estimates that
+rest on 4 mW for each bank. They assume that the supply enters only at bump
+sites over the M9 straps, each rail's sites on a 40 um lattice offset from the
+other rail's by half a pitch, with a pad at least 16 um long over each site
+(see :doc:`spec`, Power grid, and the sources in ``signoff/ilr.toml``).
+
+The drop limit of 3% per rail holds for the sum of the levels, from the
+package to the block's cells. The SoC's bumps, pads and any grid above the
+block may therefore take at most 1.74% of the supply on VDD and 1.42% on VSS,
+12.2 mV and 9.9 mV at the typical 0.7 V.
 
 Placement in the SoC
 --------------------
@@ -89,13 +355,14 @@ with its west edge toward the base cores. Both enhancement ports are on the
 east edge, ``el0_`` in the north half and ``el1_`` in the south half. AHB-Lite,
 both clocks, both resets and the scan ports are on the south edge. The block
 routes signals on M1 to M7; M8 and M9 hold its power mesh, which you feed from
-bump sites over the M9 straps (see :doc:`spec`, Power grid).
+bump sites over the M9 straps (see :doc:`spec`, Power grid). ``pin_order.cfg``
+gives the order of the pins along each edge.
 
 Timing budgets
 --------------
 
 The block meets its internal timing with these budgets at its ports, counted
-from the mean clock arrival at its port registers. Keep the SoC's side within
+from the mean clock arrival at its registers. Keep the SoC's side within
 the rest of the period.
 
 .. list-table::
@@ -113,12 +380,15 @@ the rest of the period.
    * - ``h*``
      - ``hclk``
      - 1.5 ns
-   * - ``core_rst_n``, ``scan_*``
+   * - ``core_rst_n``, ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``core_clk``
      - 40% of the period
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 40% of the period
 
-The two clocks are asynchronous; every path between them inside the block is
-bounded to one core period.
+The two clocks are asynchronous. Every path between them inside the block is
+bounded to one core period, with no hold check.
 
 Bring-up sequence
 -----------------
