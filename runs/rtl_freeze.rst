@@ -87,7 +87,14 @@ four-state run) and the design and bench parts of sign-off pass with
 latency 21 and block time 96. Every bench run was also repeated with the
 frozen RTL beside the gated RTL on the same inputs, comparing every output
 port at every edge, with no difference. The unit bench of the control units
-passes once it ties the new ``scan_en`` inputs of the three units low; as
-committed it leaves them open, and the gates' clocks go unknown. The layout
-was not rebuilt, so the final netlist's share and the sign-off timing of
-the new enables are still to be measured.
+ties the new ``scan_en`` inputs of the three units low and passes.
+
+The layout was then rebuilt from this RTL (run 12). The final netlist has
+the same share, 7,756 of 8,424 registers behind 150 gates (``make
+check-routed``), the placed netlist is proved equal to the RTL, and the
+whole sign-off passes with setup +46.6 ps at SS and hold +11.1 ps at FF, so
+every new enable meets its gate's setup. Power on the workload fell from
+88.9 mW (run 8) to 86.7 mW, of which 73.6 mW is the banks' estimate in
+both, so the logic's share fell from 15.3 to 13.0 mW. Run 12 also carries
+the flow changes of runs 10 and 11, which took about 9,000 buffers out, so
+how much of the drop the gates alone give was not measured.
