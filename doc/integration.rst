@@ -5,7 +5,7 @@ The resampler is delivered as one flat hard macro, ``ilr``, for the decoder
 SoC's top level. This page lists what you need to place, connect, constrain
 and bring it up. Port meanings and register fields are in :doc:`interface`.
 
-Every figure below is from the routed layout of run 9 (commit 4ab1a45) and
+Every figure below is from the routed layout of run 12 (commit 07d5802) and
 names the command that gives it again. ``make views`` rebuilds the hand-off
 and prints the figures of the views, and the final stage prints the clock
 report into ``build/flow/logs/12_final.log``.
@@ -100,28 +100,28 @@ prints the picks:
      - ``hclk`` budgets count from
    * - func
      - slow
-     - ``u_rowtrack.ctx_chroma_rows[7]$_DFF_P_/CLK``
-     - ``u_ahb.offset_q[16]$_SDFFE_PP0P_/CLK``
+     - ``u_out_1.g_entry[6].value[38]$_DFF_P_/CLK``
+     - ``u_ahb.width_q[5]$_SDFFE_PP0P_/CLK``
    * - func
      - typical
-     - ``u_out_0.g_entry[22].value[2]$_DFF_P_/CLK``
-     - ``u_cdc.shadow_cfg[41]$_DFF_P_/CLK``
+     - ``u_out_0.g_entry[6].value[13]$_DFF_P_/CLK``
+     - ``u_ahb.height_q[6]$_SDFFE_PP0P_/CLK``
    * - func
      - fast
-     - ``u_packer.skid[1][10]$_DFFE_PP_/CLK``
-     - ``u_cdc.shadow_cfg[65]$_DFF_P_/CLK``
+     - ``u_posgen.ref_q[24]$_DFF_P_/CLK``
+     - ``u_cdc.shadow_cfg[34]$_DFF_P_/CLK``
    * - shift
      - slow
-     - ``u_rowtrack.ctx_cfg[53]$_DFFE_PP_/CLK``
-     - ``u_ahb.hrdata_q[16]$_SDFFE_PP0P_/CLK``
+     - ``u_linebuf.u_bank_4.select_second$_DFF_P_/CLK``
+     - ``u_cdc.stored$_SDFFE_PP0P_/CLK``
    * - shift
      - typical
-     - ``u_rowtrack.luma_limit[1][5]$_DFF_P_/CLK``
-     - ``u_ahb.hrdata_q[25]$_SDFFE_PP0P_/CLK``
+     - ``u_rowtrack.chroma_units[1][9]$_DFF_P_/CLK``
+     - ``u_cdc.stored$_SDFFE_PP0P_/CLK``
    * - shift
      - fast
-     - ``u_packer.port_beat[27]$_DFF_P_/CLK``
-     - ``u_ahb.hrdata_q[21]$_SDFFE_PP0P_/CLK``
+     - ``u_req_1.pic_seen[1]$_DFF_P_/CLK``
+     - ``u_cdc.u_sync_status.sync_q[5]$_DFF_P_/CLK``
 
 The views check reads each file in OpenSTA with nothing but the netlist, the
 cells' Liberty of the corner and the corner's SPEF. It fails on any command
@@ -129,7 +129,7 @@ that does not resolve, such as a name that matches nothing, an unknown
 command or an unset variable. It then compares the setup and hold slack of
 every port, rising and falling, with what the committed constraints give in
 OpenROAD on the final DEF at the same corner, and requires them to be equal
-within 0.001 ps. On run 9 all 1,632 slacks of each mode and corner were
+within 0.001 ps. On run 12 all 1,632 slacks of each mode and corner were
 equal, the largest difference 0.000 ps (``make check-views``, lines
 ``check_views: MODE CORNER: ... port slacks``).
 
@@ -185,7 +185,7 @@ transition on every input and clock, which falls between the tables' points,
 5 fF on every output and no uncertainty. Each arc of the model may differ
 from the block's own timing of its path by 2 ps at most. That limit is a
 fifth of the hold slack that the block closes with at the fast corner, and
-more than twice the largest difference on run 9 (0.82 ps), which comes from
+more than twice the largest difference on run 12 (0.72 ps), which comes from
 reading the tables between their points. The largest differences, as model
 slack less the block's own slack (a positive figure means the model is
 optimistic), were these (``make check-views``, lines ``check_views: CORNER
@@ -199,21 +199,21 @@ model: ARC``):
      - Typical
      - Fast
    * - Setup
-     - +0.42 ps
-     - +0.40 ps
-     - +0.35 ps
+     - +0.38 ps
+     - +0.27 ps
+     - +0.16 ps
    * - Hold
-     - -0.37 ps
-     - -0.34 ps
-     - -0.29 ps
+     - -0.32 ps
+     - -0.25 ps
+     - -0.15 ps
    * - Clock-to-output, late
-     - -0.82 ps
-     - -0.49 ps
-     - +0.43 ps
+     - -0.72 ps
+     - +0.39 ps
+     - +0.37 ps
    * - Clock-to-output, early
-     - +0.75 ps
-     - +0.45 ps
-     - -0.38 ps
+     - +0.68 ps
+     - +0.37 ps
+     - -0.32 ps
 
 The check times the same paths again with the hand-off constraints' driving
 cell (``BUFx4_ASAP7_75t_L``) on every input and clock. Your delay
@@ -230,21 +230,27 @@ allow for it (lines ``check_views: CORNER model with the driving cell``):
      - Typical
      - Fast
    * - Setup
-     - -4.60 ps
-     - -4.56 ps
-     - -3.96 ps
+     - +5.36 ps
+     - +4.43 ps
+     - +3.90 ps
    * - Hold
-     - +7.93 ps
-     - +6.69 ps
-     - +5.45 ps
+     - +7.19 ps
+     - +6.22 ps
+     - +5.15 ps
+   * - Clock-to-output, late
+     - -2.72 ps
+     - -2.86 ps
+     - -2.63 ps
    * - Clock-to-output, early
-     - +2.53 ps
-     - +1.65 ps
-     - +1.10 ps
+     - +5.10 ps
+     - +4.17 ps
+     - +3.63 ps
 
-The largest hold figure is at ``el0_req_y[2]`` falling. The enhancement
-request inputs have the largest port nets of the block, up to 17.5 fF (the
-pin capacitances of the models).
+The largest hold figure is at ``el1_req_y[7]`` falling. The enhancement
+request inputs have the largest port nets of the block (the pin
+capacitances of the models). The largest setup and early clock-to-output
+figures are on AHB ports (``hwrite``, ``hready``, ``hwdata``, ``hrdata``,
+``hresp``), whose 1.5 ns budgets leave far more slack than that.
 
 Clocks
 ------
@@ -256,7 +262,7 @@ the block see the clock about that much later than the block's pin does. The
 bank clocks lead the block's registers by design. Balance to the registers,
 not to the banks, whose lead the models' insertion leaves out.
 
-The figures below are the final stage's clock report on run 9
+The figures below are the final stage's clock report on run 12
 (``grep '^clock' build/flow/logs/12_final.log``) and, for the port
 registers' spread, ``make views`` (lines ``views CORNER: CLOCK port
 registers``). Insertion counts midway between each register's early and late
@@ -275,49 +281,49 @@ alone.
      - Banks ahead of the mean
    * - ``core_clk``
      - slow
-     - 264.8 to 314.2 ps
-     - 291.9 ps
-     - 274.2 to 305.5 ps (31.2 ps)
-     - 81.9 to 101.0 ps
+     - 287.5 to 333.8 ps
+     - 312.9 ps
+     - 288.6 to 328.5 ps (39.9 ps)
+     - 80.7 to 105.9 ps
    * - ``core_clk``
      - typical
-     - 202.3 to 240.3 ps
-     - 224.2 ps
-     - 210.1 to 234.6 ps (24.6 ps)
-     - 64.2 to 75.8 ps
+     - 222.3 to 260.0 ps
+     - 243.4 ps
+     - 223.6 to 255.5 ps (31.9 ps)
+     - 62.2 to 79.2 ps
    * - ``core_clk``
      - fast
-     - 166.8 to 199.2 ps
-     - 186.5 ps
-     - 173.4 to 195.6 ps (22.1 ps)
-     - 51.3 to 61.8 ps
+     - 183.2 to 218.9 ps
+     - 204.1 ps
+     - 186.2 to 214.3 ps (28.1 ps)
+     - 51.0 to 64.3 ps
    * - ``hclk``
      - slow
-     - 175.3 to 178.0 ps
-     - 176.3 ps
-     - 175.3 to 178.0 ps (2.6 ps)
+     - 166.1 to 169.4 ps
+     - 167.5 ps
+     - 166.8 to 169.4 ps (2.6 ps)
      -
    * - ``hclk``
      - typical
-     - 132.7 to 137.8 ps
-     - 134.3 ps
-     - 132.7 to 137.8 ps (5.1 ps)
+     - 123.4 to 127.4 ps
+     - 124.6 ps
+     - 123.4 to 126.5 ps (3.1 ps)
      -
    * - ``hclk``
      - fast
-     - 108.5 to 115.2 ps
-     - 110.5 ps
-     - 108.5 to 115.2 ps (6.7 ps)
+     - 99.0 to 104.3 ps
+     - 100.5 ps
+     - 99.0 to 103.2 ps (4.2 ps)
      -
 
-All 273 port registers of ``core_clk`` lie within 17.6 ps (slow), 14.2 ps
-(typical) and 13.1 ps (fast) of the mean, and all 133 of ``hclk`` within
-1.7, 3.5 and 4.7 ps.
+All 274 port registers of ``core_clk`` lie within 24.3 ps (slow), 19.9 ps
+(typical) and 17.8 ps (fast) of the mean, and all 133 of ``hclk`` within
+1.9, 1.9 and 2.7 ps.
 
 Hold margin
 -----------
 
-The block closes hold at +10.5 ps at the fast corner (sign-off run 9,
+The block closes hold at +11.1 ps at the fast corner (sign-off run 12,
 ``hold_slack_ns`` in ``runs/signoff.csv``, which ``signoff run signoff/ilr.toml
 --only slack --out build/signoff-slack`` gives again). Flat timing of the whole
 SoC reads hold inside a block a few picoseconds worse than the block alone (the
@@ -326,17 +332,17 @@ sign-off tool's closing notes for this kit), which that slack covers.
 On your own paths into the block, timed through the model with a driver,
 hold reads up to 7.9 ps better than the block's own timing of the same path
 with that driver (the table above), and on paths from its outputs up to
-2.5 ps better. Keep at least 8 ps of hold slack at the block's inputs and
-3 ps at your registers that its outputs reach, at every corner, or time those
+5.1 ps better. Keep at least 8 ps of hold slack at the block's inputs and
+6 ps at your registers that its outputs reach, at every corner, or time those
 paths flat with ``ilr.v`` and the corner's SPEF before sign-off.
 
 Power
 -----
 
 The block's own static drop is 1.26% of the supply on VDD and 1.58% on VSS
-(sign-off run 8, check ``ir``, whose figures ``ir_drop_pct`` the command
-``signoff run signoff/ilr.toml --only ir --out build/signoff-ir`` gives again).
-Run 9 rebuilt the same layout and passed ``ir`` again. Both are estimates that
+(sign-off run 12, check ``ir``, whose items ``drop/VDD`` and ``drop/VSS`` the
+command ``signoff run signoff/ilr.toml --only ir --out build/signoff-ir`` gives
+again). Both are estimates that
 rest on 4 mW for each bank. They assume that the supply enters only at bump
 sites over the M9 straps, each rail's sites on a 40 um lattice offset from the
 other rail's by half a pitch, with a pad at least 16 um long over each site
