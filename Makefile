@@ -34,7 +34,7 @@ LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
 .PHONY: all ci synth floorplan place cts route finish gds views signoff equiv early check-floorplan \
-        check-slices check-slvt check-gating check-routed check-views correlation scan-shift test-scan-shift test-checks picture clean FORCE
+        check-slices check-slvt check-gating check-routed check-views correlation drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
 # Redo a stage only when the content of its inputs changes: the stamp holds a
@@ -147,6 +147,19 @@ signoff: gds
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
+	exit $$status
+
+# Further draws of the sign-off DRC's windows, one seed a run, and the map of
+# the windows that the draws judged together, seed 0 being the whole run's
+DRC_SEEDS := 1 2 3 4 5 6 7 8
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+drc-draws: gds
+	status=0; \
+	for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/$(TOP).toml --only drc --seed $$seed --out build/signoff-drc-s$$seed || status=1; \
+	done; \
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),build/signoff-drc-s$(seed)) \
+	    --def $(BUILD)/final.def || status=1; \
 	exit $$status
 
 # The flow's timing of the final design against sign-off's, at the ten worst
