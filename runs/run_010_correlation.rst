@@ -146,5 +146,20 @@ options (resistance limit, coupling threshold) set as sign-off's changed
 nothing. The difference is on the safe side and inside the 15 ps aim, so it
 is left as it is. Hold agrees to within 0.4 ps.
 
-Runs 10 and 11 are on the frozen RTL. The design with more clock gates was
-placed, routed and compared again, as recorded with its sign-off run.
+Runs 10 and 11 are on the frozen RTL. The design with clock gates
+throughout (run 12) was compared in the same way against its whole
+sign-off run, and stayed within the aim:
+
+.. code-block:: text
+
+   slow setup     worst slack: flow 41.7, sign-off 46.6, gap -4.8; largest gap at one endpoint 32.0
+   slow hold      worst slack: flow 26.6, sign-off 26.8, gap -0.2; largest gap at one endpoint 2.0
+   fast setup     worst slack: flow 241.3, sign-off 246.3, gap -5.0; largest gap at one endpoint 9.6
+   fast hold      worst slack: flow 11.5, sign-off 11.1, gap 0.4; largest gap at one endpoint 1.1
+   typical setup  worst slack: flow 184.9, sign-off 191.3, gap -6.4; largest gap at one endpoint 10.5
+   typical hold   worst slack: flow 17.8, sign-off 18.1, gap -0.2; largest gap at one endpoint 1.6
+   correlation: worst slacks within 15 ps of sign-off's
+
+The 32.0 ps at one endpoint is ``u_req_1.startable`` (56.2 ps in the flow,
+88.2 ps at sign-off), on a path whose inverter drives twelve loads with a
+104 ps slew; it is not the worst endpoint of either timer.
