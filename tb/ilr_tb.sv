@@ -199,6 +199,7 @@ module ilr_tb;
   logic [67:0] expected [2][$];
   logic [31:0] segment_errors = 0;
   bit hreset_after_commit [$];
+  bit pic_odd_rows [$];
 
   // register values the bench has written (its view of the AHB shadow)
   logic [31:0] reg_written [0:4] = '{default: '0};
@@ -364,6 +365,26 @@ module ilr_tb;
   longint accept_cycle [2][$];
   longint request_activity = 0;
 
+  // A request is accepted only once every row of its window is written, so the last of them
+  // must have been sent before. A picture that the next picture start has closed counts its
+  // missing rows as written, and a malformed row can count before its last beat, so neither is
+  // checked.
+  function automatic void check_window_sent(int c, int index);
+    int picture;
+    int done;
+    if (index >= served[c].size()) return;
+    picture = request_pic[c][index];
+    if (pics_started > picture + 1 || pic_odd_rows[picture]) return;
+    done = window_done_cycle(c, index);
+    if (done < 0 || longint'(done) >= cycle) begin
+      $display("  request x %0d y %0d w %0d h %0d plane %0d, picture %0d: last window row %0d sent at %0d",
+               served[c][index].x, served[c][index].y, served[c][index].w, served[c][index].h,
+               served[c][index].plane, picture,
+               window_last_row(pic_config[picture], served[c][index]), done);
+      fail($sformatf("el%0d: request %0d accepted before its window's last row was sent", c, index));
+    end
+  endfunction
+
   always @(posedge core_clk) begin : enhancement_requests
     logic [39:0] word;
     bit gap;
@@ -388,6 +409,7 @@ module ilr_tb;
         req_valid[c] <= 1'b0;
       end else begin
         if (request_presenting[c] && req_ready[c] === 1'b1) begin
+          check_window_sent(c, request_pos[c]);
           accept_cycle[c].push_back(cycle);
           request_pos[c]++;
           request_presenting[c] = 1'b0;
@@ -814,6 +836,7 @@ module ilr_tb;
     config_first.delete();
     config_last.delete();
     hreset_after_commit.delete();
+    pic_odd_rows.delete();
     base_beats.delete();
     for (int c = 0; c < 2; c++) begin
       requests[c].delete();
@@ -833,6 +856,7 @@ module ilr_tb;
     pic_ready.push_back(1'b0);
     pic_seed.push_back(picture_seed);
     hreset_after_commit.push_back(1'b0);
+    pic_odd_rows.push_back(1'b0);
     config_first.push_back(config_words.size());
     config_words.push_back({32'(REG_CTRL), 32'(cfg.enable)});
     config_words.push_back({32'(REG_BASE_SIZE), 5'd0, 11'(cfg.height), 5'd0, 11'(cfg.width)});
@@ -858,6 +882,8 @@ module ilr_tb;
     int order_plane [$];
     int order_row [$];
     bit order_free [$];
+
+    if (odd_form inside {ROW_LONG, ROW_CUT, ROW_CUT_WORD, ROW_CUT_PLANE3}) pic_odd_rows[picture] = 1'b1;
 
     for (int group = 0; group < cfg.height / 2; group++) begin
       int planes [0:3] = '{0, 0, 1, 2};
@@ -1140,6 +1166,7 @@ module ilr_tb;
         pic_ready.push_back(1'b0);
         pic_seed.push_back(0);
         hreset_after_commit.push_back(1'b0);
+        pic_odd_rows.push_back(1'b0);
         config_last.push_back(config_words.size() - 1);
         config_first.push_back(config_words.size());
       end
@@ -1165,6 +1192,7 @@ module ilr_tb;
       pic_ready.push_back(1'b0);
       pic_seed.push_back(0);
       hreset_after_commit.push_back(1'b0);
+      pic_odd_rows.push_back(1'b0);
       config_first.push_back(0);
       config_last.push_back(-1);
     end
