@@ -870,12 +870,14 @@ module ilr_tb;
                     ROW_CUT_PLANE3} row_form_t;
 
   // Base beats of a generated picture. Rows go in groups of two luma rows, a Cb and a Cr row,
-  // in that order or shuffled within each group. One luma row can be malformed: ending early
-  // or late, cut by the next row start after 40 samples or after its first word, followed by a
-  // plane-3 row, whole or after its first word, or, after the last row, followed by a row the
-  // picture does not have. Bit 71 marks the start of a row that takes no credit.
+  // in that order or shuffled within each group, or with one plane lead luma rows ahead of the
+  // groups. One luma row can be malformed: ending early or late, cut by the next row start
+  // after 40 samples or after its first word, followed by a plane-3 row, whole or after its
+  // first word, or, after the last row, followed by a row the picture does not have. Bit 71
+  // marks the start of a row that takes no credit.
   function automatic void add_base_picture(int picture, bit junk, int odd_row = -1,
-                                           row_form_t odd_form = ROW_NORMAL, bit shuffle = 1'b0);
+                                           row_form_t odd_form = ROW_NORMAL, bit shuffle = 1'b0,
+                                           int lead = 0);
     config_t cfg = pic_config[picture];
     int next_row [0:3] = '{0, 0, 0, 0};
     bit first = 1'b1;
@@ -885,7 +887,24 @@ module ilr_tb;
 
     if (odd_form inside {ROW_LONG, ROW_CUT, ROW_CUT_WORD, ROW_CUT_PLANE3}) pic_odd_rows[picture] = 1'b1;
 
-    for (int group = 0; group < cfg.height / 2; group++) begin
+    // luma rows ahead of the groups by lead rows, chroma ahead if lead is negative
+    while (lead != 0 && (next_row[0] < cfg.height || next_row[1] < cfg.height / 2)) begin
+      if (next_row[0] < cfg.height && (next_row[0] == 0 || next_row[1] >= cfg.height / 2
+                                       || next_row[0] < 2 * next_row[1] + 2 + lead)) begin
+        order_plane.push_back(0);
+        order_row.push_back(next_row[0]++);
+        order_free.push_back(1'b0);
+      end else begin
+        for (int plane = 1; plane < 3; plane++) begin
+          order_plane.push_back(plane);
+          order_row.push_back(next_row[1]);
+          order_free.push_back(1'b0);
+        end
+        next_row[1]++;
+      end
+    end
+
+    for (int group = 0; lead == 0 && group < cfg.height / 2; group++) begin
       int planes [0:3] = '{0, 0, 1, 2};
       if (shuffle)
         for (int i = 3; i > (group == 0 ? 1 : 0); i--) begin
@@ -2413,27 +2432,132 @@ module ilr_tb;
     add_request(1, make_request(1918, 8, 2, 8, 1, 1), 0);
     run_segment("bands: rows 1920 samples wide", 100000);
 
-    // the stopped block must still read its own rows after the base has moved on
+    bands_stopped_blocks();
+    bands_tallest_picture();
+    bands_start_without_credits();
+    bands_without_credits();
+  endtask
+
+  // Rows of a picture that the base core sends, in the picture's order, before the first luma
+  // row from luma_limit on or chroma row from chroma_limit on.
+  function automatic void rows_before_held(int picture, int luma_limit, int chroma_limit,
+                                            output int luma, output int chroma);
+    int started = -1;
+    int next_row [0:3] = '{0, 0, 0, 0};
+    foreach (base_beats[i]) begin
+      logic [3:0] tuser = base_beats[i][68:65];
+      int plane = tuser[2:1];
+      if (tuser[3]) started++;
+      if (started > picture) break;
+      if (started < picture || !tuser[0]) continue;
+      if (next_row[plane] >= (plane == 0 ? luma_limit : chroma_limit)) break;
+      next_row[plane]++;
+    end
+    luma = next_row[0];
+    chroma = next_row[1];
+  endfunction
+
+  // Each core alone, stopped in mid-block in bands 0, 1 and 2 of four pictures at 1.5x, with
+  // its next request presented. The stopped block holds the luma rows from ref(16b) - 3 and the
+  // chroma rows from ref(8b) - 1 of its band, and every row above is released, so the base core
+  // must stop at exactly the first row that would overwrite a held row. Two pictures send their
+  // rows in groups, where the chroma rows run out first, and two send luma rows ahead, where
+  // the luma rows do. The four pictures take each context twice.
+  task automatic bands_stopped_blocks();
+    int leads [0:3] = '{0, 0, 4, 4};
+    for (int c = 0; c < 2; c++) begin
+      int index = 0;
+      clear_segment();
+      for (int p = 0; p < 4; p++) begin
+        add_config(make_config(1 << c, 48, 48, 43691, 43691), 1'b1, seed + 10 + 4 * c + p);
+        add_base_picture(p, 1'b1, -1, ROW_NORMAL, 1'b0, leads[p]);
+        for (int b = 0; b < 3; b++) add_request(c, make_request(0, 16 * b, 16, 16, 0, b == 2), p);
+      end
+      sink_hold[c] = 1'b1;
+      start_segment();
+      for (int p = 0; p < 4; p++)
+        for (int b = 0; b < 3; b++) begin
+          config_t cfg = pic_config[p];
+          int luma_top = clamp((row_pos16(cfg, 0, 16 * b) >>> 4) - 3, 0, cfg.height - 1);
+          int chroma_top = clamp((row_pos16(cfg, 1, 8 * b) >>> 4) - 1, 0, cfg.height / 2 - 1);
+          int luma_want;
+          int chroma_want;
+          int luma_sent;
+          int chroma_sent;
+          longint start;
+
+          // wait for the block, then for the base core to stop
+          wait_accepts(c, index + 1, "block to stop");
+          start = cycle;
+          while (cycle - start < 100 || cycle - base_activity < 100)
+            step_within(start, 4000, "base core stopping at a held row");
+          rows_before_held(p, luma_top + LUMA_CREDITS, chroma_top + CHROMA_CREDITS, luma_want,
+                           chroma_want);
+          luma_sent = rows_written.exists(4 * p) ? rows_written[4 * p] : 0;
+          chroma_sent = rows_written.exists(4 * p + 1) ? rows_written[4 * p + 1] : 0;
+          if (luma_sent != luma_want || chroma_sent != chroma_want)
+            fail($sformatf("el%0d stopped in band %0d of picture %0d: %0d luma and %0d Cb rows %s",
+                           c, b, p, luma_sent, chroma_sent,
+                           $sformatf("written, expected %0d and %0d", luma_want, chroma_want)));
+          $display("bands: el%0d stopped in band %0d of picture %0d holds rows %0d and %0d on; %s",
+                   c, b, p, luma_top, chroma_top,
+                   $sformatf("%0d luma and %0d Cb rows written", luma_sent, chroma_sent));
+
+          // let the block finish, and stop the stream again for the next one
+          sink_hold[c] = 1'b0;
+          wait_blocks(c, index + 1, "stopped block");
+          sink_hold[c] = 1'b1;
+          index++;
+        end
+      sink_hold[c] = 1'b0;
+      finish_segment($sformatf("bands: rows held for stopped blocks of el%0d", c), 40000);
+    end
+  endtask
+
+  // A picture of the greatest height. One core reads the first band and then the last, the
+  // other band 249, so that rows near 2,000 are held and released and the last windows clamp
+  // at row 2045.
+  task automatic bands_tallest_picture();
     clear_segment();
-    add_config(make_config(1, 64, 96, 32768, 32768), 1'b1, seed + 7);
+    add_config(make_config(3, 48, 2046, 32768, 32768), 1'b1, seed + 18);
     add_base_picture(0, 1'b0);
     add_request(0, make_request(0, 0, 16, 16, 0), 0);
-    add_request(0, make_request(16, 64, 16, 16, 0), 0);
-    add_request(0, make_request(0, 80, 16, 16, 0, 1), 0);
+    add_request(0, make_request(16, 4080, 16, 12, 0), 0);
+    add_request(0, make_request(0, 2040, 16, 6, 1, 1), 0);
+    add_request(1, make_request(8, 3984, 16, 16, 0), 0);
+    add_request(1, make_request(4, 2000, 12, 8, 2, 1), 0);
+    run_segment("bands: a picture 2046 rows tall", 100000);
+  endtask
+
+  // The base core ignores its credits and sends the next picture start while a stopped block
+  // holds all 21 luma rows of a picture cut short. The block must hold the start until a row is
+  // released and then take the next picture into its context once.
+  task automatic bands_start_without_credits();
+    int waits;
+    clear_segment();
+    for (int p = 0; p < 2; p++) add_config(make_config(1, 48, 32, 32768, 32768), 1'b1, seed + 19 + p);
+    add_cut_picture(0, LUMA_CREDITS, CHROMA_CREDITS, CHROMA_CREDITS);
+    add_base_picture(1, 1'b1);
+    add_request(0, make_request(0, 0, 16, 16, 0, 1), 0);
+    add_picture_requests(1, make_style(1'b0, 1'b1, 1'b0, 1'b0));
+    segment_errors = ERR_BASE_ROW;
+    ignore_credits = 1'b1;
     sink_hold[0] = 1'b1;
     start_segment();
-    repeat (3000) @(posedge core_clk);
-    $display("bands: el0 stopped for 3000 cycles; base beat %0d of %0d, %0d luma and %0d chroma rows",
-             base_pos, base_beats.size(), rows_written[0], rows_written[1]);
-
-    // the first block holds its picture from row 0 until it has read its last row
-    if (rows_written[0] > LUMA_CREDITS || rows_written[1] > CHROMA_CREDITS)
-      fail($sformatf("rows released under a stopped block: %0d luma and %0d Cb rows written",
-                     rows_written[0], rows_written[1]));
+    begin
+      longint start = cycle;
+      while (pics_started < 2) step_within(start, 4000, "next picture start without a credit");
+    end
+    repeat (400) @(posedge core_clk);
+    if (rows_written.exists(4))
+      fail($sformatf("%0d rows of the next picture written over held rows", rows_written[4]));
+    $display("bands: next picture start held with 21 luma rows held; base beat %0d of %0d",
+             base_pos, base_beats.size());
     sink_hold[0] = 1'b0;
-    finish_segment("bands: rows held for a stopped block", 40000);
-
-    bands_without_credits();
+    finish_segment("bands: picture start without a credit", 40000);
+    ignore_credits = 1'b0;
+    ahb_write(REG_COMMIT, 32'h2, waits);
+    wait_status(ERR_ALL, 0, 40, "picture start without a credit: CLEAR_ERRORS");
   endtask
 
   // The base core ignores its credits while a stopped block holds the last chroma rows of its
