@@ -183,6 +183,7 @@ module ilr_tb;
   int request_limit [2] = '{1 << 30, 1 << 30};
   bit first_row_free = 1'b0;
   bit ignore_credits = 1'b0;
+  int row_pace = 0;
 
   // segment contents: configurations, base beats, requests, expected beats
   config_t pic_config [$];
@@ -226,6 +227,7 @@ module ilr_tb;
   longint row_written_at [longint];
   int row_plane = 0;
   longint base_activity = 0;
+  longint row_end_cycle = 0;
   bit row_free_used = 1'b0;
 
   function automatic longint row_key(int picture, int plane, int row);
@@ -237,6 +239,7 @@ module ilr_tb;
     int plane = tuser[2:1];
     if (tuser[3] && (base_picture + 1 >= pic_ready.size() || !pic_ready[base_picture + 1]))
       return 1'b0;
+    if (tuser[0] && cycle - row_end_cycle < row_pace) return 1'b0;
     if (!tuser[0] || word[71]) return 1'b1;
     if (first_row_free && !row_free_used) return 1'b1;
     if (ignore_credits) return 1'b1;
@@ -319,6 +322,7 @@ module ilr_tb;
           row_written_at[row_key(base_picture, row_plane, count)] = cycle;
           rows_written[key] = count + 1;
         end
+        if (word[64]) row_end_cycle = cycle;
         base_pos++;
         base_presenting = 1'b0;
         base_activity = cycle;
@@ -1577,6 +1581,7 @@ module ilr_tb;
     stalls_full_fifo();
     stalls_round_robin();
     stalls_across_pictures();
+    stalls_row_by_row();
   endtask
 
   // wait until a core has had a number of requests accepted, or blocks delivered
@@ -1714,6 +1719,29 @@ module ilr_tb;
       ahb_write(REG_COMMIT, 32'h2, waits);
       wait_status(ERR_ALL, 0, 40, "stopped across a picture start: CLEAR_ERRORS");
     end
+  endtask
+
+  // The base core pauses before each row while each core presents one-line requests down the
+  // picture, so that every request waits for the last row of its window, and its accept is
+  // checked against the time that row was sent. Two ratios with row offsets put the window's
+  // last row at many points of the rounding.
+  task automatic stalls_row_by_row();
+    config_t configs [0:1];
+    configs[0] = make_config(3, 48, 32, 43691, 43691, 0, 6, 0, 3);
+    configs[1] = make_config(3, 48, 32, 36000, 36000, 0, 10, 0, 5);
+    clear_segment();
+    for (int p = 0; p < 2; p++) begin
+      int lines = (configs[p].height * 65536) / configs[p].scale_y;
+      add_config(configs[p], 1'b1, seed + 20 + p);
+      add_base_picture(p, 1'b1);
+      for (int y = 0; y < lines; y++)
+        add_request(p, make_request((7 * y) % 60, y, 4, 1, 0, y == lines - 1), p);
+      for (int y = 0; y < lines / 2; y++)
+        add_request(1 - p, make_request((5 * y) % 28, y, 4, 1, 1 + p, y == lines / 2 - 1), p);
+    end
+    row_pace = 40;
+    run_segment("stalls: rows one at a time", 40000);
+    row_pace = 0;
   endtask
 
   // malformed requests and base rows set their flags and are served as specified
