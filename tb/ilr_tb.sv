@@ -240,7 +240,7 @@ module ilr_tb;
     if (tuser[3] && (base_picture + 1 >= pic_ready.size() || !pic_ready[base_picture + 1]))
       return 1'b0;
     if (tuser[0] && cycle - row_end_cycle < row_pace) return 1'b0;
-    if (!tuser[0] || word[71]) return 1'b1;
+    if (!(tuser[0] || word[70]) || word[71]) return 1'b1;
     if (first_row_free && !row_free_used) return 1'b1;
     if (ignore_credits) return 1'b1;
     case (plane)
@@ -298,7 +298,7 @@ module ilr_tb;
           cb_in_picture = 0;
           cr_in_picture = 0;
         end
-        if (word[65]) begin
+        if (word[65] || word[70]) begin
           row_plane = word[71] ? 3 : int'(word[67:66]);
           if (first_row_free && !row_free_used) row_free_used = 1'b1;
           case (row_plane)
@@ -871,14 +871,15 @@ module ilr_tb;
   endfunction
 
   typedef enum int {ROW_NORMAL, ROW_SHORT, ROW_LONG, ROW_CUT, ROW_PLANE3, ROW_EXTRA, ROW_CUT_WORD,
-                    ROW_CUT_PLANE3} row_form_t;
+                    ROW_CUT_PLANE3, ROW_NO_START} row_form_t;
 
   // Base beats of a generated picture. Rows go in groups of two luma rows, a Cb and a Cr row,
   // in that order or shuffled within each group, or with one plane lead luma rows ahead of the
   // groups. One luma row can be malformed: ending early or late, cut by the next row start
   // after 40 samples or after its first word, followed by a plane-3 row, whole or after its
-  // first word, or, after the last row, followed by a row the picture does not have. Bit 71
-  // marks the start of a row that takes no credit.
+  // first word, after the last row, followed by a row the picture does not have, or sent
+  // without its row start flag. Bit 71 marks the start of a row that takes no credit, and bit 70
+  // the first beat of a row sent without the flag.
   function automatic void add_base_picture(int picture, bit junk, int odd_row = -1,
                                            row_form_t odd_form = ROW_NORMAL, bit shuffle = 1'b0,
                                            int lead = 0);
@@ -948,14 +949,16 @@ module ilr_tb;
         last_beat = odd_form == ROW_CUT ? count - 3 : 5;
         ends = 1'b0;
       end
-      add_base_row(picture, plane, row, junk, first, last_beat, ends, order_free[i]);
+      add_base_row(picture, plane, row, junk, first, last_beat, ends, order_free[i],
+                   odd && odd_form == ROW_NO_START);
       first = 1'b0;
     end
   endfunction
 
   // beats 0 to last_beat of one base row, with tlast on the last one if the row ends there
   function automatic void add_base_row(int picture, int plane, int row, bit junk, bit first,
-                                       int last_beat, bit ends = 1'b1, bit free = 1'b0);
+                                       int last_beat, bit ends = 1'b1, bit free = 1'b0,
+                                       bit unflagged = 1'b0);
     int width = plane_width(pic_config[picture], plane == 3 ? 0 : plane);
     for (int beat = 0; beat <= last_beat; beat++) begin
       logic [63:0] data = '0;
@@ -971,8 +974,9 @@ module ilr_tb;
         end
         data[16*slot +: 16] = container;
       end
-      tuser = {first && beat == 0, 2'(plane), beat == 0};
-      base_beats.push_back({free && beat == 0, 2'b00, tuser, ends && beat == last_beat, data});
+      tuser = {first && beat == 0, 2'(plane), beat == 0 && !unflagged};
+      base_beats.push_back({free && beat == 0, unflagged && beat == 0, 1'b0, tuser,
+                            ends && beat == last_beat, data});
     end
   endfunction
 
@@ -1522,13 +1526,14 @@ module ilr_tb;
     // picture 1, on the committed configuration of picture 0
     add_picture_requests(1, make_style(1'b0, 1'b1, 1'b0, 1'b1, 2));
 
-    // picture 2: at the top every window row is above row 0
+    // picture 2: at the top every window row is above row 0, and in band 6 below the last row
     add_request(0, make_request(0, 0, 16, 4, 0), 2);
     add_request(0, make_request(7, 0, 9, 8, 1), 2);
-    add_request(0, make_request(3, 0, 16, 16, 0, 1), 2);
+    add_request(0, make_request(3, 0, 16, 16, 0), 2);
+    add_request(0, make_request(5, 100, 8, 4, 0, 1), 2);
     add_request(1, make_request(40, 0, 11, 6, 2), 2);
     add_request(1, make_request(80, 0, 16, 1, 0, 1), 2);
-    run_segment("pictures: early leaver, reused configuration, windows above the picture", 200000);
+    run_segment("pictures: early leaver, reused configuration, windows outside the picture", 200000);
   endtask
 
   // random back-pressure and gaps, then one stream stopped for a long time
@@ -1816,17 +1821,22 @@ module ilr_tb;
     wait_status(ERR_ALL, 0, 40, "band crossing at row 2048: CLEAR_ERRORS");
 
     // malformed base rows far below the request's window, then a clean picture
-    for (int form = int'(ROW_SHORT); form <= int'(ROW_CUT_PLANE3); form++) begin
-      string what [1:7] = '{"a row ending early", "a row ending late", "a row start in mid-row",
+    for (int form = int'(ROW_SHORT); form <= int'(ROW_NO_START); form++) begin
+      string what [1:8] = '{"a row ending early", "a row ending late", "a row start in mid-row",
                             "a plane-3 row", "a row beyond the picture", "a row cut after one word",
-                            "a row cut by a plane-3 row"};
+                            "a row cut by a plane-3 row", "a row without its row start"};
       bit cut = form == int'(ROW_CUT);
       bit stale = form == int'(ROW_CUT_PLANE3);
+      bit unflagged = form == int'(ROW_NO_START);
       clear_segment();
       add_config(make_config(1, 48, 32, 32768, 32768), 1'b1, seed + form);
-      add_base_picture(0, 1'b0, cut ? 5 : form == int'(ROW_PLANE3) ? 28 : stale ? 24 : 31,
+      add_base_picture(0, 1'b0, cut ? 5 : form == int'(ROW_PLANE3) ? 28 : stale ? 24 : unflagged ? 20 : 31,
                        row_form_t'(form));
-      add_request(0, make_request(0, 0, 16, 16, 0, !cut && !stale), 0);
+      add_request(0, make_request(0, 0, 16, 16, 0, !cut && !stale && !unflagged), 0);
+
+      // The row whose first beat lacks the row start flag still starts a row, and rows 32 to 47
+      // read it.
+      if (unflagged) add_request(0, make_request(0, 32, 16, 16, 0, 1), 0);
 
       // The cut row sends columns 0 to 39, so its second word holds 16 samples. Columns 56 to 71
       // filter columns 25 to 39 of it, and so read that word as the row left it.
