@@ -1526,11 +1526,11 @@ module ilr_tb;
     // picture 1, on the committed configuration of picture 0
     add_picture_requests(1, make_style(1'b0, 1'b1, 1'b0, 1'b1, 2));
 
-    // picture 2: at the top every window row is above row 0, and in band 6 below the last row
+    // picture 2: at the top every window row is above row 0, and in band 7 below the last row
     add_request(0, make_request(0, 0, 16, 4, 0), 2);
     add_request(0, make_request(7, 0, 9, 8, 1), 2);
     add_request(0, make_request(3, 0, 16, 16, 0), 2);
-    add_request(0, make_request(5, 100, 8, 4, 0, 1), 2);
+    add_request(0, make_request(5, 112, 8, 4, 0, 1), 2);
     add_request(1, make_request(40, 0, 11, 6, 2), 2);
     add_request(1, make_request(80, 0, 16, 1, 0, 1), 2);
     run_segment("pictures: early leaver, reused configuration, windows outside the picture", 200000);
