@@ -183,6 +183,7 @@ module ilr_tb;
   int request_limit [2] = '{1 << 30, 1 << 30};
   bit first_row_free = 1'b0;
   bit ignore_credits = 1'b0;
+  int row_pace = 0;
 
   // segment contents: configurations, base beats, requests, expected beats
   config_t pic_config [$];
@@ -199,6 +200,7 @@ module ilr_tb;
   logic [67:0] expected [2][$];
   logic [31:0] segment_errors = 0;
   bit hreset_after_commit [$];
+  bit pic_odd_rows [$];
 
   // register values the bench has written (its view of the AHB shadow)
   logic [31:0] reg_written [0:4] = '{default: '0};
@@ -225,6 +227,7 @@ module ilr_tb;
   longint row_written_at [longint];
   int row_plane = 0;
   longint base_activity = 0;
+  longint row_end_cycle = 0;
   bit row_free_used = 1'b0;
 
   function automatic longint row_key(int picture, int plane, int row);
@@ -236,7 +239,8 @@ module ilr_tb;
     int plane = tuser[2:1];
     if (tuser[3] && (base_picture + 1 >= pic_ready.size() || !pic_ready[base_picture + 1]))
       return 1'b0;
-    if (!tuser[0] || word[71]) return 1'b1;
+    if (tuser[0] && cycle - row_end_cycle < row_pace) return 1'b0;
+    if (!(tuser[0] || word[70]) || word[71]) return 1'b1;
     if (first_row_free && !row_free_used) return 1'b1;
     if (ignore_credits) return 1'b1;
     case (plane)
@@ -294,7 +298,7 @@ module ilr_tb;
           cb_in_picture = 0;
           cr_in_picture = 0;
         end
-        if (word[65]) begin
+        if (word[65] || word[70]) begin
           row_plane = word[71] ? 3 : int'(word[67:66]);
           if (first_row_free && !row_free_used) row_free_used = 1'b1;
           case (row_plane)
@@ -318,6 +322,7 @@ module ilr_tb;
           row_written_at[row_key(base_picture, row_plane, count)] = cycle;
           rows_written[key] = count + 1;
         end
+        if (word[64]) row_end_cycle = cycle;
         base_pos++;
         base_presenting = 1'b0;
         base_activity = cycle;
@@ -364,6 +369,26 @@ module ilr_tb;
   longint accept_cycle [2][$];
   longint request_activity = 0;
 
+  // A request is accepted only once every row of its window is written, so the last of them
+  // must have been sent before. A picture that the next picture start has closed counts its
+  // missing rows as written, and a malformed row can count before its last beat, so neither is
+  // checked.
+  function automatic void check_window_sent(int c, int index);
+    int picture;
+    int done;
+    if (index >= served[c].size()) return;
+    picture = request_pic[c][index];
+    if (pics_started > picture + 1 || pic_odd_rows[picture]) return;
+    done = window_done_cycle(c, index);
+    if (done < 0 || longint'(done) >= cycle) begin
+      $display("  request x %0d y %0d w %0d h %0d plane %0d, picture %0d: last window row %0d sent at %0d",
+               served[c][index].x, served[c][index].y, served[c][index].w, served[c][index].h,
+               served[c][index].plane, picture,
+               window_last_row(pic_config[picture], served[c][index]), done);
+      fail($sformatf("el%0d: request %0d accepted before its window's last row was sent", c, index));
+    end
+  endfunction
+
   always @(posedge core_clk) begin : enhancement_requests
     logic [39:0] word;
     bit gap;
@@ -388,6 +413,7 @@ module ilr_tb;
         req_valid[c] <= 1'b0;
       end else begin
         if (request_presenting[c] && req_ready[c] === 1'b1) begin
+          check_window_sent(c, request_pos[c]);
           accept_cycle[c].push_back(cycle);
           request_pos[c]++;
           request_presenting[c] = 1'b0;
@@ -814,6 +840,7 @@ module ilr_tb;
     config_first.delete();
     config_last.delete();
     hreset_after_commit.delete();
+    pic_odd_rows.delete();
     base_beats.delete();
     for (int c = 0; c < 2; c++) begin
       requests[c].delete();
@@ -833,6 +860,7 @@ module ilr_tb;
     pic_ready.push_back(1'b0);
     pic_seed.push_back(picture_seed);
     hreset_after_commit.push_back(1'b0);
+    pic_odd_rows.push_back(1'b0);
     config_first.push_back(config_words.size());
     config_words.push_back({32'(REG_CTRL), 32'(cfg.enable)});
     config_words.push_back({32'(REG_BASE_SIZE), 5'd0, 11'(cfg.height), 5'd0, 11'(cfg.width)});
@@ -843,15 +871,18 @@ module ilr_tb;
   endfunction
 
   typedef enum int {ROW_NORMAL, ROW_SHORT, ROW_LONG, ROW_CUT, ROW_PLANE3, ROW_EXTRA, ROW_CUT_WORD,
-                    ROW_CUT_PLANE3} row_form_t;
+                    ROW_CUT_PLANE3, ROW_NO_START} row_form_t;
 
   // Base beats of a generated picture. Rows go in groups of two luma rows, a Cb and a Cr row,
-  // in that order or shuffled within each group. One luma row can be malformed: ending early
-  // or late, cut by the next row start after 40 samples or after its first word, followed by a
-  // plane-3 row, whole or after its first word, or, after the last row, followed by a row the
-  // picture does not have. Bit 71 marks the start of a row that takes no credit.
+  // in that order or shuffled within each group, or with one plane lead luma rows ahead of the
+  // groups. One luma row can be malformed: ending early or late, cut by the next row start
+  // after 40 samples or after its first word, followed by a plane-3 row, whole or after its
+  // first word, after the last row, followed by a row the picture does not have, or sent
+  // without its row start flag. Bit 71 marks the start of a row that takes no credit, and bit 70
+  // the first beat of a row sent without the flag.
   function automatic void add_base_picture(int picture, bit junk, int odd_row = -1,
-                                           row_form_t odd_form = ROW_NORMAL, bit shuffle = 1'b0);
+                                           row_form_t odd_form = ROW_NORMAL, bit shuffle = 1'b0,
+                                           int lead = 0);
     config_t cfg = pic_config[picture];
     int next_row [0:3] = '{0, 0, 0, 0};
     bit first = 1'b1;
@@ -859,7 +890,26 @@ module ilr_tb;
     int order_row [$];
     bit order_free [$];
 
-    for (int group = 0; group < cfg.height / 2; group++) begin
+    if (odd_form inside {ROW_LONG, ROW_CUT, ROW_CUT_WORD, ROW_CUT_PLANE3}) pic_odd_rows[picture] = 1'b1;
+
+    // luma rows ahead of the groups by lead rows, chroma ahead if lead is negative
+    while (lead != 0 && (next_row[0] < cfg.height || next_row[1] < cfg.height / 2)) begin
+      if (next_row[0] < cfg.height && (next_row[0] == 0 || next_row[1] >= cfg.height / 2
+                                       || next_row[0] < 2 * next_row[1] + 2 + lead)) begin
+        order_plane.push_back(0);
+        order_row.push_back(next_row[0]++);
+        order_free.push_back(1'b0);
+      end else begin
+        for (int plane = 1; plane < 3; plane++) begin
+          order_plane.push_back(plane);
+          order_row.push_back(next_row[1]);
+          order_free.push_back(1'b0);
+        end
+        next_row[1]++;
+      end
+    end
+
+    for (int group = 0; lead == 0 && group < cfg.height / 2; group++) begin
       int planes [0:3] = '{0, 0, 1, 2};
       if (shuffle)
         for (int i = 3; i > (group == 0 ? 1 : 0); i--) begin
@@ -899,14 +949,16 @@ module ilr_tb;
         last_beat = odd_form == ROW_CUT ? count - 3 : 5;
         ends = 1'b0;
       end
-      add_base_row(picture, plane, row, junk, first, last_beat, ends, order_free[i]);
+      add_base_row(picture, plane, row, junk, first, last_beat, ends, order_free[i],
+                   odd && odd_form == ROW_NO_START);
       first = 1'b0;
     end
   endfunction
 
   // beats 0 to last_beat of one base row, with tlast on the last one if the row ends there
   function automatic void add_base_row(int picture, int plane, int row, bit junk, bit first,
-                                       int last_beat, bit ends = 1'b1, bit free = 1'b0);
+                                       int last_beat, bit ends = 1'b1, bit free = 1'b0,
+                                       bit unflagged = 1'b0);
     int width = plane_width(pic_config[picture], plane == 3 ? 0 : plane);
     for (int beat = 0; beat <= last_beat; beat++) begin
       logic [63:0] data = '0;
@@ -922,8 +974,9 @@ module ilr_tb;
         end
         data[16*slot +: 16] = container;
       end
-      tuser = {first && beat == 0, 2'(plane), beat == 0};
-      base_beats.push_back({free && beat == 0, 2'b00, tuser, ends && beat == last_beat, data});
+      tuser = {first && beat == 0, 2'(plane), beat == 0 && !unflagged};
+      base_beats.push_back({free && beat == 0, unflagged && beat == 0, 1'b0, tuser,
+                            ends && beat == last_beat, data});
     end
   endfunction
 
@@ -1140,6 +1193,7 @@ module ilr_tb;
         pic_ready.push_back(1'b0);
         pic_seed.push_back(0);
         hreset_after_commit.push_back(1'b0);
+        pic_odd_rows.push_back(1'b0);
         config_last.push_back(config_words.size() - 1);
         config_first.push_back(config_words.size());
       end
@@ -1165,6 +1219,7 @@ module ilr_tb;
       pic_ready.push_back(1'b0);
       pic_seed.push_back(0);
       hreset_after_commit.push_back(1'b0);
+      pic_odd_rows.push_back(1'b0);
       config_first.push_back(0);
       config_last.push_back(-1);
     end
@@ -1471,13 +1526,14 @@ module ilr_tb;
     // picture 1, on the committed configuration of picture 0
     add_picture_requests(1, make_style(1'b0, 1'b1, 1'b0, 1'b1, 2));
 
-    // picture 2: at the top every window row is above row 0
+    // picture 2: at the top every window row is above row 0, and in band 7 below the last row
     add_request(0, make_request(0, 0, 16, 4, 0), 2);
     add_request(0, make_request(7, 0, 9, 8, 1), 2);
-    add_request(0, make_request(3, 0, 16, 16, 0, 1), 2);
+    add_request(0, make_request(3, 0, 16, 16, 0), 2);
+    add_request(0, make_request(5, 112, 8, 4, 0, 1), 2);
     add_request(1, make_request(40, 0, 11, 6, 2), 2);
     add_request(1, make_request(80, 0, 16, 1, 0, 1), 2);
-    run_segment("pictures: early leaver, reused configuration, windows above the picture", 200000);
+    run_segment("pictures: early leaver, reused configuration, windows outside the picture", 200000);
   endtask
 
   // random back-pressure and gaps, then one stream stopped for a long time
@@ -1530,6 +1586,7 @@ module ilr_tb;
     stalls_full_fifo();
     stalls_round_robin();
     stalls_across_pictures();
+    stalls_row_by_row();
   endtask
 
   // wait until a core has had a number of requests accepted, or blocks delivered
@@ -1669,6 +1726,29 @@ module ilr_tb;
     end
   endtask
 
+  // The base core pauses before each row while each core presents one-line requests down the
+  // picture, so that every request waits for the last row of its window, and its accept is
+  // checked against the time that row was sent. Two ratios with row offsets put the window's
+  // last row at many points of the rounding.
+  task automatic stalls_row_by_row();
+    config_t configs [0:1];
+    configs[0] = make_config(3, 48, 32, 43691, 43691, 0, 6, 0, 3);
+    configs[1] = make_config(3, 48, 32, 36000, 36000, 0, 10, 0, 5);
+    clear_segment();
+    for (int p = 0; p < 2; p++) begin
+      int lines = (configs[p].height * 65536) / configs[p].scale_y;
+      add_config(configs[p], 1'b1, seed + 20 + p);
+      add_base_picture(p, 1'b1);
+      for (int y = 0; y < lines; y++)
+        add_request(p, make_request((7 * y) % 60, y, 4, 1, 0, y == lines - 1), p);
+      for (int y = 0; y < lines / 2; y++)
+        add_request(1 - p, make_request((5 * y) % 28, y, 4, 1, 1 + p, y == lines / 2 - 1), p);
+    end
+    row_pace = 40;
+    run_segment("stalls: rows one at a time", 40000);
+    row_pace = 0;
+  endtask
+
   // malformed requests and base rows set their flags and are served as specified
   typedef struct {
     request_t request;
@@ -1741,17 +1821,22 @@ module ilr_tb;
     wait_status(ERR_ALL, 0, 40, "band crossing at row 2048: CLEAR_ERRORS");
 
     // malformed base rows far below the request's window, then a clean picture
-    for (int form = int'(ROW_SHORT); form <= int'(ROW_CUT_PLANE3); form++) begin
-      string what [1:7] = '{"a row ending early", "a row ending late", "a row start in mid-row",
+    for (int form = int'(ROW_SHORT); form <= int'(ROW_NO_START); form++) begin
+      string what [1:8] = '{"a row ending early", "a row ending late", "a row start in mid-row",
                             "a plane-3 row", "a row beyond the picture", "a row cut after one word",
-                            "a row cut by a plane-3 row"};
+                            "a row cut by a plane-3 row", "a row without its row start"};
       bit cut = form == int'(ROW_CUT);
       bit stale = form == int'(ROW_CUT_PLANE3);
+      bit unflagged = form == int'(ROW_NO_START);
       clear_segment();
       add_config(make_config(1, 48, 32, 32768, 32768), 1'b1, seed + form);
-      add_base_picture(0, 1'b0, cut ? 5 : form == int'(ROW_PLANE3) ? 28 : stale ? 24 : 31,
+      add_base_picture(0, 1'b0, cut ? 5 : form == int'(ROW_PLANE3) ? 28 : stale ? 24 : unflagged ? 20 : 31,
                        row_form_t'(form));
-      add_request(0, make_request(0, 0, 16, 16, 0, !cut && !stale), 0);
+      add_request(0, make_request(0, 0, 16, 16, 0, !cut && !stale && !unflagged), 0);
+
+      // The row whose first beat lacks the row start flag still starts a row, and rows 32 to 47
+      // read it.
+      if (unflagged) add_request(0, make_request(0, 32, 16, 16, 0, 1), 0);
 
       // The cut row sends columns 0 to 39, so its second word holds 16 samples. Columns 56 to 71
       // filter columns 25 to 39 of it, and so read that word as the row left it.
@@ -2385,27 +2470,132 @@ module ilr_tb;
     add_request(1, make_request(1918, 8, 2, 8, 1, 1), 0);
     run_segment("bands: rows 1920 samples wide", 100000);
 
-    // the stopped block must still read its own rows after the base has moved on
+    bands_stopped_blocks();
+    bands_tallest_picture();
+    bands_start_without_credits();
+    bands_without_credits();
+  endtask
+
+  // Rows of a picture that the base core sends, in the picture's order, before the first luma
+  // row from luma_limit on or chroma row from chroma_limit on.
+  function automatic void rows_before_held(int picture, int luma_limit, int chroma_limit,
+                                            output int luma, output int chroma);
+    int started = -1;
+    int next_row [0:3] = '{0, 0, 0, 0};
+    foreach (base_beats[i]) begin
+      logic [3:0] tuser = base_beats[i][68:65];
+      int plane = tuser[2:1];
+      if (tuser[3]) started++;
+      if (started > picture) break;
+      if (started < picture || !tuser[0]) continue;
+      if (next_row[plane] >= (plane == 0 ? luma_limit : chroma_limit)) break;
+      next_row[plane]++;
+    end
+    luma = next_row[0];
+    chroma = next_row[1];
+  endfunction
+
+  // Each core alone, stopped in mid-block in bands 0, 1 and 2 of four pictures at 1.5x, with
+  // its next request presented. The stopped block holds the luma rows from ref(16b) - 3 and the
+  // chroma rows from ref(8b) - 1 of its band, and every row above is released, so the base core
+  // must stop at exactly the first row that would overwrite a held row. Two pictures send their
+  // rows in groups, where the chroma rows run out first, and two send luma rows ahead, where
+  // the luma rows do. The four pictures take each context twice.
+  task automatic bands_stopped_blocks();
+    int leads [0:3] = '{0, 0, 4, 4};
+    for (int c = 0; c < 2; c++) begin
+      int index = 0;
+      clear_segment();
+      for (int p = 0; p < 4; p++) begin
+        add_config(make_config(1 << c, 48, 48, 43691, 43691), 1'b1, seed + 10 + 4 * c + p);
+        add_base_picture(p, 1'b1, -1, ROW_NORMAL, 1'b0, leads[p]);
+        for (int b = 0; b < 3; b++) add_request(c, make_request(0, 16 * b, 16, 16, 0, b == 2), p);
+      end
+      sink_hold[c] = 1'b1;
+      start_segment();
+      for (int p = 0; p < 4; p++)
+        for (int b = 0; b < 3; b++) begin
+          config_t cfg = pic_config[p];
+          int luma_top = clamp((row_pos16(cfg, 0, 16 * b) >>> 4) - 3, 0, cfg.height - 1);
+          int chroma_top = clamp((row_pos16(cfg, 1, 8 * b) >>> 4) - 1, 0, cfg.height / 2 - 1);
+          int luma_want;
+          int chroma_want;
+          int luma_sent;
+          int chroma_sent;
+          longint start;
+
+          // wait for the block, then for the base core to stop
+          wait_accepts(c, index + 1, "block to stop");
+          start = cycle;
+          while (cycle - start < 100 || cycle - base_activity < 100)
+            step_within(start, 4000, "base core stopping at a held row");
+          rows_before_held(p, luma_top + LUMA_CREDITS, chroma_top + CHROMA_CREDITS, luma_want,
+                           chroma_want);
+          luma_sent = rows_written.exists(4 * p) ? rows_written[4 * p] : 0;
+          chroma_sent = rows_written.exists(4 * p + 1) ? rows_written[4 * p + 1] : 0;
+          if (luma_sent != luma_want || chroma_sent != chroma_want)
+            fail($sformatf("el%0d stopped in band %0d of picture %0d: %0d luma and %0d Cb rows %s",
+                           c, b, p, luma_sent, chroma_sent,
+                           $sformatf("written, expected %0d and %0d", luma_want, chroma_want)));
+          $display("bands: el%0d stopped in band %0d of picture %0d holds rows %0d and %0d on; %s",
+                   c, b, p, luma_top, chroma_top,
+                   $sformatf("%0d luma and %0d Cb rows written", luma_sent, chroma_sent));
+
+          // let the block finish, and stop the stream again for the next one
+          sink_hold[c] = 1'b0;
+          wait_blocks(c, index + 1, "stopped block");
+          sink_hold[c] = 1'b1;
+          index++;
+        end
+      sink_hold[c] = 1'b0;
+      finish_segment($sformatf("bands: rows held for stopped blocks of el%0d", c), 40000);
+    end
+  endtask
+
+  // A picture of the greatest height. One core reads the first band and then the last, the
+  // other band 249, so that rows near 2,000 are held and released and the last windows clamp
+  // at row 2045.
+  task automatic bands_tallest_picture();
     clear_segment();
-    add_config(make_config(1, 64, 96, 32768, 32768), 1'b1, seed + 7);
+    add_config(make_config(3, 48, 2046, 32768, 32768), 1'b1, seed + 18);
     add_base_picture(0, 1'b0);
     add_request(0, make_request(0, 0, 16, 16, 0), 0);
-    add_request(0, make_request(16, 64, 16, 16, 0), 0);
-    add_request(0, make_request(0, 80, 16, 16, 0, 1), 0);
+    add_request(0, make_request(16, 4080, 16, 12, 0), 0);
+    add_request(0, make_request(0, 2040, 16, 6, 1, 1), 0);
+    add_request(1, make_request(8, 3984, 16, 16, 0), 0);
+    add_request(1, make_request(4, 2000, 12, 8, 2, 1), 0);
+    run_segment("bands: a picture 2046 rows tall", 100000);
+  endtask
+
+  // The base core ignores its credits and sends the next picture start while a stopped block
+  // holds all 21 luma rows of a picture cut short. The block must hold the start until a row is
+  // released and then take the next picture into its context once.
+  task automatic bands_start_without_credits();
+    int waits;
+    clear_segment();
+    for (int p = 0; p < 2; p++) add_config(make_config(1, 48, 32, 32768, 32768), 1'b1, seed + 19 + p);
+    add_cut_picture(0, LUMA_CREDITS, CHROMA_CREDITS, CHROMA_CREDITS);
+    add_base_picture(1, 1'b1);
+    add_request(0, make_request(0, 0, 16, 16, 0, 1), 0);
+    add_picture_requests(1, make_style(1'b0, 1'b1, 1'b0, 1'b0));
+    segment_errors = ERR_BASE_ROW;
+    ignore_credits = 1'b1;
     sink_hold[0] = 1'b1;
     start_segment();
-    repeat (3000) @(posedge core_clk);
-    $display("bands: el0 stopped for 3000 cycles; base beat %0d of %0d, %0d luma and %0d chroma rows",
-             base_pos, base_beats.size(), rows_written[0], rows_written[1]);
-
-    // the first block holds its picture from row 0 until it has read its last row
-    if (rows_written[0] > LUMA_CREDITS || rows_written[1] > CHROMA_CREDITS)
-      fail($sformatf("rows released under a stopped block: %0d luma and %0d Cb rows written",
-                     rows_written[0], rows_written[1]));
+    begin
+      longint start = cycle;
+      while (pics_started < 2) step_within(start, 4000, "next picture start without a credit");
+    end
+    repeat (400) @(posedge core_clk);
+    if (rows_written.exists(4))
+      fail($sformatf("%0d rows of the next picture written over held rows", rows_written[4]));
+    $display("bands: next picture start held with 21 luma rows held; base beat %0d of %0d",
+             base_pos, base_beats.size());
     sink_hold[0] = 1'b0;
-    finish_segment("bands: rows held for a stopped block", 40000);
-
-    bands_without_credits();
+    finish_segment("bands: picture start without a credit", 40000);
+    ignore_credits = 1'b0;
+    ahb_write(REG_COMMIT, 32'h2, waits);
+    wait_status(ERR_ALL, 0, 40, "picture start without a credit: CLEAR_ERRORS");
   endtask
 
   // The base core ignores its credits while a stopped block holds the last chroma rows of its
