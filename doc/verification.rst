@@ -111,6 +111,12 @@ These checks run in every cycle of every run:
    * - Request ready
      - ``elN_req_ready`` is high with no request presented, or a block's
        first beat comes before its request was accepted
+   * - Request accept
+     - A request is accepted before the last beat of the last base row of
+       its window has been sent (for chroma, of both halves). Pictures that
+       the next picture start closed, and pictures with a row that ends late
+       or is cut, are not checked, because their rows can count as written
+       without that beat.
    * - Core reset
      - From the fifth edge after ``core_rst_n`` falls to the second edge
        after it rises, ``bl_tready``, ``elN_req_ready``, ``elN_tvalid`` or a
@@ -188,10 +194,14 @@ Runs
        entry further on each time. Then both cores with ready blocks of
        mixed widths, which must alternate between the cores and each be
        served whole (an accept no earlier than 24 cycles a walk after the
-       one before). Last, each core twice stopped in mid-block in the second
+       one before). Then each core twice stopped in mid-block in the second
        of three pictures, the second cut short after 12 luma rows, while the
        other core must receive its blocks of the third picture within 6,000
-       cycles.
+       cycles. Last, the base core waits 40 cycles before each row while one
+       core presents one-line luma requests and the other one-line chroma
+       requests down two pictures (1.5x with LUMA_Y 6, and SCALE 36000 with
+       LUMA_Y 10), so that every request waits for the last row of its
+       window.
      - 2.4
    * - ``test=pictures``, ``cases=two_pictures,one_core``
      - Two pictures of different ratio with the second commit during the
@@ -201,7 +211,7 @@ Runs
        core 1 works down twelve bands; the second picture starts with no new
        commit and must reuse the first one's configuration; in the third,
        LUMA_Y of -128 puts every window row of the top requests above the
-       picture.
+       picture, and one request of band 7 lies wholly below its last row.
      - R2, R5, 2.2, 2.3
    * - ``test=errors``
      - One rule break at a time, with its STATUS bit read and cleared:
@@ -218,11 +228,14 @@ Runs
        39, which the row left in its partly filled second word. Then luma
        row 24 cut after its first word by a plane-3 row: a request on rows
        40 to 47 filters columns 25 to 39 of it, which must hold the samples
-       of row 3, the row that last used its buffer row. Then three pictures cut
-       short by the next picture start, two with nine Cb and six Cr rows and
-       one with six Cb and nine Cr rows, whose requests read only rows that
-       were sent, and a full picture after them. Every chroma row that either
-       half reached must come back as a credit. Last, a clean picture.
+       of row 3, the row that last used its buffer row. Then luma row 20
+       sent without the row start flag on its first beat, which must still
+       start a row, as a request on rows 32 to 47 reads back. Then three
+       pictures cut short by the next picture start, two with nine Cb and
+       six Cr rows and one with six Cb and nine Cr rows, whose requests read
+       only rows that were sent, and a full picture after them. Every
+       chroma row that either half reached must come back as a credit.
+       Last, a clean picture.
      - R3
    * - ``test=ahb``
      - Reset values, read-back with unused bits 0, ID, ignored writes,
@@ -251,11 +264,16 @@ Runs
    * - ``test=bands``, ``cases=band_1p5x``
      - The case, then 16x8 luma blocks at 1.5x over nine bands with two
        cores and with one; then a picture 1920 samples wide with blocks at
-       its right edge in every plane; then a core whose
-       stream stops for 3,000 cycles
-       after its block is accepted while its next request is four bands
-       down. No more than 21 luma and 9 chroma rows of that picture may be
-       written until the block has read its rows. Last, the base core
+       its right edge in every plane. Then each core alone, stopped in
+       mid-block in bands 0, 1 and 2 of four pictures at 1.5x with its next
+       request presented: the base core must stop at exactly the first row
+       that would overwrite a held row, which is the chroma limit in the two
+       pictures sent in groups and the luma limit in the two that send luma
+       four rows ahead. Then a picture 2046 rows tall, read in bands 0, 249
+       and 255. Then the base core ignores its credits and sends the next
+       picture start while a stopped block holds all 21 luma rows of a
+       picture cut short, and no row of the next picture may be written
+       until the block has read its rows. Last, the base core
        ignores its credits while a stopped core holds the last six chroma
        rows of its picture, with a Cr block in its full FIFO and a Cb block
        waiting, and the next picture starts. The block must hold the first
@@ -304,9 +322,11 @@ All eleven runs pass on the RTL, in Verilator as the sign-off command builds
 the bench and in the simulator (``make -f tools/sim.mk sim``). Times are
 wall-clock seconds for the run alone, without the build, on a machine shared
 with other jobs. The Verilator times are those of the sign-off bench check,
-5.0 s for all runs together against the limit of 40 s in ``design.json``.
-The tests added for the fabric reset and for the mutant draws of seeds 1 and
-2 raised the core cycles of all runs from 268,696 to 332,309.
+6.7 s for all runs together against the limit of 40 s in ``design.json``.
+The same check took 6.6 to 9.1 s in the three mutant runs, as the load of
+the machine varied. The tests added for the mutant draws on the final RTL
+and for the coverage gaps named below raised the core cycles of all runs
+from 332,309 to 390,060.
 
 .. list-table::
    :header-rows: 1
@@ -318,81 +338,96 @@ The tests added for the fabric reset and for the mutant draws of seeds 1 and
      - Core cycles
      - Figures
    * - ``test=workload``
-     - 0.17
+     - 0.26
      - 0.6
      - 26,088
      - latency 21, block 96
    * - ``test=cases``, luma and straddle
-     - 0.05
+     - 0.07
      - 0.2
      - 7,868
      -
    * - ``test=cases``, chroma and error cases
-     - 0.06
+     - 0.11
      - 0.2
      - 8,630
      -
    * - ``test=stalls``
-     - 0.84
-     - 1.0
-     - 38,415
+     - 1.04
+     - 1.4
+     - 45,065
      -
    * - ``test=pictures``
-     - 0.31
-     - 0.4
-     - 18,032
+     - 0.40
+     - 0.7
+     - 18,072
      -
    * - ``test=errors``
-     - 0.41
-     - 0.7
-     - 37,529
+     - 0.50
+     - 1.2
+     - 38,150
      -
    * - ``test=ahb``
-     - 0.05
+     - 0.09
      - 0.1
      - 4,223
      -
    * - ``test=resets``
-     - 1.10
-     - 1.2
+     - 1.42
+     - 1.4
      - 67,995
      -
    * - ``test=bands``
-     - 1.05
-     - 1.3
-     - 73,384
+     - 1.64
+     - 2.6
+     - 123,824
      -
    * - ``test=random``, seed 1
-     - 0.63
-     - 0.7
+     - 0.68
+     - 0.8
      - 33,587
      -
    * - ``test=random``, seed 2
-     - 0.36
+     - 0.53
      - 0.4
      - 16,558
      -
    * - Total
-     - 5.0
-     - 6.8
-     - 332,309
+     - 6.7
+     - 9.6
+     - 390,060
      -
 
 ``sim-random`` (``test=resets`` from three random start states) and
 ``sim-x`` (``test=ahb`` in four states) pass. The sign-off coverage check
-gives 99.4% of the RTL's lines and 99.1% of its branches.
+gives 100% of the RTL's lines (1,017) and 98.7% of its branches (452 of
+458). With the bench as it stood before these tests it gave 99.4% and
+98.0% on the final RTL: the clamp of the rows that a band holds to the
+picture's last row, and a row start without its flag, were never reached.
+Of the six branches left, five are the last ``else`` of a register update
+behind a clock gate that opens only for the conditions above it
+(``ilr_ahb`` line 178, ``ilr_posgen`` lines 269 and 458, ``ilr_rowtrack``
+lines 257 and 450), and one is the lower limit of a lane's window start in
+``ilr_posgen`` (line 340), which no run reaches.
 
 Mutants
 ~~~~~~~
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic. Besides the default draw (seed 0), which CI runs, two more
-draws were run with ``signoff run signoff/ilr.toml --only mutants --seed N``,
-first on the bench as it stood and then again on the present bench. The
-table gives the counts of each run. A mutant that the sign-off command
-proves equivalent, or sets aside by its rules, is replaced by another draw:
-one or two in each control draw, and one set aside over all modules in the
-seed-0 run on the present bench.
+control logic, and passes with 85% and 70% of them caught. A mutant that the
+sign-off command proves equivalent, or sets aside by its rules, is replaced
+by another draw. CI runs the default draw (seed 0). The draws of seeds 0, 1
+and 2 were made on the final RTL, with the clock gates in the control units,
+first with the bench as it stood before the tests for their survivors were
+added (output folders ``signoff-mut-f0`` to ``signoff-mut-f2``), and then
+again with the present bench::
+
+    signoff run signoff/ilr.toml --only bench,mutants --seed N --out build/signoff-mut-sN
+
+Each draw is the same mutants in both runs. Seed 0 replaced one equivalent
+and one set-aside mutant in the draw over all modules and one equivalent in
+control logic, seed 1 none, and seed 2 two set aside over all modules and
+one equivalent and one set aside in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -401,53 +436,49 @@ seed-0 run on the present bench.
    * - Seed
      - Draw
      - Drawn
-     - Caught, first run
+     - Caught, earlier bench
      - Caught, present bench
-     - Survivors of the first run and their outcome
+     - Survivors of the earlier bench and their outcome
    * - 0
-     - all modules
-     - 30
-     - 28
-     - 28
-     - ``ilr_req`` and ``ilr_packer`` (table below)
-   * - 0
-     - control logic
-     - 20
-     - 19
-     - 19
-     - ``ilr_rowtrack`` (table below)
-   * - 1
      - all modules
      - 30
      - 26
      - 28
-     - 1 caught by ``test=errors``, 9 by ``test=ahb``; 13 and 17 listed
-       below
+     - 27 and 29 caught by ``test=bands``; 17 and 22 listed below
+   * - 0
+     - control logic
+     - 20
+     - 20
+     - 20
+     -
+   * - 1
+     - all modules
+     - 30
+     - 25 (fails 85%)
+     - 28
+     - 18 and 19 caught by ``test=bands``, 29 by ``test=stalls``; 6 and 14
+       listed below
    * - 1
      - control logic
      - 20
-     - 15
-     - 19
-     - 98 caught by ``test=errors``, 99 and 107 by ``test=stalls``, 108 by
-       ``test=resets``; 105 listed below
+     - 18
+     - 18
+     - 98 and 106 listed below
    * - 2
      - all modules
      - 30
-     - 27
-     - 29
-     - 18 caught by ``test=errors``, 21 by ``test=stalls`` and
-       ``test=bands``; 19 listed below
+     - 30
+     - 30
+     -
    * - 2
      - control logic
      - 20
-     - 17
      - 18
-     - 99 caught by ``test=stalls``; 93 and 95 listed below
+     - 18
+     - 93 and 95 listed below
 
-The first-run figures of seed 0 are those recorded before the present
-tests were added, and the seed-0 draw was run again with ``--seed 0`` on the
-present bench, with the same three survivors. The survivors of seeds 1 and 2
-that the present bench catches, and the test that catches each:
+The survivors that the present bench catches, and the test that catches
+each:
 
 .. list-table::
    :header-rows: 1
@@ -456,58 +487,43 @@ that the present bench catches, and the test that catches each:
    * - Seed, number
      - Mutant
      - Test
-   * - 1, 1
-     - ``ilr_posgen``, bit 0 of the row position product held at 0
-     - The band crossing at output row 2048 of ``test=errors``. Only there
-       does the walk's row position land exactly on a multiple of 4096
-       after an odd first product, so the phase of row 2048 slips by one.
-   * - 1, 9
-     - ``ilr_cdc``, acknowledge inverted where the sent state is cleared
-     - STATUS in each of the 16 cycles after a COMMIT (``test=ahb``): the
-       sent state falls before the pending flag has crossed, and
-       COMMIT_BUSY reads 0 for a cycle or two.
-   * - 1, 98
-     - ``ilr_packer``, write register test held off when a cut row closes
-     - The row cut after its first word (``test=errors``): the row never
-       closes and the base stream stops.
-   * - 1, 99
-     - ``ilr_out`` of el1, entry 23 loaded in every cycle with the write
-       pointer on it
-     - The full FIFO at each of 32 offsets (``test=stalls``): a held beat
-       takes the other core's beat.
-   * - 1, 107
-     - ``ilr_sched``, the turn passed on from the next request's width
-       rather than the block's
-     - Round robin (``test=stalls``): a core keeps the turn, or loses it in
-       mid-block.
-   * - 1, 108
-     - ``ilr_rowtrack``, luma release allowed while the reset's credits are
-       sent
-     - Rows released right after a core reset (``test=resets``): a release
-       merges into one of the 21 pulses, and a credit is missing at the end.
-   * - 2, 18
-     - ``ilr_packer``, a row start with an unusable plane dropped in
-       mid-row
-     - Row 24 cut after its first word by a plane-3 row (``test=errors``):
-       the plane-3 beats fill the missing second word, which must keep the
-       samples of row 3.
-   * - 2, 21
-     - ``ilr_packer``, bit 1 of the Cb rows in use cleared at a picture
-       start
-     - The base core ignoring its credits (``test=bands``): the next
-       picture's Cb rows overwrite two rows that a waiting block still
-       needs. ``test=stalls`` also catches it.
-   * - 2, 99
-     - ``ilr_rowtrack``, a context freed only when core 0 has no block in
-       service in either context
-     - A core stopped across a picture start (``test=stalls``): the third
-       picture cannot start and the other core waits.
+   * - 0, 27
+     - ``ilr_packer``, ``pic_granted`` kept for one cycle after a grant
+       instead of until the picture's first row starts
+     - The picture start sent without a credit (``test=bands``). The start
+       waits more than one cycle for a free luma row, so the packer loses
+       the grant and asks for a context again, and the first request of the
+       next picture is accepted before its rows are sent.
+   * - 0, 29
+     - ``ilr_rowtrack``, bit 8 of the last luma row held at 0 in the row
+       that a band holds
+     - The picture 2046 rows tall (``test=bands``). The first row that band
+       249 holds, 1989, is clamped to row 1789, so the base core stops after
+       row 1809 and the request of band 249 never becomes ready.
+   * - 1, 18
+     - ``ilr_rowtrack``, the clear of a negative or unallocated luma row
+       dropped, in the entry of el1 in context 0
+     - el1 stopped in band 0 at 1.5x (``test=bands``). The window's first
+       row, ``ref(0) - 3``, is negative and wraps to 2045, so el1 holds no
+       luma row, and 24 rows are written where 21 may be.
+   * - 1, 19
+     - ``ilr_rowtrack``, bit 1 of the held luma row held at 0 in the same
+       entry
+     - el1 stopped in band 1 at 1.5x (``test=bands``). The held row 7 becomes
+       5, and the base core stops after 26 luma rows instead of 28.
+   * - 1, 29
+     - ``ilr_req`` of el0, bit 13 of the lower product inverted in the last
+       window row
+     - The rows one at a time (``test=stalls``). At 1.5x with LUMA_Y 6 the
+       last window row of output line 1 comes out as row 4 instead of 5, and
+       the request is accepted before row 5 is sent. At 2x the bit is always
+       0, so the mutant only delays requests there.
 
-Nine survivors are left over the three draws. Each changes nothing at the
+Eight survivors are left over the three draws. Each changes nothing at the
 ports for any input that :doc:`interface` allows, or changes only what it
 leaves undefined, so no test that follows it can catch them. The reasons
-below are argued from the RTL, not proved. Copies of the RTL with each of
-them pass every run of the bench.
+below are argued from the RTL, not proved, and each mutant passes every run
+of the present bench in the sign-off mutant check.
 
 .. list-table::
    :header-rows: 1
@@ -515,8 +531,8 @@ them pass every run of the bench.
 
    * - Mutant
      - Why no test can catch it
-   * - Seed 0, 18: ``ilr_req``, last window row test ``s3_row < 0`` made
-       ``s3_row < 1``
+   * - Seed 0, 17: ``ilr_req`` of el1, last window row test ``s3_row < 0``
+       made ``s3_row < 1``
      - A last window row of 0 now takes the first branch, which gives
        ``written != 0``. The third branch gives ``0 < written`` for that row,
        the same result. The two differ only for a plane height of 0, and a
@@ -527,20 +543,16 @@ them pass every run of the bench.
        carry 9 to 12 samples, which only a luma WIDTH of 9 to 12 or a WIDTH
        of 18 to 25 for chroma gives. A WIDTH of 48 or more gives at least 12
        luma and 6 chroma beats a row.
-   * - Seed 0, 109: ``ilr_rowtrack``, picture number test of
-       ``next_started`` held at 1
-     - Take a core disabled in picture P while the other context still holds
-       P-1. The core moves on to P+1 at once instead of when P+1 starts. At a
-       picture that has not started it holds no rows and none of its
-       requests can be accepted, as at the picture that disables it. P+1 is
-       then allocated in the context that P-1 leaves, and from the cycle
-       after that start the core's picture agrees with the design's. The
-       rows it holds in P+1 settle a cycle or two earlier than in the design,
-       still before the first row of P+1 can be written, which takes 15
-       cycles or more at the narrowest WIDTH. The context of P may now be freed
-       before P+1 starts, but contexts are allocated in turn, so P+1 and P+2
-       go to the same contexts as in the design.
-   * - Seed 1, 13: ``ilr_rst``, ``hrst_q`` held at 0
+   * - Seed 1, 6: ``ilr_req`` of el0, the clear of ``band_seen`` at a
+       change of picture dropped
+     - Each accept sets ``band_seen`` to the inverse of the request's last
+       flag, so the register is 1 only from the accept of a request that is
+       not the core's last until the accept of its last request of that
+       picture, which clears it at the edge where the core moves on. A core
+       that its picture disables moves on without any accept, with the
+       register at 0. The register is therefore already 0 whenever the
+       picture changes, and ERR_BAND comes out as in the design.
+   * - Seed 1, 14: ``ilr_rst``, ``hrst_q`` held at 0
      - ``hrst_delayed`` and ``hrst_core`` never rise, so ``hresetn`` no
        longer clears the request toggle and the core side never sees the
        fabric reset. The toggle then changes only when a commit is sent,
@@ -552,28 +564,23 @@ them pass every run of the bench.
        passes on it, because the toggle protocol works from either value.
        Only the four-state run ``sim-x`` fails on it, because no reset ever
        makes the toggle known, and the sign-off check simulates two states.
-   * - Seed 1, 17: ``ilr_rowtrack``, the write of 0 to ``hold_chroma`` for a
-       cleared entry or a window above row 0 dropped
-     - The register keeps its value instead. Every allocation of a context
-       writes 0 into it, and within one allocation the band of each core
-       never decreases, so a band whose chroma window starts above row 0
-       comes only while the register still holds that 0. A cleared entry
-       belongs to a context that is not allocated, whose rows are not
-       released, and its next allocation writes 0 again.
-   * - Seed 1, 105: ``ilr_aligner``, ``st07_valid`` reset to 1
+   * - Seed 1, 98: ``ilr_req`` of el1, ``stale`` dropped from the test of a
+       presented request
+     - In the cycle after an accept the port register still holds the
+       accepted request, which now passes the intake once more: ``present``
+       for one cycle, and ``startable`` for one cycle four cycles later. The
+       block is then in service or finishing its reads, so the core's
+       progress follows the block and not the presented request. The
+       scheduler grants no walk slot for 23 cycles after a grant, so the
+       extra ``startable`` cannot accept the next request, whose own pass
+       starts in the same cycle as in the design.
+   * - Seed 1, 106: ``ilr_aligner``, ``st07_valid`` reset to 1
      - ``st07_valid`` and ``st08_valid`` only enable the clocks of the
        aligner's shift and window registers, which carry no reset, so the
        mutant loads them once more at the end of a core reset. Every walk
        loads them again from its own reads before a lane takes its window,
        and the lanes take windows only when the position generator's read
        pipeline, which resets to idle, says so.
-   * - Seed 2, 19: ``ilr_out`` of el0, output register loaded in every free
-       cycle
-     - The register also loads with nothing to send, so ``el0_tdata``
-       changes while ``el0_tvalid`` is 0. A beat is always loaded again as
-       ``el0_tvalid`` rises, so every transfer carries the right data.
-       :doc:`interface` defines ``elN_tdata`` only with ``elN_tvalid`` high,
-       and the bench checks it only at transfers.
    * - Seed 2, 93: ``ilr_sched``, bit 1 of the walk slot counter inverted
      - From a grant the counter still reaches 0 after exactly 24 cycles, so
        walks follow each other every 24 cycles and the figures are
@@ -585,13 +592,22 @@ them pass every run of the bench.
    * - Seed 2, 95: ``ilr_packer``, ``group != 0`` inverted where a cut row
        closes
      - Only a row cut by a new row start closes at another cycle. With a
-       partly filled word it waits until the write register is free, and at
-       a word boundary it counts as written while its last word still waits
-       for its bank. The words reach the banks as in the design, and the
-       count moves by at most the four cycles that a write can wait for its
-       bank. A request on that row is accepted only after the count, and
-       the pipeline of :doc:`spec` reads the row in cycle 5 after the
-       accept at the earliest, after the write.
+       partly filled word it waits until the write register is free, one
+       cycle longer than in the design, and at a word boundary it counts as
+       written while its last word still waits for its bank. The words reach
+       the banks as in the design, and the count moves by at most the four
+       cycles that a write can wait for its bank. A request on that row is
+       accepted only after the count, and the pipeline of :doc:`spec` reads
+       the row in cycle 5 after the accept at the earliest, after the write.
+       What changes at the ports is the timing of ``bl_tready``, of the
+       credits and of that accept by a few cycles, which :doc:`interface`
+       leaves open.
+
+The earlier draws of these seeds, on the RTL before the control units had
+clock gates, left three more reasoned survivors (a picture number test of
+``ilr_rowtrack``, the clear of ``hold_chroma``, and the output register of
+``ilr_out`` loaded in every free cycle). None of them is drawn on the final
+RTL.
 
 What is not covered
 -------------------
@@ -605,8 +621,8 @@ What is not covered
 - ``LANES`` = 3 is not run. The bench expects the beat layout of four lanes,
   as the case files do.
 - ``scan_en`` is held at 0 in every run.
-- One picture, in ``test=errors``, is 1032 rows tall; every other picture
-  has a HEIGHT of 96 or less.
+- Two pictures are taller than 96 rows: one of 1032 rows in
+  ``test=errors`` and one of 2046 rows in ``test=bands``.
 - ``elN_tdata`` is checked only at transfers, because :doc:`interface`
   defines it only with ``elN_tvalid`` high.
 - The time from a request's presentation, with its rows written, to its
