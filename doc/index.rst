@@ -7,6 +7,7 @@ Inter-layer reference resampler
    spec
    interface
    integration
+   release
    config
    datapath
    model

@@ -12,3 +12,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 11,2026-12-23,6e87496,signoff (slack clocks electrical),33.4,0.0,10.0,0,,35486,48066,every port buffered and its buffer kept; flow final 28.3 ps setup and 10.3 ps hold; worst slacks within 8 ps of sign-off's at every corner; SLVT 14.2%
 12,2026-12-23,07d5802,signoff,46.6,0.0,11.1,0,0,35538,49287,clock gates throughout: 92.1% of registers behind 150 gates; whole sign-off passes and records its figures; flow final 41.7 ps setup and 11.5 ps hold; power 86.7 mW (estimate)
 13,2026-12-23,07d5802,signoff drc (seeds 1 to 8),,,,,0,,,DRC draws of seeds 1 to 8 on the layout of run 12: 366 of 667 windows judged over nine draws (54.9%); 0 markers; 223 of the 301 never judged lie over the banks
+14,2026-12-23,3f9b39e,signoff,46.6,0.0,11.1,0,0,35538,49287,release 1.0: make signoff from a clean checkout; final DEF identical to run 12; SIGNOFF PASS with 29 checks and own checks passing; 1162 s
+15,2026-12-23,3f9b39e,signoff --release,46.6,0.0,11.1,0,0,35538,49287,release bars: SIGNOFF PASS with 29 checks in 822 s; make views passes beside it
