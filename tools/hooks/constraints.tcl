@@ -5,3 +5,8 @@
 # push-out and a 4% share on late data that sign-off does not apply, which read
 # the routed design 50 ps worse than sign-off at the slow corner.
 set_signoff_aim -share 1 -early 1 -coupling 1 -stacks 0 -ports 0
+
+# Hold repair pads no end that already meets its margin. By default the tool
+# also pads ends that meet it narrowly, which the margins of the flow already
+# cover.
+set ::hold_repair_options {-hold_missed_only}
