@@ -78,6 +78,7 @@ class Netlist:
     def __init__(self):
         self.ranges = {}
         self.inputs = set()
+        self.outputs = set()
         self.cells = []
         self.aliases = {}
 
@@ -87,8 +88,8 @@ class Netlist:
                 high, low = self.ranges[name]
             else:
                 return [name]
-        step = 1 if high >= low else -1
-        return [f"{name}[{bit}]" for bit in range(high, low - step, step)]
+        step = -1 if high >= low else 1
+        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
 
 
 def read_range(reader):
@@ -139,6 +140,8 @@ def read_declaration(reader, netlist, keyword):
             netlist.ranges[name] = index
         if keyword in ("input", "inout"):
             netlist.inputs.update(netlist.bits(name))
+        if keyword in ("output", "inout"):
+            netlist.outputs.update(netlist.bits(name))
         if reader.take()[1] == ";":
             return
 
