@@ -81,6 +81,33 @@ proc report_stage {name} {
     puts "$name: worst setup slack [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps, worst hold slack [format %.1f [worst_slack -min]] ps"
 }
 
+# Repair hold with the hold cells freed for this repair alone: every path to
+# the internal margin, then the paths from and to ports to their own, with the
+# paths between registers set aside for that pass. The tools may add options
+# of their own repair in hold_repair_options.
+set hold_repair_options {}
+proc repair_hold {} {
+    global hold_cells hold_margin port_hold_margin hold_repair_options
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    set internal_from [all_registers -clock_pins]
+    set internal_to [all_registers -data_pins]
+    set_false_path -hold -from $internal_from -to $internal_to
+    repair_timing -hold -hold_margin $port_hold_margin {*}$hold_repair_options
+    unset_path_exceptions -hold -from $internal_from -to $internal_to
+    set_dont_use $hold_cells
+}
+
+# Worst hold slack of every path, and of the paths from and to ports
+proc hold_slacks {} {
+    set worst_port 1e30
+    foreach path_end [concat [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 1] \
+                          [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 1]] {
+        set worst_port [expr {min($worst_port, [get_property $path_end slack])}]
+    }
+    list [worst_slack -min] $worst_port
+}
+
 # Put a new cell whose nets stay inside one lane into that lane's fence, so
 # that legalization does not push it out of the slice
 proc join_lane_groups {} {

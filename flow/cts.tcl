@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] hold_report.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 open_stage 7_placed $corners
 
 set block [ord::get_db_block]
@@ -180,12 +182,47 @@ dict for {bank old_net} $banks {
     puts [format "clock: %s fed from %s through %d buffers, %.1f ps ahead of the mean (fast)" \
               [$bank getName] [$feed getName] $stages $lead]
 }
-# Keep repair off the bank chains, and legalize them
+# Keep repair off the bank chains
 foreach inst [$block getInsts] {
     if {[string match bank_clock_buffer_* [$inst getName]]} {
         $inst setDoNotTouch 1
         [[$inst findITerm Y] getNet] setDoNotTouch 1
     }
+}
+
+# Stitch the chains again in the order of the tree's leaves. Flops on one
+# leaf see almost no skew between them, so a scan-in link then needs no hold
+# delay; chains stitched by place alone often join flops of different gates.
+set domain [scan_domains]
+set old_nets {}
+foreach inst [dict keys $domain] {
+    set pin [$inst findITerm SI]
+    if {[$pin getNet] ne "NULL"} {
+        dict set old_nets [$pin getNet] 1
+    }
+    $pin disconnect
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set term [$block findBTerm "scan_out\[$chain\]"]
+    if {[$term getNet] ne "NULL"} {
+        dict set old_nets [$term getNet] 1
+    }
+    $term disconnect
+}
+dict for {net unused} $old_nets {
+    remove_dead_buffers $net
+}
+set core_flops [order_by_leaf [lmap {inst clock} $domain { if {$clock ne "core_clk"} continue; set inst }]]
+set fabric_flops [order_by_leaf [lmap {inst clock} $domain { if {$clock ne "hclk"} continue; set inst }]]
+set chain 0
+foreach flops [concat [cut_chains $core_flops [expr {$scan_chains - 1}] $domain] [cut_chains $fabric_flops 1 $domain]] {
+    if {$chain == $scan_chains - 1} {
+        set chain $fabric_chain
+    }
+    wire_chain $chain $flops $scan_buffer
+    set leaves [llength [lsort -unique [lmap inst $flops { [$inst findITerm CLK] getNet }]]]
+    puts "scan chain $chain: [llength $flops] flops on $leaves clock leaves"
+    incr chain
 }
 detailed_placement
 
@@ -195,18 +232,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 time_ports_from_tree
 report_clock_tree [dict keys $corners] $slew_corner $macro_clock_pin
+write_hold_endpoints [file join $flow_dir reports 8_cts_hold_before.tsv] {fast slow} [expr {max($hold_margin, $port_hold_margin)}]
 
 # Repair setup, then hold at both corners, on the tree as built. Hold repair
 # also swaps cells to SLVT to win back setup, so the cells with slack to
 # spare go back to LVT, setup is repaired again by sizes and buffers, and
 # hold once more for the paths that this repair shortened.
 repair_timing -setup -skip_vt_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 estimate_parasitics -placement
 return_slvt clock
 estimate_parasitics -placement
 repair_timing -setup -skip_vt_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 puts "clock: [join_lane_groups] repair cells joined their lane, [join_fenced_cells] more by place"
 detailed_placement
 check_placement -verbose

@@ -22,19 +22,23 @@ proc extract_and_read {name} {
     time_ports_from_tree
 }
 
-# Misses that the routed design may still have: hold under its margin at
+# Misses that the routed design may still have: hold under its margins at
 # any corner, and slew or load over a limit
 proc misses {} {
-    list [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+    global hold_margin port_hold_margin
+    lassign [hold_slacks] internal port
+    list [expr {$internal < $hold_margin || $port < $port_hold_margin}] $internal $port \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
 
 extract_and_read 11_eco_before
-lassign [misses] hold slews loads
-puts [format "eco: before repair, worst hold slack %.1f ps, %d slew and %d load violations" $hold $slews $loads]
+lassign [misses] hold internal port slews loads
+puts [format "eco: before repair, worst hold slack %.1f ps, %.1f ps on port paths, %d slew and %d load violations" \
+          $internal $port $slews $loads]
 
 # Repair on the extracted wires, with only the new and changed cells moving,
 # then route the nets that the repair touched
-for {set round 1} {$round <= $eco_rounds && ($hold < $hold_margin || $slews || $loads)} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ($hold || $slews || $loads)} {incr round} {
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
@@ -48,8 +52,8 @@ for {set round 1} {$round <= $eco_rounds && ($hold < $hold_margin || $slews || $
     if {$slews || $loads} {
         repair_design
     }
-    if {$hold < $hold_margin} {
-        repair_timing -hold -hold_margin $hold_margin
+    if {$hold} {
+        repair_hold
     }
     detailed_placement
     global_route -end_incremental
@@ -64,8 +68,9 @@ for {set round 1} {$round <= $eco_rounds && ($hold < $hold_margin || $slews || $
     global_connect
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
     extract_and_read 11_eco_round_$round
-    lassign [misses] hold slews loads
-    puts [format "eco: after round %d, worst hold slack %.1f ps, %d slew and %d load violations" $round $hold $slews $loads]
+    lassign [misses] hold internal port slews loads
+    puts [format "eco: after round %d, worst hold slack %.1f ps, %.1f ps on port paths, %d slew and %d load violations" \
+              $round $internal $port $slews $loads]
 }
 check_placement -verbose
 puts "eco: [check_antennas] nets break the antenna rules"

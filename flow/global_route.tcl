@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] hold_report.tcl]
 # Time the ports from the mean arrival of the tree that stands
 set ::clock_tree_built 1
 open_stage 8_cts $corners
@@ -29,14 +30,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
+write_hold_endpoints [file join $flow_dir reports 9_global_route_hold_before.tsv] {fast slow} [expr {max($hold_margin, $port_hold_margin)}]
 global_route -start_incremental
 repair_timing -setup -skip_vt_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 estimate_parasitics -global_routing
 return_slvt route
 estimate_parasitics -global_routing
 repair_timing -setup -skip_vt_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 puts "route: [join_lane_groups] repair cells joined their lane, [join_fenced_cells] more by place"
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -1,6 +1,7 @@
 # Scan stitch by location
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 open_stage 5_global
 
 set block [ord::get_db_block]
@@ -8,95 +9,21 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Sort the scan flops by clock
-set domain {}
-foreach clock {core_clk hclk} {
-    foreach cell [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || [[$inst getMaster] findMTerm SI] eq "NULL"} continue
-        if {[dict exists $domain $inst]} {
-            error "[$inst getName] takes both clocks"
-        }
-        dict set domain $inst $clock
-    }
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![dict exists $domain $inst]} {
-        error "scan flop [$inst getName] takes no clock"
-    }
-}
+set domain [scan_domains]
 
-# Order flops along a serpentine of horizontal bands, so that each chain
-# stays in one part of the die
-set band [expr {round(10.0 * $dbu)}]
-proc serpentine {insts {payloads ""}} {
-    global band
-    if {$payloads eq ""} {
-        set payloads $insts
-    }
-    set keyed [lmap inst $insts payload $payloads {
-        lassign [$inst getLocation] x y
-        set row [expr {$y / $band}]
-        list $row [expr {$row % 2 ? -$x : $x}] $payload
-    }]
-    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
-}
-
-# A flop fed through buffers alone by a port or by a flop of the other clock
-# is a synchronizer's first stage, which must not end a chain
-proc first_stage {inst} {
-    global block domain
-    set net [[$inst findITerm D] getNet]
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            return 1
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return 0
-        }
-        if {[dict exists $domain $driver]} {
-            return [expr {[dict get $domain $driver] ne [dict get $domain $inst]}]
-        }
-        set master [[$driver getMaster] getName]
-        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            return 0
-        }
-        set net [[lindex [lmap iterm [$driver getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set iterm
-        }] 0] getNet]
-    }
-    return 0
-}
-
-# Cut each clock's serpentine into chains of equal length
-set chains {}
+# Order each clock's flops along a serpentine of horizontal bands, so that
+# each chain stays in one part of the die, and cut them into chains of equal
+# length
 set core_flops [serpentine [lmap {inst clock} $domain { if {$clock ne "core_clk"} continue; set inst }]]
 set fabric_flops [serpentine [lmap {inst clock} $domain { if {$clock ne "hclk"} continue; set inst }]]
-set core_chains [expr {$scan_chains - 1}]
-set size [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    dict set chains $chain [lrange $core_flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+set chains {}
+set chain 0
+foreach members [cut_chains $core_flops [expr {$scan_chains - 1}] $domain] {
+    dict set chains $chain $members
+    incr chain
 }
-dict set chains $fabric_chain $fabric_flops
+dict set chains $fabric_chain [lindex [cut_chains $fabric_flops 1 $domain] 0]
 
-# Wire each chain from scan_in through SI and QN to scan_out. The flops have
-# only QN, so the chain inverts at each stage.
-proc port_net {name} {
-    global block
-    set term [$block findBTerm $name]
-    set net [$term getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $term connect $net
-    }
-    return $net
-}
 # Remove the cells that only drove a net that nothing reads any more
 proc remove_dead {net} {
     if {[llength [$net getBTerms]]} return
@@ -115,47 +42,15 @@ proc remove_dead {net} {
     }
 }
 
+# Hand each scan_out over from its tie cell to the chain's last flop
 dict for {chain flops} $chains {
-    if {![llength $flops]} {
-        error "scan chain $chain is empty"
-    }
-
-    # Move a synchronizer's first stage off the end of the chain
-    set last [expr {[llength $flops] - 1}]
-    for {set index $last} {$index >= 0 && [first_stage [lindex $flops $index]]} {incr index -1} {}
-    if {$index < 0} {
-        error "scan chain $chain holds only synchronizer first stages"
-    }
-    if {$index != $last} {
-        set end [lindex $flops $index]
-        set flops [lreplace $flops $index $index]
-        lappend flops $end
-    }
-
-    set previous [port_net "scan_in\[$chain\]"]
-    foreach inst $flops {
-        [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-            [$inst findITerm QN] connect $previous
-        }
-    }
-
-    # Hand scan_out over from its tie cell to the chain's last flop
     set term [$block findBTerm "scan_out\[$chain\]"]
     set tied [$term getNet]
     $term disconnect
     if {$tied ne "NULL"} {
         remove_dead $tied
     }
-    if {[llength [$previous getBTerms]]} {
-        set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] "scan_out_buffer_$chain"]
-        [$buffer findITerm A] connect $previous
-        set previous [odb::dbNet_create $block "scan_out_$chain"]
-        [$buffer findITerm Y] connect $previous
-    }
-    $term connect $previous
+    wire_chain $chain $flops $scan_buffer
     puts "scan chain $chain: [llength $flops] flops on [dict get $domain [lindex $flops 0]]"
 }
 

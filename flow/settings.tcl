@@ -87,9 +87,19 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 25.0
 set clock_max_slew 50.0
-# Hold is repaired to 10 ps at every corner, because timing of the whole chip
-# reads hold inside a block a few picoseconds worse than the block alone
-set hold_margin 10.0
+# Hold margins. Paths from and to the ports keep the 8 ps that the top is
+# told to keep on its side of the boundary. Inside the block, every effect of
+# the chip's clock ahead of the clock pins (its slew, source latency and their
+# variation) is common to launch and capture, and reconvergence pessimism
+# removal takes it out again: a weaker driver on the clock ports moved the
+# registers' clock by 19 ps and no internal hold slack by 0.01 ps. The 2 ps
+# left inside covers the flow's extraction against sign-off's, 0.4 ps apart.
+set hold_margin 2.0
+set port_hold_margin 8.0
+# Hold repair alone may use the kit's hold cells, which the don't-use list
+# bars with the other fractional drives: they give about twice the delay of a
+# buffer of the same width at the fast corner.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Bank clocks lead the registers' mean by the bank lead at the fast corner
 # (ps), through chains of buffers a segment (um) apart. The stage delay is a
