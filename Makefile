@@ -33,7 +33,7 @@ LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB
     SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) HOOK_DIR=$(HOOK_DIR) DONT_USE="$(DONT_USE)"
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
-.PHONY: all ci synth floorplan place cts route finish gds views signoff equiv early check-floorplan \
+.PHONY: hold-report all ci synth floorplan place cts route finish gds views signoff equiv early check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
@@ -105,13 +105,18 @@ $(BUILD)/final.gds: $(BUILD)/12_final.odb
 	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	grep -E "WARNING|ERROR" $(BUILD)/logs/gds.log || true
 
-# Checks of the routed design: the placement checks again on the final DEF
+# Checks of the routed design: the placement checks again on the final DEF,
+# and the hold cells by the link that they delay, at most the goal's count
+HOLD_CELLS_MAX := 4800
+HOLD_MARGIN := $(shell sed -n 's/^set hold_margin //p' flow/settings.tcl)
+PORT_HOLD_MARGIN := $(shell sed -n 's/^set port_hold_margin //p' flow/settings.tcl)
 check-routed: $(BUILD)/12_final.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings.tcl \
 	    --regions $(BUILD)/floorplan.tcl --pin-order flow/pin_order.cfg --lef $(LEF_FILES)
 	$(PYTHON) scripts/check_slices.py --def $(BUILD)/final.def --slots $(BUILD)/slices.tsv --lef $(LEF_FILES)
 	$(PYTHON) scripts/check_slvt.py --def $(BUILD)/final.def
 	$(PYTHON) scripts/check_gating.py --min-share $(GATED_SHARE) $(BUILD)/final.v
+	$(PYTHON) scripts/hold_cells.py --max $(HOLD_CELLS_MAX) --lef $(LEF_FILES) --out $(BUILD)/reports/hold_cells.tsv $(BUILD)/final.v
 
 # Scan shift through every chain of the final netlist, four-state, with the
 # cells' models read from their Liberty functions (the clock gate's from the
@@ -161,6 +166,16 @@ drc-draws: gds
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),build/signoff-drc-s$(seed)) \
 	    --def $(BUILD)/final.def || status=1; \
 	exit $$status
+
+# Hold of the final design: the ends near their margin at both corners with
+# their clock leaves and gates, and paths through some hold cells of
+# each class at the fast corner, beside the ends that the tree and global
+# route stages left
+hold-report: check-routed flow/hold_final.tcl flow/hold_report.tcl
+	$(LAYOUT_ENV) HOLD_SAMPLES=6 $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/hold_report.log flow/hold_final.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/hold_report.log; exit 1; }
+	$(PYTHON) scripts/hold_links.py $(BUILD)/reports/8_cts_hold_before.tsv --margin $(HOLD_MARGIN) --port-margin $(PORT_HOLD_MARGIN) \
+	    --paths $(BUILD)/reports/final_hold_paths.json --stage route=$(BUILD)/reports/9_global_route_hold_before.tsv
 
 # The flow's timing of the final design against sign-off's, at the ten worst
 # endpoints of each timer in the functional mode

@@ -18,8 +18,15 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram7_256x256"
 model = ["tb/fakeram7_256x256.sv"]
 
+# Standard-cell area after the hold cells of release 1.0 were cut back; the
+# hold cells' own count has no figure here and is held by the flow's check
+[[goal]]
+figure = "cell_area_um2"
+max = 7000
+
 # Scan is inserted in the layout: flops swapped after the floorplan, chains
-# stitched by location after global placement
+# stitched by location after global placement and again by clock leaf once
+# the tree stands
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
