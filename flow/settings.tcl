@@ -92,9 +92,11 @@ set clock_max_slew 50.0
 # the chip's clock ahead of the clock pins (its slew, source latency and their
 # variation) is common to launch and capture, and reconvergence pessimism
 # removal takes it out again: a weaker driver on the clock ports moved the
-# registers' clock by 19 ps and no internal hold slack by 0.01 ps. The 2 ps
-# left inside covers the flow's extraction against sign-off's, 0.4 ps apart.
-set hold_margin 2.0
+# registers' clock by 19 ps and no internal hold slack by 0.01 ps. The 5 ps
+# left inside cover the flow's timing against sign-off's: on paths between
+# different clock gates, whose clock paths part early, the flow read hold up
+# to 3.9 ps better than sign-off at the fast corner.
+set hold_margin 5.0
 set port_hold_margin 8.0
 # Hold repair alone may use the kit's hold cells, which the don't-use list
 # bars with the other fractional drives: they give about twice the delay of a
