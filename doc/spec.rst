@@ -455,6 +455,13 @@ Every flip-flop is scanned, in 16 chains on ``scan_in[15:0]`` and
 No chain mixes clocks, and none ends on a synchronizer's first stage. Clock
 gates take ``scan_en`` on their test enable. The chains are stitched by
 location after the first global placement, so the RTL ties ``scan_out`` low.
+Once the clock tree stands they are stitched again in the order of the
+tree's leaf buffers: the leaves' groups follow a serpentine of their centres,
+and each group's flops follow one of their own. Consecutive flops then share
+a leaf except where a chain passes from one group to the next, and a scan-in
+link needs no hold delay, because the flop's clock-to-output alone exceeds
+the hold requirement, the uncertainty and the margin. Chains 0 to 14 hold
+546 flops each and chain 15 holds 234.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -751,6 +758,27 @@ Clock tree
 The bank clock pins are balanced to arrive before the registers' clock by at
 least 32 ps at the fast corner, which pays the macro's 50 ps input hold.
 Clock slew stays within 60 ps at the typical corner.
+
+Hold
+~~~~
+
+Hold is repaired at both corners to a margin above the 10 ps uncertainty:
+8 ps on paths from and to ports, and 5 ps on paths inside the block. The
+8 ps equal what the top is asked to keep on its side of the boundary (see
+:doc:`integration`). Inside the block no margin beyond the flow's own error
+is needed. Whatever the chip's clock does ahead of the block's clock pins
+(its slew, its source latency and their variation) is common to launch and
+capture, and clock reconvergence pessimism removal takes it out of every
+internal path. With a weaker driver on the clock ports, the registers'
+clock moved by 19 ps and no internal hold slack moved by 0.01 ps. The 5 ps
+cover the flow's timing against sign-off's. On paths between different clock
+gates, whose clock paths part near the root, the flow reads hold up to 4 ps
+better than sign-off at the fast corner.
+
+Only hold repair may use the kit's hold cells (``HB1xp67`` to ``HB4xp67``),
+which give about twice the delay of a buffer of the same width at the fast
+corner. The synthesis and the other repairs keep the don't-use list, which
+bars them with the other fractional drives.
 
 Power grid
 ----------
