@@ -323,11 +323,15 @@ All 274 port registers of ``core_clk`` lie within 24.3 ps (slow), 19.9 ps
 Hold margin
 -----------
 
-The block closes hold at +11.1 ps at the fast corner (sign-off run 12,
-``hold_slack_ns`` in ``runs/signoff.csv``, which ``signoff run signoff/ilr.toml
---only slack --out build/signoff-slack`` gives again). Flat timing of the whole
-SoC reads hold inside a block a few picoseconds worse than the block alone (the
-sign-off tool's closing notes for this kit), which that slack covers.
+Hold inside the block is repaired to 5 ps beyond the 10 ps uncertainty, and
+on paths from and to the ports to 8 ps. Flat timing of the SoC reads the
+block's internal paths as the block does: whatever your clock does ahead of
+the block's clock pins (its slew, its source latency and their variation) is
+common to both ends of every internal path, and reconvergence pessimism
+removal takes it out again. A weaker driver on the clock ports moved the
+registers' clock by 19 ps and no internal hold slack by 0.01 ps
+(``runs/run_016_hold.rst``). The 5 ps cover the block's own flow against
+sign-off, which reads some paths between clock gates up to 4 ps worse.
 
 On your own paths into the block, timed through the model with a driver,
 hold reads up to 7.9 ps better than the block's own timing of the same path
