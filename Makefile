@@ -187,10 +187,22 @@ HANDOFF := $(TOP).gds $(TOP).lef $(TOP).v pin_order.cfg slices.tcl \
 MODEL_LIMIT := 2
 OPENROAD ?= openroad
 STA ?= sta
-VIEW_ENV = $(LAYOUT_ENV) HOOK_DIR= VIEWS_DIR=$(VIEWS) REFERENCE_DIR=$(VIEWS_REFERENCE)
+
+# The constraint, model and check sessions of the views read the kit's
+# sequential libraries with the condition taken off the clock gates' enabled
+# clock arc. With scan_en held at 1 that condition is true, so the timer drops
+# the gate's unconditional arc and with it the rising clock edge, and every
+# register behind a gate would go unclocked in the shift mode. The functional
+# mode times the same with or without the patch.
+VIEW_LIBRARY_DIR := $(BUILD)/views_liberty
+SEQ_LIB_FILES := $(foreach lib,$(LIB_FILES),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+VIEW_LIB_FILES := $(foreach lib,$(LIB_FILES),$(if $(filter $(lib),$(SEQ_LIB_FILES)),$(VIEW_LIBRARY_DIR)/$(notdir $(lib)),$(lib)))
+VIEW_ENV = $(LAYOUT_ENV) LIB_FILES="$(VIEW_LIB_FILES)" HOOK_DIR= VIEWS_DIR=$(VIEWS) REFERENCE_DIR=$(VIEWS_REFERENCE)
+
 views: $(BUILD)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl flow/clock_report.tcl \
-        $(FUNC_SDC) constraints/shift.sdc flow/pin_order.cfg flow/slices.tcl
-	rm -rf $(VIEWS) $(VIEWS_REFERENCE) && mkdir -p $(VIEWS)
+        scripts/views_liberty.py $(FUNC_SDC) constraints/shift.sdc flow/pin_order.cfg flow/slices.tcl
+	rm -rf $(VIEWS) $(VIEWS_REFERENCE) $(VIEW_LIBRARY_DIR) && mkdir -p $(VIEWS)
+	$(PYTHON) scripts/views_liberty.py --out $(VIEW_LIBRARY_DIR) --processes SS TT FF --libs $(SEQ_LIB_FILES)
 	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
 	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
 	cp flow/pin_order.cfg flow/slices.tcl $(VIEWS)/
@@ -221,7 +233,7 @@ views: $(BUILD)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl
 # block's own timing; the corners' sessions run side by side on a thread each
 check-views:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top $(TOP) --handoff $(HANDOFF) --def $(BUILD)/final.def \
-	    --settings flow/settings.tcl --libs $(LIB_FILES) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+	    --settings flow/settings.tcl --libs $(VIEW_LIB_FILES) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
 	    --reference $(VIEWS_REFERENCE) --model-sdc $(BUILD)/views_model_CORNER.sdc --limit $(MODEL_LIMIT) \
 	    --allowances signoff/$(TOP).toml --work $(BUILD)/views_check
 
