@@ -174,15 +174,16 @@ correlation: $(BUILD)/12_final.odb flow/correlation.tcl
 # corner takes another's delays. The layout tool writes the abstract and each
 # corner's extraction and clock figures. OpenROAD reads the committed
 # constraints as sign-off does and writes them for each mode and corner with
-# every budget's reference register resolved. OpenSTA writes each corner's
-# timing model from the functional ones without the port driving cell, which
-# would otherwise count into every arc.
+# every budget's reference register resolved. OpenSTA writes the timing model
+# of each mode and corner from those constraints without the port driving
+# cell, which would otherwise count into every arc. The functional models keep
+# the names of release 1.0, and the shift models carry the mode in theirs.
 VIEWS := $(BUILD)/views
 VIEWS_REFERENCE := $(BUILD)/views_reference
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 HANDOFF := $(TOP).gds $(TOP).lef $(TOP).v pin_order.cfg slices.tcl \
-    $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef \
+    $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_shift_$(corner).lib $(TOP)_$(corner).spef \
         $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode)_$(corner).sdc))
 MODEL_LIMIT := 2
 OPENROAD ?= openroad
@@ -219,22 +220,24 @@ views: $(BUILD)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl
 	            $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views_sdc.tcl > $$log 2>&1 \
 	            || { tail -30 $$log; exit 1; }; \
 	        grep -E "^views" $$log; \
+	        model_sdc=$(BUILD)/views_model_$${mode}_$$corner.sdc; \
+	        grep -v '^set_driving_cell' $(VIEWS)/$(TOP)_$${mode}_$$corner.sdc > $$model_sdc; \
+	        log=$(BUILD)/logs/views_model_$${mode}_$$corner.log; \
+	        $(VIEW_ENV) SDC_FILE=$$model_sdc VIEW=$$corner MODE=$$mode \
+	            $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/views_model.tcl > $$log 2>&1 \
+	            || { tail -30 $$log; exit 1; }; \
+	        grep -E "^views" $$log; \
 	    done; \
-	    grep -v '^set_driving_cell' $(VIEWS)/$(TOP)_func_$$corner.sdc > $(BUILD)/views_model_$$corner.sdc; \
-	    log=$(BUILD)/logs/views_model_$$corner.log; \
-	    $(VIEW_ENV) SDC_FILE=$(BUILD)/views_model_$$corner.sdc VIEW=$$corner \
-	        $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/views_model.tcl > $$log 2>&1 \
-	        || { tail -30 $$log; exit 1; }; \
-	    grep -E "^views" $$log; \
 	done
 	$(MAKE) --no-print-directory check-views
 
 # The views against each other, the die, the committed constraints and the
-# block's own timing; the corners' sessions run side by side on a thread each
+# block's own timing in each mode; the corners' sessions run side by side on a
+# thread each
 check-views:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top $(TOP) --handoff $(HANDOFF) --def $(BUILD)/final.def \
 	    --settings flow/settings.tcl --libs $(VIEW_LIB_FILES) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
-	    --reference $(VIEWS_REFERENCE) --model-sdc $(BUILD)/views_model_CORNER.sdc --limit $(MODEL_LIMIT) \
+	    --reference $(VIEWS_REFERENCE) --model-sdc $(BUILD)/views_model_MODE_CORNER.sdc --limit $(MODEL_LIMIT) \
 	    --allowances signoff/$(TOP).toml --work $(BUILD)/views_check
 
 # Checks of the placed design

@@ -1,7 +1,8 @@
-# Timing model of one corner
+# Timing model of one mode and corner
 
 source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(VIEW)
+set mode $::env(MODE)
 set views_dir $::env(VIEWS_DIR)
 set process [dict get $corners $corner]
 
@@ -19,11 +20,11 @@ set failed [catch {read_sdc $sdc_file} message]
 set log [sta::redirect_string_end]
 puts -nonewline $log
 if {$failed} {
-    error "views $corner: $sdc_file: $message"
+    error "views $mode $corner: $sdc_file: $message"
 }
 set misses [regexp -all -line -inline {^.*(not found|does nothing|Warning|Error).*$} $log]
 if {[llength $misses]} {
-    error "views $corner: $sdc_file:\n[join $misses \n]"
+    error "views $mode $corner: $sdc_file:\n[join $misses \n]"
 }
 
 # Leave the uncertainty out of the arcs, because the top adds its own at the
@@ -57,7 +58,7 @@ foreach port [get_ports *] {
         lappend inputs $port
         foreach end [find_timing_paths -from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
             if {![$end is_check]} {
-                error "views $corner: $name ends at [get_full_name [$end pin]] without a register check, which the model cannot hold"
+                error "views $mode $corner: $name ends at [get_full_name [$end pin]] without a register check, which the model cannot hold"
             }
             dict set port_clock $name [get_name [$end target_clk]] 1
         }
@@ -67,7 +68,7 @@ foreach port [get_ports *] {
     foreach clock [all_clocks] {
         foreach end [find_timing_paths -from $clock -to $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
             if {![$end is_output_delay] || [get_name [$end target_clk]] ne [get_name $clock]} {
-                error "views $corner: $name is launched by [get_name $clock] and timed against another clock or bound"
+                error "views $mode $corner: $name is launched by [get_name $clock] and timed against another clock or bound"
             }
             dict set port_clock $name [get_name $clock] 1
         }
@@ -75,7 +76,7 @@ foreach port [get_ports *] {
 }
 dict for {name clocks} $port_clock {
     if {[dict size $clocks] > 1} {
-        error "views $corner: $name is timed by [dict keys $clocks]"
+        error "views $mode $corner: $name is timed by [dict keys $clocks]"
     }
     dict set port_clock $name [lindex [dict keys $clocks] 0]
 }
@@ -118,7 +119,7 @@ foreach clock_slew $clock_slews {
             foreach edge {rise fall} {
                 foreach side {max min} {
                     if {![string is double -strict [get_property $port slack_${side}_$edge]]} {
-                        error "views $corner: $name has no $side slack at a $edge"
+                        error "views $mode $corner: $name has no $side slack at a $edge"
                     }
                 }
                 set setup [expr {$period - [get_property $port slack_max_$edge] - [get_property $pin arrival_max_$edge]}]
@@ -205,11 +206,16 @@ proc pin_group {name indent} {
     return [join [lmap line $lines {string cat $indent $line}] \n]
 }
 
-set model [file join $views_dir ${design}_$corner.lib]
-set out [open $model w]
-puts $out "/* Timing model of $design at the $corner corner ($process), written by flow/views_model.tcl */"
+# Keep the functional models under the names of release 1.0, and name
+# those of any other mode after it
+set model_name ${design}_${mode}_$corner
+if {$mode eq "func"} {
+    set model_name ${design}_$corner
+}
+set out [open [file join $views_dir $model_name.lib] w]
+puts $out "/* Timing model of $design in the $mode mode at the $corner corner ($process), written by flow/views_model.tcl */"
 puts $out "/* Early clock-to-output arcs are the groups with an sdf_cond. */"
-puts $out "library (${design}_$corner) {"
+puts $out "library ($model_name) {"
 puts $out "  delay_model : table_lookup ;"
 puts $out "  time_unit : \"1ps\" ;"
 puts $out "  capacitive_load_unit (1, ff) ;"
@@ -287,4 +293,4 @@ foreach port [get_ports *] {
 puts $out "  }"
 puts $out "}"
 close $out
-puts "views $corner: timing model of [dict size $port_clock] timed ports written"
+puts "views $mode $corner: timing model of [dict size $port_clock] timed ports written"

@@ -450,58 +450,40 @@ def wrapper_files(work, name, top, netlist_path, clocks, ends, environment):
     return verilog_path, sdc_path
 
 
-def corner_sessions(corner, args, libraries, work, faults):
-    """The hand-off constraints of each mode, and the model against the block,
-    at one corner; returns the figures of the comparisons."""
-    spef = os.path.join(args.views, f"{args.top}_{corner}.spef")
-    netlist = os.path.join(args.views, f"{args.top}.v")
-    model = os.path.join(args.views, f"{args.top}_{corner}.lib")
-    design = design_script(libraries, netlist, args.top, spef)
-    local = []
+def model_path(args, mode, corner):
+    """A mode's model at a corner; the functional models keep the names of release 1.0."""
+    if mode == args.modes[0]:
+        return os.path.join(args.views, f"{args.top}_{corner}.lib")
+    return os.path.join(args.views, f"{args.top}_{mode}_{corner}.lib")
 
-    # Read each mode's hand-off constraints with nothing but the views, and
-    # time the ports; in the functional mode keep the port paths too, with the
-    # uncertainty left to the top as in the model
-    for mode in args.modes:
-        name = f"{mode}_{corner}"
-        sdc = os.path.join(args.views, f"{args.top}_{mode}_{corner}.sdc")
-        script = design + f"read_constraints_logged {tcl_word(sdc)} {tcl_word(os.path.join(work, name + '.sdc.log'))}\n"
-        script += f"worst_slack -max\nwrite_port_slacks {tcl_word(os.path.join(work, name + '.slacks'))}\n"
-        if mode == args.modes[0]:
-            script += "set_clock_uncertainty 0 [all_clocks]\n"
-            script += f"write_port_paths {tcl_word(os.path.join(work, name + '.paths'))}\n"
-        problem = run_sta(name, script, work, args.threads)
-        unresolved = sdc_problems(os.path.join(work, name + ".sdc.log"))
-        for line in unresolved:
-            local.append(f"{mode} {corner}: {os.path.basename(sdc)} does not resolve: {line}")
-        if problem:
-            local.append(f"{mode} {corner}: {problem}")
-        if problem or unresolved:
-            continue
-        compare_slacks(os.path.join(args.reference, f"{mode}_{corner}.txt"), os.path.join(work, name + ".slacks"),
-                       f"{mode} {corner}", local)
+
+def model_sessions(mode, corner, args, libraries, design, work, faults):
+    """One mode's model at one corner against the block's own timing;
+    returns the figures of the comparisons."""
+    netlist = os.path.join(args.views, f"{args.top}.v")
+    model = model_path(args, mode, corner)
+    label = f"{mode} {corner}"
 
     # Time the block from the constraints that the model was written from, at
     # the comparison point, with the uncertainty left to the top
-    model_sdc = args.model_sdc.replace("CORNER", corner)
+    model_sdc = args.model_sdc.replace("MODE", mode).replace("CORNER", corner)
     environment = [f"set_input_transition {COMPARE_TRANSITION_PS:g} [all_inputs]",
                    f"set_load {COMPARE_LOAD_FF:g} [all_outputs]"]
-    name = f"block_{corner}"
+    name = f"block_{mode}_{corner}"
     script = design + f"read_constraints_logged {tcl_word(model_sdc)} {tcl_word(os.path.join(work, name + '.sdc.log'))}\n"
     script += "set_clock_uncertainty 0 [all_clocks]\n" + "\n".join(environment) + "\n"
     script += f"write_port_paths {tcl_word(os.path.join(work, name + '.paths'))}\n"
     problem = run_sta(name, script, work, args.threads)
     for line in sdc_problems(os.path.join(work, name + ".sdc.log")):
-        local.append(f"{corner}: {os.path.basename(model_sdc)} does not resolve: {line}")
+        faults.append(f"{label}: {os.path.basename(model_sdc)} does not resolve: {line}")
     if problem:
-        local.append(f"{corner}: {problem}")
-        faults.extend(local)
+        faults.append(f"{label}: {problem}")
         return {}
     clocks, block_ends = read_port_paths(os.path.join(work, name + ".paths"))
-    crossing_faults(block_ends, f"{corner} block", local)
+    crossing_faults(block_ends, f"{label} block", faults)
 
     # Time the same port paths through the model in a top of its own
-    name = f"model_{corner}"
+    name = f"model_{mode}_{corner}"
     verilog, sdc = wrapper_files(work, name, args.top, netlist, clocks, block_ends, environment)
     script = f"read_liberty {tcl_word(model)}\nread_verilog {tcl_word(verilog)}\nlink_design {args.top}_top\n"
     script += f"read_constraints_logged {tcl_word(sdc)} {tcl_word(os.path.join(work, name + '.sdc.log'))}\n"
@@ -509,20 +491,19 @@ def corner_sessions(corner, args, libraries, work, faults):
     problem = run_sta(name, script, work, 1)
     figures = {}
     if problem:
-        local.append(f"{corner}: {problem}")
+        faults.append(f"{label}: {problem}")
     else:
         _, model_ends = read_port_paths(os.path.join(work, name + ".paths"))
-        figures["model"] = compare_arcs(block_ends, model_ends, clocks, f"{corner} model", args.limit, local)
+        figures["model"] = compare_arcs(block_ends, model_ends, clocks, f"{label} model", args.limit, faults)
 
     # Time the ports again with the driving cell of the hand-off constraints,
     # which the top's delay calculation sees with a lumped pin load
-    name = f"{args.modes[0]}_{corner}"
-    paths = os.path.join(work, name + ".paths")
+    paths = os.path.join(work, f"{mode}_{corner}.paths")
     if os.path.exists(paths):
-        with open(os.path.join(args.views, f"{args.top}_{name}.sdc")) as handoff:
+        with open(os.path.join(args.views, f"{args.top}_{mode}_{corner}.sdc")) as handoff:
             environment = [line.strip() for line in handoff if re.match(r"\s*(set_driving_cell|set_load)\b", line)]
         clocks, driven_ends = read_port_paths(paths)
-        driven = f"driven_{corner}"
+        driven = f"driven_{mode}_{corner}"
         verilog, sdc = wrapper_files(work, driven, args.top, netlist, clocks, driven_ends, environment)
         script = "".join(f"read_liberty {tcl_word(path)}\n" for path in libraries if "fakeram" not in path)
         script += f"read_liberty {tcl_word(model)}\nread_verilog {tcl_word(verilog)}\nlink_design {args.top}_top\n"
@@ -530,11 +511,48 @@ def corner_sessions(corner, args, libraries, work, faults):
         script += f"write_port_paths {tcl_word(os.path.join(work, driven + '.paths'))}\n"
         problem = run_sta(driven, script, work, 1)
         if problem:
-            local.append(f"{corner}: {problem}")
+            faults.append(f"{label}: {problem}")
         else:
             _, model_ends = read_port_paths(os.path.join(work, driven + ".paths"))
-            figures["driven"] = compare_arcs(driven_ends, model_ends, clocks, f"{corner} model with the driving cell",
-                                             None, local)
+            figures["driven"] = compare_arcs(driven_ends, model_ends, clocks, f"{label} model with the driving cell",
+                                             None, faults)
+    return figures
+
+
+def corner_sessions(corner, args, libraries, work, faults):
+    """The hand-off constraints and the model of each mode at one corner;
+    returns the figures of the comparisons by mode."""
+    spef = os.path.join(args.views, f"{args.top}_{corner}.spef")
+    netlist = os.path.join(args.views, f"{args.top}.v")
+    design = design_script(libraries, netlist, args.top, spef)
+    local = []
+
+    # Read each mode's hand-off constraints with nothing but the views, and
+    # time the ports; keep the port paths too, with the uncertainty left to
+    # the top as in the models
+    for mode in args.modes:
+        name = f"{mode}_{corner}"
+        sdc = os.path.join(args.views, f"{args.top}_{mode}_{corner}.sdc")
+        script = design + f"read_constraints_logged {tcl_word(sdc)} {tcl_word(os.path.join(work, name + '.sdc.log'))}\n"
+        script += f"worst_slack -max\nwrite_port_slacks {tcl_word(os.path.join(work, name + '.slacks'))}\n"
+        script += "set_clock_uncertainty 0 [all_clocks]\n"
+        script += f"write_port_paths {tcl_word(os.path.join(work, name + '.paths'))}\n"
+        problem = run_sta(name, script, work, args.threads)
+        unresolved = sdc_problems(os.path.join(work, name + ".sdc.log"))
+        for line in unresolved:
+            local.append(f"{mode} {corner}: {os.path.basename(sdc)} does not resolve: {line}")
+        if problem:
+            local.append(f"{mode} {corner}: {problem}")
+        if problem or unresolved:
+            # Leave the driven comparison out on constraints that did not resolve
+            if os.path.exists(os.path.join(work, name + ".paths")):
+                os.remove(os.path.join(work, name + ".paths"))
+            continue
+        compare_slacks(os.path.join(args.reference, f"{mode}_{corner}.txt"), os.path.join(work, name + ".slacks"),
+                       f"{mode} {corner}", local)
+
+    # Compare each mode's model with the block
+    figures = {mode: model_sessions(mode, corner, args, libraries, design, work, local) for mode in args.modes}
     faults.extend(local)
     return figures
 
@@ -564,7 +582,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNER_ORDER))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes, the functional one first")
     parser.add_argument("--reference", required=True, help="port slacks from the committed constraints")
-    parser.add_argument("--model-sdc", required=True, help="constraints the models were written from, CORNER for the corner")
+    parser.add_argument("--model-sdc", required=True,
+                        help="constraints the models were written from, MODE and CORNER for the mode and corner")
     parser.add_argument("--limit", type=float, required=True, help="largest difference of a model arc, ps")
     parser.add_argument("--allowances", help="sign-off configuration listing unread inputs and constant outputs")
     parser.add_argument("--work", help="folder for the sessions' scripts and logs")
@@ -586,12 +605,13 @@ def main():
     netlist = os.path.join(args.views, f"{args.top}.v")
     ports = netlist_ports(netlist) if os.path.isfile(netlist) else {}
     models = {}
-    for corner in args.corners:
-        path = os.path.join(args.views, f"{args.top}_{corner}.lib")
-        if os.path.isfile(path):
-            models[corner] = liberty_pins(path)
+    for mode in args.modes:
+        for corner in args.corners:
+            path = model_path(args, mode, corner)
+            if os.path.isfile(path):
+                models[(mode, corner)] = liberty_pins(path)
     print(f"check_views: {len(ports)} ports, {len(lef_pins)} abstract pins, "
-          + ", ".join(f"{corner} model {len(pins)} pins" for corner, pins in models.items()))
+          + ", ".join(f"{mode} {corner} model {len(pins)} pins" for (mode, corner), pins in models.items()))
     if not ports:
         faults.append("the netlist has no ports")
     for port, direction in sorted(ports.items()):
@@ -600,47 +620,52 @@ def main():
             faults.append(f"port {port} has no abstract pin")
         elif pin["direction"] != direction:
             faults.append(f"port {port} is {direction} in the netlist and {pin['direction']} in the abstract")
-        for corner, pins in models.items():
+        for (mode, corner), pins in models.items():
             if port not in pins:
-                faults.append(f"port {port} has no pin in the {corner} model")
+                faults.append(f"port {port} has no pin in the {mode} {corner} model")
             elif pins[port]["direction"] != direction:
                 faults.append(f"port {port} is {direction} in the netlist and {pins[port]['direction']} "
-                              f"in the {corner} model")
+                              f"in the {mode} {corner} model")
     for name, pin in sorted(lef_pins.items()):
         if name not in ports and pin["use"] not in SUPPLY_USES:
             faults.append(f"abstract pin {name} is no port of the netlist")
-    for corner, pins in models.items():
+    for (mode, corner), pins in models.items():
         for name in sorted(set(pins) - set(ports)):
-            faults.append(f"{corner} model pin {name} is no port of the netlist")
+            faults.append(f"{mode} {corner} model pin {name} is no port of the netlist")
 
-    # Require arcs on every port that a clock times
-    exempt = untimed_ports(os.path.join(args.views, f"{args.top}_{args.modes[0]}_{args.corners[0]}.sdc"),
-                           args.allowances)
-    for corner, pins in models.items():
-        clocks = {name for name, pin in pins.items() if pin["clock"]}
-        if not clocks:
-            faults.append(f"the {corner} model has no clock pin")
-        for name, pin in sorted(pins.items()):
-            if name in clocks or name in exempt:
+    # Require arcs on every port that a clock times in the model's mode
+    for mode in args.modes:
+        exempt = untimed_ports(os.path.join(args.views, f"{args.top}_{mode}_{args.corners[0]}.sdc"), args.allowances)
+        for corner in args.corners:
+            pins = models.get((mode, corner))
+            if pins is None:
                 continue
-            if not any(arc["related"] in clocks for arc in pin["arcs"]):
-                faults.append(f"port {name} has no clocked arc in the {corner} model")
-        print(f"check_views: {corner} model, clocks {sorted(clocks)}, "
-              f"{sum(bool(pin['arcs']) for pin in pins.values())} pins with arcs, untimed ports {len(exempt)}")
+            clocks = {name for name, pin in pins.items() if pin["clock"]}
+            if not clocks:
+                faults.append(f"the {mode} {corner} model has no clock pin")
+            for name, pin in sorted(pins.items()):
+                if name in clocks or name in exempt:
+                    continue
+                if not any(arc["related"] in clocks for arc in pin["arcs"]):
+                    faults.append(f"port {name} has no clocked arc in the {mode} {corner} model")
+            print(f"check_views: {mode} {corner} model, clocks {sorted(clocks)}, "
+                  f"{sum(bool(pin['arcs']) for pin in pins.values())} pins with arcs, untimed ports {len(exempt)}")
 
-    # Compare clock-to-output across the corners, late arcs at the first table entry
-    corners = [corner for corner in CORNER_ORDER if corner in models]
-    if corners != list(CORNER_ORDER):
-        faults.append(f"models for {list(CORNER_ORDER)} are needed, given {sorted(models)}")
-    else:
+    # Compare clock-to-output across the corners in each mode, late arcs at
+    # the first table entry
+    for mode in args.modes:
+        corners = [corner for corner in CORNER_ORDER if (mode, corner) in models]
+        if corners != list(CORNER_ORDER):
+            faults.append(f"{mode} models for {list(CORNER_ORDER)} are needed, given {corners}")
+            continue
         compared = 0
         worst = {}
-        for name, pin in sorted(models["slow"].items()):
+        for name, pin in sorted(models[(mode, "slow")].items()):
             if pin["direction"] != "output":
                 continue
             delays = []
             for corner in corners:
-                arcs = [arc["rise"] for arc in models[corner].get(name, {}).get("arcs", [])
+                arcs = [arc["rise"] for arc in models[(mode, corner)].get(name, {}).get("arcs", [])
                         if arc["type"].endswith("_edge") and not arc["early"] and arc["rise"] is not None]
                 delays.append(max(arcs) if arcs else None)
             if None in delays:
@@ -649,12 +674,12 @@ def main():
             for corner, delay in zip(corners, delays):
                 worst[corner] = max(worst.get(corner, 0.0), delay)
             if not delays[0] > delays[1] > delays[2]:
-                faults.append(f"clock-to-output of {name} is not slow > typical > fast: "
+                faults.append(f"{mode} clock-to-output of {name} is not slow > typical > fast: "
                               + ", ".join(f"{corner} {delay:.1f} ps" for corner, delay in zip(corners, delays)))
-        print(f"check_views: clock-to-output of {compared} outputs, largest "
+        print(f"check_views: {mode} clock-to-output of {compared} outputs, largest "
               + ", ".join(f"{corner} {worst.get(corner, 0.0):.1f} ps" for corner in corners))
         if not compared:
-            faults.append("no output has a clock-to-output arc in every model")
+            faults.append(f"no output has a clock-to-output arc in every {mode} model")
 
     # Time the hand-off constraints and the models, one session a corner and
     # the corners side by side
@@ -683,12 +708,13 @@ def main():
             except Exception as error:
                 corner_faults.append(f"{corner}: the timing sessions failed: {error!r}")
             faults.extend(corner_faults)
-    for corner in args.corners:
-        model = results.get(corner, {}).get("model")
-        if model:
-            largest = max(abs(difference) for difference, *_ in model.values())
-            print(f"check_views: {corner} model, largest difference from the block {largest:.2f} ps "
-                  f"(limit {args.limit:g} ps)")
+    for mode in args.modes:
+        for corner in args.corners:
+            model = results.get(corner, {}).get(mode, {}).get("model")
+            if model:
+                largest = max(abs(difference) for difference, *_ in model.values())
+                print(f"check_views: {mode} {corner} model, largest difference from the block {largest:.2f} ps "
+                      f"(limit {args.limit:g} ps)")
 
     for fault in faults:
         print(f"check_views: {fault}")

@@ -41,21 +41,24 @@ CASES = [
      ["net bl_tvalid is routed on ['M8']", "VDD has no mesh on M8 and M9", "VSS has no mesh on M8 and M9", "FAIL"]),
     ("abstract taller than the die, pin turned round, pin missing, arc missing, fast corner slower than typical, "
      "hand-off file missing, constraints that do not resolve, a slack off the committed constraints, "
-     "a model arc over the limit",
+     "a model arc over the limit, a shift model without an arc and one with an arc over the limit",
      ["check_views.py", "--views", case("bad_views"), "--top", "tiny", "--def", case("bad_cells.def"),
       "--handoff", "tiny.gds", "tiny.lef", "tiny.v"] + [f"tiny_{corner}.{kind}" for corner in CORNERS
                                                        for kind in ("lib", "spef")]
+     + [f"tiny_shift_{corner}.lib" for corner in CORNERS]
      + [f"tiny_{mode}_{corner}.sdc" for mode in ("func", "shift") for corner in CORNERS]
      + ["--settings", os.path.join(ROOT, "flow", "settings.tcl"), "--libs"] + TINY_LIBS
-     + ["--reference", case("bad_views_reference"), "--model-sdc", case("bad_views_model_CORNER.sdc"),
+     + ["--reference", case("bad_views_reference"), "--model-sdc", case("bad_views_model_MODE_CORNER.sdc"),
         "--limit", "2", "--work", os.path.join(WORK, "bad_views")],
      ["hand-off file tiny.gds is missing", "abstract size (20.0, 16.0) is not the die (20.0, 15.0)",
       "port d is input in the netlist and output in the abstract", "port rdy has no abstract pin",
-      "port en[1] has no clocked arc in the fast model", "clock-to-output of q is not slow > typical > fast",
+      "port en[1] has no clocked arc in the func fast model", "func clock-to-output of q is not slow > typical > fast",
       "tiny_func_slow.sdc does not resolve: Warning", "tiny_shift_typical.sdc does not resolve: Error",
       "tiny_func_fast.sdc does not resolve: Error", "shift slow: port q slack 284.116730 ps",
-      "slow model: setup clk of d (rise) differs from the block's timing by -3.",
-      "fast model: the model has no setup clk arc of en[1]", "FAIL"]),
+      "func slow model: setup clk of d (rise) differs from the block's timing by -3.",
+      "func fast model: the model has no setup clk arc of en[1]",
+      "shift typical model: the model has no hold clk arc of d (rise)",
+      "shift fast model: clock-to-output early clk of rdy (rise) differs from the block's timing by -5.", "FAIL"]),
     ("flow 30 ps off sign-off at the slow corner, a corner without hold endpoints",
      ["correlation.py", case("bad_correlation.tsv")],
      ["slow setup: worst slack 52.0 in the flow and 82.0 at sign-off, more than 15 ps apart",
