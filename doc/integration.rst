@@ -5,10 +5,12 @@ The resampler is delivered as one flat hard macro, ``ilr``, for the decoder
 SoC's top level. This page lists what you need to place, connect, constrain
 and bring it up. Port meanings and register fields are in :doc:`interface`.
 
-Every figure below is from the routed layout of run 12 (commit 07d5802) and
-names the command that gives it again. ``make views`` rebuilds the hand-off
-and prints the figures of the views, and the final stage prints the clock
-report into ``build/flow/logs/12_final.log``.
+Every figure below is from the routed layout of run 12 (commit 07d5802),
+which release 1.0 rebuilt identically, and names the command that gives it
+again. The figures of the hand-off constraints and timing models are from
+``make views`` on the release 1.0 layout at commit c9f806e. ``make views``
+rebuilds the hand-off and prints the figures of the views, and the final
+stage prints the clock report into ``build/flow/logs/12_final.log``.
 
 Hand-off
 --------
@@ -38,7 +40,12 @@ empty, or if the folder holds a file that is not on the list.
    * - ``ilr.v``
      - The final netlist, without fill, decap and tap cells
    * - ``ilr_slow.lib``, ``ilr_typical.lib``, ``ilr_fast.lib``
-     - Timing model of the block at SS, TT and FF, one cell ``ilr``
+     - Timing model of the block in the functional mode at SS, TT and FF,
+       one cell ``ilr``
+   * - ``ilr_shift_slow.lib``, ``ilr_shift_typical.lib``,
+       ``ilr_shift_fast.lib``
+     - Timing model of the block in the scan shift mode at SS, TT and FF,
+       one cell ``ilr``
    * - ``ilr_slow.spef``, ``ilr_typical.spef``, ``ilr_fast.spef``
      - Extraction of the routed wires at each corner
    * - ``ilr_func_slow.sdc`` to ``ilr_shift_fast.sdc``
@@ -55,7 +62,7 @@ empty, or if the folder holds a file that is not on the list.
 The layout tool writes the abstract and, in a session for each corner, that
 corner's extraction. The kit's extraction rules hold one process corner, so
 the three SPEF files carry the same parasitics to rounding. OpenROAD writes
-the constraints and OpenSTA the timing models, again one session for each
+the constraints and OpenSTA the timing models, one session for each mode and
 corner, because a session with several corners loaded would give the fast
 model the slow corner's delays.
 
@@ -65,9 +72,10 @@ shapes). Leave that much room to a neighbouring block.
 
 The check also compares the abstract's size with the die of the final DEF,
 and requires every port of the netlist to be a pin of the abstract and of
-each model with the same direction. It requires a clocked arc on every port
-except those without one (listed under Timing models), and a late
-clock-to-output at every output that falls from slow to typical to fast.
+each model with the same direction. In every model it requires a clocked arc
+on every port except those without one (listed under Timing models), and in
+each mode a late clock-to-output at every output that falls from slow to
+typical to fast.
 ``make test-checks`` runs it on a set of bad views, on which it must fail.
 
 Constraints
@@ -86,42 +94,38 @@ and the crossing bounds.
 
 A reference pin keeps each budget exactly, since the timer takes that pin's
 early arrival in hold checks and its late one in setup checks, which a single
-number could not. The procedure picks a different register at each corner
-and in each mode, so each mode and corner has its own file. ``make views``
+number could not. The procedure picks a different register at each corner,
+the same in both modes, so each corner has its own files. ``make views``
 prints the picks:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 37 37
+   :widths: 12 44 44
 
-   * - Mode
-     - Corner
+   * - Corner
      - ``core_clk`` budgets count from
      - ``hclk`` budgets count from
-   * - func
-     - slow
+   * - slow
      - ``u_out_1.g_entry[6].value[38]$_DFF_P_/CLK``
      - ``u_ahb.width_q[5]$_SDFFE_PP0P_/CLK``
-   * - func
-     - typical
+   * - typical
      - ``u_out_0.g_entry[6].value[13]$_DFF_P_/CLK``
      - ``u_ahb.height_q[6]$_SDFFE_PP0P_/CLK``
-   * - func
-     - fast
+   * - fast
      - ``u_posgen.ref_q[24]$_DFF_P_/CLK``
      - ``u_cdc.shadow_cfg[34]$_DFF_P_/CLK``
-   * - shift
-     - slow
-     - ``u_linebuf.u_bank_4.select_second$_DFF_P_/CLK``
-     - ``u_cdc.stored$_SDFFE_PP0P_/CLK``
-   * - shift
-     - typical
-     - ``u_rowtrack.chroma_units[1][9]$_DFF_P_/CLK``
-     - ``u_cdc.stored$_SDFFE_PP0P_/CLK``
-   * - shift
-     - fast
-     - ``u_req_1.pic_seen[1]$_DFF_P_/CLK``
-     - ``u_cdc.u_sync_status.sync_q[5]$_DFF_P_/CLK``
+
+The sessions that write and check the views read the kit's sequential
+libraries with one change, made by ``scripts/views_liberty.py``. The clock
+gates' (``ICGx*``) arc from ``CLK`` to ``GCLK`` under the condition
+``(ENA) + (!ENA * SE)`` loses that condition. With ``scan_en`` held at 1 the
+condition is true, and OpenSTA then disables the gate's unconditional arc,
+which alone carries the rising edge, so every register behind a gate (92.1%
+of them) goes unclocked in the shift mode. The functional mode times the same
+with either library. Patch your libraries the same way before you time the
+shift mode flat with ``ilr.v``. The shift constraints of release 1.0 were
+written without the patch and count from registers picked among the ungated
+ones, up to 5.7 ps of clock arrival away from those above, so replace them.
 
 The views check reads each file in OpenSTA with nothing but the netlist, the
 cells' Liberty of the corner and the corner's SPEF. It fails on any command
@@ -129,16 +133,16 @@ that does not resolve, such as a name that matches nothing, an unknown
 command or an unset variable. It then compares the setup and hold slack of
 every port, rising and falling, with what the committed constraints give in
 OpenROAD on the final DEF at the same corner, and requires them to be equal
-within 0.001 ps. On run 12 all 1,632 slacks of each mode and corner were
-equal, the largest difference 0.000 ps (``make check-views``, lines
-``check_views: MODE CORNER: ... port slacks``).
+within 0.001 ps. All 1,632 slacks of each mode and corner were equal, the
+largest difference 0.000 ps (``make check-views``, lines ``check_views: MODE
+CORNER: ... port slacks``).
 
 Timing models
 -------------
 
 Each model is written by ``flow/views_model.tcl`` from the block's own
 timing, in a session with the netlist, the corner's libraries and SPEF, and
-the functional hand-off constraints without their ``set_driving_cell`` line,
+the hand-off constraints of its mode without their ``set_driving_cell`` line,
 so that no arc holds a driver that your constraints will add again. It has
 these arcs:
 
@@ -175,8 +179,17 @@ the block does), or they stay unconstrained.
 
 The inputs that the block ignores (the top six bits of each ``bl_tdata``
 sample, ``haddr[1:0]``, ``htrans[0]``), the constant top bits of each
-``el0_tdata`` and ``el1_tdata`` sample, and ``scan_en``, which the functional
-mode holds at 0, have no arc, 76 ports in all.
+``el0_tdata`` and ``el1_tdata`` sample, and ``scan_en``, which each mode
+holds constant, have no arc, 76 ports in all. Neither model therefore times
+``scan_en`` itself.
+
+Time your scan shift mode with the shift models. They are written from the
+shift constraints (both clocks at 10 ns, ``scan_en`` held at 1), and their
+tables equal those of the functional models to the last digit. Every arc
+counts from the clock edge at the block's pin, so neither the period nor the
+budgets enter it, and holding ``scan_en`` at 1 changes the timing of no port
+path. The scan flops check their data input whatever ``scan_en``
+is, so the functional inputs keep setup and hold arcs in the shift models.
 
 The views check builds a top that holds the model as one cell, times every
 port path through it in OpenSTA, and times the same paths in the block with
@@ -185,11 +198,30 @@ transition on every input and clock, which falls between the tables' points,
 5 fF on every output and no uncertainty. Each arc of the model may differ
 from the block's own timing of its path by 2 ps at most. That limit is a
 fifth of the hold slack that the block closes with at the fast corner, and
-more than twice the largest difference on run 12 (0.72 ps), which comes from
-reading the tables between their points. The largest differences, as model
-slack less the block's own slack (a positive figure means the model is
-optimistic), were these (``make check-views``, lines ``check_views: CORNER
-model: ARC``):
+more than twice the largest difference (0.72 ps), which comes from reading
+the tables between their points. The largest difference of any arc of each
+model was this (lines ``check_views: MODE CORNER model, largest
+difference``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow
+     - Typical
+     - Fast
+   * - Functional
+     - 0.72 ps
+     - 0.39 ps
+     - 0.37 ps
+   * - Scan shift
+     - 0.72 ps
+     - 0.39 ps
+     - 0.37 ps
+
+By arc, as model slack less the block's own slack (a positive figure means
+the model is optimistic), the largest differences were these in both modes
+(lines ``check_views: MODE CORNER model: ARC``):
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +252,8 @@ cell (``BUFx4_ASAP7_75t_L``) on every input and clock. Your delay
 calculation then sees each block input as a lumped capacitance rather than
 the routed net, and the driver's delay into it differs from a flat session.
 That difference is no fault of the model and is not limited, but you should
-allow for it (lines ``check_views: CORNER model with the driving cell``):
+allow for it. It is the same in both modes (lines ``check_views: MODE CORNER
+model with the driving cell``):
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +425,9 @@ the rest of the period.
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``hclk``
      - 40% of the period
+
+In the scan shift mode both clocks run at 10 ns and every port has a budget
+of 4 ns, 40% of the period.
 
 The two clocks are asynchronous. Every path between them inside the block is
 bounded to one core period, with no hold check.
