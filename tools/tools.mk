@@ -13,11 +13,14 @@ LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 LAYOUT_LOG = -log
 HOOK_DIR = tools/hooks
 
-# Equivalence of the last netlist with the RTL: the reference drops the scan
+# Equivalence of a layout's netlist with the RTL: the reference drops the scan
 # outputs, the netlist copy loses them too, and scan_en is held at 0. Both
 # designs start from the resets, and an x of the RTL (the reference lists each
-# in its findings) may take any value.
-EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+# in its findings) may take any value. Each layout is proved in a work folder
+# named after it, so that the placed and the final proofs never share one.
+# Only exit 0 passes: 1 is a difference, 2 no answer within the wall budget.
+EQUIV_DIR = $(realpath $(BUILD))/eqcheck_$(basename $(notdir $(1)))
+EQUIV_WALL_S ?= 3600
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
@@ -42,7 +45,7 @@ define run_equivalence
 	    "control_rule: off" \
 	    "hints: ['in/stages']" \
 	    "threads: $(THREADS)" \
-	    "budget_wall_s: 3600" \
+	    "budget_wall_s: $(EQUIV_WALL_S)" \
 	    "report_json: report.json" \
 	    "log_file: equivalence.log" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
