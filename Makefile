@@ -33,7 +33,7 @@ LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB
     SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) HOOK_DIR=$(HOOK_DIR) DONT_USE="$(DONT_USE)"
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
-.PHONY: all ci synth floorplan place cts route finish gds views signoff equiv early check-floorplan \
+.PHONY: all ci synth floorplan place cts route finish gds views signoff equiv equiv-final early check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
@@ -145,6 +145,7 @@ signoff: gds
 	status=0; \
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status
@@ -247,9 +248,15 @@ check-gating: $(BUILD)/7_placed.odb
 test-checks:
 	$(PYTHON) tests/flow/run_bad_inputs.py
 
-# Equivalence of the last netlist of the flow with the RTL
+# Equivalence with the RTL, scan off, of the placed netlist and of the final
+# one with its clock trees, hold buffers and routed repair. The fill, decap and
+# tap cells have no function, so the checker leaves them out and the netlist
+# copy keeps them.
 equiv: $(BUILD)/7_placed.odb
 	$(call run_equivalence,$(BUILD)/7_placed.odb)
+
+equiv-final: $(BUILD)/12_final.odb
+	$(call run_equivalence,$(BUILD)/12_final.odb)
 
 # Checks of every landing: the bench, the flow through placement with its own
 # checks, equivalence of its last netlist, and early sign-off
