@@ -2,9 +2,10 @@ Release 1.0
 ===========
 
 Release 1.0 of the inter-layer reference resampler is commit ``3f9b39e``.
-Later commits change only documents and run records. The release was built
-and signed off from a clean checkout of that commit with an empty ``build/``
-folder, on 8 threads:
+Later commits add the equivalence proof of the final netlist to ``make
+signoff`` and otherwise change only documents and run records. The release
+was built and signed off from a clean checkout of that commit with an empty
+``build/`` folder, on 8 threads:
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +124,9 @@ Figures and their runs
    * - Model arcs against the block
      - at most 0.72 ps
      - 15, ``make views``
+   * - Final netlist against the RTL, scan off
+     - equal, 3,291 compare points, none open
+     - layout of 14, ``make equiv-final`` (``runs/equivalence_final.rst``)
 
 Closed in this release
 ----------------------
