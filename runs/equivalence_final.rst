@@ -29,9 +29,10 @@ Run on release 1.0
 ------------------
 
 The build folder was copied from the release build. Its ``12_final.odb``
-and ``final.def`` are byte for byte those of run 14. Every layout stage
-lists ``tools/tools.mk`` among its inputs, so the change to that file would
-have rebuilt the layout first. The checkpoint was therefore marked as old:
+and ``final.def`` are byte for byte those of run 14. Synthesis and every
+layout stage list ``tools/tools.mk`` among their inputs, so the change to
+that file would have rebuilt the layout first. The checkpoint was therefore
+marked as old:
 
 .. code-block:: text
 
@@ -70,6 +71,30 @@ The cells with a function include the ten banks, which are compared at
 their pins. The 3,291 compare points are the 171 outputs without the scan
 outputs, the 2,670 input pins of the banks and 450 register inputs of the
 reference. No point was left open, broken or skipped.
+
+Inside ``make signoff``
+-----------------------
+
+``make signoff THREADS=8`` then ran on the same build. The change to
+``tools/tools.mk`` had every stage rebuilt, and the rebuilt ``12_final.odb``
+and ``final.def`` are again byte for byte those of run 14. Every part
+passed, and the target took 1,028 seconds, of which the sign-off command
+took 859:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 513 s
+           note: not a full proof: 163 of 28113 compare points rest on 20000 random cycles (u_posgen.column_pos[10], ...)
+   SIGNOFF PASS ilr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   check_floorplan: pass
+   check_slices: pass
+   check_slvt: pass
+   check_gating: pass
+   16 passed, 0 failed
+   correlation: worst slacks within 15 ps of sign-off's
+
+The final netlist was proved equal to the RTL between the checks of the
+routed design and the scan shift test, in 11.2 seconds of checker time.
 
 A failing proof fails the target
 --------------------------------
