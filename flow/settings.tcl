@@ -87,8 +87,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 25.0
 set clock_max_slew 50.0
-# Hold margins. Paths from and to the ports keep the 8 ps that the top is
-# told to keep on its side of the boundary. Inside the block, every effect of
+# Hold margins. Paths from and to the ports keep 10 ps, more than a timing
+# model with a lumped driver reads hold better than the flat block (up to
+# 9.1 ps, at scan_in[6]), so that the top's paths timed through the models
+# keep their hold. Inside the block, every effect of
 # the chip's clock ahead of the clock pins (its slew, source latency and their
 # variation) is common to launch and capture, and reconvergence pessimism
 # removal takes it out again: a weaker driver on the clock ports moved the
@@ -97,7 +99,7 @@ set clock_max_slew 50.0
 # different clock gates, whose clock paths part early, the flow read hold up
 # to 3.9 ps better than sign-off at the fast corner.
 set hold_margin 5.0
-set port_hold_margin 8.0
+set port_hold_margin 10.0
 # Hold repair alone may use the kit's hold cells, which the don't-use list
 # bars with the other fractional drives: they give about twice the delay of a
 # buffer of the same width at the fast corner.
