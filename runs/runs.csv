@@ -17,3 +17,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 16,2026-12-23,c4f5e93,signoff,52.5,0.0,0.1,0,0,34822,40372,hold cells cut back: chains stitched again by clock leaf; hold cells freed for hold repair; hold margins 2 ps inside and 8 ps on port paths; 797 hold cells against 9673; cell area 6712.9 um2; whole sign-off passes but record (its figures are release 1.0's); hold only +0.06 ps since the flow reads hold up to 3.9 ps better than sign-off between gates
 17,2026-12-23,45e4d8a,signoff slack,52.0,0.0,4.0,0,,34834,40544,internal hold margin 5 ps: 969 hold cells; sign-off slack check only; flow within 1.3 ps of sign-off on hold
 18,2026-12-23,b2ae1c6,signoff,52.0,0.0,4.0,0,0,34834,40544,whole sign-off of the run 17 layout with --record: SIGNOFF PASS with 28 checks; figures written to runs/signoff.csv; cell area 6725.0 um2; power 86.47 mW (estimate); 912 s
+19,2026-12-23,9d7cee8,signoff,52.0,0.0,4.0,0,0,34834,40544,trial release of the run 17 layout from a clean checkout: make signoff SIGNOFF PASS and own checks pass (1070 s); --release SIGNOFF PASS (758 s); make views passes but the model with a lumped driver reads hold at scan_in[6] 9.05 ps better than the block; port hold margin raised to 10 ps
+20,2026-12-23,91d227f,signoff,50.7,0.0,4.2,0,0,,40575,port hold margin 10 ps: 1000 hold cells; whole sign-off with --record SIGNOFF PASS (643 s); cell area 6722.9 um2; make views passes with the lumped-driver hold difference at 8.89 ps
