@@ -5,10 +5,10 @@ The resampler is delivered as one flat hard macro, ``ilr``, for the decoder
 SoC's top level. This page lists what you need to place, connect, constrain
 and bring it up. Port meanings and register fields are in :doc:`interface`.
 
-Every figure below is from the routed layout of run 12 (commit 07d5802),
-which release 1.0 rebuilt identically, and names the command that gives it
+Every figure below is from the routed layout of release 1.1 (commit
+``dd3c3e7``, release runs 21 and 22) and names the command that gives it
 again. The figures of the hand-off constraints and timing models are from
-``make views`` on the release 1.0 layout at commit c9f806e. ``make views``
+``make views`` in release run 22. ``make views``
 rebuilds the hand-off and prints the figures of the views, and the final
 stage prints the clock report into ``build/flow/logs/12_final.log``.
 
@@ -106,14 +106,14 @@ prints the picks:
      - ``core_clk`` budgets count from
      - ``hclk`` budgets count from
    * - slow
-     - ``u_out_1.g_entry[6].value[38]$_DFF_P_/CLK``
+     - ``u_out_0.g_entry[21].value[3]$_DFF_P_/CLK``
      - ``u_ahb.width_q[5]$_SDFFE_PP0P_/CLK``
    * - typical
-     - ``u_out_0.g_entry[6].value[13]$_DFF_P_/CLK``
-     - ``u_ahb.height_q[6]$_SDFFE_PP0P_/CLK``
+     - ``u_posgen.column_q[2]$_DFF_P_/CLK``
+     - ``u_ahb.height_q[2]$_SDFFE_PP0P_/CLK``
    * - fast
-     - ``u_posgen.ref_q[24]$_DFF_P_/CLK``
-     - ``u_cdc.shadow_cfg[34]$_DFF_P_/CLK``
+     - ``u_out_0.g_entry[29].value[17]$_DFF_P_/CLK``
+     - ``u_cdc.shadow_cfg[3]$_DFF_P_/CLK``
 
 The sessions that write and check the views read the kit's sequential
 libraries with one change, made by ``scripts/views_liberty.py``. The clock
@@ -125,7 +125,8 @@ of them) goes unclocked in the shift mode. The functional mode times the same
 with either library. Patch your libraries the same way before you time the
 shift mode flat with ``ilr.v``. The shift constraints of release 1.0 were
 written without the patch and count from registers picked among the ungated
-ones, up to 5.7 ps of clock arrival away from those above, so replace them.
+ones, up to 5.7 ps of clock arrival away from the right ones, so replace
+them.
 
 The views check reads each file in OpenSTA with nothing but the netlist, the
 cells' Liberty of the corner and the corner's SPEF. It fails on any command
@@ -197,7 +198,7 @@ the constraints that the model was written from. Both sessions take a 30 ps
 transition on every input and clock, which falls between the tables' points,
 5 fF on every output and no uncertainty. Each arc of the model may differ
 from the block's own timing of its path by 2 ps at most. That limit is a
-fifth of the hold slack that the block closes with at the fast corner, and
+half of the hold slack that the block closes with at the fast corner, and
 more than twice the largest difference (0.72 ps), which comes from reading
 the tables between their points. The largest difference of any arc of each
 model was this (lines ``check_views: MODE CORNER model, largest
@@ -212,12 +213,12 @@ difference``):
      - Fast
    * - Functional
      - 0.72 ps
-     - 0.39 ps
-     - 0.37 ps
+     - 0.41 ps
+     - 0.41 ps
    * - Scan shift
      - 0.72 ps
-     - 0.39 ps
-     - 0.37 ps
+     - 0.41 ps
+     - 0.41 ps
 
 By arc, as model slack less the block's own slack (a positive figure means
 the model is optimistic), the largest differences were these in both modes
@@ -231,21 +232,21 @@ the model is optimistic), the largest differences were these in both modes
      - Typical
      - Fast
    * - Setup
-     - +0.38 ps
-     - +0.27 ps
-     - +0.16 ps
+     - +0.40 ps
+     - +0.39 ps
+     - +0.32 ps
    * - Hold
-     - -0.32 ps
-     - -0.25 ps
-     - -0.15 ps
+     - +0.40 ps
+     - +0.32 ps
+     - -0.30 ps
    * - Clock-to-output, late
      - -0.72 ps
-     - +0.39 ps
-     - +0.37 ps
+     - +0.41 ps
+     - +0.41 ps
    * - Clock-to-output, early
-     - +0.68 ps
-     - +0.37 ps
-     - -0.32 ps
+     - +0.67 ps
+     - +0.38 ps
+     - -0.35 ps
 
 The check times the same paths again with the hand-off constraints' driving
 cell (``BUFx4_ASAP7_75t_L``) on every input and clock. Your delay
@@ -263,27 +264,27 @@ model with the driving cell``):
      - Typical
      - Fast
    * - Setup
-     - +5.36 ps
-     - +4.43 ps
-     - +3.90 ps
+     - -5.40 ps
+     - -5.24 ps
+     - -4.28 ps
    * - Hold
-     - +7.19 ps
-     - +6.22 ps
-     - +5.15 ps
+     - +8.89 ps
+     - +7.40 ps
+     - +5.75 ps
    * - Clock-to-output, late
-     - -2.72 ps
-     - -2.86 ps
-     - -2.63 ps
+     - -2.66 ps
+     - -2.88 ps
+     - -2.60 ps
    * - Clock-to-output, early
      - +5.10 ps
-     - +4.17 ps
+     - +4.24 ps
      - +3.63 ps
 
-The largest hold figure is at ``el1_req_y[7]`` falling. The enhancement
-request inputs have the largest port nets of the block (the pin
-capacitances of the models). The largest setup and early clock-to-output
-figures are on AHB ports (``hwrite``, ``hready``, ``hwdata``, ``hrdata``,
-``hresp``), whose 1.5 ns budgets leave far more slack than that.
+The largest setup and hold figures are at ``scan_in[6]`` falling, whose net
+runs from the south edge to the first flop of its chain: the chains are
+ordered by clock leaf, so a chain can begin well inside the die. The largest
+early clock-to-output figures are on AHB ports (``hresp``, ``hrdata``),
+whose 1.5 ns budgets leave far more slack than that.
 
 Clocks
 ------
@@ -295,7 +296,7 @@ the block see the clock about that much later than the block's pin does. The
 bank clocks lead the block's registers by design. Balance to the registers,
 not to the banks, whose lead the models' insertion leaves out.
 
-The figures below are the final stage's clock report on run 12
+The figures below are the final stage's clock report of release run 21
 (``grep '^clock' build/flow/logs/12_final.log``) and, for the port
 registers' spread, ``make views`` (lines ``views CORNER: CLOCK port
 registers``). Insertion counts midway between each register's early and late
@@ -314,50 +315,51 @@ alone.
      - Banks ahead of the mean
    * - ``core_clk``
      - slow
-     - 287.5 to 333.8 ps
+     - 287.8 to 333.2 ps
      - 312.9 ps
-     - 288.6 to 328.5 ps (39.9 ps)
-     - 80.7 to 105.9 ps
+     - 291.3 to 331.5 ps (40.2 ps)
+     - 80.5 to 106.2 ps
    * - ``core_clk``
      - typical
-     - 222.3 to 260.0 ps
+     - 222.8 to 259.3 ps
      - 243.4 ps
-     - 223.6 to 255.5 ps (31.9 ps)
-     - 62.2 to 79.2 ps
+     - 229.5 to 258.0 ps (28.5 ps)
+     - 62.0 to 79.5 ps
    * - ``core_clk``
      - fast
-     - 183.2 to 218.9 ps
-     - 204.1 ps
-     - 186.2 to 214.3 ps (28.1 ps)
-     - 51.0 to 64.3 ps
+     - 184.6 to 218.2 ps
+     - 204.0 ps
+     - 193.9 to 216.6 ps (22.7 ps)
+     - 51.8 to 64.6 ps
    * - ``hclk``
      - slow
-     - 166.1 to 169.4 ps
-     - 167.5 ps
-     - 166.8 to 169.4 ps (2.6 ps)
+     - 166.8 to 170.7 ps
+     - 168.5 ps
+     - 167.2 to 170.7 ps (3.5 ps)
      -
    * - ``hclk``
      - typical
-     - 123.4 to 127.4 ps
-     - 124.6 ps
-     - 123.4 to 126.5 ps (3.1 ps)
+     - 124.0 to 128.2 ps
+     - 125.2 ps
+     - 124.1 to 127.1 ps (3.1 ps)
      -
    * - ``hclk``
      - fast
-     - 99.0 to 104.3 ps
-     - 100.5 ps
-     - 99.0 to 103.2 ps (4.2 ps)
+     - 99.4 to 104.9 ps
+     - 101.0 ps
+     - 99.4 to 103.7 ps (4.3 ps)
      -
 
-All 274 port registers of ``core_clk`` lie within 24.3 ps (slow), 19.9 ps
-(typical) and 17.8 ps (fast) of the mean, and all 133 of ``hclk`` within
-1.9, 1.9 and 2.7 ps.
+All 274 port registers of ``core_clk`` lie within 21.6 ps (slow), 14.6 ps
+(typical) and 12.7 ps (fast) of the mean, and all 133 of ``hclk`` within
+2.2, 1.9 and 2.8 ps.
 
 Hold margin
 -----------
 
 Hold inside the block is repaired to 5 ps beyond the 10 ps uncertainty, and
-on paths from and to the ports to 8 ps. Flat timing of the SoC reads the
+on paths from and to the ports to 10 ps. The block closes hold at +4.2 ps at
+the fast corner and +18.5 ps at the slow corner (sign-off, release run 21). Flat timing of the SoC reads the
 block's internal paths as the block does: whatever your clock does ahead of
 the block's clock pins (its slew, its source latency and their variation) is
 common to both ends of every internal path, and reconvergence pessimism
@@ -367,20 +369,20 @@ registers' clock by 19 ps and no internal hold slack by 0.01 ps
 sign-off, which reads some paths between clock gates up to 4 ps worse.
 
 On your own paths into the block, timed through the model with a driver,
-hold reads up to 7.9 ps better than the block's own timing of the same path
+hold reads up to 8.9 ps better than the block's own timing of the same path
 with that driver (the table above), and on paths from its outputs up to
-5.1 ps better. Keep at least 8 ps of hold slack at the block's inputs and
+5.1 ps better. Keep at least 9 ps of hold slack at the block's inputs and
 6 ps at your registers that its outputs reach, at every corner, or time those
-paths flat with ``ilr.v`` and the corner's SPEF before sign-off.
+paths flat with ``ilr.v`` and the corner's SPEF before sign-off. Inside its
+own port paths the block keeps 10 ps, more than the largest of these.
 
 Power
 -----
 
 The block's own static drop is 1.26% of the supply on VDD and 1.58% on VSS
-(sign-off run 12, check ``ir``, whose items ``drop/VDD`` and ``drop/VSS`` the
-command ``signoff run signoff/ilr.toml --only ir --out build/signoff-ir`` gives
-again). Both are estimates that
-rest on 4 mW for each bank. They assume that the supply enters only at bump
+(sign-off, release run 21, check ``ir``, whose items ``drop/VDD`` and
+``drop/VSS`` the command ``signoff run signoff/ilr.toml --only ir --out
+build/signoff-ir`` gives again). Both are estimates that rest on 4 mW for each bank. They assume that the supply enters only at bump
 sites over the M9 straps, each rail's sites on a 40 um lattice offset from the
 other rail's by half a pitch, with a pad at least 16 um long over each site
 (see :doc:`spec`, Power grid, and the sources in ``signoff/ilr.toml``).

@@ -1,5 +1,215 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of the inter-layer reference resampler is commit ``9d7cee8``.
+It has the RTL, testbench, constraints, uncertainty, derates and bank clock
+lead of release 1.0 and cuts the hold cells that 1.0 spent: 969 against
+9,673, and 6,725 against 7,429 um\ :sup:`2` of standard cells. It also
+proves the final routed netlist equal to the RTL in ``make signoff`` and
+hands off timing models of the scan shift mode. Later commits change only
+documents and run records. The release was built and signed off from a
+clean checkout of that commit with an empty ``build/`` folder, on 8
+threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - 21
+     - ``make signoff``
+     - SIGNOFF PASS, 28 passed; the project's own checks and the final
+       netlist's proof pass
+     - 16.2 minutes
+   * - 22
+     - ``signoff run signoff/ilr.toml --release``
+     - SIGNOFF PASS, 28 passed, under the release bars
+     - 11.9 minutes
+   * - 22
+     - ``make views``, beside the run above
+     - ``check_views: pass``
+     - 20.5 minutes
+   * - 23
+     - the sign-off DRC with seeds 1 to 8 (``make drc-draws``)
+     - 0 markers in seeds 1 and 2; seeds 3 to 8 not yet recorded
+     - 23 to 25 minutes a draw, two side by side
+
+The lock check is not applicable in a checkout that stands alone and passed
+in the working checkout. Run 21 rebuilt a final DEF identical to that of
+run 20, whose figures ``runs/signoff.csv`` holds.
+
+``runs/run_021_release.rst`` has the verdict lines and figures.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Traced on the 1.0 layout, 6,737 of its hold cells delayed scan-in links,
+2,192 data inputs and 737 port paths (``runs/run_016_hold.rst``). Three
+settings of the flow caused most of them, and each was changed:
+
+- The scan chains were stitched by place before the clock tree existed, so
+  consecutive flops hung on different gates and leaf buffers, and the
+  derates on their unshared clock paths ate the clock-to-output. The chains
+  are now stitched again by clock leaf once the tree stands, with the same
+  count, clocks and lengths.
+- The don't-use list barred the kit's hold cells with the other fractional
+  drives, so hold was built from ``BUFx2`` and ``BUFx4``. Hold repair alone
+  may now use ``HB1xp67`` to ``HB4xp67``.
+- Hold was repaired to 10 ps beyond the uncertainty everywhere. It is now
+  8 ps on port paths, the margin that the top keeps at the boundary, and
+  5 ps inside, which covers the flow's timing against sign-off's and nothing
+  else, since the chip's clock cannot make an internal path read worse
+  (see :doc:`spec`, Hold).
+
+``make signoff`` now also runs ``make equiv-final``, the proof of the final
+routed netlist (clock trees, hold cells, the re-stitched chains and the
+routed ECO) against the RTL with scan off (``runs/equivalence_final.rst``).
+``make views`` adds a timing model of the scan shift mode at each corner,
+checked arc by arc like the functional ones, and times both modes with the
+clock gates' enabled clock arc freed of its condition, which had left the
+gated registers unclocked in shift mode and the 1.0 shift constraints'
+reference registers up to 5.7 ps off (:doc:`integration`).
+
+Figures beside release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (run 14)
+     - Release 1.1 (run 21)
+   * - Placed cells
+     - 49,287
+     - 40,575
+   * - Hold cells (``check_routed``, goal at most 4,800)
+     - 9,673
+     - 1,000
+   * - Standard-cell area (goal at most 7,000 um\ :sup:`2`)
+     - 7,429.0 um\ :sup:`2`
+     - 6,722.9 um\ :sup:`2`
+   * - Setup slack, SS
+     - +46.6 ps
+     - +50.7 ps
+   * - Hold slack, FF and SS
+     - +11.1 ps, +26.8 ps
+     - +4.2 ps, +18.5 ps
+   * - SLVT share
+     - 14.1%
+     - 16.6%
+   * - Registers behind a clock gate
+     - 92.1% of 8,424
+     - 92.1% of 8,424
+   * - Power on the workload (estimate)
+     - 86.66 mW
+     - 86.47 mW
+   * - of it clock, sequential, combinational, leakage
+     - 3.92, 4.53, 4.58, 1.43 mW
+     - 3.91, 4.55, 4.36, 1.41 mW
+   * - of it the banks (estimate)
+     - 73.64 mW
+     - 73.64 mW
+   * - IR drop, VDD and VSS (estimate)
+     - 1.26%, 1.58%
+     - 1.26%, 1.58%
+   * - Clock slew at typical
+     - 34.4 ps
+     - 34.3 ps
+   * - Flow slack against sign-off's
+     - within 6.4 ps (setup), 0.4 ps (hold)
+     - within 6.8 ps (setup), 1.2 ps (hold)
+   * - Final netlist against the RTL, scan off
+     - not proved in the release run
+     - equal (``make equiv-final``)
+   * - Model arcs against the block, both modes
+     - 0.72 ps, functional mode only
+     - at most 0.72 ps
+   * - Latency, 16x16 luma block time, coverage, mutants
+     - 21 and 96 cycles; 100% and 98.7%; 28 of 30
+     - the same (RTL and bench unchanged)
+
+The logic, its power and the clock tree are those of release 1.0: the
+power moved by 0.2 mW, less than the estimate's own uncertainty.
+
+Hand-off
+~~~~~~~~
+
+``make views`` writes the hand-off into ``build/flow/views/`` and checks it.
+The list is that of release 1.0 with the shift models added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - File
+     - Make target
+     - Written by
+   * - ``ilr.gds``
+     - ``gds``, copied by ``views``
+     - The final DEF streamed with the cells' layouts; the banks are black
+       boxes
+   * - ``ilr.lef``
+     - ``views``
+     - ``flow/views.tcl``, abstract session
+   * - ``ilr.v``
+     - ``finish``, copied by ``views``
+     - ``flow/final.tcl``, without fill, decap and tap cells
+   * - ``ilr_slow.lib``, ``ilr_typical.lib``, ``ilr_fast.lib``
+     - ``views``
+     - ``flow/views_model.tcl``, functional mode, one session a corner
+   * - ``ilr_shift_slow.lib``, ``ilr_shift_typical.lib``,
+       ``ilr_shift_fast.lib``
+     - ``views``
+     - ``flow/views_model.tcl``, scan shift mode, one session a corner
+   * - ``ilr_slow.spef``, ``ilr_typical.spef``, ``ilr_fast.spef``
+     - ``views``
+     - ``flow/views.tcl``, one session a corner
+   * - ``ilr_func_slow.sdc`` to ``ilr_shift_fast.sdc``
+     - ``views``
+     - ``flow/views_sdc.tcl``, one session a mode and corner
+   * - ``pin_order.cfg``
+     - ``views``
+     - a copy of ``flow/pin_order.cfg``
+   * - ``slices.tcl``
+     - ``views``
+     - a copy of ``flow/slices.tcl``
+
+Release 1.0 can still be built: check out ``3f9b39e`` and run ``make
+signoff``.
+
+Open
+~~~~
+
+- The SRAMs have no layout in the kit. They are black boxes in the GDS, the
+  DRC and the LVS, to be merged and checked at the top with the memory's
+  own layout.
+- Their timing view is typical only, so paths through the banks are
+  estimates. Their power (4 mW a bank at full rate) is an estimate, and so
+  are the total power and the IR drop that rest on it.
+- The IR drop assumes that the SoC feeds each bump site through a pad at
+  least 16 um long.
+- The DRC deck judged 247 of the die's 667 windows over seed 0 and seeds 1
+  and 2, with no marker; 284 of the 420 never judged lie over the banks.
+- Eight mutants of the three draws of release 1.0 survive; the RTL and the
+  bench are unchanged. Each changes nothing at the ports under any input
+  that the specification allows, by reasons argued in :doc:`verification`
+  and not proved.
+- The internal hold margin of 5 ps rests on the largest gap seen between
+  the flow's hold and sign-off's on two layouts (3.9 and 4.0 ps), not on a
+  bound.
+- The block now places about 40,500 cells against the plan's 50,000: the
+  logic is that of release 1.0, and the 9,000 hold cells that it no longer
+  needs made up the difference.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the inter-layer reference resampler is commit ``3f9b39e``.
 Later commits add the equivalence proof of the final netlist to ``make
@@ -33,7 +243,7 @@ figures of runs 12 and 13 hold for the release. ``runs/run_014_release.rst``
 has the verdict lines and figures of both runs.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make views`` writes the hand-off into ``build/flow/views/`` and checks it.
 The views and their check are described in :doc:`integration`.
@@ -72,7 +282,7 @@ The views and their check are described in :doc:`integration`.
      - a copy of ``flow/slices.tcl``
 
 Figures and their runs
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +339,7 @@ Figures and their runs
      - layout of 14, ``make equiv-final`` (``runs/equivalence_final.rst``)
 
 Closed in this release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - Clock gating throughout, with the share measured on the final netlist.
 - The flow's timing within 15 ps of sign-off's, so that repair works on the
@@ -143,7 +353,7 @@ Closed in this release
   checked arc by arc, and integration figures for the top.
 
 Open
-----
+~~~~
 
 - The SRAMs have no layout in the kit. They are black boxes in the GDS, the
   DRC and the LVS, to be merged and checked at the top with the memory's

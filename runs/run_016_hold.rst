@@ -1,10 +1,10 @@
-Runs 16 and 17: hold cells measured and cut back
-=================================================
+Runs 16 to 20: hold cells measured and cut back
+===============================================
 
 Release 1.0 (run 14) placed 49,287 cells, of which 9,673 were hold cells,
 all ``BUFx2`` and ``BUFx4`` (777.5 um\ :sup:`2`, about a tenth of the
 standard-cell area). This record traces where they sat and why, and the
-fixes that took them to 969 with the RTL, the constraints, the uncertainty,
+fixes that took them to 1,000 with the RTL, the constraints, the uncertainty,
 the derates and the bank clock lead unchanged.
 
 Measurement on the release 1.0 layout
@@ -104,7 +104,8 @@ route before routing.
   same widths. The don't-use list stays for synthesis and every other
   repair (its reasons are beside it in the Makefile).
 - Hold is repaired to 8 ps on port paths, the margin that the integration
-  notes ask the top to keep at the boundary, and to a small margin inside.
+  notes of release 1.0 asked the top to keep at the boundary (10 ps from
+  run 20 on, below), and to a small margin inside.
   For the inside, a weaker driver on the clock ports (``BUFx2`` and
   ``HB1xp67`` in place of ``BUFx4``) moved the registers' clock arrival by up
   to 19 ps and left every internal hold slack unchanged to 0.01 ps, and
@@ -181,37 +182,70 @@ average, at both corners for most.
      - Release 1.0 (run 14)
      - Run 16 (2 ps inside)
      - Run 17 (5 ps inside)
+     - Run 20 (and 10 ps on ports)
    * - Hold cells
      - 9,673
      - 797
      - 969
+     - 1,000
    * - Placed cells (sign-off's count)
      - 49,287
      - 40,372
      - 40,544
+     - 40,575
+   * - Cell area (sign-off)
+     - 7,429.0 um\ :sup:`2`
+     - 6,712.9 um\ :sup:`2`
+     - 6,725.0 um\ :sup:`2`
+     - 6,722.9 um\ :sup:`2`
    * - Hold cell area
      - 777.5 um\ :sup:`2`
      - 57.8 um\ :sup:`2`
      - 67.7 um\ :sup:`2`
+     - 68.7 um\ :sup:`2`
    * - Setup, SS (sign-off)
      - +46.6 ps
      - +52.5 ps
      - +52.0 ps
+     - +50.7 ps
    * - Hold, FF (sign-off)
      - +11.1 ps
      - +0.06 ps
      - +4.0 ps
+     - +4.2 ps
    * - Power on the workload (estimate)
      - 86.66 mW
      - 86.46 mW
-     - (release run)
+     - 86.47 mW
+     - 86.47 mW
+
+Runs 19 and 20: 10 ps on port paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial release of run 17's layout from a clean checkout (run 19) passed
+``make signoff`` and ``signoff run signoff/ilr.toml --release``, but its
+``make views`` showed that the functional model, timed with the lumped
+driver of the hand-off constraints, read hold at ``scan_in[6]`` 9.05 ps
+better than the block at the slow corner, more than the 8 ps that the block
+kept on its port paths and that the integration notes asked the top to keep:
+
+.. code-block:: text
+
+   check_views: func slow model with the driving cell: hold core_clk, largest difference +9.05 ps at scan_in[6] (fall), arc 235.53 ps
+
+The chains now begin wherever the leaf order puts them, so ``scan_in[6]``
+runs from the south edge well into the die, and a lumped capacitance
+differs most from its routed net there. The port margin was raised to
+10 ps, and run 20 gave 1,000 hold cells (76 scan-in link, 629 data input,
+292 port path, 3 other), a whole sign-off PASS with hold at +4.2 ps and
+setup at +50.7 ps, and a largest lumped-driver hold difference of 8.89 ps.
+That layout is release 1.1.
 
 Power by group in run 16 against release 1.0: clock 3.91 against 3.92 mW,
 sequential 4.55 against 4.53, combinational 4.36 against 4.58, leakage 1.41
-against 1.43. The hold cells drew little power, as expected, so the change is
-an area change. The cell area and the power of the 1.1 design are given by
-its release run.
+against 1.43; run 20 reads the same to 0.01 mW in each group. The hold
+cells drew little power, as expected, so the change is an area change.
 
-Not checked here: run 17 had only the slack check of sign-off; the whole
-sign-off ran on the release build. The margin of 5 ps rests on the largest
+Run 17 had only the slack check of sign-off at first; runs 18 (its whole
+sign-off with ``--record``) and 19 then passed on it. The margin of 5 ps rests on the largest
 flow-to-sign-off gap seen on these two layouts, not on a bound.

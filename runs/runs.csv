@@ -19,3 +19,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 18,2026-12-23,b2ae1c6,signoff,52.0,0.0,4.0,0,0,34834,40544,whole sign-off of the run 17 layout with --record: SIGNOFF PASS with 28 checks; figures written to runs/signoff.csv; cell area 6725.0 um2; power 86.47 mW (estimate); 912 s
 19,2026-12-23,9d7cee8,signoff,52.0,0.0,4.0,0,0,34834,40544,trial release of the run 17 layout from a clean checkout: make signoff SIGNOFF PASS and own checks pass (1070 s); --release SIGNOFF PASS (758 s); make views passes but the model with a lumped driver reads hold at scan_in[6] 9.05 ps better than the block; port hold margin raised to 10 ps
 20,2026-12-23,91d227f,signoff,50.7,0.0,4.2,0,0,,40575,port hold margin 10 ps: 1000 hold cells; whole sign-off with --record SIGNOFF PASS (643 s); cell area 6722.9 um2; make views passes with the lumped-driver hold difference at 8.89 ps
+21,2026-12-23,dd3c3e7,signoff,50.7,0.0,4.2,0,0,,40575,release 1.1: make signoff from a clean checkout; final DEF identical to run 20; SIGNOFF PASS with 28 checks; own checks; final netlist proved equal; 974 s
+22,2026-12-23,dd3c3e7,signoff --release,50.7,0.0,4.2,0,0,,40575,release bars: SIGNOFF PASS with 28 checks in 711 s; make views passes beside it in 1230 s
