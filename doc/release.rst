@@ -6,8 +6,8 @@ Release 1.1
 
 Release 1.1 of the inter-layer reference resampler is commit ``9d7cee8``.
 It has the RTL, testbench, constraints, uncertainty, derates and bank clock
-lead of release 1.0 and cuts the hold cells that 1.0 spent: 969 against
-9,673, and 6,725 against 7,429 um\ :sup:`2` of standard cells. It also
+lead of release 1.0 and cuts the hold cells that 1.0 spent: 1,000 against
+9,673, and 6,723 against 7,429 um\ :sup:`2` of standard cells. It also
 proves the final routed netlist equal to the RTL in ``make signoff`` and
 hands off timing models of the scan shift mode. Later commits change only
 documents and run records. The release was built and signed off from a
@@ -62,8 +62,8 @@ settings of the flow caused most of them, and each was changed:
   drives, so hold was built from ``BUFx2`` and ``BUFx4``. Hold repair alone
   may now use ``HB1xp67`` to ``HB4xp67``.
 - Hold was repaired to 10 ps beyond the uncertainty everywhere. It is now
-  8 ps on port paths, the margin that the top keeps at the boundary, and
-  5 ps inside, which covers the flow's timing against sign-off's and nothing
+  10 ps on port paths, more than a timing model with a lumped driver reads
+  hold better than the block (8.9 ps), and 5 ps inside, which covers the flow's timing against sign-off's and nothing
   else, since the chip's clock cannot make an internal path read worse
   (see :doc:`spec`, Hold).
 
