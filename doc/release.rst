@@ -37,8 +37,8 @@ threads:
      - 20.5 minutes
    * - 23
      - the sign-off DRC with seeds 1 to 8 (``make drc-draws``)
-     - 0 markers in seeds 1 and 2; seeds 3 to 8 not yet recorded
-     - 23 to 25 minutes a draw, two side by side
+     - 0 markers in every draw; 368 of the 667 windows judged with seed 0
+     - 13 to 25 minutes a draw, two or three side by side
 
 The lock check is not applicable in a checkout that stands alone and passed
 in the working checkout. Run 21 rebuilt a final DEF identical to that of
@@ -195,8 +195,8 @@ Open
   are the total power and the IR drop that rest on it.
 - The IR drop assumes that the SoC feeds each bump site through a pad at
   least 16 um long.
-- The DRC deck judged 247 of the die's 667 windows over seed 0 and seeds 1
-  and 2, with no marker; 284 of the 420 never judged lie over the banks.
+- The DRC deck judged 368 of the die's 667 windows over seeds 0 to 8, with
+  no marker; 222 of the 299 never judged lie over the banks (run 23).
 - Eight mutants of the three draws of release 1.0 survive; the RTL and the
   bench are unchanged. Each changes nothing at the ports under any input
   that the specification allows, by reasons argued in :doc:`verification`

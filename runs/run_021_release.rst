@@ -73,10 +73,11 @@ Run 23: DRC draws
 -----------------
 
 The sign-off DRC ran on the layout of run 20, whose GDS ``strmcmp`` finds
-equal to run 21's, with seeds 1 and 2 side by side (``signoff run
-signoff/ilr.toml --only drc --seed N --out build/signoff-drc-sN``, 23 to 25
-minutes each beside the release runs). ``scripts/drc_windows.py`` joins
-them with seed 0 of the whole sign-off:
+equal to run 21's, with seeds 1 to 8, two or three side by side (``signoff run
+signoff/ilr.toml --only drc --seed N --out build/signoff-drc-sN``, as ``make
+drc-draws`` runs them; 13 to 25 minutes each, the first beside the release
+runs). ``scripts/drc_windows.py`` joins them with seed 0 of the whole
+sign-off of run 20, on the same layout:
 
 .. code-block:: text
 
@@ -84,7 +85,19 @@ them with seed 0 of the whole sign-off:
    signoff-r21                            134   134   134  20.1%       0  52781  pass
    signoff-drc-s1                         134    68   202  30.3%       0  54640  pass
    signoff-drc-s2                         134    45   247  37.0%       0  50353  pass
-   247 of 667 windows judged, 420 never (284 of them over a bank)
+   signoff-drc-s3                         134    29   276  41.4%       0  53216  pass
+   signoff-drc-s4                         134    20   296  44.4%       0  53361  pass
+   signoff-drc-s5                         134    17   313  46.9%       0  55040  pass
+   signoff-drc-s6                         134    24   337  50.5%       0  51960  pass
+   signoff-drc-s7                         134    16   353  52.9%       0  52240  pass
+   signoff-drc-s8                         134    15   368  55.2%       0  53861  pass
+   368 of 667 windows judged, 299 never (222 of them over a bank)
+
+No draw found a marker, so nothing in the flow needed a fix. Release 1.0
+reached 366 windows over its nine draws. Of the 299 windows never judged,
+222 lie over the banks, which are black boxes; the rest, in the bank
+channels, the west end of the middle band and the east quarter, are
+unchecked.
 
 Figures
 -------

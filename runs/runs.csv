@@ -21,3 +21,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 20,2026-12-23,91d227f,signoff,50.7,0.0,4.2,0,0,,40575,port hold margin 10 ps: 1000 hold cells; whole sign-off with --record SIGNOFF PASS (643 s); cell area 6722.9 um2; make views passes with the lumped-driver hold difference at 8.89 ps
 21,2026-12-23,dd3c3e7,signoff,50.7,0.0,4.2,0,0,,40575,release 1.1: make signoff from a clean checkout; final DEF identical to run 20; SIGNOFF PASS with 28 checks; own checks; final netlist proved equal; 974 s
 22,2026-12-23,dd3c3e7,signoff --release,50.7,0.0,4.2,0,0,,40575,release bars: SIGNOFF PASS with 28 checks in 711 s; make views passes beside it in 1230 s
+23,2026-12-23,dd3c3e7,signoff drc (seeds 1 to 8),,,,,0,,,DRC draws of seeds 1 to 8 on the release 1.1 layout: 368 of 667 windows judged over nine draws (55.2%); 0 markers; 222 of the 299 never judged lie over the banks
