@@ -6,6 +6,11 @@ TOP := ilr
 BUILD := build/flow
 THREADS ?= 8
 PYTHON ?= python3
+
+# Speed grade that the flow closes, base (1.188 GHz) or fast (1.30 GHz); sign-off
+# judges the one routed database at both
+GRADE ?= fast
+GRADES := base fast
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
@@ -30,11 +35,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* I
 
 FUNC_SDC := constraints/func.sdc
 LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB_FILES)" \
-    SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) HOOK_DIR=$(HOOK_DIR) DONT_USE="$(DONT_USE)"
+    SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) THREADS=$(THREADS) HOOK_DIR=$(HOOK_DIR) DONT_USE="$(DONT_USE)"
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
 .PHONY: all ci synth floorplan place cts route finish gds views signoff equiv equiv-final early hold-report check-floorplan \
-        check-slices check-slvt check-gating check-routed check-views correlation drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
+        check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
 # Redo a stage only when the content of its inputs changes: the stamp holds a
@@ -51,19 +56,19 @@ synth: $(BUILD)/synth/$(TOP).v
 
 $(BUILD)/synth.stamp: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) tools/tools.mk FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
-	$(call stamp,"$(LIB_FILES)" "$(DONT_USE)" "$(RTL_FILES)")
+	$(call stamp,"$(LIB_FILES)" "$(DONT_USE)" "$(RTL_FILES)" "$(GRADE)")
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth.stamp
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
 	env SYNTH_DIR=$(BUILD)/synth THREADS=$(THREADS) LIB_FILES="$(LIB_FILES)" DONT_USE="$(DONT_USE)" \
-	    TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SIGNOFF_DIR=$(SIGNOFF_DIR) SDC_FILE=$(FUNC_SDC) \
+	    TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SIGNOFF_DIR=$(SIGNOFF_DIR) SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) \
 	    $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]" $(BUILD)/synth/synth.log
 
 # Layout stages, each from the checkpoint before it
 define layout_stage
 $(BUILD)/$(1).stamp: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FUNC_SDC) $(4) FORCE
-	$$(call stamp,"$(LIB_FILES)" "$(DONT_USE)")
+	$$(call stamp,"$(LIB_FILES)" "$(DONT_USE)" "$(GRADE)")
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@echo "$(1)"; $$(LAYOUT_ENV) NETLIST=$(BUILD)/synth/$(TOP).v $$(LAYOUT) $$(LAYOUT_LOG) $(BUILD)/logs/$(1).log flow/$(3).tcl \
@@ -143,12 +148,18 @@ test-scan-shift: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/scan_chains.svh
 	    echo "test-scan-shift: the cut chain passed"; exit 1; \
 	fi; grep -E "passed" $(SCAN_BUILD)/broken.log; echo "test-scan-shift: failed as expected"
 
-# Sign-off of the whole design, both modes and every corner, then the own
-# checks that it does not make; every part runs, and any failure fails the target
-SIGNOFF_OUT := build/signoff-full
+# Sign-off of the whole design at both grades side by side, both modes and
+# every corner, then the own checks that it does not make; every part runs,
+# and any failure fails the target
+SIGNOFF_OUT := build/signoff-$(GRADE)
 signoff: gds
-	status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	status=0; pids=""; \
+	for grade in $(GRADES); do \
+	    signoff run signoff/$(TOP).toml -D grade=$$grade --out build/signoff-$$grade > build/signoff-$$grade.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do echo "signoff, $$grade grade:"; cat build/signoff-$$grade.log; done; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
@@ -162,7 +173,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 drc-draws: gds
 	status=0; \
 	for seed in $(DRC_SEEDS); do \
-	    signoff run signoff/$(TOP).toml --only drc --seed $$seed --out build/signoff-drc-s$$seed || status=1; \
+	    signoff run signoff/$(TOP).toml -D grade=$(GRADE) --only drc --seed $$seed --out build/signoff-drc-s$$seed || status=1; \
 	done; \
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),build/signoff-drc-s$(seed)) \
 	    --def $(BUILD)/final.def || status=1; \
@@ -177,6 +188,20 @@ hold-report: check-routed flow/hold_final.tcl flow/hold_report.tcl
 	    > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/hold_report.log; exit 1; }
 	$(PYTHON) scripts/hold_links.py $(BUILD)/reports/8_cts_hold_before.tsv --margin $(HOLD_MARGIN) --port-margin $(PORT_HOLD_MARGIN) \
 	    --paths $(BUILD)/reports/final_hold_paths.json --stage route=$(BUILD)/reports/9_global_route_hold_before.tsv
+
+# Setup of the final design at the flow's grade: every end within reach of
+# the worst, with its units, registers, cells and wires, and the worst paths
+# in full. SETUP_SPEF may name sign-off's slow-corner extraction in place of
+# the flow's.
+SETUP_SPEF ?= $(BUILD)/final.spef
+SETUP_REPORTS := $(BUILD)/reports
+setup-report: $(BUILD)/12_final.odb flow/setup_final.tcl flow/setup_report.tcl
+	mkdir -p $(SETUP_REPORTS)
+	$(LAYOUT_ENV) STAGE=12_final SPEF_FILE=$(SETUP_SPEF) SETUP_SLACK_MAX=30 SETUP_PATHS=12 \
+	    SETUP_ENDPOINTS=$(SETUP_REPORTS)/setup_$(GRADE).tsv SETUP_PATHS_FILE=$(SETUP_REPORTS)/setup_$(GRADE)_paths.rpt \
+	    $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/setup_report.log flow/setup_final.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/setup_report.log; exit 1; }
+	grep -E "^setup" $(BUILD)/logs/setup_report.log
 
 # The flow's timing of the final design against sign-off's, at the ten worst
 # endpoints of each timer in the functional mode
@@ -291,7 +316,7 @@ equiv-final: $(BUILD)/12_final.odb
 # Checks of every landing: the bench, the flow through placement with its own
 # checks, equivalence of its last netlist, and early sign-off
 ci: test-model test-checks place equiv early
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/$(TOP).toml -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Reference model tests and the case files against their generator
 test-model:
@@ -300,7 +325,7 @@ test-model:
 
 # Early sign-off on the placed design
 early: $(BUILD)/7_placed.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/7_placed.def --out build/signoff-early
+	signoff run signoff/$(TOP).toml -D grade=$(GRADE) --early $(BUILD)/7_placed.def --out build/signoff-early
 
 # Pictures of the placed and the routed design: drawn large enough for the
 # cells to show, then scaled down to a modest file

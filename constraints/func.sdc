@@ -1,7 +1,13 @@
 # Functional mode
 
 # Clocks
-set core_period 841.75
+# The core period is set by the speed grade (GRADE, a Tcl or environment
+# variable): base is 1.188 GHz and fast 1.30 GHz. Port budgets in picoseconds
+# stay as they are, and those given as a share of the period follow it.
+if {![info exists GRADE]} {
+    set GRADE $::env(GRADE)
+}
+set core_period [dict get {base 841.75 fast 769.23} $GRADE]
 set fabric_period 3367.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name hclk -period $fabric_period [get_ports hclk]

@@ -1,4 +1,7 @@
-include = "signoff/ilr.limits.toml"
+# One routed database is signed off at each speed grade: base by default,
+# fast with -D grade=fast
+include = ["signoff/ilr.limits.toml", "signoff/grade/$grade.toml"]
+name = "ilr-$grade"
 design = "design.json"
 
 [files]
@@ -9,6 +12,7 @@ gds = "build/flow/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
@@ -180,3 +184,6 @@ sources.VSS = [
     ["M9", 270.0, 142.0], ["M9", 270.0, 146.0], ["M9", 270.0, 150.0], ["M9", 270.0, 154.0], ["M9", 270.0, 158.0],
     ["M9", 270.0, 182.0], ["M9", 270.0, 186.0], ["M9", 270.0, 190.0], ["M9", 270.0, 194.0], ["M9", 270.0, 198.0],
 ]
+
+[vars]
+grade = "base"
