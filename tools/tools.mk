@@ -5,8 +5,10 @@ SYNTH_TOOL = gatesyn
 LAYOUT_TOOL = laypnr
 EQUIV_TOOL = eqcheck
 
-# Synthesis runs the script below with its settings in the environment
+# Synthesis runs the script below with its settings in the environment, and
+# its summary lines (cells, area, the clock met or relaxed) are printed after it
 SYNTHESIS = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_SUMMARY = grep -E "FLOW-04[0-2]"
 
 # Layout stages take OpenROAD scripts; the thread count is pinned so that runs repeat
 LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
