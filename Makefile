@@ -63,7 +63,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth.stamp
 	env SYNTH_DIR=$(BUILD)/synth THREADS=$(THREADS) LIB_FILES="$(LIB_FILES)" DONT_USE="$(DONT_USE)" \
 	    TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SIGNOFF_DIR=$(SIGNOFF_DIR) SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) \
 	    $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
-	grep -E "FLOW-04[0-2]" $(BUILD)/synth/synth.log
+	$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
 
 # Layout stages, each from the checkpoint before it
 define layout_stage
@@ -148,18 +148,16 @@ test-scan-shift: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/scan_chains.svh
 	    echo "test-scan-shift: the cut chain passed"; exit 1; \
 	fi; grep -E "passed" $(SCAN_BUILD)/broken.log; echo "test-scan-shift: failed as expected"
 
-# Sign-off of the whole design at both grades side by side, both modes and
-# every corner, then the own checks that it does not make; every part runs,
-# and any failure fails the target
+# Sign-off of the whole design at each grade in turn, both modes and every
+# corner, then the own checks that it does not make; every part runs, and any
+# failure fails the target. One whole sign-off runs at a time, for memory.
 SIGNOFF_OUT := build/signoff-$(GRADE)
 signoff: gds
-	status=0; pids=""; \
+	status=0; \
 	for grade in $(GRADES); do \
-	    signoff run signoff/$(TOP).toml -D grade=$$grade --out build/signoff-$$grade > build/signoff-$$grade.log 2>&1 & \
-	    pids="$$pids $$!"; \
+	    echo "signoff, $$grade grade"; \
+	    signoff run signoff/$(TOP).toml -D grade=$$grade --out build/signoff-$$grade || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(GRADES); do echo "signoff, $$grade grade:"; cat build/signoff-$$grade.log; done; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

@@ -46,12 +46,13 @@ opens in every cycle in which its registers can load, so the ports see the
 same cycles. The groups left ungated, and why, are in the specification
 (Clocks, resets and modes, Clock gating).
 
-Synthesis of the frozen RTL and of the gated RTL, both with four threads:
+Synthesis of the frozen RTL and of the gated RTL, both with four threads (the
+synthesis tool's own summary lines are quoted in tools/logs/synthesis_rtl_freeze.txt):
 
 .. code-block:: text
 
-   before  [FLOW-040] 36500 cells, 8424 of them registers, area 33136.2; the clock of 842 ps is met with 3 ps to spare
-   after   [FLOW-040] 36134 cells, 8424 of them registers, area 33090.2; the clock of 842 ps is met with 9 ps to spare
+   before  36500 cells, 8424 of them registers, area 33136.2; the clock of 842 ps is met with 3 ps to spare
+   after   36134 cells, 8424 of them registers, area 33090.2; the clock of 842 ps is met with 9 ps to spare
 
 .. list-table::
    :header-rows: 1

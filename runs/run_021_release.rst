@@ -31,9 +31,12 @@ target took 974 seconds.
    check_gating: 7756 of 8424 registers behind a clock gate (92.1%, least 90.0%)
    hold cells: 1000 of 40585 cells, 68.7 um2
    hold cells: pass
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   equiv-final: the final netlist is equal to the RTL
    16 passed, 0 failed
    correlation: worst slacks within 15 ps of sign-off's
+
+The equivalence checker's own verdict line of this run is quoted in
+tools/logs/equivalence_final.txt.
 
 The lock check is not applicable in a checkout that stands alone; it passed
 in the working checkout (``signoff lock``: 0 of 83 locked files missing or
