@@ -164,15 +164,17 @@ signoff: gds
 	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status
 
-# Further draws of the sign-off DRC's windows, one seed a run, and the map of
-# the windows that the draws judged together, seed 0 being the whole run's
+# Further draws of the sign-off DRC's windows, one seed a run and two runs
+# side by side, and the map of the windows that the draws judged together,
+# seed 0 being the whole run's
 DRC_SEEDS := 1 2 3 4 5 6 7 8
+DRC_JOBS ?= 2
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 drc-draws: gds
 	status=0; \
-	for seed in $(DRC_SEEDS); do \
-	    signoff run signoff/$(TOP).toml -D grade=$(GRADE) --only drc --seed $$seed --out build/signoff-drc-s$$seed || status=1; \
-	done; \
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
+	    'signoff run signoff/$(TOP).toml -D grade=$(GRADE) --only drc --seed SEED --out build/signoff-drc-sSEED \
+	        > build/signoff-drc-sSEED.log 2>&1; status=$$?; tail -3 build/signoff-drc-sSEED.log; exit $$status' || status=1; \
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),build/signoff-drc-s$(seed)) \
 	    --def $(BUILD)/final.def || status=1; \
 	exit $$status
@@ -192,10 +194,11 @@ hold-report: check-routed flow/hold_final.tcl flow/hold_report.tcl
 # in full. SETUP_SPEF may name sign-off's slow-corner extraction in place of
 # the flow's.
 SETUP_SPEF ?= $(BUILD)/final.spef
+SETUP_SLACK_MAX ?= 30
 SETUP_REPORTS := $(BUILD)/reports
 setup-report: $(BUILD)/12_final.odb flow/setup_final.tcl flow/setup_report.tcl
 	mkdir -p $(SETUP_REPORTS)
-	$(LAYOUT_ENV) STAGE=12_final SPEF_FILE=$(SETUP_SPEF) SETUP_SLACK_MAX=30 SETUP_PATHS=12 \
+	$(LAYOUT_ENV) STAGE=12_final SPEF_FILE=$(SETUP_SPEF) SETUP_SLACK_MAX=$(SETUP_SLACK_MAX) SETUP_PATHS=12 \
 	    SETUP_ENDPOINTS=$(SETUP_REPORTS)/setup_$(GRADE).tsv SETUP_PATHS_FILE=$(SETUP_REPORTS)/setup_$(GRADE)_paths.rpt \
 	    $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/setup_report.log flow/setup_final.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/setup_report.log; exit 1; }

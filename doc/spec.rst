@@ -7,8 +7,8 @@ base-layer pictures into upsampled reference blocks for the enhancement layer.
 Base-layer cores write 10-bit 4:2:0 rows into a line buffer of ten SRAM banks.
 Two enhancement-layer cores ask for blocks by position and size, and each
 receives the upsampled samples on its own stream. The block is one flat ASAP7
-macro clocked at 1.188 GHz, with about 50,000 placed cells and ten
-``fakeram7_256x256`` SRAMs.
+macro clocked at 1.188 GHz (the base grade) or 1.30 GHz (the fast grade),
+with about 50,000 placed cells and ten ``fakeram7_256x256`` SRAMs.
 
 This document is the plan of record. The ports, registers and the outcome of
 every collision are in the interface description (:doc:`interface`). The
@@ -384,7 +384,8 @@ Clocks, resets and modes
      - Domain
    * - ``core_clk``
      - ``core_clk``
-     - 841.75 ps (1.188 GHz)
+     - 841.75 ps (1.188 GHz) at the base grade, 769.23 ps (1.30 GHz) at the
+       fast grade
      - everything but configuration
    * - ``hclk``
      - ``hclk``
@@ -394,6 +395,14 @@ Clocks, resets and modes
 The clocks are asynchronous. Uncertainty is 25 ps for setup and 10 ps for
 hold. The modes are ``func`` and ``shift``; in ``shift`` both clocks run at
 10 ns and ``scan_en`` is 1. Crossing paths are bounded to one core period.
+
+The block has two speed grades, ``base`` and ``fast``, built as one routed
+database. The layout is closed at the fast grade and signed off at both. The
+grade sets only the core period in the functional constraints (``GRADE``,
+a Tcl or environment variable). The 40% budgets of the core reset and the
+scan ports and the crossing bound follow that period, and the port budgets
+given in picoseconds do not. The shift constraints are the same for both
+grades.
 
 Resets
 ~~~~~~

@@ -22,11 +22,11 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram7_256x256"
 model = ["tb/fakeram7_256x256.sv"]
 
-# Standard-cell area after the hold cells of release 1.0 were cut back; the
-# hold cells' own count has no figure here and is held by the flow's check
+# Standard-cell area with the repair that the fast grade needs; the hold
+# cells' own count has no figure here and is held by the flow's check
 [[goal]]
 figure = "cell_area_um2"
-max = 7000
+max = 7400
 
 # Scan is inserted in the layout: flops swapped after the floorplan, chains
 # stitched by location after global placement and again by clock leaf once
@@ -100,8 +100,8 @@ reason = "the top six bits of each 16-bit output container are 0, as the interfa
 # rail half a pitch away in both directions. A bump feeds its strap along its
 # pad, as the drop estimate of the specification assumes, so each bump is
 # given as points under a 16 um pad.
+# The workload runs at the grade's core period, given in signoff/grade/
 [power]
-workload = "test=workload"
 # Written by scripts/bump_sources.py: 16 um pads, points 4 um apart, for 286.794 x 220.32 um
 sources.VDD = [
     ["M9", 10.0, 2.0], ["M9", 10.0, 6.0], ["M9", 10.0, 10.0], ["M9", 10.0, 14.0], ["M9", 10.0, 18.0],
