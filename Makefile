@@ -218,15 +218,16 @@ correlation: $(BUILD)/12_final.odb flow/correlation.tcl
 # constraints as sign-off does and writes them for each mode and corner with
 # every budget's reference register resolved. OpenSTA writes the timing model
 # of each mode and corner from those constraints without the port driving
-# cell, which would otherwise count into every arc. The functional models keep
-# the names of release 1.0, and the shift models carry the mode in theirs.
+# cell, which would otherwise count into every arc. The functional constraints
+# follow the speed grade, so each grade is a mode of its own (func_base,
+# func_fast); the shift constraints do not, and their views are written once.
 VIEWS := $(BUILD)/views
 VIEWS_REFERENCE := $(BUILD)/views_reference
 VIEW_CORNERS := slow typical fast
-VIEW_MODES := func shift
+VIEW_MODES := $(addprefix func_,$(GRADES)) shift
 HANDOFF := $(TOP).gds $(TOP).lef $(TOP).v pin_order.cfg slices.tcl \
-    $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_shift_$(corner).lib $(TOP)_$(corner).spef \
-        $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode)_$(corner).sdc))
+    $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef \
+        $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode)_$(corner).lib $(TOP)_$(mode)_$(corner).sdc))
 MODEL_LIMIT := 2
 OPENROAD ?= openroad
 STA ?= sta
@@ -257,8 +258,12 @@ views: $(BUILD)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl
 	done
 	@for corner in $(VIEW_CORNERS); do \
 	    for mode in $(VIEW_MODES); do \
+	        case $$mode in \
+	            func_*) sdc=$(FUNC_SDC); grade=$${mode#func_} ;; \
+	            *) sdc=constraints/$$mode.sdc; grade=$(GRADE) ;; \
+	        esac; \
 	        log=$(BUILD)/logs/views_$${mode}_$$corner.log; \
-	        $(VIEW_ENV) SDC_FILE=constraints/$$mode.sdc VIEW=$$corner MODE=$$mode \
+	        $(VIEW_ENV) SDC_FILE=$$sdc GRADE=$$grade VIEW=$$corner MODE=$$mode \
 	            $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views_sdc.tcl > $$log 2>&1 \
 	            || { tail -30 $$log; exit 1; }; \
 	        grep -E "^views" $$log; \

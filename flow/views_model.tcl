@@ -206,14 +206,9 @@ proc pin_group {name indent} {
     return [join [lmap line $lines {string cat $indent $line}] \n]
 }
 
-# Keep the functional models under the names of release 1.0, and name
-# those of any other mode after it
 set model_name ${design}_${mode}_$corner
-if {$mode eq "func"} {
-    set model_name ${design}_$corner
-}
 set out [open [file join $views_dir $model_name.lib] w]
-puts $out "/* Timing model of $design in the $mode mode at the $corner corner ($process), written by flow/views_model.tcl */"
+puts $out "/* Timing model of $design from the $mode constraints at the $corner corner ($process), written by flow/views_model.tcl */"
 puts $out "/* Early clock-to-output arcs are the groups with an sdf_cond. */"
 puts $out "library ($model_name) {"
 puts $out "  delay_model : table_lookup ;"

@@ -54,9 +54,21 @@ foreach {match variable clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[a
     dict set references $clock [get_full_name [lindex $words 3]]
 }
 
+# Name the grade in constraints that follow it, and set it at the top so that
+# the file reads the same in any session and environment
+set title [string trimleft [lindex [split $text \n] 0] {# }]
+set grade_lines {}
+if {[regexp {\mGRADE\M} $text]} {
+    set grade $::env(GRADE)
+    if {![string match *_$grade $mode]} {
+        error "views $mode $corner: $sdc_file follows the grade, and the mode does not name grade $grade"
+    }
+    append title ", $grade grade"
+    set grade_lines [list "" "# Speed grade" "set GRADE $grade"]
+}
+
 # Write the constraints with the references in place of the sign-off procedures
-set lines [list "# [string trimleft [lindex [split $text \n] 0] {# }], $corner corner" \
-               "# Written by flow/views_sdc.tcl from $sdc_file for the routed block"]
+set lines [list "# $title, $corner corner" "# Written by flow/views_sdc.tcl from $sdc_file for the routed block" {*}$grade_lines]
 foreach line [lrange [split [string trimright $text] \n] 1 end] {
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
         lappend lines "set_propagated_clock \[all_clocks\]"
@@ -75,10 +87,14 @@ set out [open [file join $views_dir ${design}_${mode}_$corner.sdc] w]
 puts $out $handoff
 close $out
 
-# Record the port slacks that the hand-off constraints must give again
+# Record the clock periods and port slacks that the hand-off constraints must
+# give again
 set block [ord::get_db_block]
 file mkdir $reference_dir
 set out [open [file join $reference_dir ${mode}_$corner.txt] w]
+foreach clock [all_clocks] {
+    puts $out "clock [get_name $clock] [get_property $clock period]"
+}
 foreach port [get_ports *] {
     set term [$block findBTerm [get_full_name $port]]
     if {$term eq "NULL" || [$term getSigType] in {POWER GROUND}} continue

@@ -22,6 +22,10 @@ COMPARE_LOAD_FF = 5.0
 SLACK_TOLERANCE_PS = 0.001
 STA_TIMEOUT_S = 1800
 
+# The views must read alone, so the sessions run without the grade that the
+# committed functional constraints take from the environment
+SESSION_ENVIRONMENT = {name: value for name, value in os.environ.items() if name != "GRADE"}
+
 # Port paths of a session, one line each: port, direction, edge, side, the
 # launching clock of an output or the capturing clock of an input, the end's
 # kind and target clock, the slack, the data arrival and the arrival at the
@@ -72,6 +76,9 @@ proc write_port_paths {file_name} {
 
 proc write_port_slacks {file_name} {
     set out [open $file_name w]
+    foreach clock [all_clocks] {
+        puts $out "clock [get_name $clock] [get_property $clock period]"
+    }
     foreach port [get_ports *] {
         set slacks [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {get_property $port $property}]
         puts $out "[get_full_name $port] $slacks"
@@ -271,7 +278,8 @@ def run_sta(name, script, work, threads):
     try:
         with open(log_path, "w") as log:
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", script_path],
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=STA_TIMEOUT_S)
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=STA_TIMEOUT_S,
+                                    env=SESSION_ENVIRONMENT)
         status = result.returncode
     except FileNotFoundError:
         return "OpenSTA (sta) is not installed"
@@ -299,17 +307,20 @@ def sdc_problems(log_path):
 
 
 def read_slacks(path):
+    """Port slacks by port, and clock periods under 'clock NAME'."""
     slacks = {}
     with open(path) as table:
         for line in table:
             words = line.split()
-            if words:
+            if words and words[0] == "clock" and len(words) == 3:
+                slacks[f"clock {words[1]}"] = words[2:]
+            elif words:
                 slacks[words[0]] = words[1:]
     return slacks
 
 
 def compare_slacks(reference_path, handoff_path, label, faults):
-    """Port slacks from the hand-off constraints against those from the committed ones."""
+    """Clock periods and port slacks from the hand-off constraints against those from the committed ones."""
     if not os.path.exists(reference_path):
         faults.append(f"{label}: no reference slacks {reference_path}")
         return
@@ -318,8 +329,9 @@ def compare_slacks(reference_path, handoff_path, label, faults):
     worst = 0.0
     compared = 0
     for port in sorted(set(reference) | set(handoff)):
+        what = f"{port} period" if port.startswith("clock ") else f"port {port} slack"
         if port not in reference or port not in handoff:
-            faults.append(f"{label}: port {port} is in only one of the slack tables")
+            faults.append(f"{label}: {what} is in only one of the tables")
             continue
         for expected, found in zip(reference[port], handoff[port]):
             if expected == found:
@@ -328,14 +340,14 @@ def compare_slacks(reference_path, handoff_path, label, faults):
             try:
                 difference = abs(float(expected) - float(found))
             except ValueError:
-                faults.append(f"{label}: port {port} slack {found}, the committed constraints give {expected}")
+                faults.append(f"{label}: {what} {found}, the committed constraints give {expected}")
                 continue
             compared += 1
             worst = max(worst, difference)
             if difference > SLACK_TOLERANCE_PS:
-                faults.append(f"{label}: port {port} slack {found} ps, the committed constraints give {expected} ps")
-    print(f"check_views: {label}: {compared} port slacks, largest difference from the committed constraints "
-          f"{worst:.3f} ps")
+                faults.append(f"{label}: {what} {found} ps, the committed constraints give {expected} ps")
+    print(f"check_views: {label}: {compared} clock periods and port slacks, largest difference from the committed "
+          f"constraints {worst:.3f} ps")
     if not compared:
         faults.append(f"{label}: no port slack was compared")
 
@@ -451,9 +463,6 @@ def wrapper_files(work, name, top, netlist_path, clocks, ends, environment):
 
 
 def model_path(args, mode, corner):
-    """A mode's model at a corner; the functional models keep the names of release 1.0."""
-    if mode == args.modes[0]:
-        return os.path.join(args.views, f"{args.top}_{corner}.lib")
     return os.path.join(args.views, f"{args.top}_{mode}_{corner}.lib")
 
 
@@ -580,7 +589,8 @@ def main():
     parser.add_argument("--settings", required=True, help="layout settings, for the corners' process names")
     parser.add_argument("--libs", nargs="+", required=True, help="cells' libraries of the slow corner")
     parser.add_argument("--corners", nargs="+", default=list(CORNER_ORDER))
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes, the functional one first")
+    parser.add_argument("--modes", nargs="+", required=True,
+                        help="modes, with the grade in the name where the constraints follow one (func_base)")
     parser.add_argument("--reference", required=True, help="port slacks from the committed constraints")
     parser.add_argument("--model-sdc", required=True,
                         help="constraints the models were written from, MODE and CORNER for the mode and corner")

@@ -16,6 +16,7 @@ TINY_LIBS = [os.path.join(LIB_DIR, name) for name in (
     "asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
     "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib")]
 CORNERS = ("slow", "typical", "fast")
+MODES = ("func_base", "func_fast", "shift")
 WORK = os.environ.get("CHECK_WORK", os.path.join(ROOT, "build", "test-checks"))
 
 
@@ -40,25 +41,28 @@ CASES = [
       "--regions", case("bad_regions.tcl"), "--pin-order", case("bad_pin_order.cfg"), "--lef"] + LEFS,
      ["net bl_tvalid is routed on ['M8']", "VDD has no mesh on M8 and M9", "VSS has no mesh on M8 and M9", "FAIL"]),
     ("abstract taller than the die, pin turned round, pin missing, arc missing, fast corner slower than typical, "
-     "hand-off file missing, constraints that do not resolve, a slack off the committed constraints, "
-     "a model arc over the limit, a shift model without an arc and one with an arc over the limit",
+     "hand-off file missing, constraints that do not resolve or that read the grade from the environment, "
+     "a slack off the committed constraints, a model arc over the limit, a shift model without an arc and one with "
+     "an arc over the limit, constraints of the fast grade written from those of the base grade",
      ["check_views.py", "--views", case("bad_views"), "--top", "tiny", "--def", case("bad_cells.def"),
-      "--handoff", "tiny.gds", "tiny.lef", "tiny.v"] + [f"tiny_{corner}.{kind}" for corner in CORNERS
-                                                       for kind in ("lib", "spef")]
-     + [f"tiny_shift_{corner}.lib" for corner in CORNERS]
-     + [f"tiny_{mode}_{corner}.sdc" for mode in ("func", "shift") for corner in CORNERS]
-     + ["--settings", os.path.join(ROOT, "flow", "settings.tcl"), "--libs"] + TINY_LIBS
+      "--handoff", "tiny.gds", "tiny.lef", "tiny.v"] + [f"tiny_{corner}.spef" for corner in CORNERS]
+     + [f"tiny_{mode}_{corner}.{kind}" for mode in MODES for corner in CORNERS for kind in ("lib", "sdc")]
+     + ["--settings", os.path.join(ROOT, "flow", "settings.tcl"), "--libs"] + TINY_LIBS + ["--modes"] + list(MODES)
      + ["--reference", case("bad_views_reference"), "--model-sdc", case("bad_views_model_MODE_CORNER.sdc"),
         "--limit", "2", "--work", os.path.join(WORK, "bad_views")],
      ["hand-off file tiny.gds is missing", "abstract size (20.0, 16.0) is not the die (20.0, 15.0)",
       "port d is input in the netlist and output in the abstract", "port rdy has no abstract pin",
-      "port en[1] has no clocked arc in the func fast model", "func clock-to-output of q is not slow > typical > fast",
-      "tiny_func_slow.sdc does not resolve: Warning", "tiny_shift_typical.sdc does not resolve: Error",
-      "tiny_func_fast.sdc does not resolve: Error", "shift slow: port q slack 284.116730 ps",
-      "func slow model: setup clk of d (rise) differs from the block's timing by -3.",
-      "func fast model: the model has no setup clk arc of en[1]",
+      "port en[1] has no clocked arc in the func_base fast model",
+      "func_base clock-to-output of q is not slow > typical > fast",
+      "tiny_func_base_slow.sdc does not resolve: Warning", "tiny_shift_typical.sdc does not resolve: Error",
+      "tiny_func_base_fast.sdc does not resolve: Error", "tiny_func_base_typical.sdc does not resolve: Error",
+      "shift slow: port q slack 284.116730 ps",
+      "func_base slow model: setup clk of d (rise) differs from the block's timing by -3.",
+      "func_base fast model: the model has no setup clk arc of en[1]",
       "shift typical model: the model has no hold clk arc of d (rise)",
-      "shift fast model: clock-to-output early clk of rdy (rise) differs from the block's timing by -5.", "FAIL"]),
+      "shift fast model: clock-to-output early clk of rdy (rise) differs from the block's timing by -5.",
+      "func_fast slow: clock clk period 500.000000 ps, the committed constraints give 450.000000 ps",
+      "func_fast slow: port d slack 339.784943 ps, the committed constraints give 289.784973 ps", "FAIL"]),
     ("flow 30 ps off sign-off at the slow corner, a corner without hold endpoints",
      ["correlation.py", case("bad_correlation.tsv")],
      ["slow setup: worst slack 52.0 in the flow and 82.0 at sign-off, more than 15 ps apart",

@@ -1,4 +1,4 @@
-/* Timing model of tiny in the shift mode at the fast corner (FF), written by flow/views_model.tcl from tiny.v, then edited: */
+/* Timing model of tiny from the shift constraints at the fast corner (FF), written by flow/views_model.tcl from tiny.v, then edited: */
 /* the early clock-to-output of rdy is 5 ps under the block's own */
 /* Early clock-to-output arcs are the groups with an sdf_cond. */
 library (tiny_shift_fast) {

@@ -1,4 +1,4 @@
-/* Timing model of tiny in the shift mode at the slow corner (SS), written by flow/views_model.tcl from tiny.v */
+/* Timing model of tiny from the shift constraints at the slow corner (SS), written by flow/views_model.tcl from tiny.v */
 /* Early clock-to-output arcs are the groups with an sdf_cond. */
 library (tiny_shift_slow) {
   delay_model : table_lookup ;

@@ -1,4 +1,4 @@
-/* Timing model of tiny in the shift mode at the typical corner (TT), written by flow/views_model.tcl from tiny.v, then edited: */
+/* Timing model of tiny from the shift constraints at the typical corner (TT), written by flow/views_model.tcl from tiny.v, then edited: */
 /* d has no hold arc */
 /* Early clock-to-output arcs are the groups with an sdf_cond. */
 library (tiny_shift_typical) {

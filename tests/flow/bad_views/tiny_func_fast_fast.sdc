@@ -1,7 +1,7 @@
-# Functional mode, fast corner
+# Functional mode, fast grade, fast corner
 
 # Clocks
-create_clock -name clk -period 500 [get_ports clk]
+create_clock -name clk -period 450 [get_ports clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 set_timing_derate -early 0.95
@@ -11,6 +11,7 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports test_en]
 
 # Port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Budgets

@@ -1,6 +1,6 @@
-/* Timing model of tiny at the typical corner (TT), written by flow/views_model.tcl from tiny.v */
+/* Timing model of tiny from the func_fast constraints at the typical corner, with the tables that flow/views_model.tcl wrote for the other modes, as no arc depends on the period */
 /* Early clock-to-output arcs are the groups with an sdf_cond. */
-library (tiny_typical) {
+library (tiny_func_fast_typical) {
   delay_model : table_lookup ;
   time_unit : "1ps" ;
   capacitive_load_unit (1, ff) ;

@@ -1,4 +1,4 @@
-# Functional mode, typical corner
+# Functional mode, base grade, slow corner
 
 # Clocks
 create_clock -name clk -period 500 [get_ports clk]

@@ -1,4 +1,4 @@
-# Functional mode, fast corner
+# Functional mode, base grade, fast corner
 
 # Clocks
 create_clock -name clk -period 500 [get_ports clk]

@@ -1,7 +1,7 @@
-/* Timing model of tiny at the fast corner (FF), written by flow/views_model.tcl from tiny.v, then edited: */
+/* Timing model of tiny from the func_base constraints at the fast corner (FF), written by flow/views_model.tcl from tiny.v, then edited: */
 /* en[1] has no arcs, and the late clock-to-output of q is 200 ps over the block's own */
 /* Early clock-to-output arcs are the groups with an sdf_cond. */
-library (tiny_fast) {
+library (tiny_func_base_fast) {
   delay_model : table_lookup ;
   time_unit : "1ps" ;
   capacitive_load_unit (1, ff) ;

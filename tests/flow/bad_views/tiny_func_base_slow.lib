@@ -1,7 +1,7 @@
-/* Timing model of tiny at the slow corner (SS), written by flow/views_model.tcl from tiny.v, then edited: */
+/* Timing model of tiny from the func_base constraints at the slow corner (SS), written by flow/views_model.tcl from tiny.v, then edited: */
 /* the setup of d on a rising input is 3 ps over the block's own */
 /* Early clock-to-output arcs are the groups with an sdf_cond. */
-library (tiny_slow) {
+library (tiny_func_base_slow) {
   delay_model : table_lookup ;
   time_unit : "1ps" ;
   capacitive_load_unit (1, ff) ;
