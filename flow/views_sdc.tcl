@@ -87,6 +87,29 @@ set out [open [file join $views_dir ${design}_${mode}_$corner.sdc] w]
 puts $out $handoff
 close $out
 
+# Slacks of a port, setup then hold, rising then falling. An input that starts
+# no timed path (scan_en under case analysis, or an unread input) gets no
+# required time, and the timer reads its slack as its arrival against 0, so
+# such an input is written as untimed. Only inputs whose slack reads so are
+# searched, because a search from every input takes half a minute.
+proc port_slacks {port} {
+    set slacks [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {get_property $port $property}]
+    if {[get_property $port direction] ne "input"} {
+        return $slacks
+    }
+    set pin [sta::find_pin [get_full_name $port]]
+    set arrivals [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {get_property $pin $property}]
+    foreach slack $slacks arrival $arrivals sign {-1 -1 1 1} {
+        if {![string is double -strict $slack] || ![string is double -strict $arrival] || $slack != $sign * $arrival} {
+            return $slacks
+        }
+    }
+    if {[llength [find_timing_paths -from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]]} {
+        return $slacks
+    }
+    return {untimed untimed untimed untimed}
+}
+
 # Record the clock periods and port slacks that the hand-off constraints must
 # give again
 set block [ord::get_db_block]
@@ -95,13 +118,24 @@ set out [open [file join $reference_dir ${mode}_$corner.txt] w]
 foreach clock [all_clocks] {
     puts $out "clock [get_name $clock] [get_property $clock period]"
 }
+set untimed {}
 foreach port [get_ports *] {
     set term [$block findBTerm [get_full_name $port]]
     if {$term eq "NULL" || [$term getSigType] in {POWER GROUND}} continue
-    set slacks [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {get_property $port $property}]
+    set slacks [port_slacks $port]
+    if {[lindex $slacks 0] eq "untimed"} {
+        lappend untimed [get_full_name $port]
+    }
     puts $out "[get_full_name $port] $slacks"
 }
 close $out
+set groups {}
+foreach name $untimed {
+    regsub {\[[0-9]+\]$} $name {} bus
+    dict lappend groups $bus $name
+}
+set names [lmap {bus bits} $groups {expr {[llength $bits] == 1 ? [lindex $bits 0] : "$bus ([llength $bits] bits)"}}]
+puts "views $mode $corner: [llength $untimed] inputs start no timed path: [join $names {, }]"
 dict for {clock pin} $references {
     puts "views $mode $corner: $clock budgets count from $pin"
 }

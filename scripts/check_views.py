@@ -74,14 +74,34 @@ proc write_port_paths {file_name} {
     close $out
 }
 
+# An input that starts no timed path gets no required time, and its slack
+# would read as its arrival against 0; it is written as untimed, as the
+# reference tables do
+proc port_slacks {port} {
+    set slacks [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {get_property $port $property}]
+    if {[get_property $port direction] ne "input"} {
+        return $slacks
+    }
+    set pin [sta::find_pin [get_full_name $port]]
+    set arrivals [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {get_property $pin $property}]
+    foreach slack $slacks arrival $arrivals sign {-1 -1 1 1} {
+        if {![string is double -strict $slack] || ![string is double -strict $arrival] || $slack != $sign * $arrival} {
+            return $slacks
+        }
+    }
+    if {[llength [find_timing_paths -from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]]} {
+        return $slacks
+    }
+    return {untimed untimed untimed untimed}
+}
+
 proc write_port_slacks {file_name} {
     set out [open $file_name w]
     foreach clock [all_clocks] {
         puts $out "clock [get_name $clock] [get_property $clock period]"
     }
     foreach port [get_ports *] {
-        set slacks [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {get_property $port $property}]
-        puts $out "[get_full_name $port] $slacks"
+        puts $out "[get_full_name $port] [port_slacks $port]"
     }
     close $out
 }
