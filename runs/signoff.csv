@@ -14,3 +14,33 @@ ilr,setup_slack_ns,0.050686
 ilr,synth_cells,36124
 ilr,timed_endpoints,39272
 ilr,wire_length_um,724645
+ilr-base,bench_block_cycles,96
+ilr-base,bench_latency_cycles,21
+ilr-base,cell_area_um2,6981.76
+ilr-base,core_area_um2,63186.5
+ilr-base,die_area_um2,63186.5
+ilr-base,excepted_endpoints,400
+ilr-base,exceptions,10
+ilr-base,hold_slack_ns,0.004181
+ilr-base,max_delays_ns,0.84175
+ilr-base,period_ns,0.84175
+ilr-base,power_mw,87.161
+ilr-base,setup_slack_ns,0.106393
+ilr-base,synth_cells,36204
+ilr-base,timed_endpoints,39272
+ilr-base,wire_length_um,726921
+ilr-fast,bench_block_cycles,96
+ilr-fast,bench_latency_cycles,21
+ilr-fast,cell_area_um2,6981.76
+ilr-fast,core_area_um2,63186.5
+ilr-fast,die_area_um2,63186.5
+ilr-fast,excepted_endpoints,400
+ilr-fast,exceptions,10
+ilr-fast,hold_slack_ns,0.004181
+ilr-fast,max_delays_ns,1.61098
+ilr-fast,period_ns,0.76923
+ilr-fast,power_mw,91.4641
+ilr-fast,setup_slack_ns,0.033873
+ilr-fast,synth_cells,36204
+ilr-fast,timed_endpoints,39272
+ilr-fast,wire_length_um,726921
