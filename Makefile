@@ -38,7 +38,7 @@ LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB
     SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) THREADS=$(THREADS) HOOK_DIR=$(HOOK_DIR) DONT_USE="$(DONT_USE)"
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
-.PHONY: all ci synth floorplan place cts route finish gds views signoff equiv equiv-final early hold-report check-floorplan \
+.PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final early hold-report check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
@@ -150,13 +150,14 @@ test-scan-shift: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/scan_chains.svh
 
 # Sign-off of the whole design at each grade in turn, both modes and every
 # corner, then the own checks that it does not make; every part runs, and any
-# failure fails the target. One whole sign-off runs at a time, for memory.
+# failure fails the target. One whole sign-off runs at a time, for memory, on
+# THREADS cores.
 SIGNOFF_OUT := build/signoff-$(GRADE)
 signoff: gds
 	status=0; \
 	for grade in $(GRADES); do \
 	    echo "signoff, $$grade grade"; \
-	    signoff run signoff/$(TOP).toml -D grade=$$grade --out build/signoff-$$grade || status=1; \
+	    signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$$grade --out build/signoff-$$grade || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
@@ -164,16 +165,27 @@ signoff: gds
 	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status
 
-# Further draws of the sign-off DRC's windows, one seed a run and two runs
-# side by side, and the map of the windows that the draws judged together,
+# The release bars of each grade on the signed-off database, after make
+# signoff: nothing may be open
+release: gds
+	status=0; \
+	for grade in $(GRADES); do \
+	    echo "release, $$grade grade"; \
+	    signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$$grade --release --out build/release-$$grade || status=1; \
+	done; \
+	exit $$status
+
+# Further draws of the sign-off DRC's windows, one seed a run on DRC_CORES
+# cores and DRC_JOBS runs side by side, and the map of the windows that the draws judged together,
 # seed 0 being the whole run's
 DRC_SEEDS := 1 2 3 4 5 6 7 8
 DRC_JOBS ?= 2
+DRC_CORES ?= 4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 drc-draws: gds
 	status=0; \
 	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
-	    'signoff run signoff/$(TOP).toml -D grade=$(GRADE) --only drc --seed SEED --out build/signoff-drc-sSEED \
+	    'signoff run signoff/$(TOP).toml -j $(DRC_CORES) -D grade=$(GRADE) --only drc --seed SEED --out build/signoff-drc-sSEED \
 	        > build/signoff-drc-sSEED.log 2>&1; status=$$?; tail -3 build/signoff-drc-sSEED.log; exit $$status' || status=1; \
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),build/signoff-drc-s$(seed)) \
 	    --def $(BUILD)/final.def || status=1; \
@@ -322,7 +334,7 @@ equiv-final: $(BUILD)/12_final.odb
 # Checks of every landing: the bench, the flow through placement with its own
 # checks, equivalence of its last netlist, and early sign-off
 ci: test-model test-checks place equiv early
-	signoff run signoff/$(TOP).toml -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Reference model tests and the case files against their generator
 test-model:
@@ -331,7 +343,7 @@ test-model:
 
 # Early sign-off on the placed design
 early: $(BUILD)/7_placed.odb
-	signoff run signoff/$(TOP).toml -D grade=$(GRADE) --early $(BUILD)/7_placed.def --out build/signoff-early
+	signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$(GRADE) --early $(BUILD)/7_placed.def --out build/signoff-early
 
 # Pictures of the placed and the routed design: drawn large enough for the
 # cells to show, then scaled down to a modest file
