@@ -22,3 +22,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 21,2026-12-23,dd3c3e7,signoff,50.7,0.0,4.2,0,0,,40575,release 1.1: make signoff from a clean checkout; final DEF identical to run 20; SIGNOFF PASS with 28 checks; own checks; final netlist proved equal; 974 s
 22,2026-12-23,dd3c3e7,signoff --release,50.7,0.0,4.2,0,0,,40575,release bars: SIGNOFF PASS with 28 checks in 711 s; make views passes beside it in 1230 s
 23,2026-12-23,dd3c3e7,signoff drc (seeds 1 to 8),,,,,0,,,DRC draws of seeds 1 to 8 on the release 1.1 layout: 368 of 667 windows judged over nine draws (55.2%); 0 markers; 222 of the 299 never judged lie over the banks
+24,2026-12-23,86aa4ab,signoff timing (fast grade),-21.8,-0.343,4.2,0,,,40575,release 1.1 layout timed at the fast grade (769.23 ps): 50 of 19497 endpoints miss; every failing class is cell delay; 366 s
+25,2026-12-23,669a23b,signoff,33.9,0.0,4.2,0,0,,42934,flow at the fast grade: synthesis and every repair aim at 769.23 ps; base grade 28 passed but record (no row yet) with setup +106.4 ps; fast grade setup +33.9 ps but power (workload at the base period) and record failed; cell area 6981.8 um2; SLVT 19.3%; 529 hold cells; own checks pass; 36.5 min
+26,2026-12-23,5114ed1,signoff --record (base) and power/ir (fast),106.4,0.0,4.2,0,0,,42934,run 25 layout: base grade SIGNOFF PASS with --record (87.16 mW; IR 1.58%); fast grade power 91.46 mW and IR 1.64% pass with the workload at 769.23 ps; the fast grade's whole run and the DRC draws were stopped with the machine
+27,2026-12-23,b82dba2,signoff --record (fast),33.9,0.0,4.2,0,0,,42934,rebuild on a new machine with the layout inputs of run 25: same figures to the last digit; fast grade SIGNOFF PASS with --record; make views passes with views per grade; DRC draws of seeds 1 and 2 0 markers (the rest stopped to pin the cores)
