@@ -1,5 +1,5 @@
 The negative port slack on scan_en in the views' sessions
-========================================================
+=========================================================
 
 Until release 1.1 the port slack tables that ``make views`` writes, and that
 the views check compares, held a setup slack of several hundred picoseconds
