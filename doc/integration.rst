@@ -5,12 +5,17 @@ The resampler is delivered as one flat hard macro, ``ilr``, for the decoder
 SoC's top level. This page lists what you need to place, connect, constrain
 and bring it up. Port meanings and register fields are in :doc:`interface`.
 
-Every figure below is from the routed layout of release 1.1 (commit
-``dd3c3e7``, release runs 21 and 22) and names the command that gives it
+Every figure below is from the routed layout of release 1.2 (commit
+``1e1955d``, release runs 28 and 29) and names the command that gives it
 again. The figures of the hand-off constraints and timing models are from
-``make views`` in release run 22. ``make views``
+``make views`` in release run 29. ``make views``
 rebuilds the hand-off and prints the figures of the views, and the final
 stage prints the clock report into ``build/flow/logs/12_final.log``.
+
+The block has two speed grades on the one layout: ``core_clk`` at 841.75 ps
+(1.188 GHz) in the base grade and at 769.23 ps (1.30 GHz) in the fast grade.
+``hclk`` is 3367 ps (297 MHz) in both. The layout is closed at the fast
+grade and signed off at both (see :doc:`spec`, Clocks).
 
 Hand-off
 --------
@@ -39,18 +44,23 @@ empty, or if the folder holds a file that is not on the list.
        and on M8 and M9 they cover the straps alone.
    * - ``ilr.v``
      - The final netlist, without fill, decap and tap cells
-   * - ``ilr_slow.lib``, ``ilr_typical.lib``, ``ilr_fast.lib``
-     - Timing model of the block in the functional mode at SS, TT and FF,
-       one cell ``ilr``
+   * - ``ilr_func_base_slow.lib``, ``ilr_func_base_typical.lib``,
+       ``ilr_func_base_fast.lib``
+     - Timing model of the block in the functional mode of the base grade
+       (``core_clk`` at 841.75 ps) at SS, TT and FF, one cell ``ilr``
+   * - ``ilr_func_fast_slow.lib``, ``ilr_func_fast_typical.lib``,
+       ``ilr_func_fast_fast.lib``
+     - The same for the fast grade (``core_clk`` at 769.23 ps)
    * - ``ilr_shift_slow.lib``, ``ilr_shift_typical.lib``,
        ``ilr_shift_fast.lib``
      - Timing model of the block in the scan shift mode at SS, TT and FF,
-       one cell ``ilr``
+       one cell ``ilr``, the same for both grades
    * - ``ilr_slow.spef``, ``ilr_typical.spef``, ``ilr_fast.spef``
      - Extraction of the routed wires at each corner
-   * - ``ilr_func_slow.sdc`` to ``ilr_shift_fast.sdc``
-     - Constraints of the functional and the scan shift mode, one file for
-       each mode and corner
+   * - ``ilr_func_base_slow.sdc`` to ``ilr_func_fast_fast.sdc``,
+       ``ilr_shift_slow.sdc`` to ``ilr_shift_fast.sdc``
+     - Constraints of each grade's functional mode and of the scan shift
+       mode, one file for each mode and corner
    * - ``pin_order.cfg``
      - The order of the pins along each edge, a copy of
        ``flow/pin_order.cfg``
@@ -58,6 +68,16 @@ empty, or if the folder holds a file that is not on the list.
      - The bit-slice placement of the aligner's and the lanes' pipeline
        registers, a copy of ``flow/slices.tcl``, against which
        ``scripts/check_slices.py`` checks a layout
+
+Each grade is a mode of its own in the views, ``func_base`` and
+``func_fast``, because the functional constraints take the core period from
+the grade. Each functional file sets ``GRADE`` at its top and reads alone in
+any session; the committed ``constraints/func.sdc`` instead takes the grade
+from a Tcl or environment variable. The shift constraints follow no grade,
+so the shift views are written once. Use the views of the grade that the
+chip is binned for. In flat timing with ``ilr.v`` the fast grade's
+constraints are the stricter on every internal path; the models' arcs do
+not depend on the grade (see Timing models).
 
 The layout tool writes the abstract and, in a session for each corner, that
 corner's extraction. The kit's extraction rules hold one process corner, so
@@ -95,7 +115,7 @@ and the crossing bounds.
 A reference pin keeps each budget exactly, since the timer takes that pin's
 early arrival in hold checks and its late one in setup checks, which a single
 number could not. The procedure picks a different register at each corner,
-the same in both modes, so each corner has its own files. ``make views``
+the same in every mode and grade, so each corner has its own files. ``make views``
 prints the picks:
 
 .. list-table::
@@ -106,14 +126,14 @@ prints the picks:
      - ``core_clk`` budgets count from
      - ``hclk`` budgets count from
    * - slow
-     - ``u_out_0.g_entry[21].value[3]$_DFF_P_/CLK``
-     - ``u_ahb.width_q[5]$_SDFFE_PP0P_/CLK``
+     - ``u_rowtrack.g_ctx[1].cfg_q[35]$_DFF_P_/CLK``
+     - ``u_cdc.shadow_cfg[28]$_DFF_P_/CLK``
    * - typical
-     - ``u_posgen.column_q[2]$_DFF_P_/CLK``
-     - ``u_ahb.height_q[2]$_SDFFE_PP0P_/CLK``
+     - ``u_out_0.g_entry[29].value[23]$_DFF_P_/CLK``
+     - ``u_cdc.shadow_cfg[43]$_DFF_P_/CLK``
    * - fast
-     - ``u_out_0.g_entry[29].value[17]$_DFF_P_/CLK``
-     - ``u_cdc.shadow_cfg[3]$_DFF_P_/CLK``
+     - ``u_out_0.g_entry[13].value[15]$_DFF_P_/CLK``
+     - ``u_ahb.hrdata_q[14]$_SDFFE_PP0P_/CLK``
 
 The sessions that write and check the views read the kit's sequential
 libraries with one change, made by ``scripts/views_liberty.py``. The clock
@@ -134,9 +154,16 @@ that does not resolve, such as a name that matches nothing, an unknown
 command or an unset variable. It then compares the setup and hold slack of
 every port, rising and falling, with what the committed constraints give in
 OpenROAD on the final DEF at the same corner, and requires them to be equal
-within 0.001 ps. All 1,632 slacks of each mode and corner were equal, the
-largest difference 0.000 ps (``make check-views``, lines ``check_views: MODE
-CORNER: ... port slacks``).
+within 0.001 ps; it compares the clock periods the same way, so a file of
+one grade written from the other's constraints fails. Both periods and all
+1,632 slacks of each of the three modes (``func_base``, ``func_fast``,
+``shift``) at each corner were equal, the largest difference 0.000 ps
+(``make check-views``, lines ``check_views: MODE CORNER: ... port slacks``).
+The 28 inputs that start no timed path (``scan_en``, which each mode holds
+constant, and the inputs that the block ignores) have no required time, and
+the timer reads their setup slack as minus their arrival, several hundred
+picoseconds below zero; both tables write them as untimed, since no check
+stands behind that figure (``runs/views_scan_en.rst``).
 
 Timing models
 -------------
@@ -159,6 +186,19 @@ these arcs:
 
 Each input pin's capacitance is that of the whole port net, its wire and
 pins.
+
+The models of the two grades have the same tables to rounding (0.001 ps):
+every arc counts from the clock edge at the block's pin, so the period
+enters none of them, and the port budgets that do not scale with the period
+(420, 340 ps and 1.5 ns) are those of both grades. The shift models' setup, hold and clock-to-output tables lie within
+0.004 ps of the functional ones. Their greatest late insertion of
+``core_clk`` on the falling edge is 0.26 ps later at the slow corner, 0.21 ps
+at the typical and 0.15 ps at the fast corner: in the shift mode
+``scan_en`` holds every clock gate's test enable at 1 (release run 29's
+views, compared number by number). Release 1.1's shift and functional tables were
+equal to the last digit; why the falling edge moves on this layout was not
+traced further, and each model is checked against the block's own timing in
+its mode all the same.
 
 The models include the block's derates (5% early and late on every cell and
 net, 10% on the banks) and the clock insertion. Every arc counts from the
@@ -199,7 +239,7 @@ transition on every input and clock, which falls between the tables' points,
 5 fF on every output and no uncertainty. Each arc of the model may differ
 from the block's own timing of its path by 2 ps at most. That limit is a
 half of the hold slack that the block closes with at the fast corner, and
-more than twice the largest difference (0.72 ps), which comes from reading
+more than twice the largest difference (0.71 ps), which comes from reading
 the tables between their points. The largest difference of any arc of each
 model was this (lines ``check_views: MODE CORNER model, largest
 difference``):
@@ -211,18 +251,22 @@ difference``):
      - Slow
      - Typical
      - Fast
-   * - Functional
-     - 0.72 ps
-     - 0.41 ps
-     - 0.41 ps
+   * - Functional, base grade
+     - 0.71 ps
+     - 0.59 ps
+     - 0.46 ps
+   * - Functional, fast grade
+     - 0.71 ps
+     - 0.59 ps
+     - 0.46 ps
    * - Scan shift
-     - 0.72 ps
-     - 0.41 ps
-     - 0.41 ps
+     - 0.71 ps
+     - 0.59 ps
+     - 0.46 ps
 
 By arc, as model slack less the block's own slack (a positive figure means
-the model is optimistic), the largest differences were these in both modes
-(lines ``check_views: MODE CORNER model: ARC``):
+the model is optimistic), the largest differences were these in all three
+modes (lines ``check_views: MODE CORNER model: ARC``):
 
 .. list-table::
    :header-rows: 1
@@ -232,29 +276,29 @@ the model is optimistic), the largest differences were these in both modes
      - Typical
      - Fast
    * - Setup
-     - +0.40 ps
-     - +0.39 ps
-     - +0.32 ps
+     - -0.60 ps
+     - -0.53 ps
+     - -0.26 ps
    * - Hold
-     - +0.40 ps
-     - +0.32 ps
-     - -0.30 ps
+     - +0.56 ps
+     - +0.44 ps
+     - -0.26 ps
    * - Clock-to-output, late
-     - -0.72 ps
-     - +0.41 ps
-     - +0.41 ps
+     - -0.71 ps
+     - +0.54 ps
+     - +0.46 ps
    * - Clock-to-output, early
-     - +0.67 ps
-     - +0.38 ps
-     - -0.35 ps
+     - +0.65 ps
+     - -0.59 ps
+     - -0.46 ps
 
 The check times the same paths again with the hand-off constraints' driving
 cell (``BUFx4_ASAP7_75t_L``) on every input and clock. Your delay
 calculation then sees each block input as a lumped capacitance rather than
 the routed net, and the driver's delay into it differs from a flat session.
 That difference is no fault of the model and is not limited, but you should
-allow for it. It is the same in both modes (lines ``check_views: MODE CORNER
-model with the driving cell``):
+allow for it. It is the same in all three modes, to 0.01 ps (lines
+``check_views: MODE CORNER model with the driving cell``):
 
 .. list-table::
    :header-rows: 1
@@ -264,27 +308,26 @@ model with the driving cell``):
      - Typical
      - Fast
    * - Setup
-     - -5.40 ps
-     - -5.24 ps
-     - -4.28 ps
+     - +3.39 ps
+     - +2.96 ps
+     - +2.60 ps
    * - Hold
-     - +8.89 ps
-     - +7.40 ps
-     - +5.75 ps
+     - +6.04 ps
+     - +4.85 ps
+     - +3.62 ps
    * - Clock-to-output, late
-     - -2.66 ps
-     - -2.88 ps
-     - -2.60 ps
+     - -2.01 ps
+     - -1.95 ps
+     - -1.91 ps
    * - Clock-to-output, early
-     - +5.10 ps
-     - +4.24 ps
-     - +3.63 ps
+     - +4.13 ps
+     - +3.25 ps
+     - +2.70 ps
 
-The largest setup and hold figures are at ``scan_in[6]`` falling, whose net
-runs from the south edge to the first flop of its chain: the chains are
-ordered by clock leaf, so a chain can begin well inside the die. The largest
-early clock-to-output figures are on AHB ports (``hresp``, ``hrdata``),
-whose 1.5 ns budgets leave far more slack than that.
+The largest hold figures are at ``el1_req_last`` falling, the largest setup
+figures at ``el0_tready`` (slow and fast) and ``bl_tdata[34]`` (typical)
+rising, and the largest clock-to-output figures at ``bl_tready`` rising.
+Release 1.1 read hold up to 8.89 ps better, at ``scan_in[6]``.
 
 Clocks
 ------
@@ -296,7 +339,8 @@ the block see the clock about that much later than the block's pin does. The
 bank clocks lead the block's registers by design. Balance to the registers,
 not to the banks, whose lead the models' insertion leaves out.
 
-The figures below are the final stage's clock report of release run 21
+Both grades run on the same clock tree; the grade changes the period alone.
+The figures below are the final stage's clock report of release run 28
 (``grep '^clock' build/flow/logs/12_final.log``) and, for the port
 registers' spread, ``make views`` (lines ``views CORNER: CLOCK port
 registers``). Insertion counts midway between each register's early and late
@@ -315,51 +359,54 @@ alone.
      - Banks ahead of the mean
    * - ``core_clk``
      - slow
-     - 287.8 to 333.2 ps
-     - 312.9 ps
-     - 291.3 to 331.5 ps (40.2 ps)
-     - 80.5 to 106.2 ps
+     - 278.3 to 321.2 ps
+     - 298.2 ps
+     - 284.1 to 311.3 ps (27.2 ps)
+     - 81.0 to 106.0 ps
    * - ``core_clk``
      - typical
-     - 222.8 to 259.3 ps
-     - 243.4 ps
-     - 229.5 to 258.0 ps (28.5 ps)
-     - 62.0 to 79.5 ps
+     - 210.4 to 246.3 ps
+     - 228.1 ps
+     - 216.4 to 238.9 ps (22.5 ps)
+     - 61.5 to 77.5 ps
    * - ``core_clk``
      - fast
-     - 184.6 to 218.2 ps
-     - 204.0 ps
-     - 193.9 to 216.6 ps (22.7 ps)
-     - 51.8 to 64.6 ps
+     - 172.1 to 204.8 ps
+     - 189.3 ps
+     - 176.7 to 198.9 ps (22.2 ps)
+     - 48.5 to 61.6 ps
    * - ``hclk``
      - slow
-     - 166.8 to 170.7 ps
-     - 168.5 ps
-     - 167.2 to 170.7 ps (3.5 ps)
+     - 179.9 to 183.9 ps
+     - 181.1 ps
+     - 179.9 to 182.2 ps (2.3 ps)
      -
    * - ``hclk``
      - typical
-     - 124.0 to 128.2 ps
-     - 125.2 ps
-     - 124.1 to 127.1 ps (3.1 ps)
+     - 137.3 to 142.1 ps
+     - 138.6 ps
+     - 137.3 to 141.3 ps (4.0 ps)
      -
    * - ``hclk``
      - fast
-     - 99.4 to 104.9 ps
-     - 101.0 ps
-     - 99.4 to 103.7 ps (4.3 ps)
+     - 112.8 to 118.1 ps
+     - 114.3 ps
+     - 112.8 to 117.9 ps (5.1 ps)
      -
 
-All 274 port registers of ``core_clk`` lie within 21.6 ps (slow), 14.6 ps
-(typical) and 12.7 ps (fast) of the mean, and all 133 of ``hclk`` within
-2.2, 1.9 and 2.8 ps.
+All 274 port registers of ``core_clk`` lie within 14.1 ps (slow), 11.7 ps
+(typical) and 12.6 ps (fast) of the mean, and all 132 of ``hclk`` within
+1.3, 2.7 and 3.7 ps. The clock slew at the registers' pins is at most
+35.8 ps at the typical corner.
 
 Hold margin
 -----------
 
 Hold inside the block is repaired to 5 ps beyond the 10 ps uncertainty, and
 on paths from and to the ports to 10 ps. The block closes hold at +4.2 ps at
-the fast corner and +18.5 ps at the slow corner (sign-off, release run 21). Flat timing of the SoC reads the
+the fast corner and +21.8 ps at the slow corner in both modes, the same at
+both grades, since hold does not depend on the period (sign-off, release
+run 28). Flat timing of the SoC reads the
 block's internal paths as the block does: whatever your clock does ahead of
 the block's clock pins (its slew, its source latency and their variation) is
 common to both ends of every internal path, and reconvergence pessimism
@@ -369,28 +416,59 @@ registers' clock by 19 ps and no internal hold slack by 0.01 ps
 sign-off, which reads some paths between clock gates up to 4 ps worse.
 
 On your own paths into the block, timed through the model with a driver,
-hold reads up to 8.9 ps better than the block's own timing of the same path
+hold reads up to 6.0 ps better than the block's own timing of the same path
 with that driver (the table above), and on paths from its outputs up to
-5.1 ps better. Keep at least 9 ps of hold slack at the block's inputs and
-6 ps at your registers that its outputs reach, at every corner, or time those
+4.1 ps better. Keep at least 7 ps of hold slack at the block's inputs and
+5 ps at your registers that its outputs reach, at every corner, or time those
 paths flat with ``ilr.v`` and the corner's SPEF before sign-off. Inside its
 own port paths the block keeps 10 ps, more than the largest of these.
 
 Power
 -----
 
-The block's own static drop is 1.26% of the supply on VDD and 1.58% on VSS
-(sign-off, release run 21, check ``ir``, whose items ``drop/VDD`` and
-``drop/VSS`` the command ``signoff run signoff/ilr.toml --only ir --out
-build/signoff-ir`` gives again). Both are estimates that rest on 4 mW for each bank. They assume that the supply enters only at bump
-sites over the M9 straps, each rail's sites on a 40 um lattice offset from the
-other rail's by half a pitch, with a pad at least 16 um long over each site
-(see :doc:`spec`, Power grid, and the sources in ``signoff/ilr.toml``).
+The block's own static drop, on the workload at each grade's period, is
+this (sign-off, release run 28, check ``ir``, whose items ``drop/VDD`` and
+``drop/VSS`` the command ``signoff run signoff/ilr.toml -D grade=GRADE
+--only ir --out build/signoff-ir`` gives again):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Power on the workload
+     - VDD drop
+     - VSS drop
+   * - Base, 841.75 ps
+     - 87.16 mW
+     - 1.26% (8.8 mV)
+     - 1.58% (11.0 mV)
+   * - Fast, 769.23 ps
+     - 91.46 mW
+     - 1.31% (9.2 mV)
+     - 1.64% (11.5 mV)
+
+All of these are estimates. They rest on the specification's 4 mW for each
+bank, which is its estimate at 1.188 GHz, and the sign-off's power of the
+banks on the workload follows from it (73.64 mW at the base grade, 76.69 mW
+at the fast grade, where the standard cells' power grows with the clock by
+9%). They assume that the supply enters only at bump sites over the M9
+straps, each rail's sites on a 40 um lattice offset from the other rail's
+by half a pitch, with a pad at least 16 um long over each site (see
+:doc:`spec`, Power grid, and the sources in ``signoff/ilr.toml``).
+
+If the banks draw more at 1.30 GHz than that estimate, the drop grows with
+them. A static drop is linear in the currents, so at the fast grade the
+block's whole current could grow by a factor of 3 / 1.64 = 1.83 before its
+own drop reached 3% on VSS; the banks, 84% of the power, could then draw
+about twice the estimate. This is an estimate on an estimate: the banks'
+power at 1.30 GHz must come from the memory's own data, and the SoC's share
+of the limit below shrinks with it.
 
 The drop limit of 3% per rail holds for the sum of the levels, from the
-package to the block's cells. The SoC's bumps, pads and any grid above the
-block may therefore take at most 1.74% of the supply on VDD and 1.42% on VSS,
-12.2 mV and 9.9 mV at the typical 0.7 V.
+package to the block's cells. At the fast grade the SoC's bumps, pads and
+any grid above the block may therefore take at most 1.69% of the supply on
+VDD and 1.36% on VSS, 11.8 mV and 9.5 mV at the typical 0.7 V; at the base
+grade 1.74% and 1.42% (12.2 mV and 9.9 mV).
 
 Placement in the SoC
 --------------------
@@ -427,16 +505,19 @@ the rest of the period.
      - 1.5 ns
    * - ``core_rst_n``, ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``core_clk``
-     - 40% of the period
+     - 40% of the period: 336.7 ps in the base grade, 307.7 ps in the fast
+       grade
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``hclk``
-     - 40% of the period
+     - 40% of the period (1,346.8 ps)
 
 In the scan shift mode both clocks run at 10 ns and every port has a budget
 of 4 ns, 40% of the period.
 
-The two clocks are asynchronous. Every path between them inside the block is
-bounded to one core period, with no hold check.
+The budgets in picoseconds are the same in both grades. The two clocks are
+asynchronous. Every path between them inside the block is bounded to one
+core period of the grade (841.75 or 769.23 ps), with no hold check; in the
+scan shift mode the bound stays at 841.75 ps.
 
 Bring-up sequence
 -----------------

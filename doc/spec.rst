@@ -774,8 +774,9 @@ Hold
 Hold is repaired at both corners to a margin above the 10 ps uncertainty:
 10 ps on paths from and to ports, and 5 ps on paths inside the block. The
 10 ps exceed what a timing model with a lumped driver reads better than the
-block itself on a port path (up to 8.9 ps, see :doc:`integration`). Inside the block no margin beyond the flow's own error
-is needed. Whatever the chip's clock does ahead of the block's clock pins
+block itself on a port path (up to 6.0 ps on the release 1.2 layout and
+8.9 ps on that of release 1.1, see :doc:`integration`). Inside the block no
+margin beyond the flow's own error is needed. Whatever the chip's clock does ahead of the block's clock pins
 (its slew, its source latency and their variation) is common to launch and
 capture, and clock reconvergence pessimism removal takes it out of every
 internal path. With a weaker driver on the clock ports, the registers'
