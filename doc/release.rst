@@ -1,10 +1,229 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of the inter-layer reference resampler is commit ``1e1955d``.
+It adds a fast speed grade: the same block closed with ``core_clk`` at
+769.23 ps (1.30 GHz), and still signed off at the base grade of 841.75 ps
+(1.188 GHz), both from one routed database. The RTL, the testbench, the
+uncertainty, the derates, the port budgets in picoseconds, the outline, the
+pins, the slices and every other limit are those of release 1.1. Later
+commits change only documents and run records. The release was built and
+signed off from a clean checkout of that commit with an empty ``build/``
+folder, on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - 28
+     - ``make signoff`` (both grades, then the project's own checks)
+     - SIGNOFF PASS at each grade, 28 passed; the project's own checks and
+       the final netlist's proof pass
+     - 50.9 minutes, with CI and ``make views`` beside it for part of it
+   * - 29
+     - ``make release`` (``signoff run signoff/ilr.toml -D grade=base
+       --release``, then ``-D grade=fast``)
+     - SIGNOFF PASS at each grade, 28 passed, under the release bars
+     - 49.0 minutes, with ``make views`` and the DRC draws beside it
+   * - 29
+     - ``make views``, beside the run above
+     - ``check_views: pass``
+     - 35.4 minutes
+   * - 30
+     - the sign-off DRC with seeds 1 to 8 (``make drc-draws``)
+     - 0 markers in every draw; 368 of the 667 windows judged with seed 0
+     - 20 to 25 minutes a draw on 4 cores, two side by side; 88 minutes in all
+
+``.ci/run`` passed on the same commit in a clean checkout with an empty
+home folder (613 seconds). The lock check is not applicable in a checkout
+that stands alone and passed in the working checkout.
+``runs/run_028_release.rst`` has the verdict lines and figures, and
+``runs/run_024_grade.rst`` the measurement and the trial that led here.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Timed at the fast grade, the release 1.1 layout missed setup by up to
+21.8 ps at 50 endpoints. Every failing class was cell delay (ripple carries
+of full adders, LVT adders, small drives) on paths of 550 to 660 ps whose
+wires added 3 to 13 ps; none was wire, macro or, beyond two classes with
+about 20 ps of clock skew and short logic, clock (``runs/run_024_grade.rst``).
+The cause was the timing aim: every stage of release 1.1 aimed at
+841.75 ps. So:
+
+- The core period is one variable of the functional constraints, set by
+  the grade (``GRADE``, ``base`` or ``fast``). The budgets that are 40% of
+  the period, and the crossing bound of one core period, follow it; the
+  budgets in picoseconds and the shift constraints do not.
+- The flow and CI time the fast grade, so synthesis, placement repair, the
+  tree's repair and the global route's repair all aim at 769.23 ps. The
+  SLVT return step keeps its 25% target and its 40 ps of slack, so SLVT is
+  spent only on paths that need it (19.3% of cells against 16.6% in 1.1
+  and the 28% cap).
+- Sign-off has one configuration, with a variable for the grade, that
+  includes the locked limits unchanged; each grade carries its goal on
+  ``period_ns`` and runs the power workload at its own period. ``make
+  signoff`` judges both grades on the one database, and ``make release``
+  applies the release bars to both.
+- The cell-area goal is 7,400 um\ :sup:`2` (7,000 in 1.1): the tree
+  stage's repair at the faster aim sizes 13,625 cells and adds 2,787
+  buffers, which brings the block to 42,934 cells and 6,981.8 um\ :sup:`2`.
+- The views are written for each grade (``func_base``, ``func_fast``) and
+  once for the scan shift mode, and the views check also compares the clock
+  periods. The inputs that start no timed path are written as untimed in
+  the port slack tables, which explains the negative slack on ``scan_en``
+  that the 1.1 views showed (``runs/views_scan_en.rst``).
+- Each sign-off run's cores are pinned (``-j``), so that runs repeat and two
+  DRC draws no longer take every core each.
+
+Nothing of the floorplan, the slices, the clock tree's settings, the bank
+clock lead or the hold margins changed, and no RTL change was needed.
+
+Figures beside release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1 (run 21)
+     - 1.2, base grade (run 28)
+     - 1.2, fast grade (run 28)
+   * - Core period
+     - 841.75 ps
+     - 841.75 ps
+     - 769.23 ps
+   * - Setup slack, SS
+     - +50.7 ps
+     - +106.4 ps
+     - +33.9 ps
+   * - Hold slack, FF and SS (both modes)
+     - +4.2 ps, +18.5 ps
+     - +4.2 ps, +21.8 ps
+     - +4.2 ps, +21.8 ps
+   * - SLVT share
+     - 16.6%
+     - 19.3%
+     - 19.3%
+   * - Placed cells
+     - 40,575
+     - 42,934
+     - 42,934
+   * - Hold cells (``check_routed``, goal at most 4,800)
+     - 1,000
+     - 529
+     - 529
+   * - Standard-cell area (goal at most 7,400 um\ :sup:`2`)
+     - 6,722.9 um\ :sup:`2`
+     - 6,981.8 um\ :sup:`2`
+     - 6,981.8 um\ :sup:`2`
+   * - Registers behind a clock gate
+     - 92.1% of 8,424
+     - 92.1% of 8,424
+     - 92.1% of 8,424
+   * - Power on the workload (estimate)
+     - 86.47 mW
+     - 87.16 mW
+     - 91.46 mW
+   * - of it clock, sequential, combinational
+     - 3.91, 4.55, 4.36 mW
+     - 4.20, 4.50, 4.82 mW
+     - 4.59, 4.93, 5.26 mW
+   * - of it leakage
+     - 1.41 mW
+     - 1.43 mW
+     - 1.43 mW
+   * - of it the banks (estimate)
+     - 73.64 mW
+     - 73.64 mW
+     - 76.69 mW
+   * - IR drop, VDD and VSS (estimate)
+     - 1.26%, 1.58%
+     - 1.26%, 1.58%
+     - 1.31%, 1.64%
+   * - Clock slew at typical
+     - 34.3 ps
+     - 35.2 ps
+     - 35.2 ps
+   * - Latency, 16x16 luma block time
+     - 21 and 96 cycles
+     - 21 and 96 cycles
+     - 21 and 96 cycles
+
+The power groups are those of the sign-off's power check; leakage is part
+of each group and also given alone. The faster clock raises the standard
+cells' switching by the ratio of the periods, about 9%, and the banks'
+estimate by 4%.
+
+Hand-off
+~~~~~~~~
+
+The list of release 1.1, with the functional models and constraints named
+by grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - File
+     - Make target
+     - Written by
+   * - ``ilr.gds``, ``ilr.lef``, ``ilr.v``, the SPEF files,
+       ``pin_order.cfg``, ``slices.tcl``
+     - ``views``
+     - as in release 1.1
+   * - ``ilr_func_base_slow.lib`` to ``ilr_func_base_fast.lib``,
+       ``ilr_func_fast_slow.lib`` to ``ilr_func_fast_fast.lib``
+     - ``views``
+     - ``flow/views_model.tcl``, each grade's functional mode, one session a
+       corner
+   * - ``ilr_shift_slow.lib`` to ``ilr_shift_fast.lib``
+     - ``views``
+     - ``flow/views_model.tcl``, scan shift mode, one session a corner
+   * - ``ilr_func_base_slow.sdc`` to ``ilr_shift_fast.sdc``
+     - ``views``
+     - ``flow/views_sdc.tcl``, one session a mode and corner
+
+Releases 1.1 and 1.0 can still be built: check out ``dd3c3e7`` or
+``3f9b39e`` and run ``make signoff``. Their functional models keep the
+names without a grade (``ilr_slow.lib``).
+
+Open
+~~~~
+
+- The SRAMs have no layout in the kit. They are black boxes in the GDS, the
+  DRC and the LVS, to be merged and checked at the top with the memory's
+  own layout.
+- Their timing view is typical only, so paths through the banks are
+  estimates. Their power (4 mW a bank at full rate, the specification's
+  estimate at 1.188 GHz) is an estimate, and so are the total power and the
+  IR drop that rest on it, at either grade.
+- The IR drop assumes that the SoC feeds each bump site through a pad at
+  least 16 um long.
+- The DRC deck judged 368 of the die's 667 windows over seeds 0 to 8, with
+  no marker; 221 of the 299 never judged lie over the banks (run 30).
+- Eight mutants of the three draws of release 1.0 survive; the RTL and the
+  bench are unchanged. Each changes nothing at the ports under any input
+  that the specification allows, by reasons argued in :doc:`verification`
+  and not proved.
+- The internal hold margin of 5 ps rests on the largest gap seen between
+  the flow's hold and sign-off's, not on a bound.
+- The shift models' greatest late insertion of ``core_clk`` on the falling
+  edge lies up to 0.26 ps from the functional ones' (equal in release 1.1;
+  the arcs agree within 0.004 ps); why it moves was not traced.
+
 Release 1.1
 -----------
 
-Release 1.1 of the inter-layer reference resampler is commit ``9d7cee8``.
+Release 1.1 of the inter-layer reference resampler is commit ``dd3c3e7``.
 It has the RTL, testbench, constraints, uncertainty, derates and bank clock
 lead of release 1.0 and cuts the hold cells that 1.0 spent: 1,000 against
 9,673, and 6,723 against 7,429 um\ :sup:`2` of standard cells. It also

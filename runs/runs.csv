@@ -26,3 +26,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 25,2026-12-23,669a23b,signoff,33.9,0.0,4.2,0,0,,42934,flow at the fast grade: synthesis and every repair aim at 769.23 ps; base grade 28 passed but record (no row yet) with setup +106.4 ps; fast grade setup +33.9 ps but power (workload at the base period) and record failed; cell area 6981.8 um2; SLVT 19.3%; 529 hold cells; own checks pass; 36.5 min
 26,2026-12-23,5114ed1,signoff --record (base) and power/ir (fast),106.4,0.0,4.2,0,0,,42934,run 25 layout: base grade SIGNOFF PASS with --record (87.16 mW; IR 1.58%); fast grade power 91.46 mW and IR 1.64% pass with the workload at 769.23 ps; the fast grade's whole run and the DRC draws were stopped with the machine
 27,2026-12-23,b82dba2,signoff --record (fast),33.9,0.0,4.2,0,0,,42934,rebuild on a new machine with the layout inputs of run 25: same figures to the last digit; fast grade SIGNOFF PASS with --record; make views passes with views per grade; DRC draws of seeds 1 and 2 0 markers (the rest stopped to pin the cores)
+28,2026-12-23,1e1955d,signoff,33.9,0.0,4.2,0,0,,42934,release 1.2: make signoff from a clean checkout; final DEF identical to run 27 and GDS equal by strmcmp; SIGNOFF PASS at the base grade (setup +106.4 ps) and the fast grade (setup +33.9 ps) with 28 checks each; own checks pass; final netlist proved equal; 3051 s with CI and views beside it
+29,2026-12-23,1e1955d,signoff --release,33.9,0.0,4.2,0,0,,42934,release bars at both grades: SIGNOFF PASS with 28 checks each in 2939 s; make views passes beside it in 2123 s with its files identical to run 27's
+30,2026-12-23,1e1955d,signoff drc (seeds 1 to 8),,,,,0,,,DRC draws of seeds 1 to 8 on the release 1.2 layout: 368 of 667 windows judged over nine draws (55.2%); 0 markers; 221 of the 299 never judged lie over the banks; 5298 s on 4 cores a draw
