@@ -142,6 +142,90 @@ Second reading
        both ends are out of reset.
      - ``test=resets``
 
+Release 1.3 change
+------------------
+
+The plan of the zero answer (:doc:`eco`) was read by one reviewer who had
+only the interface, the specification and the plan, and who worked the
+cases by hand and with a scratch model of the base order and the credits.
+The plan was then fixed. Rows Z2, Z3 and Z6 describe faults of the plan's
+text that the RTL of the change did not have; they are kept as found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - In the base order (two luma rows, then one Cb and one Cr row) a
+       crossing request just inside the plane's own limit still stopped the
+       stream: at 1.5x, luma y = 36, h = 16 needs luma row 38 with F = 18,
+       but row 38 follows chroma row 18, which would overwrite the held
+       chroma row 9. Over bands 2 to 59 at 1.5x, 460 crossing luma requests
+       still hung.
+     - Serious
+     - A second term: the first row that the base cannot deliver is the
+       lower of the plane's own limit and the limit that the other plane's
+       held row sets in the base order.
+     - The model's sweep through its replay in the base order; cases
+       ``zero_edges``, ``zero_luma_2x``, ``zero_chroma_1p5x``
+   * - Z2
+     - A settle count not tied to the request could reach its limit before
+       the request's picture context existed, or carry over from an earlier
+       request or a reset, and apply a stale held row: at 2x the first
+       request of a picture at y = 95, h = 8 would be answered with zeros
+       against F = 0 instead of 37.
+     - Serious
+     - The count runs only while the request is presented, which needs its
+       context allocated and its core enabled, clears in any other cycle,
+       and is clocked in the cycle before each request is presented; the
+       limit is ten cycles against a lag of nine.
+     - The bench's freshness assertion in every run; ``test=zero``
+   * - Z3
+     - A zero flag loaded once at the head capture would be 0, so a request
+       that meets the rule would be served from unwritten rows.
+     - Moderate
+     - The flag is registered with the head registers in every cycle of the
+       request, and startable takes the registered flag.
+     - Cases ``zero_edges``, ``zero_luma_2x``; ``test=zero``
+   * - Z4
+     - A zero request right after a block of the same core waits for that
+       block's reads and the count, so it starts later than a normal block
+       would.
+     - Minor
+     - Stated in :doc:`interface`; latency from the accept and block time are
+       unchanged.
+     - ``test=zero``
+   * - Z5
+     - An 11-bit ``F + 21`` wraps at HEIGHT 2046 with LUMA_Y +127 and would
+       answer a servable request with zeros.
+     - Minor
+     - Sums and comparisons of 12 bits.
+     - The model's edge tests; equivalence of the RTL
+   * - Z6
+     - Plane 3 selected by the raw plane field would take the chroma rows.
+     - Minor
+     - The rule takes the served plane, so plane 3 is luma.
+     - ``test=errors``; equivalence of the RTL
+   * - Z7
+     - Software cannot tell a zero answer from a served block: ERR_BAND is
+       also set for crossing requests that are served, and ID reads as in
+       release 1.2.
+     - Minor
+     - None in this release: a status bit would exceed the change's size.
+       Listed in the integration notes and the open items.
+     - None
+   * - Z8
+     - At 1.5x chroma band 2 has no crossing request one row inside the
+       limit.
+     - Minor
+     - The edge tests use band 3.
+     - The model's edge tests
+
 Noted without a finding
 -----------------------
 

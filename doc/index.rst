@@ -13,3 +13,4 @@ Inter-layer reference resampler
    model
    verification
    design_review
+   eco
