@@ -1,6 +1,7 @@
 # Resampler build
 
 include tools/tools.mk
+include tools/eco.mk
 
 TOP := ilr
 BUILD := build/flow
@@ -35,9 +36,23 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* I
 
 FUNC_SDC := constraints/func.sdc
 LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB_FILES)" \
-    SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) THREADS=$(THREADS) HOOK_DIR=$(HOOK_DIR) DONT_USE="$(DONT_USE)"
+    SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) THREADS=$(THREADS) HOOK_DIR=$(HOOK_DIR) DONT_USE="$(DONT_USE)" \
+    ECO_CELLS=$(ECO_CELLS)
+
+# Release 1.3's change: the frozen sources with the patches of eco/ applied,
+# in a copy under build/, synthesized whole for sign-off's comparison; the
+# change's own logic is synthesized alone for the ECO stage
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_CELLS := $(ECO_BUILD)/zero/zero.cells
+ECO_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
+FROZEN_SOURCES := $(shell find rtl tb model tests design.json -type f -not -path '*__pycache__*' | sort)
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
+.PHONY: eco eco-src eco-synth signoff-frozen equiv-eco
 .PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final early hold-report check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
@@ -65,6 +80,40 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth.stamp
 	    $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
 
+# The changed design's sources and synthesis
+$(ECO_BUILD)/src.stamp: $(ECO_PATCHES) scripts/eco_design.py $(FROZEN_SOURCES) FORCE
+	$(call stamp,"eco sources")
+
+$(ECO_DESIGN): $(ECO_BUILD)/src.stamp
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $@ --root $(ECO_SRC)
+
+$(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/src.stamp tools/synth.tcl $(FUNC_SDC) tools/tools.mk FORCE
+	$(call stamp,"$(LIB_FILES)" "$(DONT_USE)" "$(GRADE)")
+
+$(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth.stamp $(ECO_DESIGN)
+	rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth
+	env SYNTH_DIR=$(ECO_BUILD)/synth THREADS=$(THREADS) LIB_FILES="$(LIB_FILES)" DONT_USE="$(DONT_USE)" \
+	    TOP=$(TOP) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_DIR=$(SIGNOFF_DIR) SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) \
+	    $(SYNTHESIS) > $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(ECO_BUILD)/synth/synth.log
+
+$(ECO_BUILD)/zero.stamp: eco/zero_logic.sv eco/zero_logic.sdc scripts/eco_cells.py tools/eco.mk FORCE
+	$(call stamp,"$(LIB_FILES)" "$(DONT_USE)")
+
+$(ECO_CELLS): $(ECO_BUILD)/zero.stamp
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	$(call eco_logic_synthesis,$(dir $@)zero.v,eco/zero_logic.sv,eco/zero_logic.sdc) > $(dir $@)synth.log 2>&1 \
+	    || { tail -20 $(dir $@)synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(dir $@)synth.log
+	$(PYTHON) scripts/eco_cells.py $(dir $@)zero.v --top ilr_zero --out $@
+
+eco-src: $(ECO_DESIGN)
+eco-synth: $(ECO_BUILD)/synth/$(TOP).v
+eco: $(BUILD)/13_zero.gds $(ECO_BUILD)/synth/$(TOP).v
+
 # Layout stages, each from the checkpoint before it
 define layout_stage
 $(BUILD)/$(1).stamp: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FUNC_SDC) $(4) FORCE
@@ -90,6 +139,18 @@ $(eval $(call layout_stage,10_routed,$(BUILD)/9_global_route.odb,detail_route,))
 $(eval $(call layout_stage,11_eco,$(BUILD)/10_routed.odb,eco,))
 $(eval $(call layout_stage,12_final,$(BUILD)/11_eco.odb,final,flow/clock_report.tcl))
 
+# Release 1.3's change, made as an ECO on the frozen routed database
+$(eval $(call layout_stage,13_zero,$(BUILD)/12_final.odb,eco_zero,flow/eco_common.tcl $(ECO_CELLS)))
+
+# The routed design that the checks, views and sign-off take: the change by
+# default, or the frozen database with ROUTED_STAGE=12_final ROUTED_NAME=final
+ROUTED_STAGE ?= 13_zero
+ROUTED_NAME ?= $(ROUTED_STAGE)
+ROUTED_DB := $(BUILD)/$(ROUTED_STAGE).odb
+ROUTED_DEF := $(BUILD)/$(ROUTED_NAME).def
+ROUTED_NETLIST := $(BUILD)/$(ROUTED_NAME).v
+ROUTED_GDS := $(BUILD)/$(ROUTED_NAME).gds
+
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/7_placed.odb check-floorplan check-slices check-slvt check-gating
 
@@ -101,48 +162,53 @@ finish: $(BUILD)/12_final.odb
 # technology, whose LEF paths count from the DEF's folder. The banks have no
 # layout in the platform and stay black boxes.
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(BUILD)/12_final.odb
+define stream_gds
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(BUILD)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(BUILD)
-	env GDS_ALLOW_EMPTY=fakeram7_256x256 klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
-	    -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
-	grep -E "WARNING|ERROR" $(BUILD)/logs/gds.log || true
+	env GDS_ALLOW_EMPTY=fakeram7_256x256 klayout -zz -rd design_name=$(TOP) -rd in_def=$(1) \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$(2) -rd tech_file=$(BUILD)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/$(notdir $(2)).log 2>&1 || { tail -20 $(BUILD)/logs/$(notdir $(2)).log; exit 1; }
+	grep -E "WARNING|ERROR" $(BUILD)/logs/$(notdir $(2)).log || true
+endef
+gds: $(ROUTED_GDS)
+$(BUILD)/final.gds: $(BUILD)/12_final.odb
+	$(call stream_gds,$(BUILD)/final.def,$@)
+$(BUILD)/13_zero.gds: $(BUILD)/13_zero.odb
+	$(call stream_gds,$(BUILD)/13_zero.def,$@)
 
 # Checks of the routed design: the placement checks again on the final DEF,
 # and the hold cells by the link that they delay, at most the goal's count
 HOLD_CELLS_MAX := 4800
 HOLD_MARGIN := $(shell sed -n 's/^set hold_margin //p' flow/settings.tcl)
 PORT_HOLD_MARGIN := $(shell sed -n 's/^set port_hold_margin //p' flow/settings.tcl)
-check-routed: $(BUILD)/12_final.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings.tcl \
+check-routed: $(ROUTED_DB)
+	$(PYTHON) scripts/check_floorplan.py --def $(ROUTED_DEF) --settings flow/settings.tcl \
 	    --regions $(BUILD)/floorplan.tcl --pin-order flow/pin_order.cfg --lef $(LEF_FILES)
-	$(PYTHON) scripts/check_slices.py --def $(BUILD)/final.def --slots $(BUILD)/slices.tsv --lef $(LEF_FILES)
-	$(PYTHON) scripts/check_slvt.py --def $(BUILD)/final.def
-	$(PYTHON) scripts/check_gating.py --min-share $(GATED_SHARE) $(BUILD)/final.v
-	$(PYTHON) scripts/hold_cells.py --max $(HOLD_CELLS_MAX) --lef $(LEF_FILES) --out $(BUILD)/reports/hold_cells.tsv $(BUILD)/final.v
+	$(PYTHON) scripts/check_slices.py --def $(ROUTED_DEF) --slots $(BUILD)/slices.tsv --lef $(LEF_FILES)
+	$(PYTHON) scripts/check_slvt.py --def $(ROUTED_DEF)
+	$(PYTHON) scripts/check_gating.py --min-share $(GATED_SHARE) $(ROUTED_NETLIST)
+	$(PYTHON) scripts/hold_cells.py --max $(HOLD_CELLS_MAX) --lef $(LEF_FILES) --out $(BUILD)/reports/hold_cells.tsv $(ROUTED_NETLIST)
 
 # Scan shift through every chain of the final netlist, four-state, with the
 # cells' models read from their Liberty functions (the clock gate's from the
 # bench) and a stand-in for the banks, which are on no chain
 SCAN_BUILD := $(BUILD)/scan
 SCAN_SOURCES := tests/scan/ilr_scan_tb.sv $(SCAN_BUILD)/cells.v tb/cells/ICGx1_ASAP7_75t_L.sv tests/scan/fakeram7_256x256.sv
-$(SCAN_BUILD)/cells.v: $(BUILD)/12_final.odb
+$(SCAN_BUILD)/cells.v: $(ROUTED_DB)
 	mkdir -p $(SCAN_BUILD)
 	yosys -q -l $(SCAN_BUILD)/cells.log -p "$(foreach lib,$(filter-out %fakeram7_256x256.lib,$(LIB_FILES)),\
 	    read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) delete ICG*; write_verilog -noattr $@"
-$(SCAN_BUILD)/scan_chains.svh: $(BUILD)/12_final.odb
+$(SCAN_BUILD)/scan_chains.svh: $(ROUTED_DB)
 	mkdir -p $(SCAN_BUILD)
-	$(PYTHON) scripts/scan_chains.py --def $(BUILD)/final.def --lef $(LEF_FILES) --out $@
+	$(PYTHON) scripts/scan_chains.py --def $(ROUTED_DEF) --lef $(LEF_FILES) --out $@
 
 scan-shift: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/scan_chains.svh
-	$(SCAN_SIM) +incdir+$(SCAN_BUILD) --top ilr_scan_tb $(SCAN_SOURCES) $(BUILD)/final.v > $(SCAN_BUILD)/shift.log 2>&1; \
+	$(SCAN_SIM) +incdir+$(SCAN_BUILD) --top ilr_scan_tb $(SCAN_SOURCES) $(ROUTED_NETLIST) > $(SCAN_BUILD)/shift.log 2>&1; \
 	    status=$$?; grep -E "^scan shift|passed" $(SCAN_BUILD)/shift.log; exit $$status
 
 # The scan shift test must fail on a netlist with one chain cut
 test-scan-shift: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/scan_chains.svh
-	$(PYTHON) tests/scan/break_chain.py $(BUILD)/final.v $(SCAN_BUILD)/broken.v
+	$(PYTHON) tests/scan/break_chain.py $(ROUTED_NETLIST) $(SCAN_BUILD)/broken.v
 	if $(SCAN_SIM) +incdir+$(SCAN_BUILD) --top ilr_scan_tb $(SCAN_SOURCES) $(SCAN_BUILD)/broken.v \
 	        > $(SCAN_BUILD)/broken.log 2>&1; then \
 	    echo "test-scan-shift: the cut chain passed"; exit 1; \
@@ -152,26 +218,36 @@ test-scan-shift: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/scan_chains.svh
 # corner, then the own checks that it does not make; every part runs, and any
 # failure fails the target. One whole sign-off runs at a time, for memory, on
 # THREADS cores.
-SIGNOFF_OUT := build/signoff-$(GRADE)
-signoff: gds
+SIGNOFF_OUT := build/signoff-eco-$(GRADE)
+signoff: eco
 	status=0; \
 	for grade in $(GRADES); do \
 	    echo "signoff, $$grade grade"; \
-	    signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$$grade --out build/signoff-$$grade || status=1; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --out build/signoff-eco-$$grade || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
-	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory equiv-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status
 
 # The release bars of each grade on the signed-off database, after make
 # signoff: nothing may be open
-release: gds
+release: eco
 	status=0; \
 	for grade in $(GRADES); do \
 	    echo "release, $$grade grade"; \
-	    signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$$grade --release --out build/release-$$grade || status=1; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --release --out build/release-eco-$$grade || status=1; \
+	done; \
+	exit $$status
+
+# Release 1.2's sign-off of each grade on the frozen database that the change
+# starts from
+signoff-frozen: $(BUILD)/final.gds
+	status=0; \
+	for grade in $(GRADES); do \
+	    echo "signoff of the frozen database, $$grade grade"; \
+	    signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$$grade --out build/signoff-$$grade || status=1; \
 	done; \
 	exit $$status
 
@@ -182,13 +258,13 @@ DRC_SEEDS := 1 2 3 4 5 6 7 8
 DRC_JOBS ?= 2
 DRC_CORES ?= 4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-drc-draws: gds
+drc-draws: eco
 	status=0; \
 	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
-	    'signoff run signoff/$(TOP).toml -j $(DRC_CORES) -D grade=$(GRADE) --only drc --seed SEED --out build/signoff-drc-sSEED \
+	    'signoff run $(SIGNOFF_CONFIG) -j $(DRC_CORES) -D grade=$(GRADE) --only drc --seed SEED --out build/signoff-drc-sSEED \
 	        > build/signoff-drc-sSEED.log 2>&1; status=$$?; tail -3 build/signoff-drc-sSEED.log; exit $$status' || status=1; \
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),build/signoff-drc-s$(seed)) \
-	    --def $(BUILD)/final.def || status=1; \
+	    --def $(ROUTED_DEF) || status=1; \
 	exit $$status
 
 # Hold of the final design: the ends near their margin at both corners with
@@ -196,7 +272,7 @@ drc-draws: gds
 # each class at the fast corner, beside the ends that the tree and global
 # route stages left
 hold-report: check-routed flow/hold_final.tcl flow/hold_report.tcl
-	$(LAYOUT_ENV) HOLD_SAMPLES=6 $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/hold_report.log flow/hold_final.tcl \
+	$(LAYOUT_ENV) ROUTED_STAGE=$(ROUTED_STAGE) ROUTED_NAME=$(ROUTED_NAME) HOLD_SAMPLES=6 $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/hold_report.log flow/hold_final.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/hold_report.log; exit 1; }
 	$(PYTHON) scripts/hold_links.py $(BUILD)/reports/8_cts_hold_before.tsv --margin $(HOLD_MARGIN) --port-margin $(PORT_HOLD_MARGIN) \
 	    --paths $(BUILD)/reports/final_hold_paths.json --stage route=$(BUILD)/reports/9_global_route_hold_before.tsv
@@ -205,12 +281,12 @@ hold-report: check-routed flow/hold_final.tcl flow/hold_report.tcl
 # the worst, with its units, registers, cells and wires, and the worst paths
 # in full. SETUP_SPEF may name sign-off's slow-corner extraction in place of
 # the flow's.
-SETUP_SPEF ?= $(BUILD)/final.spef
+SETUP_SPEF ?= $(BUILD)/$(ROUTED_NAME).spef
 SETUP_SLACK_MAX ?= 30
 SETUP_REPORTS := $(BUILD)/reports
-setup-report: $(BUILD)/12_final.odb flow/setup_final.tcl flow/setup_report.tcl
+setup-report: $(ROUTED_DB) flow/setup_final.tcl flow/setup_report.tcl
 	mkdir -p $(SETUP_REPORTS)
-	$(LAYOUT_ENV) STAGE=12_final SPEF_FILE=$(SETUP_SPEF) SETUP_SLACK_MAX=$(SETUP_SLACK_MAX) SETUP_PATHS=12 \
+	$(LAYOUT_ENV) STAGE=$(ROUTED_STAGE) SPEF_FILE=$(SETUP_SPEF) SETUP_SLACK_MAX=$(SETUP_SLACK_MAX) SETUP_PATHS=12 \
 	    SETUP_ENDPOINTS=$(SETUP_REPORTS)/setup_$(GRADE).tsv SETUP_PATHS_FILE=$(SETUP_REPORTS)/setup_$(GRADE)_paths.rpt \
 	    $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/setup_report.log flow/setup_final.tcl \
 	    > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/setup_report.log; exit 1; }
@@ -219,10 +295,10 @@ setup-report: $(BUILD)/12_final.odb flow/setup_final.tcl flow/setup_report.tcl
 # The flow's timing of the final design against sign-off's, at the ten worst
 # endpoints of each timer in the functional mode
 CORRELATION := $(BUILD)/reports/correlation.tsv
-correlation: $(BUILD)/12_final.odb flow/correlation.tcl
-	$(LAYOUT_ENV) CORRELATION_FILE=$(CORRELATION) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/func $(LAYOUT) $(LAYOUT_LOG) \
+correlation: $(ROUTED_DB) flow/correlation.tcl
+	$(LAYOUT_ENV) ROUTED_STAGE=$(ROUTED_STAGE) ROUTED_NAME=$(ROUTED_NAME) CORRELATION_FILE=$(CORRELATION) SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/func $(LAYOUT) $(LAYOUT_LOG) \
 	    $(BUILD)/logs/correlation.log flow/correlation.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/correlation.log; exit 1; }
-	$(PYTHON) scripts/correlation.py $(CORRELATION) --report $(SIGNOFF_OUT)/report.json --def $(BUILD)/final.def
+	$(PYTHON) scripts/correlation.py $(CORRELATION) --report $(SIGNOFF_OUT)/report.json --def $(ROUTED_DEF)
 
 # Hand-off views of the routed block, one session for each corner so that no
 # corner takes another's delays. The layout tool writes the abstract and each
@@ -255,16 +331,16 @@ SEQ_LIB_FILES := $(foreach lib,$(LIB_FILES),$(if $(findstring _SEQ_,$(notdir $(l
 VIEW_LIB_FILES := $(foreach lib,$(LIB_FILES),$(if $(filter $(lib),$(SEQ_LIB_FILES)),$(VIEW_LIBRARY_DIR)/$(notdir $(lib)),$(lib)))
 VIEW_ENV = $(LAYOUT_ENV) LIB_FILES="$(VIEW_LIB_FILES)" HOOK_DIR= VIEWS_DIR=$(VIEWS) REFERENCE_DIR=$(VIEWS_REFERENCE)
 
-views: $(BUILD)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl flow/clock_report.tcl \
+views: $(ROUTED_GDS) flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl flow/clock_report.tcl \
         scripts/views_liberty.py $(FUNC_SDC) constraints/shift.sdc flow/pin_order.cfg flow/slices.tcl
 	rm -rf $(VIEWS) $(VIEWS_REFERENCE) $(VIEW_LIBRARY_DIR) && mkdir -p $(VIEWS)
 	$(PYTHON) scripts/views_liberty.py --out $(VIEW_LIBRARY_DIR) --processes SS TT FF --libs $(SEQ_LIB_FILES)
-	cp $(BUILD)/final.gds $(VIEWS)/$(TOP).gds
-	cp $(BUILD)/final.v $(VIEWS)/$(TOP).v
+	cp $(ROUTED_GDS) $(VIEWS)/$(TOP).gds
+	cp $(ROUTED_NETLIST) $(VIEWS)/$(TOP).v
 	cp flow/pin_order.cfg flow/slices.tcl $(VIEWS)/
 	@for view in abstract $(VIEW_CORNERS); do \
 	    echo "views: $$view"; \
-	    $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS) VIEW=$$view $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_$$view.log \
+	    $(LAYOUT_ENV) ROUTED_STAGE=$(ROUTED_STAGE) ROUTED_NAME=$(ROUTED_NAME) VIEWS_DIR=$(VIEWS) VIEW=$$view $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_$$view.log \
 	        flow/views.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/views_$$view.log; exit 1; }; \
 	    grep -E "^(views|clock)" $(BUILD)/logs/views_$$view.log; \
 	done
@@ -275,7 +351,7 @@ views: $(BUILD)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl
 	            *) sdc=constraints/$$mode.sdc; grade=$(GRADE) ;; \
 	        esac; \
 	        log=$(BUILD)/logs/views_$${mode}_$$corner.log; \
-	        $(VIEW_ENV) SDC_FILE=$$sdc GRADE=$$grade VIEW=$$corner MODE=$$mode \
+	        $(VIEW_ENV) ROUTED_STAGE=$(ROUTED_STAGE) ROUTED_NAME=$(ROUTED_NAME) SDC_FILE=$$sdc GRADE=$$grade VIEW=$$corner MODE=$$mode \
 	            $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/views_sdc.tcl > $$log 2>&1 \
 	            || { tail -30 $$log; exit 1; }; \
 	        grep -E "^views" $$log; \
@@ -294,7 +370,7 @@ views: $(BUILD)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_model.tcl
 # block's own timing in each mode; the corners' sessions run side by side on a
 # thread each
 check-views:
-	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top $(TOP) --handoff $(HANDOFF) --def $(BUILD)/final.def \
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top $(TOP) --handoff $(HANDOFF) --def $(ROUTED_DEF) \
 	    --settings flow/settings.tcl --libs $(VIEW_LIB_FILES) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
 	    --reference $(VIEWS_REFERENCE) --model-sdc $(BUILD)/views_model_MODE_CORNER.sdc --limit $(MODEL_LIMIT) \
 	    --allowances signoff/$(TOP).toml --work $(BUILD)/views_check
@@ -331,10 +407,15 @@ equiv: $(BUILD)/7_placed.odb
 equiv-final: $(BUILD)/12_final.odb
 	$(call run_equivalence,$(BUILD)/12_final.odb)
 
+# Equivalence of the changed netlist with the changed RTL
+equiv-eco: $(BUILD)/13_zero.odb $(ECO_BUILD)/synth/$(TOP).v
+	$(call run_eco_equivalence,$(BUILD)/13_zero.odb)
+
 # Checks of every landing: the bench, the flow through placement with its own
 # checks, equivalence of its last netlist, and early sign-off
-ci: test-model test-checks place equiv early
+ci: test-model test-checks place equiv early eco-src
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench --out build/signoff-eco-ci
 
 # Reference model tests and the case files against their generator
 test-model:
@@ -352,8 +433,8 @@ doc/layout_placed.png: $(BUILD)/7_placed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/7_placed.def IMAGE=$(BUILD)/layout_placed_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	convert $(BUILD)/layout_placed_full.png -resize 1100x -colors 64 $@
-doc/layout_routed.png: $(BUILD)/12_final.odb flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final.def IMAGE=$(BUILD)/layout_routed_full.png WIDTH=2400 \
+doc/layout_routed.png: $(ROUTED_DB) flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(ROUTED_DEF) IMAGE=$(BUILD)/layout_routed_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 	convert $(BUILD)/layout_routed_full.png -resize 900x -colors 32 $@
 

@@ -3,10 +3,13 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] hold_report.tcl]
+# The routed design to read: the change of release 1.3 by default
+set routed_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "13_zero"}]
+set routed_name [expr {[info exists ::env(ROUTED_NAME)] ? $::env(ROUTED_NAME) : "13_zero"}]
 set ::clock_tree_built 1
-open_stage 12_final $corners
+open_stage $routed_stage $corners
 foreach corner [dict keys $corners] {
-    read_spef -corner $corner [file join $flow_dir final.spef]
+    read_spef -corner $corner [file join $flow_dir $routed_name.spef]
 }
 set_propagated_clock [all_clocks]
 time_ports_from_tree

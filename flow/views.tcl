@@ -6,11 +6,14 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set views_dir $::env(VIEWS_DIR)
 set view $::env(VIEW)
 file mkdir $views_dir
+# The routed design to read: the change of release 1.3 by default
+set routed_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "13_zero"}]
+set routed_name [expr {[info exists ::env(ROUTED_NAME)] ? $::env(ROUTED_NAME) : "13_zero"}]
 
 # Write the abstract from the final layout alone
 if {$view eq "abstract"} {
     read_kit
-    read_db [file join $flow_dir 12_final.odb]
+    read_db [file join $flow_dir $routed_stage.odb]
     write_abstract_lef [file join $views_dir $design.lef]
     puts "views: abstract written"
     exit
@@ -22,7 +25,7 @@ if {![dict exists $corners $view]} {
     error "views: no corner named $view, only [dict keys $corners]"
 }
 set ::clock_tree_built 1
-open_stage 12_final [dict create $view [dict get $corners $view]]
+open_stage $routed_stage [dict create $view [dict get $corners $view]]
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires and time on them

@@ -6,6 +6,9 @@ set mode $::env(MODE)
 set views_dir $::env(VIEWS_DIR)
 set reference_dir $::env(REFERENCE_DIR)
 set process [dict get $corners $corner]
+# The routed design to read: the change of release 1.3 by default
+set routed_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "13_zero"}]
+set routed_name [expr {[info exists ::env(ROUTED_NAME)] ? $::env(ROUTED_NAME) : "13_zero"}]
 
 # Time the routed block as sign-off does: the final DEF with one corner's
 # libraries and extraction, the committed constraints and propagated clocks
@@ -16,7 +19,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $lib_files {
     read_liberty [string map [list _SS_ _${process}_] $lib]
 }
-read_def [file join $flow_dir final.def]
+read_def [file join $flow_dir $routed_name.def]
 read_spef [file join $views_dir ${design}_$corner.spef]
 set ::clock_tree_built 1
 
