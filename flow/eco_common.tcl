@@ -114,7 +114,7 @@ proc read_eco_cells {file inputs outputs taps prefix} {
                         set tap [odb::dbInst_create $block [$db findMaster [dict get $taps $second]] \
                                      "${prefix}_tap_[eco_name $second]"]
                         [$tap findITerm A] connect $net
-                        set net [odb::dbNet_create $block "${prefix}_tap_[eco_name $second]"]
+                        set net [odb::dbNet_create $block "${prefix}_tap_[eco_name $second]_y"]
                         [$tap findITerm Y] connect $net
                         lappend cells $tap
                     }
