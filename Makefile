@@ -417,10 +417,13 @@ ci: test-model test-checks place equiv early eco-src
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench --out build/signoff-eco-ci
 
-# Reference model tests and the case files against their generator
-test-model:
+# Reference model tests and the case files against their generator, of the
+# frozen design and of the changed one
+test-model: $(ECO_DESIGN)
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_offset_bound.py
 	$(PYTHON) model/gen_cases.py --check
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_offset_bound.py
+	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --check
 
 # Early sign-off on the placed design
 early: $(BUILD)/7_placed.odb

@@ -73,7 +73,9 @@ foreach core {0 1} {
     for {set bit 0} {$bit < 5} {incr bit} {
         dict set inputs "core${core}_tail_count_n\[$bit\]" [qn "u_sched.tail_count\[$core\]\[$bit\]\$_DFFE_PP_"]
     }
-    dict set inputs "core${core}_block_busy_n" [qn "u_sched.block_busy\[$core\]\$_DFFE_PP_"]
+    # Synthesis numbers the registers of the scheduler's block_busy output
+    # array from its other end: core 0's is block_busy[1].
+    dict set inputs "core${core}_block_busy_n" [qn "u_sched.block_busy\[[expr {1 - $core}]\]\$_DFFE_PP_"]
     foreach ctx {0 1} {
         set entry "u_rowtrack.g_hold_ctx\[$ctx\].g_hold_core\[$core\]"
         dict set inputs "core${core}_hold_n\[$ctx\]" [qn "$entry.hold_q\$_DFFE_PP_"]
