@@ -3,6 +3,8 @@
 #   make -f tools/sim.mk sim          every run of design.json, two-state, as sign-off runs them
 #   make -f tools/sim.mk sim-random   the reset runs from random start states of the block
 #   make -f tools/sim.mk sim-x        a short four-state run: no control output unknown after reset
+#
+# SIM_EXTRA adds bench files, such as probes bound inside the RTL.
 
 PYTHON ?= python3
 DESIGN ?= design.json
@@ -14,7 +16,7 @@ SIM_MODELS := tb/fakeram7_256x256.sv tb/cells/ICGx1_ASAP7_75t_L.sv
 
 # Sources, bench top, plusargs and core clock period, as the design description lists them
 design_query = $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN)')); print($(1))")
-SIM_FILES := $(SIM_MODELS) $(call design_query,' '.join(d['files'] + d['bench']['files']))
+SIM_FILES := $(SIM_MODELS) $(call design_query,' '.join(d['files'] + d['bench']['files'])) $(SIM_EXTRA)
 SIM_TOP := $(call design_query,d['bench']['top'])
 DUT_TOP := $(call design_query,d['top'])
 SIM_PERIOD := $(call design_query,d['clocks'][0]['period_ns'])
@@ -31,7 +33,7 @@ define run_bench
 failed=0; \
 	for entry in $(subst |, ,$(2)); do \
 	    args=$$(echo $$entry | tr '~' ' '); \
-	    name=$$(echo $$entry | tr '~' ',' | tr -d '+'); \
+	    name=$$(echo $$entry | tr '~' ',' | tr -d '+' | tr '/' '_'); \
 	    log=$(3)/$$name.log; \
 	    start=$$(date +%s.%N); \
 	    $(1) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
