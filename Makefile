@@ -52,7 +52,7 @@ FROZEN_SOURCES := $(shell find rtl tb model tests design.json -type f -not -path
 SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
-.PHONY: eco eco-src eco-synth signoff-frozen equiv-eco
+.PHONY: eco eco-src eco-synth signoff-frozen equiv-eco probes
 .PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final early hold-report check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
@@ -109,6 +109,13 @@ $(ECO_CELLS): $(ECO_BUILD)/zero.stamp
 	    || { tail -20 $(dir $@)synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(dir $@)synth.log
 	$(PYTHON) scripts/eco_cells.py $(dir $@)zero.v --top ilr_zero --out $@
+
+# Every bench run of the changed design with the probes bound inside its RTL:
+# the array indexes that synthesis warns about, and the held rows that each
+# zero decision uses
+probes: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -f tools/sim.mk sim DESIGN=$(ECO_DESIGN) SIM_BUILD=$(ECO_BUILD)/probes \
+	    SIM_EXTRA=$(ECO_SRC)/tb/ilr_tb_probes.sv
 
 eco-src: $(ECO_DESIGN)
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v
@@ -229,6 +236,7 @@ signoff: eco
 	$(MAKE) --no-print-directory equiv-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
+	$(MAKE) --no-print-directory probes || status=1; \
 	exit $$status
 
 # The release bars of each grade on the signed-off database, after make
@@ -413,7 +421,7 @@ equiv-eco: $(BUILD)/13_zero.odb $(ECO_BUILD)/synth/$(TOP).v
 
 # Checks of every landing: the bench, the flow through placement with its own
 # checks, equivalence of its last netlist, and early sign-off
-ci: test-model test-checks place equiv early eco-src
+ci: test-model test-checks place equiv early eco-src probes
 	signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench --out build/signoff-eco-ci
 
