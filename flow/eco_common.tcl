@@ -67,6 +67,35 @@ proc nearest_register {flop unit start_insts} {
     return $best
 }
 
+# The branch of the scan enable tree nearest to a new flop whose buffer
+# drives fewer loads than the tree's fanout
+proc nearest_scan_enable {flop fanout} {
+    lassign [$flop getLocation] x y
+    set best ""
+    set best_distance 1e30
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match scan_en_buffer_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads >= $fanout} continue
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no branch of the scan enable tree has room for [$flop getName]"
+    }
+    return $best
+}
+
 # Put a new scan flop on the chain of a register beside it, just ahead of
 # that register: the new flop takes the register's scan input, and its
 # output becomes the register's scan input

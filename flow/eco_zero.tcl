@@ -39,9 +39,7 @@ set added {}
 foreach {name sibling} $new_flops {
     set twin [existing_inst $sibling]
     set flop [odb::dbInst_create $block $flop_master $name]
-    foreach pin {CLK SE} {
-        connect_held [$flop findITerm $pin] [[$twin findITerm $pin] getNet]
-    }
+    connect_held [$flop findITerm CLK] [[$twin findITerm CLK] getNet]
     set qn [odb::dbNet_create $block "[eco_name $name]_qn"]
     [$flop findITerm QN] connect $qn
     lappend added $flop
@@ -124,10 +122,12 @@ puts "eco zero: [llength $logic] logic cells added"
 set taken [place_new_cells $added]
 
 # Put each new register on the chain of the nearest register of its unit,
-# just ahead of it
+# just ahead of it, and on the nearest branch of the scan enable tree that
+# has room for one more load
 foreach flop $flops {
     set twin [nearest_register $flop [lindex [split [$flop getName] .] 0] $start_insts]
     insert_in_chain $flop $twin
+    connect_held [$flop findITerm SE] [nearest_scan_enable $flop $scan_fanout]
 }
 global_route -end_incremental
 refill $taken
