@@ -67,6 +67,56 @@ proc nearest_register {flop unit start_insts} {
     return $best
 }
 
+# The leaf of a gated clock's tree nearest to a new flop: the tree of the
+# clock gate that drives a register of the start database, and of its nets
+# the one that clocks registers and whose driver stands nearest
+proc nearest_clock_leaf {flop register} {
+    set net [[$register findITerm CLK] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "eco: the clock of [$register getName] has no gate"
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    lassign [$flop getLocation] x y
+    set best ""
+    set best_distance 1e30
+    set open [list [[$driver findITerm GCLK] getNet]]
+    while {[llength $open]} {
+        set net [lindex $open 0]
+        set open [lrange $open 1 end]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr sinks
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend open [[$inst findITerm Y] getNet]
+            }
+        }
+        if {!$sinks} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    return $best
+}
+
 # The branch of the scan enable tree nearest to a new flop whose buffer
 # drives fewer loads than the tree's fanout
 proc nearest_scan_enable {flop fanout} {

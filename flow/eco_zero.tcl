@@ -36,6 +36,7 @@ global_route -start_incremental
 
 set flop_master [$db findMaster $eco_flop]
 set added {}
+set siblings {}
 foreach {name sibling} $new_flops {
     set twin [existing_inst $sibling]
     set flop [odb::dbInst_create $block $flop_master $name]
@@ -43,6 +44,7 @@ foreach {name sibling} $new_flops {
     set qn [odb::dbNet_create $block "[eco_name $name]_qn"]
     [$flop findITerm QN] connect $qn
     lappend added $flop
+    dict set siblings $flop $twin
 }
 set flops $added
 puts "eco zero: [llength $flops] scan flops added on their units' gated clocks"
@@ -121,10 +123,14 @@ puts "eco zero: [llength $logic] logic cells added"
 # stands, then give the rest of the space its fill back
 set taken [place_new_cells $added]
 
-# Put each new register on the chain of the nearest register of its unit,
-# just ahead of it, and on the nearest branch of the scan enable tree that
-# has room for one more load
+# Clock each new register from the nearest leaf of its gate's tree, put it on
+# the chain of the nearest register of its unit, just ahead of it, and on the
+# nearest branch of the scan enable tree that has room for one more load
 foreach flop $flops {
+    set clock [$flop findITerm CLK]
+    set leaf [nearest_clock_leaf $flop [dict get $siblings $flop]]
+    $clock disconnect
+    connect_held $clock $leaf
     set twin [nearest_register $flop [lindex [split [$flop getName] .] 0] $start_insts]
     insert_in_chain $flop $twin
     connect_held [$flop findITerm SE] [nearest_scan_enable $flop $scan_fanout]
