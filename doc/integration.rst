@@ -535,3 +535,28 @@ Bring-up sequence
 
 A disabled core (EL0_EN or EL1_EN 0) takes part in no picture, so the other
 core can run alone.
+
+Zero answers
+------------
+
+From release 1.3 on, a request that crosses a band edge and whose window
+reaches a row that the base cannot deliver while its core holds the band is
+answered with a zero block instead of waiting for ever (:doc:`interface`,
+Requests and output). For the SoC this changes the following:
+
+- The enhancement core receives exactly the beats of a normal block of the
+  request's size, ``elN_tlast`` on the last, with every sample 0. It must not
+  use them as prediction. The block's latency from the accept is unchanged.
+- ERR_BAND is set, as for every crossing request. STATUS does not tell a
+  zero answer from a crossing request that was served, and ID reads as in
+  release 1.2, so software that needs to know must treat any ERR_BAND as a
+  possibly zero block of the core that sent it.
+- The core's later requests, the other core, the row releases and the credits
+  go on. A faulty enhancement core or firmware can no longer stop the base
+  stream with such a request. Only a core reset recovered from it before.
+- The rule assumes the usual base order of two luma rows, then one Cb and one
+  Cr row. A base core that runs one plane ahead of the other within its
+  credits could have served some of the requests that are answered with
+  zeros.
+- Legal requests (within one band, in band order) are served exactly as in
+  release 1.2.

@@ -227,6 +227,18 @@ written and no other block is in service. Walks take 24 cycles each and
 follow each other without gaps while work waits, so two 16x16 luma blocks
 served back to back have their first beats 96 cycles apart at four lanes.
 
+From release 1.3 on, a request across a band edge whose window reaches a row
+that the base cannot deliver while the core holds its band is answered with a
+zero block (:doc:`spec`, Zero answer). It has exactly the beats of a normal
+block of its size and plane, ``elN_tlast`` on the last beat, and every sample of
+every lane is 0; ERR_BAND is set. It is accepted when its turn comes, without
+waiting for base rows, and its first beat follows the accept by 21 cycles as
+for any block. The decision needs ten cycles in which the request is
+presented and no earlier block of the core is still reading, so such a
+request is accepted about 13 cycles after it is presented, or after the
+core's previous block has finished its reads, and a zero block does not
+follow the core's previous block without a gap.
+
 Base stream and credits
 -----------------------
 
@@ -235,7 +247,8 @@ takes ``ceil(Wp/4)`` beats; samples past ``Wp`` in the last beat are ignored.
 A picture sends luma rows, Cb rows and Cr rows, each plane in row order; the
 three may interleave as the credits allow, usually two luma rows, then one Cb
 and one Cr row. The first beat of a picture carries picture start and row
-start and is luma row 0.
+start and is luma row 0. The zero answer of a crossing request assumes that
+usual order.
 
 After a core reset the block sends 21 luma and 9 chroma credit pulses, then
 one pulse for each released row. A base core sends a luma row only when it
@@ -274,12 +287,20 @@ Outcomes where requests meet
      - Served at once from whatever the buffer holds, which may be rows of a
        later picture position; ERR_BAND is set.
    * - A request across a band edge
-     - ERR_BAND is set when it is presented. It is served in full once its
+     - ERR_BAND is set when it is accepted. It is served in full once its
        rows are written, with its progress counted from its first line's
-       band. A crossing request whose window needs more rows than the buffer
-       keeps beyond that band's top row (more than 21 luma or 9 chroma rows)
-       never becomes ready, and the core's later requests wait behind it, so
-       a core must not send one.
+       band, unless its window reaches a row that the base cannot deliver
+       while the core holds that band (more than 21 luma or 9 chroma rows
+       from the band's first held row, or a row behind the other plane's
+       limit in the usual base order). Such a request is answered with a
+       zero block of its size without waiting for rows, and the core's later
+       requests, the other core and the credits go on (release 1.3; up to
+       release 1.2 it never became ready).
+   * - A core reset during a zero block
+     - As for any block: its walks and beats are dropped.
+   * - A zero block whose stream is stopped
+     - As for any block: its next walk waits for FIFO room, and the other
+       core's walks are served meanwhile.
    * - A commit during a picture
      - The configuration waits as pending and applies from the next picture
        start, for the base side and both cores. A second commit before that

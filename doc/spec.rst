@@ -300,8 +300,39 @@ presents the requests of one picture in non-decreasing band order, all planes
 of a band before the next band. Requests that break these rules are served and
 flagged (ERR_BAND). A request across a band edge can need more rows than the
 buffer keeps beyond its band's top row (a 16-row luma request starting on a
-band's last line needs about 23 rows at 2x); such a request never becomes
-ready, so the rule against crossing is binding on the cores.
+band's last line needs about 23 rows at 2x). Up to release 1.2 such a request
+never became ready. From release 1.3 on it is answered with a zero block, as
+the next section gives.
+
+Zero answer
+~~~~~~~~~~~
+
+A request that crosses a band edge is answered with zeros when its window
+reaches a row that the base cannot deliver while the core holds its band.
+With ``F`` and ``Fc`` the core's first held luma and chroma rows (see Progress),
+the first such row of the request's plane is
+
+::
+
+    luma:    E = min(F + 21, 2 * (Fc + 9) + 2)
+    chroma:  E = min(Fc + 9, (F + 21) >> 1)
+
+The first term is the plane's own buffer. The second follows the base order
+of two luma rows then one Cb and one Cr row, in which luma row ``2c + 2``
+follows chroma row ``c`` and chroma row ``c`` follows luma row ``2c + 1``. The
+request is answered with zeros when its clamped last window row
+``min(ref(y + h - 1) + 4, H - 1)`` for luma (``+ 2`` for chroma, ``H`` the plane's
+height) is ``E`` or more. Plane 3 counts as luma, and the served height is
+used.
+
+Such a request is accepted when its turn comes, without waiting for rows, and
+gives the beats of a normal block of its size, every sample 0. Its walks read
+the banks as usual, and the position generator gives the lanes an
+active-lane count of 0, so each lane's output register takes 0. Because the
+first held rows follow the core's band through a shared pipeline up to nine
+cycles late, the intake applies the rule only after ten cycles in which the
+request is presented and no block of its core is reading. The derivation and
+the registers are in :doc:`eco`.
 
 Progress
 ~~~~~~~~
@@ -814,6 +845,7 @@ Errors
 
 Sticky error bits in STATUS report rule breaks without stopping traffic:
 ERR_CHROMA_HEIGHT (a chroma request taller than 8 rows), ERR_BAND (a request
-across a band edge or out of band order), ERR_BASE_ROW (a malformed base row)
+across a band edge or out of band order, served or answered with zeros),
+ERR_BASE_ROW (a malformed base row)
 and ERR_REQUEST (a width or height of 0 or above 16, or plane 3). The exact
 outcome of each is in :doc:`interface`.
