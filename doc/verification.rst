@@ -4,10 +4,11 @@ Verification
 The top-level testbench (module ``ilr_tb``) drives the resampler as the base
 cores, the two enhancement cores and the fabric's AHB master would, and
 checks every output beat bit for bit. It was written from :doc:`interface` and
-:doc:`spec` alone and looks only at the block's ports. It reads the case
-folders of ``tests/cases/`` (see :doc:`model`) and also makes its own traffic,
-whose expected beats come from its own copy of the arithmetic of
-:doc:`spec`.
+:doc:`spec` alone and looks only at the block's ports; the probes described
+below, which read signals inside the RTL, are a file of their own. It reads the case folders of
+``tests/cases/`` (see :doc:`model`) and also makes its own traffic, whose
+expected beats come from its own copy of the arithmetic of :doc:`spec`,
+including from release 1.3 on the zero answer to a crossing request.
 
 .. list-table::
    :header-rows: 1
@@ -19,8 +20,8 @@ whose expected beats come from its own copy of the arithmetic of
      - Clocks and resets, the base core, the enhancement cores, the AHB
        master, the scoreboards, the figures and the runs
    * - ``tb/ilr_tb_pkg.sv``
-     - Positions, filter tables, served-size rules, generated base samples
-       and the output sample of the bench's own model
+     - Positions, filter tables, served-size rules, the zero rule, generated
+       base samples and the output sample of the bench's own model
    * - ``tb/ilr_tb_hold_check.sv``
      - The valid and ready hold rule of one stream
    * - ``tools/sim.mk``
@@ -51,6 +52,7 @@ seeds), so the resets must bring the block into a known state by themselves.
 the credits, ``elN_req_ready``, ``elN_tvalid``, ``elN_tlast``,
 ``hreadyout`` or ``hresp`` is unknown once the resets have acted.
 
+
 The plusargs are:
 
 .. list-table::
@@ -61,11 +63,18 @@ The plusargs are:
      - Meaning
    * - ``+test=NAME``
      - The run: ``workload``, ``cases``, ``pictures``, ``stalls``,
-       ``errors``, ``ahb``, ``resets``, ``bands`` or ``random``
+       ``errors``, ``ahb``, ``resets``, ``bands``, ``random`` or, from
+       release 1.3 on, ``zeros``
    * - ``+cases=A,B``
      - Case folders to run, in order, with a core reset and a new
        configuration between them (``workload`` defaults to the case
        ``workload``)
+   * - ``+case_dir=PATH``
+     - Folder that holds the case folders, absolute or relative to the
+       folder in which the run starts, with or without the trailing slash.
+       The default is ``tests/cases/``. From release 1.3 on, so that the
+       bench can run from the project's root on cases kept in another
+       folder, as the release 1.3 sign-off does.
    * - ``+seed=N``
      - Seed of the bench's own traffic and of the phase of ``hclk``
    * - ``+period_ns=T``
@@ -113,10 +122,15 @@ These checks run in every cycle of every run:
        first beat comes before its request was accepted
    * - Request accept
      - A request is accepted before the last beat of the last base row of
-       its window has been sent (for chroma, of both halves). Pictures that
-       the next picture start closed, and pictures with a row that ends late
-       or is cut, are not checked, because their rows can count as written
-       without that beat.
+       its window has been sent (for chroma, of both halves). From release
+       1.3 on, a request that the zero rule answers must instead be accepted
+       before that beat is sent, because it must not wait for rows. Pictures
+       that the next picture start closed, and pictures with a row that ends
+       late or is cut, are not checked, because their rows can count as
+       written without that beat.
+   * - Zero block start
+     - From release 1.3 on, the first beat of a zero block comes more than
+       24 cycles after its accept while its stream was ready throughout
    * - Core reset
      - From the fifth edge after ``core_rst_n`` falls to the second edge
        after it rises, ``bl_tready``, ``elN_req_ready``, ``elN_tvalid`` or a
@@ -138,6 +152,60 @@ These checks run in every cycle of every run:
    * - Watchdog
      - Nothing moves for 20,000 core cycles, a segment runs past its budget,
        an AHB transfer waits 4,000 cycles, or a run passes 2,000,000 cycles
+
+Probes
+------
+
+Three checks read signals inside the RTL. They are modules in
+``tb/ilr_tb_probes.sv``, bound to the line buffer, the aligner, the row
+tracker and the request intakes, modules that only the RTL has. Sign-off's
+bench may not reach inside the design, so its runs leave the file out;
+``make probes`` builds the bench with it and runs every run of the changed
+design's ``design.json``, and CI and ``make signoff`` run that target. The
+index probes are checked at the falling edge of ``core_clk``, from the first
+core reset on, because ``sim-random`` starts the block from random contents.
+The release 1.2 RTL has no zero decision: define ``ILR_NO_ZERO_ANSWER`` to
+build the probes on it, which leaves the intakes' probe out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Probe
+     - Checked when
+     - Fails when
+   * - Bank index of the line buffer
+     - ``u_linebuf.wr_valid`` is high, the only case in which
+       ``read_busy[wr_bank]`` is used
+     - ``u_linebuf.wr_bank`` is unknown or 10 or more (``read_busy`` has 10
+       entries)
+   * - Shift index of the aligner
+     - ``u_aligner.st08_valid`` is high, for every lane and tap
+     - An entry of ``u_aligner.align_index`` is unknown or 11 or more
+       (``st08_shift`` has 11 entries)
+   * - Freshness of the zero decision (release 1.3)
+     - An intake (``u_req_0``, ``u_req_1``) presents a crossing request with
+       ``settle`` at its limit ``SETTLE_CYCLES``, which is when it decides
+       on zeros
+     - The hold entry of the request's context (``s3_ctx``) and core was not
+       computed from the core's progress band ``u_rowtrack.band[core]`` as it
+       is in that cycle
+
+Synthesis warns that each of the two indexes can pass the end of its array.
+Neither probe fires on the release 1.2 or the release 1.3 RTL, and each fired
+in a copy whose array size was set too small (3 banks, 5 shift entries).
+
+The row tracker computes one hold entry a cycle. Stage a picks the band of a
+pair of core and context (``a_band``, ``a_ctx``, ``a_core`` after ``pair``),
+and the entry is written three edges later from stage c (``c_ctx``,
+``c_core``, ``c_clear``, ``c_hold``). The bench carries each pair's band
+through the stages and keeps, for each of the four entries, the band it was
+last computed from, or that a reset or the allocation of its context cleared
+it. It also fails if its own copy of the stages no longer matches stage c of
+the row tracker. The intake's probe checks on the rising edge, from the
+values of the cycle before, against the entries that the row tracker's probe
+published on that cycle's falling edge. It covers every decision, whether it
+gives zeros or not, and prints each one.
 
 Figures
 -------
@@ -288,6 +356,24 @@ Runs
        row offset stays within half a chroma row of half the luma row
        offset, inside the bound that :doc:`spec` sets.
      - Requirement 2
+   * - ``test=zeros``, ``seed=1``, ``cases=zero_luma_2x,zero_chroma_1p5x,zero_edges``
+     - From release 1.3. First the three zero cases: a luma request at 2x
+       and a Cb request at 1.5x that get zeros only because of the other
+       plane's rows, then pairs of crossing requests one row short of the
+       end row and on it, for luma with either term binding and for chroma,
+       at both ratios over three pictures (see :doc:`model`); each case ends
+       with STATUS 0x200. Then zero blocks among the bench's own traffic, from
+       crossing requests that it places one row short of the end row or on
+       it. First each stream is stopped at the seventh beat of a zero block,
+       and the other core must receive 96 beats within 6,000 cycles. Then
+       both cores present a request that gets zeros in the same cycle (luma
+       on el0 and Cb on el1, at 1.5x). Then a core reset comes at the
+       twentieth beat of a zero block and is followed by a picture in which
+       each core's zero block follows its own 16x16 luma block at once. Last,
+       a picture at 2x and one at 1.5x with random back-pressure and gaps,
+       eight zero blocks and four crossing requests that are served, one of
+       the zero-answered requests with plane code 3.
+     - Zero answer
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -609,6 +695,108 @@ clock gates, left three more reasoned survivors (a picture number test of
 ``ilr_out`` loaded in every free cycle). None of them is drawn on the final
 RTL.
 
+Release 1.3
+~~~~~~~~~~~
+
+The bench of release 1.3 was run with the simulator (``make -f tools/sim.mk
+sim``) on the RTL of the change and on the release 1.2 RTL, and by the
+sign-off of the change (run 32: ``bench`` 16 of 16, ``gatesim`` 24 of 24 on
+the synthesized and the final netlist, coverage 100% of lines and 98.7% of
+branches, 93.3% of the mutants and 100% of the control mutants caught).
+``make probes`` ran every run with the probes bound in and passed. Times are
+wall-clock seconds for the run alone on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Release 1.2 RTL
+     - Release 1.3 RTL
+     - Core cycles
+   * - ``test=workload``
+     - pass, 1.0
+     - pass, 1.2
+     - 26,088
+   * - ``test=cases``, luma and straddle
+     - pass, 0.3
+     - pass, 0.4
+     - 7,868
+   * - ``test=cases``, chroma and error cases
+     - pass, 0.4
+     - pass, 0.4
+     - 8,630
+   * - ``test=stalls``
+     - pass, 2.2
+     - pass, 1.9
+     - 45,065
+   * - ``test=pictures``
+     - pass, 1.4
+     - pass, 0.8
+     - 18,072
+   * - ``test=errors``
+     - pass, 1.4
+     - pass, 1.8
+     - 38,150
+   * - ``test=ahb``
+     - pass, 0.2
+     - pass, 0.2
+     - 4,223
+   * - ``test=resets``
+     - pass, 2.6
+     - pass, 2.3
+     - 67,995
+   * - ``test=bands``
+     - pass, 5.9
+     - pass, 6.1
+     - 123,824
+   * - ``test=random``, seed 1
+     - pass, 2.0
+     - pass, 1.7
+     - 33,587
+   * - ``test=random``, seed 2
+     - pass, 1.2
+     - pass, 0.7
+     - 16,558
+   * - ``test=zeros``, with the three zero cases
+     - stops at the first zero-answered request of each part
+     - pass, 3.5
+     - 75,487
+
+The eleven runs of release 1.2 take the same core cycles on both RTLs, and the
+workload figures stay at latency 21 and block 96. On the release 1.3 RTL every
+zero block accepted with its stream ready starts at most 21 cycles after the
+accept. ``sim-random`` and ``sim-x`` pass on it.
+
+On the release 1.2 RTL each part of ``test=zeros``, run alone, stops at its
+first request that gets zeros, which waits for ever, and the watchdog ends
+the run::
+
+    case zero_luma_2x: el0 request 12 (x 20 y 60 w 10 h 13 plane 0) answered with zeros
+      base beat 1416 of 2304 (pictures started 1, credits 42/19, rows 40/19/19)
+    BENCH FAIL case zero_luma_2x: traffic stopped (cycle 22379, 18838000)
+    BENCH FAIL case zero_chroma_1p5x: traffic stopped (cycle 21681, 18250000)
+    BENCH FAIL case zero_edges: traffic stopped (cycle 21363, 17983000)
+    BENCH FAIL first beats of the zero block: not within 40000 cycles (cycle 40059, 33720000)
+
+The base stops at luma row 40 and at chroma row 15, the rows after the other
+plane's limit.
+
+In ``make probes`` the freshness probe checked 33 decisions in the zero run
+and never fired. With the settle limit lowered from 10 to 3 in a copy of the
+RTL it fires at the first zero decision::
+
+    BENCH FAIL el0 decision (zeros 1) at settle 3: hold entry of context 0 from band 2, progress band 3
+
+An earlier form of the same check, inside the bench, still fired with limits
+of 6 and 7 and not with 8 or 9, so the limit of 10 leaves two cycles over the
+latest entry that the runs have met; that is what the runs showed, not a
+bound.
+
+In ``test=zeros`` a zero block that follows its own core's 16x16 luma block
+starts 113 cycles after that block's first beat, against 96 between two
+normal blocks, because the decision waits for the block's last reads.
+
 What is not covered
 -------------------
 
@@ -630,3 +818,14 @@ What is not covered
 - The random runs draw chroma row offsets near half the luma ones. Offsets
   far apart can stop the credits by the release rule, which no run
   exercises.
+- The zero rule takes the usual base order of two luma rows, then a Cb and
+  a Cr row. No run sends a crossing request with the rows in another order,
+  in which a request that gets zeros could have been served.
+- The gap before a zero block that follows its own core's block is printed
+  but not bounded, because :doc:`interface` gives no bound for it.
+- The settle count is checked only through the freshness probe, not
+  against its limit of 10.
+- The probes run only in ``make probes``, not in sign-off's bench, whose
+  runs may not reach inside the design; they do not run on netlists.
+- No zero answer is run in a picture taller than 64 rows, so the sums near
+  row 2047 (HEIGHT 2046 with LUMA_Y 127) are not exercised.
