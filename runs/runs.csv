@@ -29,3 +29,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 28,2026-12-23,1e1955d,signoff,33.9,0.0,4.2,0,0,,42934,release 1.2: make signoff from a clean checkout; final DEF identical to run 27 and GDS equal by strmcmp; SIGNOFF PASS at the base grade (setup +106.4 ps) and the fast grade (setup +33.9 ps) with 28 checks each; own checks pass; final netlist proved equal; 3051 s with CI and views beside it
 29,2026-12-23,1e1955d,signoff --release,33.9,0.0,4.2,0,0,,42934,release bars at both grades: SIGNOFF PASS with 28 checks each in 2939 s; make views passes beside it in 2123 s with its files identical to run 27's
 30,2026-12-23,1e1955d,signoff drc (seeds 1 to 8),,,,,0,,,DRC draws of seeds 1 to 8 on the release 1.2 layout: 368 of 667 windows judged over nine draws (55.2%); 0 markers; 221 of the 299 never judged lie over the banks; 5298 s on 4 cores a draw
+31,2026-12-24,697c92e,eco (trials A to D),22.0,0.0,5.2,0,,,43362,ECO stage of the zero answer on the rebuilt 1.2 database: trials at -300.1 and -114.1 ps (the rule's depth and loads on s3_luma/s3_ctx; OR into startable) then +22.3 ps with taps and the closed-flag entry; sign-off failures on a duplicate name, block_busy numbering, bench probes, scan enable fanout and 80 ps clock slew fixed in turn; flow figures of trial D
+32,2026-12-24,ddab3c9,signoff --record (base and fast),34.0,0.0,4.2,0,0,,43362,working checkout: ilr-eco SIGNOFF PASS at the base grade (setup +106.5 ps) and the fast grade (+34.0 ps) with 29 checks each and frozen 11 of 11; 428 cells added, 0 removed, 0 moved, 803 nets rerouted; area 7030.2 um2; own checks, make equiv-eco (EQUIVALENT), scan shift 16/16, probes and correlation (12.1 ps setup gap) pass

@@ -29,6 +29,36 @@ ilr-base,setup_slack_ns,0.106393
 ilr-base,synth_cells,36204
 ilr-base,timed_endpoints,39272
 ilr-base,wire_length_um,726921
+ilr-eco-base,bench_block_cycles,96
+ilr-eco-base,bench_latency_cycles,21
+ilr-eco-base,cell_area_um2,7030.18
+ilr-eco-base,core_area_um2,63186.5
+ilr-eco-base,die_area_um2,63186.5
+ilr-eco-base,excepted_endpoints,400
+ilr-eco-base,exceptions,10
+ilr-eco-base,hold_slack_ns,0.004174
+ilr-eco-base,max_delays_ns,0.84175
+ilr-eco-base,period_ns,0.84175
+ilr-eco-base,power_mw,87.2007
+ilr-eco-base,setup_slack_ns,0.106526
+ilr-eco-base,synth_cells,36797
+ilr-eco-base,timed_endpoints,39324
+ilr-eco-base,wire_length_um,731293
+ilr-eco-fast,bench_block_cycles,96
+ilr-eco-fast,bench_latency_cycles,21
+ilr-eco-fast,cell_area_um2,7030.18
+ilr-eco-fast,core_area_um2,63186.5
+ilr-eco-fast,die_area_um2,63186.5
+ilr-eco-fast,excepted_endpoints,400
+ilr-eco-fast,exceptions,10
+ilr-eco-fast,hold_slack_ns,0.004174
+ilr-eco-fast,max_delays_ns,1.61098
+ilr-eco-fast,period_ns,0.76923
+ilr-eco-fast,power_mw,91.5074
+ilr-eco-fast,setup_slack_ns,0.034006
+ilr-eco-fast,synth_cells,36797
+ilr-eco-fast,timed_endpoints,39324
+ilr-eco-fast,wire_length_um,731293
 ilr-fast,bench_block_cycles,96
 ilr-fast,bench_latency_cycles,21
 ilr-fast,cell_area_um2,6981.76

@@ -5,6 +5,7 @@ import argparse
 import csv
 import hashlib
 import json
+import os
 import sys
 
 CHECKS = ("setup", "hold")
@@ -47,7 +48,7 @@ def main():
                 digest = hashlib.sha256(handle.read()).hexdigest()
         except (OSError, KeyError, ValueError, TypeError) as error:
             sys.exit(f"correlation: cannot read {args.report} or {args.def_file}: {error}\nFAIL")
-        timed = [value for key, value in inputs.items() if key.endswith("final.def")]
+        timed = [value for key, value in inputs.items() if os.path.basename(key) == os.path.basename(args.def_file)]
         if timed != [digest]:
             sys.exit(f"correlation: sign-off timed another layout than {args.def_file}\nFAIL")
         print(f"correlation: sign-off timed {args.def_file} as it stands")
