@@ -439,7 +439,7 @@ early: $(BUILD)/7_placed.odb
 
 # Pictures of the placed and the routed design: drawn large enough for the
 # cells to show, then scaled down to a modest file
-picture: doc/layout_placed.png doc/layout_routed.png
+picture: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png
 doc/layout_placed.png: $(BUILD)/7_placed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/7_placed.def IMAGE=$(BUILD)/layout_placed_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
@@ -448,6 +448,12 @@ doc/layout_routed.png: $(ROUTED_DB) flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(ROUTED_DEF) IMAGE=$(BUILD)/layout_routed_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 	convert $(BUILD)/layout_routed_full.png -resize 900x -colors 32 $@
+
+# The change's cells marked in red on the routed layout's cells
+doc/layout_eco.png: $(BUILD)/13_zero.odb flow/picture_eco.tcl scripts/eco_picture.py
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/13_zero.def IMAGE=$(BUILD)/layout_eco_full.png WIDTH=2400 \
+	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture_eco.tcl > $(BUILD)/logs/picture_eco.log 2>&1
+	$(PYTHON) scripts/eco_picture.py --def $(BUILD)/13_zero.def --image $(BUILD)/layout_eco_full.png --out $@
 
 clean:
 	rm -rf $(BUILD)
