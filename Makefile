@@ -381,7 +381,7 @@ check-views:
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --top $(TOP) --handoff $(HANDOFF) --def $(ROUTED_DEF) \
 	    --settings flow/settings.tcl --libs $(VIEW_LIB_FILES) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
 	    --reference $(VIEWS_REFERENCE) --model-sdc $(BUILD)/views_model_MODE_CORNER.sdc --limit $(MODEL_LIMIT) \
-	    --allowances signoff/$(TOP).toml --work $(BUILD)/views_check
+	    --allowances signoff/$(TOP).common.toml --work $(BUILD)/views_check
 
 # Checks of the placed design
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

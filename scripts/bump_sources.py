@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Feed points of the bumps for sign-off's drop analysis, as TOML for signoff/ilr.toml.
+"""Feed points of the bumps for sign-off's drop analysis, as TOML for signoff/ilr.common.toml.
 
 Each rail's bumps stand on a square lattice over its own M9 straps, the other
 rail's half a pitch away in both directions. A bump feeds its strap over the
