@@ -5,12 +5,14 @@ The resampler is delivered as one flat hard macro, ``ilr``, for the decoder
 SoC's top level. This page lists what you need to place, connect, constrain
 and bring it up. Port meanings and register fields are in :doc:`interface`.
 
-Every figure below is from the routed layout of release 1.2 (commit
-``1e1955d``, release runs 28 and 29) and names the command that gives it
-again. The figures of the hand-off constraints and timing models are from
-``make views`` in release run 29. ``make views``
-rebuilds the hand-off and prints the figures of the views, and the final
-stage prints the clock report into ``build/flow/logs/12_final.log``.
+Release 1.3 is release 1.2's layout (commit ``1e1955d``) with a change made
+as an ECO: 428 cells added in the middle band, none moved or removed, the
+ports, pins, outline, placement and clock tree otherwise unchanged
+(:doc:`release`). Every figure below names the run and the command that
+gives it again: the sign-off and the hand-off views of the release 1.3
+layout are from run 32, and the figures that the change does not touch are
+from release 1.2's runs 28 and 29, as marked. ``make views`` rebuilds the
+hand-off from the changed layout and prints the figures of the views.
 
 The block has two speed grades on the one layout: ``core_clk`` at 841.75 ps
 (1.188 GHz) in the base grade and at 769.23 ps (1.30 GHz) in the fast grade.
@@ -194,8 +196,9 @@ enters none of them, and the port budgets that do not scale with the period
 0.004 ps of the functional ones. Their greatest late insertion of
 ``core_clk`` on the falling edge is 0.26 ps later at the slow corner, 0.21 ps
 at the typical and 0.15 ps at the fast corner: in the shift mode
-``scan_en`` holds every clock gate's test enable at 1 (release run 29's
-views, compared number by number). Release 1.1's shift and functional tables were
+``scan_en`` holds every clock gate's test enable at 1 (release 1.2's views,
+run 29, compared number by number; the views of release 1.3 were not
+compared so). Release 1.1's shift and functional tables were
 equal to the last digit; why the falling edge moves on this layout was not
 traced further, and each model is checked against the block's own timing in
 its mode all the same.
@@ -241,8 +244,8 @@ from the block's own timing of its path by 2 ps at most. That limit is a
 half of the hold slack that the block closes with at the fast corner, and
 more than twice the largest difference (0.71 ps), which comes from reading
 the tables between their points. The largest difference of any arc of each
-model was this (lines ``check_views: MODE CORNER model, largest
-difference``):
+model was this in ``make views`` of the release 1.3 layout (run 32, lines
+``check_views: MODE CORNER model, largest difference``):
 
 .. list-table::
    :header-rows: 1
@@ -253,15 +256,15 @@ difference``):
      - Fast
    * - Functional, base grade
      - 0.71 ps
-     - 0.59 ps
+     - 0.55 ps
      - 0.46 ps
    * - Functional, fast grade
      - 0.71 ps
-     - 0.59 ps
+     - 0.55 ps
      - 0.46 ps
    * - Scan shift
      - 0.71 ps
-     - 0.59 ps
+     - 0.55 ps
      - 0.46 ps
 
 By arc, as model slack less the block's own slack (a positive figure means
@@ -277,7 +280,7 @@ modes (lines ``check_views: MODE CORNER model: ARC``):
      - Fast
    * - Setup
      - -0.60 ps
-     - -0.53 ps
+     - -0.49 ps
      - -0.26 ps
    * - Hold
      - +0.56 ps
@@ -289,7 +292,7 @@ modes (lines ``check_views: MODE CORNER model: ARC``):
      - +0.46 ps
    * - Clock-to-output, early
      - +0.65 ps
-     - -0.59 ps
+     - -0.55 ps
      - -0.46 ps
 
 The check times the same paths again with the hand-off constraints' driving
@@ -309,11 +312,11 @@ allow for it. It is the same in all three modes, to 0.01 ps (lines
      - Fast
    * - Setup
      - +3.39 ps
-     - +2.96 ps
+     - +2.97 ps
      - +2.60 ps
    * - Hold
      - +6.04 ps
-     - +4.85 ps
+     - +4.86 ps
      - +3.62 ps
    * - Clock-to-output, late
      - -2.01 ps
@@ -321,7 +324,7 @@ allow for it. It is the same in all three modes, to 0.01 ps (lines
      - -1.91 ps
    * - Clock-to-output, early
      - +4.13 ps
-     - +3.25 ps
+     - +3.26 ps
      - +2.70 ps
 
 The largest hold figures are at ``el1_req_last`` falling, the largest setup
@@ -340,10 +343,11 @@ bank clocks lead the block's registers by design. Balance to the registers,
 not to the banks, whose lead the models' insertion leaves out.
 
 Both grades run on the same clock tree; the grade changes the period alone.
-The figures below are the final stage's clock report of release run 28
-(``grep '^clock' build/flow/logs/12_final.log``) and, for the port
-registers' spread, ``make views`` (lines ``views CORNER: CLOCK port
-registers``). Insertion counts midway between each register's early and late
+The figures below are the clock report of the release 1.3 layout from
+``make views`` in run 32, one session a corner (``grep '^clock'
+build/flow/logs/views_CORNER.log``), and, for the port registers' spread,
+the lines ``views CORNER: CLOCK port registers`` of the same run. Release
+1.2's figures differed by 0.4 ps at most. Insertion counts midway between each register's early and late
 arrival. The port registers are those that a port reaches through logic
 alone.
 
@@ -359,22 +363,22 @@ alone.
      - Banks ahead of the mean
    * - ``core_clk``
      - slow
-     - 278.3 to 321.2 ps
-     - 298.2 ps
-     - 284.1 to 311.3 ps (27.2 ps)
-     - 81.0 to 106.0 ps
+     - 278.3 to 321.6 ps
+     - 298.4 ps
+     - 284.1 to 311.4 ps (27.3 ps)
+     - 81.1 to 106.1 ps
    * - ``core_clk``
      - typical
-     - 210.4 to 246.3 ps
-     - 228.1 ps
+     - 210.5 to 246.6 ps
+     - 228.2 ps
      - 216.4 to 238.9 ps (22.5 ps)
      - 61.5 to 77.5 ps
    * - ``core_clk``
      - fast
-     - 172.1 to 204.8 ps
-     - 189.3 ps
+     - 172.1 to 205.1 ps
+     - 189.4 ps
      - 176.7 to 198.9 ps (22.2 ps)
-     - 48.5 to 61.6 ps
+     - 48.6 to 61.6 ps
    * - ``hclk``
      - slow
      - 179.9 to 183.9 ps
@@ -394,8 +398,8 @@ alone.
      - 112.8 to 117.9 ps (5.1 ps)
      -
 
-All 274 port registers of ``core_clk`` lie within 14.1 ps (slow), 11.7 ps
-(typical) and 12.6 ps (fast) of the mean, and all 132 of ``hclk`` within
+All 274 port registers of ``core_clk`` lie within 14.2 ps (slow), 11.8 ps
+(typical) and 12.7 ps (fast) of the mean, and all 132 of ``hclk`` within
 1.3, 2.7 and 3.7 ps. The clock slew at the registers' pins is at most
 35.8 ps at the typical corner.
 
@@ -405,8 +409,8 @@ Hold margin
 Hold inside the block is repaired to 5 ps beyond the 10 ps uncertainty, and
 on paths from and to the ports to 10 ps. The block closes hold at +4.2 ps at
 the fast corner and +21.8 ps at the slow corner in both modes, the same at
-both grades, since hold does not depend on the period (sign-off, release
-run 28). Flat timing of the SoC reads the
+both grades, since hold does not depend on the period (sign-off of the
+release 1.3 layout, run 32, as in release 1.2). Flat timing of the SoC reads the
 block's internal paths as the block does: whatever your clock does ahead of
 the block's clock pins (its slew, its source latency and their variation) is
 common to both ends of every internal path, and reconvergence pessimism
@@ -427,9 +431,10 @@ Power
 -----
 
 The block's own static drop, on the workload at each grade's period, is
-this (sign-off, release run 28, check ``ir``, whose items ``drop/VDD`` and
-``drop/VSS`` the command ``signoff run signoff/ilr.toml -D grade=GRADE
---only ir --out build/signoff-ir`` gives again):
+this (sign-off of the release 1.3 layout, run 32, check ``ir``, whose items
+``drop/VDD`` and ``drop/VSS`` the command ``signoff run signoff/ilr_eco.toml
+-D grade=GRADE --only ir --out build/signoff-ir`` gives again; release 1.2
+read the same drops):
 
 .. list-table::
    :header-rows: 1
@@ -439,11 +444,11 @@ this (sign-off, release run 28, check ``ir``, whose items ``drop/VDD`` and
      - VDD drop
      - VSS drop
    * - Base, 841.75 ps
-     - 87.16 mW
+     - 87.20 mW
      - 1.26% (8.8 mV)
      - 1.58% (11.0 mV)
    * - Fast, 769.23 ps
-     - 91.46 mW
+     - 91.51 mW
      - 1.31% (9.2 mV)
      - 1.64% (11.5 mV)
 
@@ -454,7 +459,7 @@ at the fast grade, where the standard cells' power grows with the clock by
 9%). They assume that the supply enters only at bump sites over the M9
 straps, each rail's sites on a 40 um lattice offset from the other rail's
 by half a pitch, with a pad at least 16 um long over each site (see
-:doc:`spec`, Power grid, and the sources in ``signoff/ilr.toml``).
+:doc:`spec`, Power grid, and the sources in ``signoff/ilr.common.toml``).
 
 If the banks draw more at 1.30 GHz than that estimate, the drop grows with
 them. A static drop is linear in the currents, so at the fast grade the
