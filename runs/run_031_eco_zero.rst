@@ -134,3 +134,95 @@ was judged by its own timing report and then by parts of the sign-off.
        moved to the project's own runs, each new flop on the nearest scan
        enable branch with room and on the nearest leaf of its gate's tree
        (19 to 31 ps of slew).
+
+Run 32: sign-off of the change, own checks and views
+----------------------------------------------------
+
+In the working checkout the stage of trial D was signed off at each grade
+with ``--record`` (which wrote the rows of ``ilr-eco-base`` and
+``ilr-eco-fast`` in ``runs/signoff.csv``), 41 and 52 minutes on 8 threads:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 316 s
+           note: clock_tree: frozen.except allows 13 changes
+   PASS  equiv        6 of 6 items passed, 590 s
+   PASS  bench        16 of 16 items passed, 1116 s
+   PASS  mutants      2 of 2 items passed, 2780 s
+   PASS  goals        9 of 9 items passed, 0 s
+   figures: ... cell_area_um2=7030.2 power_mw=91.507 period_ns=0.76923 setup_slack_ns=0.034006 hold_slack_ns=0.004174 ...
+   SIGNOFF PASS ilr-eco-fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=7030.2 power_mw=87.201 period_ns=0.84175 setup_slack_ns=0.10653 hold_slack_ns=0.004174 ...
+   SIGNOFF PASS ilr-eco-base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The change's own figures (``report.json``, both grades): ``cells_added``
+428, ``cells_removed`` 0, ``cells_moved`` 0, ``cells_resized`` 0,
+``nets_rerouted`` 803. The project's own checks on the changed database:
+
+.. code-block:: text
+
+   check_floorplan: outline 286.79 x 220.32 um, utilization 55.6%
+   check_floorplan: pass
+   check_slices: pass
+   check_slvt: 8421 of 43362 cells are SLVT (19.4%, limit 28%)
+   check_gating: 7769 of 8437 registers behind a clock gate (92.1%, least 90.0%)
+   hold cells: 545 of 43372 cells, 41.1 um2  (91 scan-in link, 171 data input, 281 port path, 2 other)
+   16 passed, 0 failed                       (scan shift)
+   Verdict: EQUIVALENT (exit 0)               (make equiv-eco)
+   correlation: worst slacks within 15 ps of sign-off's   (slow setup: flow 22.0, sign-off 34.0)
+
+``make views`` wrote the hand-off from the changed database in 68 minutes
+beside the sign-off runs and then failed its check with 675 faults: every
+unread input, in every model, had no clocked arc, because the check read
+its list of unread inputs from ``signoff/ilr.toml``, whose allowances had
+moved to the shared file. With the check pointed at the shared file, ``make
+check-views`` passed in 27 minutes: the models lie within 0.71 ps of the
+block's own timing (limit 2 ps), and every clock period and port slack of
+the hand-off constraints equals the committed constraints'.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - 1.2 base (run 28)
+     - 1.2 fast (run 28)
+     - Change, base (run 32)
+     - Change, fast (run 32)
+   * - Setup slack, SS
+     - +106.4 ps
+     - +33.9 ps
+     - +106.5 ps
+     - +34.0 ps
+   * - Hold slack, FF and SS
+     - +4.2, +21.8 ps
+     - +4.2, +21.8 ps
+     - +4.2, +21.8 ps
+     - +4.2, +21.8 ps
+   * - Placed cells, standard-cell area
+     - 42,934, 6,981.8 um2
+     - 42,934, 6,981.8 um2
+     - 43,362, 7,030.2 um2
+     - 43,362, 7,030.2 um2
+   * - Power on the workload (estimate)
+     - 87.16 mW
+     - 91.46 mW
+     - 87.20 mW
+     - 91.51 mW
+   * - Frozen items (ports, pins, pin order, outline, placement, clock tree, V7 to M9)
+     - 
+     - 
+     - unchanged; 13 new sinks
+     - unchanged; 13 new sinks
+   * - Nets rerouted
+     - 
+     - 
+     - 803
+     - 803
+
+What was not run on the changed layout: the DRC draws of seeds 1 to 8 (only
+the sign-off's own draw), and a comparison of the shift and functional
+models number by number.
