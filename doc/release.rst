@@ -1,6 +1,201 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 changes one outcome at the request ports: a request across a
+band edge whose window reaches a row that the base cannot deliver while its
+core holds the band is answered with a zero block of its size, with
+ERR_BAND, instead of waiting for ever and in the end stopping the base
+stream (:doc:`eco`, :doc:`interface`). Every other request is served exactly
+as in release 1.2 (commit ``1e1955d``). The change is made as an ECO on the
+signed-off routed database of release 1.2. Release 1.3 was built and signed
+off as commit ``bc5e8db``; later commits change documents, records,
+pictures and the views check's list of unread inputs. ``rtl/``, ``tb/``,
+``tests/cases/``, ``model/``, ``constraints/``, the synthesis script and
+every script of the flow that builds the database are those of 1.2, and
+``make`` rebuilds the 1.2 database first. The RTL, model, bench and case
+changes are the patches ``eco/rtl.patch`` and ``eco/bench.patch``, applied
+to a copy under ``build/eco/src``; the stage ``flow/eco_zero.tcl`` makes the
+change on the routed database. The change has its own sign-off
+configuration, ``signoff/ilr_eco.toml`` (``ilr-eco-base``, ``ilr-eco-fast``),
+with the locked limits, each grade's file, a ``[frozen]`` table and the
+change's goals; the 1.2 configuration still runs on the start database
+(``make signoff-frozen``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - 32
+     - ``signoff run signoff/ilr_eco.toml --record`` at each grade, in the
+       working checkout, with the project's own checks
+     - SIGNOFF PASS at each grade, 29 passed; own checks, proof, scan
+       shift, probes and correlation pass
+     - 41 and 52 minutes
+   * - 32
+     - ``make views`` on the changed database, then ``make check-views``
+       with the check's list of unread inputs corrected
+     - ``check_views: pass``; models within 0.71 ps of the block
+     - 68 and 27 minutes
+   * - 33
+     - ``make signoff`` from a clean checkout of ``bc5e8db`` (both grades,
+       then the project's own checks)
+     - SIGNOFF PASS at each grade, 29 passed, record within 2%; own checks,
+       proof, scan shift, correlation and probes pass
+     - 119 minutes on 7 threads, beside run 34, CI and the views check
+   * - 34
+     - ``make release`` in the same checkout, beside run 33
+     - SIGNOFF PASS at each grade under the release bars
+     - 109 minutes on 7 threads
+
+``.ci/run`` passed in a clean checkout of ``d8c7886`` (``bc5e8db`` and the
+pictures) with an empty home folder, in 34 minutes on 4 threads beside three
+sign-off runs; CI aims at 20 minutes, and it was not timed on an idle
+machine this time. The lock check is not applicable in a checkout that
+stands alone and passed in the working checkout (run 32).
+``runs/run_031_eco_zero.rst`` records the new cases failing on release 1.2
+and passing, the trials of the ECO and what failed along the way.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- The rule and its derivation are in :doc:`eco`. A design review of the plan
+  found that a rule on the request's own plane alone still left 460
+  crossing luma requests at 1.5x hanging, because in the base order the
+  other plane's buffer fills first; the rule takes both planes
+  (:doc:`design_review`, Z1). The model's replay in the base order holds
+  the rule exact: of 22,792 crossing requests swept, every one that the
+  rule answers with zeros stalls without it, and no other does.
+- 13 registers (two settle counts, two zero decisions, two block flags and a
+  walk flag), each a scan flop on an existing clock gate and on the nearest
+  chain, and 399 cells of logic, synthesized alone from
+  ``eco/zero_logic.sv``; the repair added 16 cells. The decision enters the
+  intake's ``startable`` through its copies of the picture contexts' closed
+  flags and the lanes see a zero walk as a walk without active lanes, so no
+  frozen path gains a gate.
+- The array-index checks that synthesis's warnings call for
+  (``read_busy[wr_bank]``, ``st08_shift[align_index]``) and a check that
+  each zero decision uses a current held row are probes bound inside the
+  RTL, run over every bench run by ``make probes``. Neither index check
+  fires, so the RTL of those units is unchanged.
+
+Figures beside release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - 1.2, base (run 28)
+     - 1.2, fast (run 28)
+     - 1.3, base (run 32)
+     - 1.3, fast (run 32)
+   * - Setup slack, SS
+     - +106.4 ps
+     - +33.9 ps
+     - +106.5 ps
+     - +34.0 ps
+   * - Hold slack, FF and SS (both modes)
+     - +4.2, +21.8 ps
+     - +4.2, +21.8 ps
+     - +4.2, +21.8 ps
+     - +4.2, +21.8 ps
+   * - Placed cells
+     - 42,934
+     - 42,934
+     - 43,362
+     - 43,362
+   * - Cells added, removed, moved (goals 500, 200, 0)
+     - 
+     - 
+     - 428, 0, 0
+     - 428, 0, 0
+   * - Nets rerouted (goal 2,500)
+     - 
+     - 
+     - 803
+     - 803
+   * - Standard-cell area (goal 7,400 um\ :sup:`2`)
+     - 6,981.8 um\ :sup:`2`
+     - 6,981.8 um\ :sup:`2`
+     - 7,030.2 um\ :sup:`2`
+     - 7,030.2 um\ :sup:`2`
+   * - SLVT share (limit 28%)
+     - 19.3%
+     - 19.3%
+     - 19.4%
+     - 19.4%
+   * - Hold cells (goal 4,800)
+     - 529
+     - 529
+     - 545
+     - 545
+   * - Registers behind a clock gate (least 90%)
+     - 92.1% of 8,424
+     - 92.1% of 8,424
+     - 92.1% of 8,437
+     - 92.1% of 8,437
+   * - Power on the workload (estimate)
+     - 87.16 mW
+     - 91.46 mW
+     - 87.20 mW
+     - 91.51 mW
+   * - of it clock, sequential, combinational
+     - 4.20, 4.50, 4.82 mW
+     - 4.59, 4.93, 5.26 mW
+     - 4.22, 4.52, 4.83 mW
+     - 4.61, 4.94, 5.27 mW
+   * - of it the banks (estimate)
+     - 73.64 mW
+     - 76.69 mW
+     - 73.64 mW
+     - 76.69 mW
+   * - IR drop, worst rail (estimate)
+     - 1.58%
+     - 1.64%
+     - 1.58%
+     - 1.64%
+   * - Clock slew at typical
+     - 35.2 ps
+     - 35.2 ps
+     - 35.3 ps
+     - 35.3 ps
+   * - Flow against sign-off, setup and hold (fast)
+     - 
+     - 5.7, 1.0 ps
+     - 
+     - 12.1, 1.0 ps
+   * - Latency, 16x16 luma block time
+     - 21, 96 cycles
+     - 21, 96 cycles
+     - 21, 96 cycles
+     - 21, 96 cycles
+
+The flow reads setup 12.1 ps worse than sign-off at the fast grade, against
+5.7 ps in release 1.2, within the 15 ps that the project allows: the flow's
+worst path after the change (+22.0 ps) is a frozen path that sign-off reads
+at +34.0 ps.
+
+Open
+~~~~
+
+- The layout has no spare cells, so a change after tape-out would need new
+  base layers.
+- STATUS does not tell a zero answer from a crossing request that was
+  served, and ID reads as in release 1.2 (:doc:`design_review`, Z7).
+- The second term of the rule assumes the usual base order; a base core that
+  runs one plane ahead could have served some requests that get zeros.
+- A zero block that follows its own core's block starts after that block's
+  last reads and the settle count, 113 cycles after that block's first beat
+  in the bench against 96 between normal blocks.
+
 Release 1.2
 -----------
 

@@ -226,3 +226,34 @@ Before and after
 What was not run on the changed layout: the DRC draws of seeds 1 to 8 (only
 the sign-off's own draw), and a comparison of the shift and functional
 models number by number.
+
+Runs 33 and 34: release 1.3
+---------------------------
+
+Commit ``bc5e8db`` was cloned into a folder of its own with an empty
+``build/`` folder. ``make signoff`` (run 33, 7 threads) rebuilt the frozen
+database, whose final DEF is identical to the working build's, and the
+change, whose DEF is identical to run 32's; it then signed off both grades
+and ran the own checks. ``make release`` (run 34, 7 threads) started beside
+it once the GDS stood. Both ended with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS ilr-eco-base: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ilr-eco-fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   check_floorplan: pass
+   check_slvt: 8421 of 43362 cells are SLVT (19.4%, limit 28%)
+   check_gating: 7769 of 8437 registers behind a clock gate (92.1%, least 90.0%)
+   hold cells: pass
+   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   16 passed, 0 failed
+   correlation: worst slacks within 15 ps of sign-off's
+   PASS  test=zeros,seed=1,cases=zero_luma_2x,zero_chroma_1p5x,zero_edges,case_dir=build_eco_src_tests_cases_    3.9 s
+   (make release)
+   SIGNOFF PASS ilr-eco-base: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ilr-eco-fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Run 33 took 119 minutes and run 34 109 minutes, side by side with each other
+and, for part of the time, with CI and the views check. The lock check is
+not applicable in a checkout that stands alone; it passed in the working
+checkout.

@@ -31,3 +31,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 30,2026-12-23,1e1955d,signoff drc (seeds 1 to 8),,,,,0,,,DRC draws of seeds 1 to 8 on the release 1.2 layout: 368 of 667 windows judged over nine draws (55.2%); 0 markers; 221 of the 299 never judged lie over the banks; 5298 s on 4 cores a draw
 31,2026-12-24,697c92e,eco (trials A to D),22.0,0.0,5.2,0,,,43362,ECO stage of the zero answer on the rebuilt 1.2 database: trials at -300.1 and -114.1 ps (the rule's depth and loads on s3_luma/s3_ctx; OR into startable) then +22.3 ps with taps and the closed-flag entry; sign-off failures on a duplicate name, block_busy numbering, bench probes, scan enable fanout and 80 ps clock slew fixed in turn; flow figures of trial D
 32,2026-12-24,ddab3c9,signoff --record (base and fast),34.0,0.0,4.2,0,0,,43362,working checkout: ilr-eco SIGNOFF PASS at the base grade (setup +106.5 ps) and the fast grade (+34.0 ps) with 29 checks each and frozen 11 of 11; 428 cells added, 0 removed, 0 moved, 803 nets rerouted; area 7030.2 um2; own checks, make equiv-eco (EQUIVALENT), scan shift 16/16, probes and correlation (12.1 ps setup gap) pass
+33,2026-12-24,bc5e8db,signoff (clean checkout),34.0,0.0,4.2,0,0,,43362,release 1.3: make signoff from a clean checkout; 1.2 final DEF and changed DEF identical to the working build; SIGNOFF PASS ilr-eco-base and ilr-eco-fast with 29 checks each (record within 2%); own checks, make equiv-eco (EQUIVALENT), scan shift 16/16, correlation and probes (12 runs) pass; 119 min on 7 threads beside run 34 and CI
+34,2026-12-24,bc5e8db,signoff --release,34.0,0.0,4.2,0,0,,43362,release bars at both grades on the changed database: SIGNOFF PASS with 29 checks each; 109 min on 7 threads beside run 33
