@@ -56,8 +56,9 @@ change's goals; the 1.2 configuration still runs on the start database
 
 ``.ci/run`` passed in a clean checkout of ``d8c7886`` (``bc5e8db`` and the
 pictures) with an empty home folder, in 34 minutes on 4 threads beside three
-sign-off runs; CI aims at 20 minutes, and it was not timed on an idle
-machine this time. The lock check is not applicable in a checkout that
+sign-off runs, and on 137a799 on an idle machine in 20.9 minutes on 8
+threads, against CI's aim of 20 minutes: the changed design's bench and
+probe runs add about 5 minutes to release 1.2's CI. The lock check is not applicable in a checkout that
 stands alone and passed in the working checkout (run 32).
 ``runs/run_031_eco_zero.rst`` records the new cases failing on release 1.2
 and passing, the trials of the ECO and what failed along the way.
