@@ -294,11 +294,18 @@ class Netlist:
         return False
 
 
-def check_chains(layout, directions, settings, check):
+def check_chains(layout, directions, settings, check, spare_prefix=None):
     print("check_floorplan: scan chains")
     netlist = Netlist(layout, directions)
-    flops = {name for name, component in layout.components.items() if component.master.startswith("SDF")}
-    plain = [name for name, component in layout.components.items() if component.master.startswith("DFF")]
+    spare = lambda name: bool(spare_prefix) and name.startswith(spare_prefix)
+    flops = {name for name, component in layout.components.items()
+             if component.master.startswith("SDF") and not spare(name)}
+    plain = [name for name, component in layout.components.items()
+             if component.master.startswith("DFF") and not spare(name)]
+    if spare_prefix:
+        spares = sorted(name for name, component in layout.components.items()
+                        if component.master.startswith(("SDF", "DFF")) and spare(name))
+        print(f"check_floorplan: {len(spares)} spare flops ({spare_prefix}*) left out of the chains and scan enable")
     check.expect(not plain, f"{len(plain)} flip-flops are not scan flops, such as {plain[:1]}")
     seen = set()
     for chain in range(SCAN_CHAINS):
@@ -340,7 +347,7 @@ def check_chains(layout, directions, settings, check):
             if inst != "PIN" and PASS_THROUGH.match(netlist.master(inst)) and netlist.master(inst).startswith("BUF"):
                 buffers += 1
                 pending.append(netlist.net_of.get((inst, "Y")))
-            elif pin == "SE":
+            elif pin == "SE" and not spare(inst):
                 reached += 1
     flop_count = len(flops)
     check.expect(reached >= flop_count, f"scan_en reaches {reached} of {flop_count} scan flops")
@@ -354,6 +361,7 @@ def main():
     parser.add_argument("--regions", required=True, help="regions written by the floorplan stage (Tcl)")
     parser.add_argument("--pin-order", required=True, help="pin order file")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--spares", metavar="PREFIX", help="instance name prefix of spare flops, left out of the scan counts")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}")
@@ -368,7 +376,7 @@ def main():
     check_macros(layout, sizes, settings, check)
     check_pins(layout, regions, read_pin_order(args.pin_order), check)
     check_layers(layout, check)
-    check_chains(layout, directions, settings, check)
+    check_chains(layout, directions, settings, check, args.spares)
 
     for fault in check.faults[:40]:
         print(f"check_floorplan: {fault}")

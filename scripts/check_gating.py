@@ -8,6 +8,7 @@ import sys
 
 FLOP = re.compile(r"^(DFF|SDF)")
 GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(LO|HI)")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1"}
@@ -272,6 +273,7 @@ def main():
     parser.add_argument("netlist", help="flat gate-level Verilog netlist")
     parser.add_argument("--min-share", type=float, default=0.0, help="least total share behind a gate, in percent")
     parser.add_argument("--ungated", action="store_true", help="list the ungated register groups of each unit")
+    parser.add_argument("--spares", metavar="PREFIX", help="instance name prefix of spare flops, left out of the counts")
     args = parser.parse_args()
 
     # read the netlist
@@ -289,6 +291,10 @@ def main():
         return 1
     flops = [(master, name, pins) for master, name, pins in netlist.cells if FLOP.match(master)]
     gates = [(master, name, pins) for master, name, pins in netlist.cells if GATE.match(master)]
+    spares = []
+    if args.spares:
+        spares = [cell for cell in flops if cell[1].startswith(args.spares)]
+        flops = [cell for cell in flops if not cell[1].startswith(args.spares)]
     print(f"check_gating: {len(netlist.cells)} cells, {len(flops)} flip-flops, {len(gates)} clock gates")
     if not flops:
         print("check_gating: no flip-flops found")
@@ -328,6 +334,19 @@ def main():
     for master, name, pins in gates:
         gates_by_unit[unit_of(name)] += 1
 
+    # check that every spare register's clock is tied off
+    loose = []
+    for master, name, pins in spares:
+        net = pins.get("CLK")
+        for _ in range(64):
+            if net not in netlist.aliases:
+                break
+            net = netlist.aliases[net]
+        drivers = tracer.drivers.get(net, []) if net is not None else []
+        if len(drivers) != 1 or not TIE.match(drivers[0][0]):
+            found = ", ".join(f"{driver[0]} {driver[1]}" for driver in drivers) or "nothing"
+            loose.append(f"spare register {name}: clock net {net} is driven by {found}, not a tie cell")
+
     # share by unit
     order = [unit for unit in UNIT_ORDER if unit in totals] + sorted(set(totals) - set(UNIT_ORDER))
     print(f"{'unit':12s} {'registers':>9s} {'gated':>7s} {'share':>7s} {'gates':>6s}")
@@ -339,6 +358,10 @@ def main():
     total_share = 100.0 * total_gated / total
     print(f"{'total':12s} {total:9d} {total_gated:7d} {total_share:6.1f}% {len(gates):6d}")
     print("check_gating: registers by clock port: " + ", ".join(f"{port} {count}" for port, count in sorted(ports.items())))
+
+    if args.spares:
+        print(f"check_gating: {len(spares)} spare flip-flops ({args.spares}*) left out, "
+              f"{len(spares) - len(loose)} with the clock on a tie cell")
 
     if args.ungated:
         for unit in order:
@@ -353,6 +376,11 @@ def main():
         if len(untraced) > 20:
             print(f"check_gating: and {len(untraced) - 20} more registers without a traced clock")
         print(f"check_gating: {len(untraced)} registers have a clock that reaches neither a port nor a clock gate")
+        failed = True
+    if loose:
+        for line in loose[:20]:
+            print(f"check_gating: {line}")
+        print(f"check_gating: {len(loose)} spare registers have a clock that is not tied off")
         failed = True
     print(f"check_gating: {total_gated} of {total} registers behind a clock gate "
           f"({total_share:.1f}%, least {args.min_share:.1f}%)")

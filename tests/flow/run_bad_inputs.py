@@ -40,6 +40,13 @@ CASES = [
      ["check_floorplan.py", "--def", case("bad_routing.def"), "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
       "--regions", case("bad_regions.tcl"), "--pin-order", case("bad_pin_order.cfg"), "--lef"] + LEFS,
      ["net bl_tvalid is routed on ['M8']", "VDD has no mesh on M8 and M9", "VSS has no mesh on M8 and M9", "FAIL"]),
+    ("spare group taken out, spare input floating, spare gate on a design net",
+     ["check_spares.py", "--def", case("bad_spares.def"), "--lef"] + LEFS,
+     ["u_core.last_q$_DFF_P_ at (110.7, 50.1) lies 97.8 um from the nearest spare flop",
+      "u_core.last_q$_DFF_P_ at (110.7, 50.1) lies 96.6 um from the nearest spare gate",
+      "spare_band1_nand2x1_0 input B is floating",
+      "spare_band1_invx2_0 input A is on net u_core.count, which no tie drives",
+      "spare net u_core.count reaches design cell u_core.sum_0 pin A", "FAIL, 7 faults"]),
     ("abstract taller than the die, pin turned round, pin missing, arc missing, fast corner slower than typical, "
      "hand-off file missing, constraints that do not resolve or that read the grade from the environment, "
      "a slack off the committed constraints, a model arc over the limit, a shift model without an arc and one with "
