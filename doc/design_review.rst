@@ -226,6 +226,115 @@ text that the RTL of the change did not have; they are kept as found.
      - The edge tests use band 3.
      - The model's edge tests
 
+Release 1.4 spare cells
+-----------------------
+
+The plan of the spare cells (:doc:`spares`) was read by one reviewer who had
+only the specification with its floorplan, the integration notes and the
+plan, and who recomputed its counts and reach by hand. The plan, the stage
+and the spare check were then fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flop joined to the nearest leaf of its unit's clock gate can
+       take a gate whose enable does not cover its own load condition: a new
+       valid bit in ``u_req_0`` next to the stage 3 gate (enable
+       ``s2_valid``) would miss every edge, and its reset, while the gate is
+       closed.
+     - Serious
+     - The plan chooses the leaf by function: valid and state bits, counters
+       and registers with a reset go on a free-running leaf, and a gated leaf
+       only serves a register whose every load condition, reset included,
+       opens that gate.
+     - Not run: no fix uses a spare yet. The fix's own equivalence proof
+       with the clock gates as enables, and its bench, must cover it.
+   * - S2
+     - The tied spare flops fail the project's checks as they stood: the
+       gating check traces 86 clocks to a tie cell and fails, and the
+       floorplan check finds 86 scan flops on no chain and out of reach of
+       the scan enable. Sign-off could read them as unclocked registers and
+       their gates as constant outputs.
+     - Serious
+     - Both checks take the spares' name prefix and count the spare flops on
+       a line of their own, requiring each one's clock on a tie cell; every
+       other register is judged as before. Sign-off's structure, frozen,
+       equivalence and timing checks pass on the spares with no allowance.
+     - Runs 35 and 36: ``make check-routed``, and sign-off at both grades
+   * - S3
+     - A spare flop clocked from another leaf than its chain neighbour can
+       break hold on the scan link, which no spare can repair (the fast
+       corner's insertion spans 33 ps and internal hold closes at +4.2 ps),
+       and the scan enable tree has only 3 of its 374 branches below the
+       fanout of 24.
+     - Serious
+     - The plan inserts a spare flop between two consecutive flops of one
+       leaf and clocks it from that leaf, and splits a full scan enable
+       branch through the group's BUFx4. The spare check gives each group's
+       distance to the nearest scan enable branch.
+     - ``make check-spares`` (branches); the hold of a joined flop is not
+       run until a fix uses one
+   * - S4
+     - The reach was measured to the nearest site of any region, but a
+       lane's logic may only use the spares in its own fence: a lane 0
+       register at (216.3, 20.3) is 33.4 um from its lane's site and 22.8 um
+       from a corner site.
+     - Moderate
+     - The stage and the spare check measure a lane's registers only to
+       their own fence's spares and every other register only to spares
+       outside the fences, on the placed cells.
+     - ``make check-spares`` in runs 36 and 37
+   * - S5
+     - The start database and the fill were not pinned down: with the fill
+       in place and every start cell locked there is no free site, and the
+       decap lost was not stated.
+     - Moderate
+     - The stage starts from the rebuilt ``13_zero``, whose DEF a clean
+       checkout rebuilt identical to the signed-off one, takes the fill out,
+       places the groups, and refills; it reports the decap area before and
+       after.
+     - The stage's log in runs 36 and 37
+   * - S6
+     - "No start net is touched" was assumed: the router's incremental
+       mode can reroute start nets next to a tie wire, which moves the
+       extraction and the hand-off figures.
+     - Moderate
+     - The plan states that start nets keep their connections and may be
+       rerouted. The spare check counts the start nets with other wires,
+       sign-off bounds them by its goal, the stage compares the worst ends'
+       slack, and the views are written again from the new database.
+     - ``make check-spares``, sign-off's frozen check and ``make views``
+   * - S7
+     - A used spare keeps its ``spare_`` name, so a later fix's query can take
+       it again, and the spare check fails on it.
+     - Moderate
+     - A fix renames every spare that it uses.
+     - Not run: no fix uses a spare yet
+   * - S8
+     - A fix's sign-off was given as timing at both grades only, and the plan
+       allowed M1 changes although signals route on M2 to M7.
+     - Moderate
+     - The plan lists a fix's sign-off (the whole run of a configuration of
+       its own, with base layers kept) and limits its wires to M2 to M7 with
+       V1 to V6.
+     - Not run: no fix uses a spare yet
+   * - S9
+     - Names and counts did not add up: ties named ``tielo`` against the
+       rule's ``tielox1``, the open rows' groups named as channels, and the
+       share's base not stated.
+     - Minor
+     - Ties are ``spare_<group>_tielox1_<index>``, the open rows' groups
+       ``open0`` to ``open3``, and the shares are given of the placed cells
+       with the spares.
+     - ``make check-spares`` in runs 36 and 37
+
 Noted without a finding
 -----------------------
 

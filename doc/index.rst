@@ -14,3 +14,4 @@ Inter-layer reference resampler
    verification
    design_review
    eco
+   spares
