@@ -49,10 +49,12 @@ ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_CELLS := $(ECO_BUILD)/zero/zero.cells
 ECO_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 FROZEN_SOURCES := $(shell find rtl tb model tests design.json -type f -not -path '*__pycache__*' | sort)
-SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+SIGNOFF_CONFIG := signoff/$(TOP)_spare.toml
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
-.PHONY: eco eco-src eco-synth signoff-frozen equiv-eco probes
+.PHONY: eco eco-src eco-synth signoff-frozen signoff-eco equiv-eco probes
+.PHONY: spare check-spares test-check-spares equiv-spare
 .PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final early hold-report check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
@@ -120,6 +122,7 @@ probes: $(ECO_DESIGN)
 eco-src: $(ECO_DESIGN)
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v
 eco: $(BUILD)/13_zero.gds $(ECO_BUILD)/synth/$(TOP).v
+spare: $(BUILD)/14_spare.gds $(ECO_BUILD)/synth/$(TOP).v
 
 # Layout stages, each from the checkpoint before it
 define layout_stage
@@ -129,7 +132,7 @@ $(BUILD)/$(1).stamp: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FUNC_SDC) $(4) FORCE
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@echo "$(1)"; $$(LAYOUT_ENV) NETLIST=$(BUILD)/synth/$(TOP).v $$(LAYOUT) $$(LAYOUT_LOG) $(BUILD)/logs/$(1).log flow/$(3).tcl \
 	    > /dev/null 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
-	@grep -E "^(outline|middle|lane|placed|scan|slices|power|clock|route|eco|final|[0-9]+_)" $(BUILD)/logs/$(1).log || true
+	@grep -E "^(outline|middle|lane|placed|scan|slices|power|clock|route|eco|final|spare|[0-9]+_)" $(BUILD)/logs/$(1).log || true
 endef
 
 $(shell mkdir -p $(BUILD)/logs)
@@ -149,9 +152,13 @@ $(eval $(call layout_stage,12_final,$(BUILD)/11_eco.odb,final,flow/clock_report.
 # Release 1.3's change, made as an ECO on the frozen routed database
 $(eval $(call layout_stage,13_zero,$(BUILD)/12_final.odb,eco_zero,flow/eco_common.tcl $(ECO_CELLS)))
 
-# The routed design that the checks, views and sign-off take: the change by
-# default, or the frozen database with ROUTED_STAGE=12_final ROUTED_NAME=final
-ROUTED_STAGE ?= 13_zero
+# Release 1.4's spare cells, placed and tied in the free space of the change
+$(eval $(call layout_stage,14_spare,$(BUILD)/13_zero.odb,spare,flow/eco_common.tcl))
+
+# The routed design that the checks, views and sign-off take: the spares'
+# database by default, release 1.3's with ROUTED_STAGE=13_zero, or the frozen
+# database with ROUTED_STAGE=12_final ROUTED_NAME=final
+ROUTED_STAGE ?= 14_spare
 ROUTED_NAME ?= $(ROUTED_STAGE)
 ROUTED_DB := $(BUILD)/$(ROUTED_STAGE).odb
 ROUTED_DEF := $(BUILD)/$(ROUTED_NAME).def
@@ -182,19 +189,37 @@ $(BUILD)/final.gds: $(BUILD)/12_final.odb
 	$(call stream_gds,$(BUILD)/final.def,$@)
 $(BUILD)/13_zero.gds: $(BUILD)/13_zero.odb
 	$(call stream_gds,$(BUILD)/13_zero.def,$@)
+$(BUILD)/14_spare.gds: $(BUILD)/14_spare.odb
+	$(call stream_gds,$(BUILD)/14_spare.def,$@)
 
 # Checks of the routed design: the placement checks again on the final DEF,
 # and the hold cells by the link that they delay, at most the goal's count
 HOLD_CELLS_MAX := 4800
+SPARE_PREFIX := spare_
 HOLD_MARGIN := $(shell sed -n 's/^set hold_margin //p' flow/settings.tcl)
 PORT_HOLD_MARGIN := $(shell sed -n 's/^set port_hold_margin //p' flow/settings.tcl)
 check-routed: $(ROUTED_DB)
 	$(PYTHON) scripts/check_floorplan.py --def $(ROUTED_DEF) --settings flow/settings.tcl \
-	    --regions $(BUILD)/floorplan.tcl --pin-order flow/pin_order.cfg --lef $(LEF_FILES)
+	    --regions $(BUILD)/floorplan.tcl --pin-order flow/pin_order.cfg --lef $(LEF_FILES) --spares $(SPARE_PREFIX)
 	$(PYTHON) scripts/check_slices.py --def $(ROUTED_DEF) --slots $(BUILD)/slices.tsv --lef $(LEF_FILES)
 	$(PYTHON) scripts/check_slvt.py --def $(ROUTED_DEF)
-	$(PYTHON) scripts/check_gating.py --min-share $(GATED_SHARE) $(ROUTED_NETLIST)
+	$(PYTHON) scripts/check_gating.py --min-share $(GATED_SHARE) --spares $(SPARE_PREFIX) $(ROUTED_NETLIST)
 	$(PYTHON) scripts/hold_cells.py --max $(HOLD_CELLS_MAX) --lef $(LEF_FILES) --out $(BUILD)/reports/hold_cells.tsv $(ROUTED_NETLIST)
+
+# The spare groups of the final database: their cells, their reach from every
+# register, their ties, and no net shared with the start design. The check
+# must fail on a copy with the group in the middle of the east strip taken out.
+SPARE_START := $(BUILD)/13_zero.def
+check-spares: $(ROUTED_DB)
+	$(PYTHON) scripts/check_spares.py --def $(ROUTED_DEF) --start $(SPARE_START) --lef $(LEF_FILES)
+
+test-check-spares: $(ROUTED_DB)
+	$(PYTHON) tests/flow/drop_spare_group.py $(ROUTED_DEF) $(BUILD)/spare_dropped.def strip2
+	if $(PYTHON) scripts/check_spares.py --def $(BUILD)/spare_dropped.def --lef $(LEF_FILES) \
+	        > $(BUILD)/logs/check_spares_dropped.log 2>&1; then \
+	    echo "test-check-spares: the copy without a group passed"; exit 1; \
+	fi; grep -E "farthest|beyond|FAIL" $(BUILD)/logs/check_spares_dropped.log | head -6; \
+	echo "test-check-spares: failed as expected"
 
 # Scan shift through every chain of the final netlist, four-state, with the
 # cells' models read from their Liberty functions (the clock gate's from the
@@ -225,32 +250,43 @@ test-scan-shift: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/scan_chains.svh
 # corner, then the own checks that it does not make; every part runs, and any
 # failure fails the target. One whole sign-off runs at a time, for memory, on
 # THREADS cores.
-SIGNOFF_OUT := build/signoff-eco-$(GRADE)
-signoff: eco
+SIGNOFF_OUT := build/signoff-spare-$(GRADE)
+signoff: spare
 	status=0; \
 	for grade in $(GRADES); do \
 	    echo "signoff, $$grade grade"; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --out build/signoff-eco-$$grade || status=1; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --out build/signoff-spare-$$grade || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
-	$(MAKE) --no-print-directory equiv-eco || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory test-check-spares || status=1; \
+	$(MAKE) --no-print-directory equiv-spare || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory probes || status=1; \
+	$(MAKE) --no-print-directory drc-draws || status=1; \
 	exit $$status
 
 # The release bars of each grade on the signed-off database, after make
 # signoff: nothing may be open
-release: eco
+release: spare
 	status=0; \
 	for grade in $(GRADES); do \
 	    echo "release, $$grade grade"; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --release --out build/release-eco-$$grade || status=1; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --release --out build/release-spare-$$grade || status=1; \
 	done; \
 	exit $$status
 
-# Release 1.2's sign-off of each grade on the frozen database that the change
-# starts from
+# Release 1.3's sign-off of each grade on the database that the spares start
+# from, and release 1.2's on the frozen database that the change starts from
+signoff-eco: eco
+	status=0; \
+	for grade in $(GRADES); do \
+	    echo "signoff of release 1.3, $$grade grade"; \
+	    signoff run $(ECO_CONFIG) -j $(THREADS) -D grade=$$grade --out build/signoff-eco-$$grade || status=1; \
+	done; \
+	exit $$status
+
 signoff-frozen: $(BUILD)/final.gds
 	status=0; \
 	for grade in $(GRADES); do \
@@ -266,7 +302,7 @@ DRC_SEEDS := 1 2 3 4 5 6 7 8
 DRC_JOBS ?= 2
 DRC_CORES ?= 4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-drc-draws: eco
+drc-draws: spare
 	status=0; \
 	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
 	    'signoff run $(SIGNOFF_CONFIG) -j $(DRC_CORES) -D grade=$(GRADE) --only drc --seed SEED --out build/signoff-drc-sSEED \
@@ -415,15 +451,21 @@ equiv: $(BUILD)/7_placed.odb
 equiv-final: $(BUILD)/12_final.odb
 	$(call run_equivalence,$(BUILD)/12_final.odb)
 
-# Equivalence of the changed netlist with the changed RTL
+# Equivalence of the changed netlist with the changed RTL, and of the
+# netlist with the spares
 equiv-eco: $(BUILD)/13_zero.odb $(ECO_BUILD)/synth/$(TOP).v
 	$(call run_eco_equivalence,$(BUILD)/13_zero.odb)
 
-# Checks of every landing: the bench, the flow through placement with its own
-# checks, equivalence of its last netlist, and early sign-off
+equiv-spare: $(BUILD)/14_spare.odb $(ECO_BUILD)/synth/$(TOP).v
+	$(call run_eco_equivalence,$(BUILD)/14_spare.odb)
+
+# Checks of every landing: the flow through placement with its own checks,
+# equivalence of its last netlist and early sign-off, and the bench, coverage
+# and mutants of the released design, which is the frozen one with the
+# patches of eco/ applied. The frozen sources reach the bench through that
+# copy, so they get no bench run of their own.
 ci: test-model test-checks place equiv early eco-src probes
-	signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench --out build/signoff-eco-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Reference model tests and the case files against their generator, of the
 # frozen design and of the changed one
@@ -439,7 +481,7 @@ early: $(BUILD)/7_placed.odb
 
 # Pictures of the placed and the routed design: drawn large enough for the
 # cells to show, then scaled down to a modest file
-picture: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png
+picture: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png doc/layout_spare.png
 doc/layout_placed.png: $(BUILD)/7_placed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/7_placed.def IMAGE=$(BUILD)/layout_placed_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
@@ -454,6 +496,12 @@ doc/layout_eco.png: $(BUILD)/13_zero.odb flow/picture_eco.tcl scripts/eco_pictur
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/13_zero.def IMAGE=$(BUILD)/layout_eco_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture_eco.tcl > $(BUILD)/logs/picture_eco.log 2>&1
 	$(PYTHON) scripts/eco_picture.py --def $(BUILD)/13_zero.def --image $(BUILD)/layout_eco_full.png --out $@
+
+# The spare groups boxed in red on the routed layout's cells
+doc/layout_spare.png: $(BUILD)/14_spare.odb flow/picture_eco.tcl scripts/spare_picture.py
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/14_spare.def IMAGE=$(BUILD)/layout_spare_full.png WIDTH=2400 \
+	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture_eco.tcl > $(BUILD)/logs/picture_spare.log 2>&1
+	$(PYTHON) scripts/spare_picture.py --def $(BUILD)/14_spare.def --image $(BUILD)/layout_spare_full.png --out $@
 
 clean:
 	rm -rf $(BUILD)

@@ -87,11 +87,21 @@ stops if one lies more than 34 um from a site. The 6 um left of the 40 um
 reach takes the spread of a group about its site (a group lays out in about
 three rows of 6 um).
 
+Each site then moves to the emptiest window (6 um by three rows) within
+6 um across and six rows up or down, so long as every register that it
+serves stays within 34 um and the group stays 6 um clear of the die's edges.
+A group in free rows needs short tie wires over its own cells, where one
+squeezed between busy cells runs its tie wires beside the start design's
+wires and makes the router move some of them. The move cut the start
+design's worst ends that lost setup slack to the ties from 78 to 24; the
+largest loss stayed near 1 ps, on an end with 64 ps of slack (run 36,
+``runs/run_035_spare.rst``).
+
 The legalizer places the groups in free sites with every start cell locked.
 It never places a cell over a bank or its halo, and the cells of a site in a
 lane's fence join that lane's group, so that they stay inside the slice while
-every other group stays out of the fences. The nearest site to a die edge is
-10 um away (the strip and the corner), which leaves the pins' access clear.
+every other group stays out of the fences. The pins are on M4 and M5 at the
+die's edges, and no group comes within 6 um of an edge.
 
 Ties
 ----
