@@ -74,3 +74,33 @@ ilr-fast,setup_slack_ns,0.033873
 ilr-fast,synth_cells,36204
 ilr-fast,timed_endpoints,39272
 ilr-fast,wire_length_um,726921
+ilr-spare-base,bench_block_cycles,96
+ilr-spare-base,bench_latency_cycles,21
+ilr-spare-base,cell_area_um2,7161.84
+ilr-spare-base,core_area_um2,63186.5
+ilr-spare-base,die_area_um2,63186.5
+ilr-spare-base,excepted_endpoints,400
+ilr-spare-base,exceptions,10
+ilr-spare-base,hold_slack_ns,0.004174
+ilr-spare-base,max_delays_ns,0.84175
+ilr-spare-base,period_ns,0.84175
+ilr-spare-base,power_mw,87.2023
+ilr-spare-base,setup_slack_ns,0.106526
+ilr-spare-base,synth_cells,36797
+ilr-spare-base,timed_endpoints,39324
+ilr-spare-base,wire_length_um,731776
+ilr-spare-fast,bench_block_cycles,96
+ilr-spare-fast,bench_latency_cycles,21
+ilr-spare-fast,cell_area_um2,7161.84
+ilr-spare-fast,core_area_um2,63186.5
+ilr-spare-fast,die_area_um2,63186.5
+ilr-spare-fast,excepted_endpoints,400
+ilr-spare-fast,exceptions,10
+ilr-spare-fast,hold_slack_ns,0.004174
+ilr-spare-fast,max_delays_ns,1.61098
+ilr-spare-fast,period_ns,0.76923
+ilr-spare-fast,power_mw,91.509
+ilr-spare-fast,setup_slack_ns,0.034006
+ilr-spare-fast,synth_cells,36797
+ilr-spare-fast,timed_endpoints,39324
+ilr-spare-fast,wire_length_um,731776
