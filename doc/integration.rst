@@ -5,14 +5,18 @@ The resampler is delivered as one flat hard macro, ``ilr``, for the decoder
 SoC's top level. This page lists what you need to place, connect, constrain
 and bring it up. Port meanings and register fields are in :doc:`interface`.
 
-Release 1.3 is release 1.2's layout (commit ``1e1955d``) with a change made
-as an ECO: 428 cells added in the middle band, none moved or removed, the
-ports, pins, outline, placement and clock tree otherwise unchanged
+Release 1.4 is release 1.3's layout (commit ``bc5e8db``) with 43 groups of
+spare cells, tied off, in its free space (see Spare cells below, and
+:doc:`spares`): 1,075 cells added, none moved, removed or resized, and the
+ports, pins, outline, netlist, logic, placement and clock trees of release
+1.3 unchanged. Release 1.3 was release 1.2's layout (commit ``1e1955d``)
+with a change made as an ECO: 428 cells added in the middle band
 (:doc:`release`). Every figure below names the run and the command that
-gives it again: the sign-off and the hand-off views of the release 1.3
-layout are from run 32, and the figures that the change does not touch are
-from release 1.2's runs 28 and 29, as marked. ``make views`` rebuilds the
-hand-off from the changed layout and prints the figures of the views.
+gives it again. ``make views`` rebuilds the hand-off from the release 1.4
+layout and prints the figures of the views; in run 36 it gave the clock
+figures of run 32 below to the 0.1 ps and the same largest model
+differences, and its check passed. The figures that neither change touches
+are from release 1.2's runs 28 and 29, as marked.
 
 The block has two speed grades on the one layout: ``core_clk`` at 841.75 ps
 (1.188 GHz) in the base grade and at 769.23 ps (1.30 GHz) in the fast grade.
@@ -245,7 +249,8 @@ half of the hold slack that the block closes with at the fast corner, and
 more than twice the largest difference (0.71 ps), which comes from reading
 the tables between their points. The largest difference of any arc of each
 model was this in ``make views`` of the release 1.3 layout (run 32, lines
-``check_views: MODE CORNER model, largest difference``):
+``check_views: MODE CORNER model, largest difference``), and the same for
+release 1.4 (run 36):
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +352,8 @@ The figures below are the clock report of the release 1.3 layout from
 ``make views`` in run 32, one session a corner (``grep '^clock'
 build/flow/logs/views_CORNER.log``), and, for the port registers' spread,
 the lines ``views CORNER: CLOCK port registers`` of the same run. Release
-1.2's figures differed by 0.4 ps at most. Insertion counts midway between each register's early and late
+1.2's figures differed by 0.4 ps at most, and release 1.4's (run 36) are the
+same. Insertion counts midway between each register's early and late
 arrival. The port registers are those that a port reaches through logic
 alone.
 
@@ -431,10 +437,10 @@ Power
 -----
 
 The block's own static drop, on the workload at each grade's period, is
-this (sign-off of the release 1.3 layout, run 32, check ``ir``, whose items
-``drop/VDD`` and ``drop/VSS`` the command ``signoff run signoff/ilr_eco.toml
--D grade=GRADE --only ir --out build/signoff-ir`` gives again; release 1.2
-read the same drops):
+this (sign-off of the release 1.4 layout, run 36, check ``ir``, whose items
+``drop/VDD`` and ``drop/VSS`` the command ``signoff run signoff/ilr_spare.toml
+-D grade=GRADE --only ir --out build/signoff-ir`` gives again; releases 1.2
+and 1.3 read the same drops, and the spares add 0.002 mW):
 
 .. list-table::
    :header-rows: 1
@@ -565,3 +571,53 @@ Requests and output). For the SoC this changes the following:
   zeros.
 - Legal requests (within one band, in band order) are served exactly as in
   release 1.2.
+
+Spare cells
+-----------
+
+From release 1.4 on, the layout holds 43 groups of spare cells in its free
+space, tied off, for later metal-only fixes (:doc:`spares`). They change
+nothing at the ports and nothing in the release 1.3 cells, nets and clock
+trees. Each group has the same 22 cells and 3 ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a group
+     - Masters
+   * - 2 registers
+     - ``SDFHx1_ASAP7_75t_L``
+   * - 7 terms
+     - ``AND2x2``, ``OR2x2``, ``NAND2x1`` and ``NOR2x1`` (2, 1, 2 and 2)
+   * - 4 mux and enable cells
+     - ``AO22x1`` (2), ``AO21x1``, ``OAI22x1``
+   * - 5 compare and count cells
+     - ``XNOR2x2`` (2), ``XOR2x2``, ``AND4x1``, ``FAx1``
+   * - 4 inverters and buffers
+     - ``INVx2`` (2), ``INVx4``, ``BUFx4``
+   * - 3 ties
+     - ``TIELOx1``
+
+Every master is LVT (``_ASAP7_75t_L``). The spares take 131.7 um2 and add
+1.3 uW of leakage at the typical corner (sign-off's leakage rose from 1.4339
+to 1.4353 mW, run 36), which does not move the drop. The groups are ``band0`` to
+``band11`` in the middle band, ``channel0`` to ``channel7`` in the channels
+between facing banks, ``open0`` to ``open3`` in the rows east of each bank
+row, ``lane<N>_0`` to ``lane<N>_2`` in lane N's slice, ``strip0`` to
+``strip4`` along the east strip and ``corner0`` and ``corner1`` in the
+south-east corner. Each cell is ``spare_<group>_<cell>_<index>``
+(``spare_band3_sdfhx1_0``), and the ties drive ``spare_<group>_tie_<index>``.
+``make check-spares`` lists every group with its place.
+
+The netlist ``ilr.v`` holds the spares. In your flat timing and checks, the
+86 spare registers have their clock, data, scan input and scan enable tied
+low and their outputs open: they are registers with no clock that start and
+end no path, and the 860 spare gates drive nothing. They are on no scan
+chain and behind no clock gate, and the 16 chains and their lengths are
+those of release 1.3.
+
+A metal-only fix may take spare inputs off their ties and join spare outputs
+to nets, with wires and vias on M2 to M7 alone, keeping every cell, fill
+included, where it stands (:doc:`spares`, How a fix uses the spares). It
+needs no change at the SoC's side unless it changes the ports' timing, and
+it comes with new views.

@@ -93,7 +93,7 @@ serves stays within 34 um and the group stays 6 um clear of the die's edges.
 A group in free rows needs short tie wires over its own cells, where one
 squeezed between busy cells runs its tie wires beside the start design's
 wires and makes the router move some of them. The move cut the start
-design's worst ends that lost setup slack to the ties from 78 to 24; the
+design's worst ends that lost setup slack to the ties from 87 (run 35) to 24; the
 largest loss stayed near 1 ps, on an end with 64 ps of slack (run 36,
 ``runs/run_035_spare.rst``).
 
@@ -146,9 +146,12 @@ Tie cells                     129
 Cells added                   1,075
 Share of the placed cells     2.1% (spares), 2.4% (with ties), of the 44,437 placed
                               cells of release 1.4 (43,362 of release 1.3)
-Area                          131.7 um2, cell area from 7,030.2 to 7,161.9 um2
+Area                          131.7 um2, cell area from 7,030.2 to 7,161.8 um2
 Leakage                       34 nW a group at the typical corner, 1.5 uW in all
 ============================= ===================================================
+
+Run 36 gave exactly these counts and area. Sign-off's leakage at the typical
+corner rose by 1.3 uW, from 1.4339 to 1.4353 mW.
 
 How a fix uses the spares
 -------------------------
@@ -200,6 +203,16 @@ Checks
 place and cells, counts the spares by master, gives the largest distance from
 any register to the nearest spare flop and to the nearest spare gate, and fails
 on a register beyond 40 um, on a spare input that floats, and on a spare that
-drives or loads a net of the start design. The sign-off configuration
+drives or loads a net of the start design. It also counts the start nets
+that the router rerouted and gives each group's distance to the nearest scan
+enable branch. ``make test-check-spares`` runs it on a copy without the group
+``strip2`` and requires it to fail. The sign-off configuration
 ``signoff/ilr_spare.toml`` keeps release 1.3's netlist, logic, placement and
 clock trees, with only the spares' names excepted.
+
+The floorplan and gating checks take the spares' name prefix. They count
+the spare flops on a line of their own, leave them out of the chains, the
+scan enable's reach and the gated share, and require each spare flop's clock
+on a tie cell; every other register is judged as before. Sign-off's
+structure, equivalence, gate simulation and timing checks pass on the tied
+spares with no allowance.

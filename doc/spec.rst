@@ -501,7 +501,10 @@ and each group's flops follow one of their own. Consecutive flops then share
 a leaf except where a chain passes from one group to the next, and a scan-in
 link needs no hold delay, because the flop's clock-to-output alone exceeds
 the hold requirement, the uncertainty and the margin. Chains 0 to 14 hold
-546 flops each and chain 15 holds 234.
+546 flops each and chain 15 holds 234. From release 1.3 on, the change's 13
+registers make chain 7 558 flops long and chain 11 547 (8,437 flops in all).
+The 86 spare flops of release 1.4 are on no chain until a fix joins one
+(:doc:`spares`).
 
 Clock gating
 ~~~~~~~~~~~~

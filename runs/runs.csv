@@ -33,3 +33,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 32,2026-12-24,ddab3c9,signoff --record (base and fast),34.0,0.0,4.2,0,0,,43362,working checkout: ilr-eco SIGNOFF PASS at the base grade (setup +106.5 ps) and the fast grade (+34.0 ps) with 29 checks each and frozen 11 of 11; 428 cells added, 0 removed, 0 moved, 803 nets rerouted; area 7030.2 um2; own checks, make equiv-eco (EQUIVALENT), scan shift 16/16, probes and correlation (12.1 ps setup gap) pass
 33,2026-12-24,bc5e8db,signoff (clean checkout),34.0,0.0,4.2,0,0,,43362,release 1.3: make signoff from a clean checkout; 1.2 final DEF and changed DEF identical to the working build; SIGNOFF PASS ilr-eco-base and ilr-eco-fast with 29 checks each (record within 2%); own checks, make equiv-eco (EQUIVALENT), scan shift 16/16, correlation and probes (12 runs) pass; 119 min on 7 threads beside run 34 and CI
 34,2026-12-24,bc5e8db,signoff --release,34.0,0.0,4.2,0,0,,43362,release bars at both grades on the changed database: SIGNOFF PASS with 29 checks each; 109 min on 7 threads beside run 33
+35,2026-12-24,working,signoff (spare trial),34.0,0.0,4.2,0,0,7161.8,44437,first spare layout (sites at the floorplan's points): ilr-spare-base and ilr-spare-fast 29 passed and failed on the record alone (no row yet); 1075 cells added; 170 nets rerouted; 87 of the 900 worst setup ends lost up to about 1 ps
+36,2026-12-24,working,signoff --record,34.0,0.0,4.2,0,0,7161.8,44437,release 1.4 stage (sites moved to the emptiest window): SIGNOFF PASS ilr-spare-base and ilr-spare-fast with 29 checks each; 1075 cells added (946 spares and 129 ties); 164 nets rerouted; own checks; check-spares; equiv-spare EQUIVALENT; scan shift 16/16; views check pass
