@@ -1,6 +1,169 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is the release 1.3 layout (commit ``bc5e8db``) with 43 groups of
+spare cells placed in its free space and tied off, so that a later
+functional fix can be made in the metal layers alone (:doc:`spares`). Every
+cell of release 1.3 stands where it stood and no start net gains or loses a
+pin. The function, the RTL, the bench, the constraints and every flow script
+that builds the 1.3 database are those of release 1.3; ``make`` rebuilds the
+1.3 database first, and the stage ``flow/spare.tcl`` adds the spares to it.
+Release 1.4 has its own sign-off configuration, ``signoff/ilr_spare.toml``
+(``ilr-spare-base``, ``ilr-spare-fast``), with the locked limits, each
+grade's file, a ``[frozen]`` table that keeps release 1.3's ports, netlist,
+logic, clock trees, placement, pins, pin order, outline and V7 to M9 with
+only the spares excepted, and the goals of the spares. Release 1.4 was built
+and signed off as commit ``f0d2235``. The 1.3 configuration still runs on
+the 1.3 database (``make signoff-eco``), and 1.2's on its own (``make
+signoff-frozen``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - 35
+     - ``signoff run signoff/ilr_spare.toml`` at each grade on the first
+       layout of the stage
+     - SIGNOFF FAIL at each grade on the record alone (no row yet), 29
+       passed
+     - 60 and 68 minutes, side by side
+   * - 36
+     - ``signoff run signoff/ilr_spare.toml --record`` at each grade on the
+       final stage, with the project's own checks and ``make views``
+     - SIGNOFF PASS at each grade, 29 passed; own checks, proof, scan shift,
+       spare check, correlation and views check pass
+     - 53 and 62 minutes, side by side
+   * - 37
+     - ``make signoff`` from a clean checkout of ``f0d2235`` (both grades,
+       then the project's own checks and the DRC draws of seeds 1 to 8)
+     - SIGNOFF PASS at each grade, 29 passed, record within 2%; own checks,
+       spare check and its test, proof, scan shift, correlation and probes
+       pass; DRC draws of seeds 1 and 2 pass, seeds 3 to 8 still running
+       when this release landed
+     - 47 and 58 minutes for the sign-off runs on 7 threads, beside run 38
+       and CI; 35 minutes a draw, two side by side
+   * - 38
+     - ``make release`` in the same checkout, beside run 37
+     - SIGNOFF PASS at each grade under the release bars
+     - 109 minutes on 7 threads
+
+``.ci/run`` passed in a clean checkout of ``f0d2235`` with an empty home
+folder in 17.6 minutes on 8 threads, beside run 37 on 7 threads, against
+CI's aim of 20 minutes. CI now runs the bench, coverage and mutants once, on
+the released design (the frozen sources with the patches of ``eco/``), where
+release 1.3 ran release 1.2's bench, coverage and mutants and then the
+changed design's bench again. ``runs/run_035_spare.rst`` records the trials
+of the stage and what failed.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- 946 spare cells in 43 groups of 22 (two scan flops, the terms, muxes,
+  compare and count cells and drivers that a fix after tape-out takes) and
+  129 tie cells, 131.7 um2. The groups stand in the middle band, the
+  channels between facing banks, the open rows east of each bank row, each
+  lane's slice, the east strip and the south-east corner, so that every
+  register lies within 33.5 um of a spare flop and 29.8 um of a spare gate
+  that it may use, against a reach of 40 um.
+- Each site moves to the emptiest window near it before the group is
+  placed, which cut the start design's worst ends that lost setup slack to
+  the tie wires from 87 to 24, none of them by more than 1.00 ps, and the
+  start nets that the router moved from 41 to 35.
+- A review of the plan found nine faults (:doc:`design_review`, S1 to S9);
+  the checks now count spare flops apart and require their clocks tied off,
+  and the reach is measured within the lanes' fences.
+
+Figures beside release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - 1.3, base (run 32)
+     - 1.3, fast (run 32)
+     - 1.4, base (run 36)
+     - 1.4, fast (run 36)
+   * - Setup slack, SS
+     - +106.5 ps
+     - +34.0 ps
+     - +106.5 ps
+     - +34.0 ps
+   * - Hold slack, FF and SS (both modes)
+     - +4.2, +21.8 ps
+     - +4.2, +21.8 ps
+     - +4.2, +22.3 ps
+     - +4.2, +22.3 ps
+   * - Placed cells
+     - 43,362
+     - 43,362
+     - 44,437
+     - 44,437
+   * - Cells added, removed, resized, moved
+     - 428, 0, 0, 0
+     - 428, 0, 0, 0
+     - 1,075, 0, 0, 0
+     - 1,075, 0, 0, 0
+   * - Nets rerouted
+     - 803
+     - 803
+     - 164
+     - 164
+   * - Standard-cell area
+     - 7,030.2 um\ :sup:`2`
+     - 7,030.2 um\ :sup:`2`
+     - 7,161.8 um\ :sup:`2`
+     - 7,161.8 um\ :sup:`2`
+   * - Leakage, typical corner
+     - 1.4339 mW
+     - 1.4339 mW
+     - 1.4353 mW
+     - 1.4353 mW
+   * - Power on the workload (estimate)
+     - 87.20 mW
+     - 91.51 mW
+     - 87.20 mW
+     - 91.51 mW
+   * - Static IR drop, worst rail (estimate)
+     - 1.58%
+     - 1.64%
+     - 1.58%
+     - 1.64%
+   * - SLVT share
+     - 19.4%
+     - 19.4%
+     - 19.0%
+     - 19.0%
+   * - Hold cells
+     - 545
+     - 545
+     - 545
+     - 545
+   * - Sign-off DRC, seed 0 (stock markers)
+     - 0 (54,257)
+     - 0 (54,257)
+     - 0 (53,952)
+     - 0 (53,952)
+
+Open points
+~~~~~~~~~~~
+
+- No fix has used a spare yet, so the rules for joining a spare flop to a
+  clock leaf, a scan chain and the scan enable tree are untried on the
+  layout.
+- The DRC draws of seeds 3 to 8 on the release 1.4 layout had not ended
+  when this release landed; seeds 0, 1 and 2 pass.
+- 24 start ends lost up to 1.00 ps of setup slack to the coupling of tie
+  wires (``runs/run_035_spare.rst``); none is near the worst.
+
 Release 1.3
 -----------
 
