@@ -45,10 +45,10 @@ signoff-frozen``).
        then the project's own checks and the DRC draws of seeds 1 to 8)
      - SIGNOFF PASS at each grade, 29 passed, record within 2%; own checks,
        spare check and its test, proof, scan shift, correlation and probes
-       pass; DRC draws of seeds 1 and 2 pass, seeds 3 to 8 still running
-       when this release landed
+       pass; DRC draws of seeds 1 to 8 pass (378 of 667 windows judged
+       over seeds 0 to 8); exit 0
      - 47 and 58 minutes for the sign-off runs on 7 threads, beside run 38
-       and CI; 35 minutes a draw, two side by side
+       and CI; 22 to 36 minutes a draw, two side by side; 238 minutes in all
    * - 38
      - ``make release`` in the same checkout, beside run 37
      - SIGNOFF PASS at each grade under the release bars
@@ -159,8 +159,8 @@ Open points
 - No fix has used a spare yet, so the rules for joining a spare flop to a
   clock leaf, a scan chain and the scan enable tree are untried on the
   layout.
-- The DRC draws of seeds 3 to 8 on the release 1.4 layout had not ended
-  when this release landed; seeds 0, 1 and 2 pass.
+- The DRC draws judged 378 of the 667 windows over seeds 0 to 8; 213 of
+  the 289 never judged lie over the banks.
 - 24 start ends lost up to 1.00 ps of setup slack to the coupling of tie
   wires (``runs/run_035_spare.rst``); none is near the worst.
 

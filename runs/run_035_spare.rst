@@ -241,8 +241,9 @@ DRC draws
 ---------
 
 ``make signoff`` in run 37 runs the sign-off DRC on the draws of seeds 1 to
-8 last, two side by side on 4 cores each, 35 minutes a draw. Seeds 1 and 2
-passed, and seeds 3 to 8 had not ended when this record was written:
+8 last, two side by side on 4 cores each, 22 to 36 minutes a draw. Every
+draw passed, and together with seed 0 they judged 378 of the die's 667
+windows; 213 of the 289 never judged lie over a bank:
 
 .. code-block:: text
 
@@ -251,6 +252,8 @@ passed, and seeds 3 to 8 had not ended when this record was written:
            note: 55175 markers lie in 12 rules that stock blocks break too, and are not judged
    seed 2: PASS  drc  3 of 3 items passed, 2088 s
            note: 52548 markers lie in 13 rules that stock blocks break too, and are not judged
+   seeds 3 to 8: PASS  drc  3 of 3 items passed, 1319 to 1683 s each
+   378 of 667 windows judged, 289 never (213 of them over a bank)
 
 Seed 0, the whole run's draw, passed at both grades in runs 36 and 37
 (53,952 markers in the stock rules).

@@ -35,5 +35,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 34,2026-12-24,bc5e8db,signoff --release,34.0,0.0,4.2,0,0,,43362,release bars at both grades on the changed database: SIGNOFF PASS with 29 checks each; 109 min on 7 threads beside run 33
 35,2026-12-24,working,signoff (spare trial),34.0,0.0,4.2,0,0,7161.8,44437,first spare layout (sites at the floorplan's points): ilr-spare-base and ilr-spare-fast 29 passed and failed on the record alone (no row yet); 1075 cells added; 170 nets rerouted; 87 of the 900 worst setup ends lost up to about 1 ps
 36,2026-12-24,working,signoff --record,34.0,0.0,4.2,0,0,7161.8,44437,release 1.4 stage (sites moved to the emptiest window): SIGNOFF PASS ilr-spare-base and ilr-spare-fast with 29 checks each; 1075 cells added (946 spares and 129 ties); 164 nets rerouted; own checks; check-spares; equiv-spare EQUIVALENT; scan shift 16/16; views check pass
-37,2026-12-24,f0d2235,signoff (clean checkout),34.0,0.0,4.2,0,0,7161.8,44437,release 1.4: make signoff from a clean checkout; 13_zero and 14_spare DEFs identical to the working build; SIGNOFF PASS ilr-spare-base and ilr-spare-fast with 29 checks each (record within 2%); own checks; check-spares and its bad copy; equiv-spare EQUIVALENT; scan shift 16/16; correlation; probes; DRC draws of seeds 1 and 2 pass and 3 to 8 not ended at the first landing
+37,2026-12-24,f0d2235,signoff (clean checkout),34.0,0.0,4.2,0,0,7161.8,44437,release 1.4: make signoff from a clean checkout; 13_zero and 14_spare DEFs identical to the working build; SIGNOFF PASS ilr-spare-base and ilr-spare-fast with 29 checks each (record within 2%); own checks; check-spares and its bad copy; equiv-spare EQUIVALENT; scan shift 16/16; correlation; probes; DRC draws of seeds 1 to 8 pass (378 of 667 windows over seeds 0 to 8); exit 0 in 238 min
 38,2026-12-24,f0d2235,signoff --release,34.0,0.0,4.2,0,0,7161.8,44437,release bars at both grades on the spare database: SIGNOFF PASS with 29 checks each; 109 min on 7 threads beside run 37
