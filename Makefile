@@ -37,7 +37,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* I
 FUNC_SDC := constraints/func.sdc
 LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB_FILES)" \
     SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) THREADS=$(THREADS) HOOK_DIR=$(HOOK_DIR) DONT_USE="$(DONT_USE)" \
-    ECO_CELLS=$(ECO_CELLS)
+    ECO_CELLS=$(ECO_CELLS) METAL_CONNECTIONS=$(METAL_CONNECTIONS)
 
 # Release 1.3's change: the frozen sources with the patches of eco/ applied,
 # in a copy under build/, synthesized whole for sign-off's comparison; the
@@ -55,6 +55,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) t
 
 .PHONY: eco eco-src eco-synth signoff-frozen signoff-eco equiv-eco probes
 .PHONY: spare check-spares test-check-spares equiv-spare
+.PHONY: metal metal-src metal-synth
 .PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final early hold-report check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
@@ -122,6 +123,39 @@ probes: $(ECO_DESIGN)
 eco-src: $(ECO_DESIGN)
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v
 eco: $(BUILD)/13_zero.gds $(ECO_BUILD)/synth/$(TOP).v
+
+# Release 1.5's metal-only fix: release 1.3's patches and then the fix's own,
+# applied to a copy under build/, and the copy synthesized whole for sign-off's
+# comparison
+METAL_BUILD := build/metal
+METAL_SRC := $(METAL_BUILD)/src
+METAL_DESIGN := $(METAL_SRC)/design.json
+METAL_PATCHES := eco/metal_rtl.patch
+METAL_CONNECTIONS := eco/metal_connections.txt
+METAL_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(METAL_DESIGN)'))['files']))")
+
+$(METAL_BUILD)/src.stamp: $(ECO_PATCHES) $(METAL_PATCHES) scripts/eco_design.py $(FROZEN_SOURCES) FORCE
+	$(call stamp,"metal sources")
+
+$(METAL_DESIGN): $(METAL_BUILD)/src.stamp
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	cp -r rtl tb model tests design.json $(METAL_SRC)/
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $@ --root $(METAL_SRC)
+
+$(METAL_BUILD)/synth.stamp: $(METAL_BUILD)/src.stamp tools/synth.tcl $(FUNC_SDC) tools/tools.mk FORCE
+	$(call stamp,"$(LIB_FILES)" "$(DONT_USE)" "$(GRADE)")
+
+$(METAL_BUILD)/synth/$(TOP).v: $(METAL_BUILD)/synth.stamp $(METAL_DESIGN)
+	rm -rf $(METAL_BUILD)/synth && mkdir -p $(METAL_BUILD)/synth
+	env SYNTH_DIR=$(METAL_BUILD)/synth THREADS=$(THREADS) LIB_FILES="$(LIB_FILES)" DONT_USE="$(DONT_USE)" \
+	    TOP=$(TOP) RTL_FILES="$(METAL_RTL_FILES)" SIGNOFF_DIR=$(SIGNOFF_DIR) SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) \
+	    $(SYNTHESIS) > $(METAL_BUILD)/synth/synth.log 2>&1 || { tail -20 $(METAL_BUILD)/synth/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(METAL_BUILD)/synth/synth.log
+
+metal-src: $(METAL_DESIGN)
+metal-synth: $(METAL_BUILD)/synth/$(TOP).v
+metal: $(BUILD)/15_metal.gds $(METAL_BUILD)/synth/$(TOP).v
 spare: $(BUILD)/14_spare.gds $(ECO_BUILD)/synth/$(TOP).v
 
 # Layout stages, each from the checkpoint before it
@@ -154,6 +188,8 @@ $(eval $(call layout_stage,13_zero,$(BUILD)/12_final.odb,eco_zero,flow/eco_commo
 
 # Release 1.4's spare cells, placed and tied in the free space of the change
 $(eval $(call layout_stage,14_spare,$(BUILD)/13_zero.odb,spare,flow/eco_common.tcl))
+# Release 1.5's metal-only fix on the spares of release 1.4
+$(eval $(call layout_stage,15_metal,$(BUILD)/14_spare.odb,metal,flow/eco_common.tcl $(METAL_CONNECTIONS)))
 
 # The routed design that the checks, views and sign-off take: the spares'
 # database by default, release 1.3's with ROUTED_STAGE=13_zero, or the frozen
@@ -191,6 +227,8 @@ $(BUILD)/13_zero.gds: $(BUILD)/13_zero.odb
 	$(call stream_gds,$(BUILD)/13_zero.def,$@)
 $(BUILD)/14_spare.gds: $(BUILD)/14_spare.odb
 	$(call stream_gds,$(BUILD)/14_spare.def,$@)
+$(BUILD)/15_metal.gds: $(BUILD)/15_metal.odb
+	$(call stream_gds,$(BUILD)/15_metal.def,$@)
 
 # Checks of the routed design: the placement checks again on the final DEF,
 # and the hold cells by the link that they delay, at most the goal's count
