@@ -63,14 +63,17 @@ def nearest(x, y, places):
     return best, name
 
 
-def report_groups(layout, sizes, spares, check):
+def report_groups(layout, sizes, spares, check, used=None):
     say("groups")
+    used = used or {}
+    used_cells = collections.Counter(group_of(spare) for spare in used)
+    used_flops = collections.Counter(group_of(spare) for spare, (name, master) in used.items() if FLOP.match(master))
     members = collections.defaultdict(list)
     for name, component in spares.items():
         group = group_of(name)
         if check.expect(group is not None, f"{name} names no group"):
             members[group].append(component)
-    say(f"{'group':12s} {'centre (um)':>17s} {'cells':>6s} {'flops':>6s} {'ties':>5s} {'spread':>7s}")
+    say(f"{'group':12s} {'centre (um)':>17s} {'cells':>6s} {'flops':>6s} {'ties':>5s} {'spread':>7s} {'used':>5s}")
     for group in sorted(members, key=lambda text: [int(part) if part.isdigit() else part
                                                     for part in re.split(r"(\d+)", text)]):
         cells = members[group]
@@ -83,8 +86,13 @@ def report_groups(layout, sizes, spares, check):
         spread = max(abs(place[0] - x) + abs(place[1] - y) for place in places)
         ties = sum(1 for component in cells if TIE.match(component.master))
         flops = sum(1 for component in cells if FLOP.match(component.master))
-        say(f"{group:12s} ({x:7.1f}, {y:7.1f}) {len(cells) - ties:6d} {flops:6d} {ties:5d} {spread:6.1f}")
-        check.expect(flops > 0, f"group {group} has no flop")
+        say(f"{group:12s} ({x:7.1f}, {y:7.1f}) {len(cells) - ties:6d} {flops:6d} {ties:5d} {spread:6.1f} "
+            f"{used_cells[group]:5d}")
+        # A group whose flops a fix has used is judged by the reach of the others
+        if flops == 0 and used_flops[group]:
+            say(f"note: group {group} has no free flop, since the fix uses {used_flops[group]}")
+        else:
+            check.expect(flops > 0, f"group {group} has no flop")
     say(f"{len(members)} groups")
     return members
 
@@ -242,7 +250,7 @@ def net_routes(path):
 
 def report_rerouted(path, start_path):
     """Start nets whose wires the router changed, for the record."""
-    say("start nets rerouted")
+    say(f"start nets rerouted since {start_path}")
     final = net_routes(path)
     start = net_routes(start_path)
     changed = sorted(name for name, route in start.items() if final.get(name) != route)
@@ -285,6 +293,49 @@ def report_scan_enable(layout, sizes, members, fanout):
         f"{farthest[1]}, {farthest[0]:.1f} um from {farthest[2]}")
 
 
+def read_used(path, check):
+    """Spares that a fix has taken, as {spare: new name}, from its connection list."""
+    used = {}
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words or words[0].startswith("#") or words[0] != "cell":
+                    continue
+                if check.expect(len(words) == 3, f"{path}:{number}: a cell line names a spare and a new name"):
+                    used[words[1]] = words[2]
+    except OSError as error:
+        check.faults.append(f"cannot read {path}: {error}")
+    check.expect(used, f"{path} names no spare")
+    return used
+
+
+def check_used(layout, before, sizes, used, check):
+    """Each used spare stands where it stood, with its master, under its new
+    name, and is no longer a spare."""
+    say("spares used by the fix")
+    found = {}
+    for spare, name in sorted(used.items()):
+        old = before.components.get(spare)
+        new = layout.components.get(name)
+        if not check.expect(old is not None, f"used spare {spare} is not in the database before the fix"):
+            continue
+        check.expect(spare not in layout.components, f"used spare {spare} still carries its spare name")
+        if not check.expect(new is not None, f"{name}, the fix's name for {spare}, is not in the database"):
+            continue
+        check.expect(new.master == old.master, f"{name} is a {new.master}, but {spare} was a {old.master}")
+        check.expect((new.x, new.y, new.orient) == (old.x, old.y, old.orient),
+                     f"{name} does not stand where {spare} stood")
+        x, y = centre(layout, new, sizes)
+        say(f"  {spare:26s} {name:42s} {new.master:22s} ({x:6.1f}, {y:6.1f})")
+        found[spare] = (name, new.master)
+    groups = collections.Counter(group_of(spare) for spare in found)
+    masters = collections.Counter(master for name, master in found.values())
+    say(f"{len(found)} spares used, in groups {', '.join(f'{group} ({count})' for group, count in sorted(groups.items()))}")
+    say(f"used by master: {', '.join(f'{master} {count}' for master, count in sorted(masters.items()))}")
+    return found
+
+
 def check_ports(layout, sizes, spares):
     """The spare nearest a port, for the record."""
     ports = [(layout.microns(pin.x + (pin.shape[0] + pin.shape[2]) / 2),
@@ -309,6 +360,8 @@ def main():
     parser.add_argument("--start", help="DEF of the design before the spares")
     parser.add_argument("--reach", type=float, default=40.0, help="farthest register from a spare flop or gate, um")
     parser.add_argument("--scan-fanout", type=int, default=24, help="most loads of a scan enable branch")
+    parser.add_argument("--used", help="a fix's connection list, whose cell lines name the spares it took")
+    parser.add_argument("--before", help="DEF of the design before that fix, with every spare free")
     args = parser.parse_args()
 
     check = Check()
@@ -316,10 +369,19 @@ def main():
     sizes, directions = read_lef(args.lef)
     if layout is not None:
         spares = {name: component for name, component in layout.components.items() if name.startswith(PREFIX)}
+        used = {}
+        if args.used:
+            before = read_layout(args.before, check) if check.expect(args.before, "--used needs --before") else None
+            names = read_used(args.used, check)
+            if before is not None and names:
+                used = check_used(layout, before, sizes, names, check)
+                free = sum(1 for name in before.components if name.startswith(PREFIX)) - len(used)
+                say(f"{len(spares)} spare cells and ties left free of the {free + len(used)} before the fix")
+                check.expect(len(spares) == free, f"{free} spares should be left free, not {len(spares)}")
         if check.expect(spares, f"no spares ({PREFIX}*) found"):
             for name, component in sorted(spares.items()):
                 check.expect(component.x is not None, f"{name} is not placed")
-            members = report_groups(layout, sizes, spares, check)
+            members = report_groups(layout, sizes, spares, check, used)
             report_masters(layout, sizes, spares, check)
             check_reach(layout, sizes, spares, args.reach, check)
             spare_nets = check_ties(layout, directions, spares, check)
@@ -328,6 +390,8 @@ def main():
             if args.start:
                 check_start(args.start, spares, spare_nets, check)
                 report_rerouted(args.def_file, args.start)
+            if args.used and args.before:
+                report_rerouted(args.def_file, args.before)
 
     for fault in check.faults[:40]:
         say(fault)
