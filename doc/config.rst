@@ -88,7 +88,9 @@ the cycle in which the sent state falls, so COMMIT_BUSY does not drop
 between them. A commit with CLEAR_ERRORS alone keeps COMMIT_BUSY set only
 while it is stored or sent. The error bits of STATUS are the core domain's
 sticky flags, each through its own synchronizer stage, so one read can mix
-bits from two neighbouring core cycles.
+bits from two neighbouring core cycles. ERR_ZERO (release 1.5) takes the
+synchronizer's seventh bit, above the acknowledge, so that the bits of
+release 1.4 keep their places.
 
 Resets
 ------
@@ -233,9 +235,9 @@ Parameter ``LANES`` (3 or 4) is returned in ID[7:0].
      - COMMIT_BUSY before this edge's write
    * - ``status_errors``
      - in
-     - 4
+     - 5
      - ``hclk``
-     - STATUS[11:8], synchronized
+     - STATUS[12:8], synchronized
 
 ilr_cdc
 ~~~~~~~
@@ -321,7 +323,7 @@ ilr_cdc
      - One-cycle pulse: clear the sticky error bits
    * - ``err_flags``
      - in
-     - 4
+     - 5
      - core
      - Sticky error bits, in the order of ``ilr_pkg``'s ``ERR_*`` indices,
        each from a register

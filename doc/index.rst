@@ -15,3 +15,4 @@ Inter-layer reference resampler
    design_review
    eco
    spares
+   metal

@@ -186,7 +186,7 @@ Registers
    * - 0x14
      - STATUS
      - [0] COMMIT_BUSY, [8] ERR_CHROMA_HEIGHT, [9] ERR_BAND,
-       [10] ERR_BASE_ROW, [11] ERR_REQUEST
+       [10] ERR_BASE_ROW, [11] ERR_REQUEST, [12] ERR_ZERO
      - RO
      - 0
    * - 0x18
@@ -231,7 +231,9 @@ From release 1.3 on, a request across a band edge whose window reaches a row
 that the base cannot deliver while the core holds its band is answered with a
 zero block (:doc:`spec`, Zero answer). It has exactly the beats of a normal
 block of its size and plane, ``elN_tlast`` on the last beat, and every sample of
-every lane is 0; ERR_BAND is set. It is accepted when its turn comes, without
+every lane is 0. ERR_BAND is set, and from release 1.5 on ERR_ZERO with it, in
+the same core cycle, two cycles after the accept. A crossing request that is
+served in full sets ERR_BAND alone. It is accepted when its turn comes, without
 waiting for base rows, and its first beat follows the accept by 21 cycles as
 for any block. The decision needs ten cycles in which the request is
 presented and no earlier block of the core is still reading, so such a
@@ -293,9 +295,10 @@ Outcomes where requests meet
        while the core holds that band (more than 21 luma or 9 chroma rows
        from the band's first held row, or a row behind the other plane's
        limit in the usual base order). Such a request is answered with a
-       zero block of its size without waiting for rows, and the core's later
-       requests, the other core and the credits go on (release 1.3; up to
-       release 1.2 it never became ready).
+       zero block of its size without waiting for rows, ERR_ZERO is set with
+       ERR_BAND (release 1.5), and the core's later requests, the other core
+       and the credits go on (release 1.3; up to release 1.2 it never became
+       ready).
    * - A core reset during a zero block
      - As for any block: its walks and beats are dropped.
    * - A zero block whose stream is stopped

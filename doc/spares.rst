@@ -157,9 +157,11 @@ How a fix uses the spares
 -------------------------
 
 A metal-only fix keeps every cell where it stands, fill and taps included,
-and changes only wires and vias on M2 to M7 with V1 to V6. It must not change
-M1, which holds the cells' pins and the rails, M8, V7, V8 and M9, which carry
-the power grid, or anything below M1.
+and changes only route shapes on M1 to M7 with V1 to V6. The router reaches
+a pin from M1, so a fix adds M1 route shapes of its own nets and removes those
+of the nets that it reroutes (47,292 nets of release 1.4 carry M1 wires). It
+never changes a cell's own shapes, such as its M1 pins and rails, nor M8, V7,
+V8 and M9, which carry the power grid, nor anything below M1.
 
 - It may take an input of a spare off its tie net and join it to a net of the
   design or of the fix, and join a spare's output to a new net. A tie whose

@@ -849,6 +849,10 @@ Errors
 Sticky error bits in STATUS report rule breaks without stopping traffic:
 ERR_CHROMA_HEIGHT (a chroma request taller than 8 rows), ERR_BAND (a request
 across a band edge or out of band order, served or answered with zeros),
-ERR_BASE_ROW (a malformed base row)
-and ERR_REQUEST (a width or height of 0 or above 16, or plane 3). The exact
-outcome of each is in :doc:`interface`.
+ERR_BASE_ROW (a malformed base row),
+ERR_REQUEST (a width or height of 0 or above 16, or plane 3) and, from release
+1.5 on, ERR_ZERO (a crossing request answered with a zero block). ERR_ZERO is
+set at the accept of such a request, in the same cycle as its ERR_BAND, so a
+crossing request that is served in full leaves ERR_ZERO at 0 and sets ERR_BAND
+alone. Every error bit is cleared by CLEAR_ERRORS, and a rule break in the
+cycle of the clear is kept. The exact outcome of each is in :doc:`interface`.

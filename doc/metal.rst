@@ -1,0 +1,330 @@
+Metal-only fix: ERR_ZERO
+========================
+
+Release 1.5 adds STATUS[12], ERR_ZERO, which tells software that a crossing
+request was answered with a zero block (:doc:`spec`, Errors). The bit is built
+from spare cells of release 1.4 and new wires, as it would be on silicon that
+already exists. Every cell of release 1.4, fill and taps included, keeps its
+master, place and orientation, and the power grid is untouched. Twelve spares
+of three groups are used, and only route shapes of M1 to M7 and vias V1 to V6
+change. This page is the plan of the fix; :doc:`spares` gives the rules that it
+follows and :doc:`integration` what the SoC sees.
+
+Logic
+-----
+
+The RTL patch widens the core domain's sticky error register to five bits and
+the STATUS synchronizer to seven. The netlist of release 1.4 has only the
+inverted outputs (``QN``) of its scan flops, so the gates work on those:
+
+::
+
+    set    = (err_band[0] & block_zero[0]) | (err_band[1] & block_zero[1])
+           = OAI22(err_band_n[0], zero_q_n[0], err_band_n[1], zero_q_n[1])
+    next   = rst_n & (set | (err_zero & err_clear_n))
+    read   = status_zero & status_select        (status_select = !u_ahb._035_)
+    D[12]  = D_1.4[12] | read
+
+``err_band[N]`` is the intake's registered ERR_BAND pulse, high two core
+cycles after the accept. ``block_zero[N]`` is the scheduler's zero flag of the
+block that the accept loaded (``u_sched.g_block[N].zero_q``), loaded one cycle
+after the accept and held for the whole block, so in the pulse's cycle it
+tells exactly whether this request is answered with zeros. Both registers end
+paths with more than 490 ps of setup slack at the fast grade. The request path
+toward ``head_zero``, which is among the latest at the fast grade, is neither
+loaded nor changed. ``rst_n`` and ``err_clear_n`` are the nets that the four
+error bits of release 1.4 already use (``rebuffer565/Y`` and
+``u_cdc.err_clear``'s ``QN``), and ``status_select`` is the decoded STATUS read
+term that bit 11 uses (``u_ahb._285_/Y``, low for a read of STATUS outside
+reset).
+
+Spares used
+-----------
+
+The connection list ``eco/metal_connections.txt`` is the patch. Each spare is
+renamed to the fix's name, so that a later query for ``spare_*`` finds only free
+spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 36 31
+
+   * - Spare
+     - Group
+     - Fix name
+     - Pins
+   * - ``spare_band4_oai22x1_0``
+     - band4
+     - ``metal_err_zero_set_gate``
+     - A1 ``_1663_`` (``u_req_0.err_band`` QN), A2 zero_q QN of block 0, B1
+       ``_1662_`` (``u_req_1.err_band`` QN), B2 zero_q QN of block 1, Y
+       ``metal_err_zero_set``
+   * - ``spare_band4_sdfhx1_1``
+     - band4
+     - ``err_flags[4]$_DFF_P_``
+     - CLK ``clknet_leaf_79_core_clk``, D ``metal_err_zero_next``, QN
+       ``metal_err_zero_n``, SE ``metal_scan_en_band4``, SI ``_1661_``
+       (``u_req_0.err_chroma_height`` QN)
+   * - ``spare_band4_invx2_0``
+     - band4
+     - ``metal_err_zero_inverter``
+     - A ``metal_err_zero_n``, Y ``metal_err_zero``
+   * - ``spare_band4_ao21x1_0``
+     - band4
+     - ``metal_err_zero_keep_gate``
+     - A1 ``metal_err_zero``, A2 ``_1659_`` (``u_cdc.err_clear`` QN), B
+       ``metal_err_zero_set``, Y ``metal_err_zero_kept``
+   * - ``spare_band4_and2x2_0``
+     - band4
+     - ``metal_err_zero_reset_gate``
+     - A ``metal_err_zero_kept``, B ``net565`` (core reset, inverted), Y
+       ``metal_err_zero_next``
+   * - ``spare_band4_bufx4_0``
+     - band4
+     - ``metal_scan_en_buffer_band4``
+     - A ``scan_en_128``, Y ``metal_scan_en_band4``
+   * - ``spare_band5_sdfhx1_0``
+     - band5
+     - ``u_cdc.u_sync_status.meta_q[6]$_DFF_P_``
+     - CLK ``clknet_leaf_3_hclk``, D ``metal_err_zero``, QN
+       ``metal_status_zero_meta_n``, SE ``metal_scan_en_band5``, SI ``_0124_``
+       (``sync_q[3]`` QN)
+   * - ``spare_band5_invx2_0``
+     - band5
+     - ``metal_status_zero_inverter``
+     - A ``metal_status_zero_meta_n``, Y ``metal_status_zero_meta``
+   * - ``spare_band5_bufx4_0``
+     - band5
+     - ``metal_scan_en_buffer_band5``
+     - A ``scan_en_117``, Y ``metal_scan_en_band5``
+   * - ``spare_open3_sdfhx1_0``
+     - open3
+     - ``u_cdc.u_sync_status.sync_q[6]$_DFF_P_``
+     - CLK ``clknet_leaf_6_hclk``, D ``metal_status_zero_meta``, QN
+       ``metal_status_zero_n``, SE ``metal_scan_en_band5``, SI ``u_cdc._093_``
+       (``u_cdc.request`` QN)
+   * - ``spare_open3_nor2x1_0``
+     - open3
+     - ``metal_status_zero_read_gate``
+     - A ``metal_status_zero_n``, B ``u_ahb._035_``, Y
+       ``metal_status_zero_read``
+   * - ``spare_open3_or2x2_0``
+     - open3
+     - ``metal_hrdata_12_gate``
+     - A ``u_ahb._095_`` (bit 12's read data of release 1.4), B
+       ``metal_status_zero_read``, Y ``metal_hrdata_12``
+
+Every pin of a used spare is joined, so none keeps a tie. Each of the six tie
+cells that lose loads keeps at least eight, so no tie is left driving nothing.
+The register names are those that synthesis gives the 1.5 RTL, so that the
+equivalence check and sign-off match them by name.
+
+These start pins move to a new net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Pin
+     - From
+     - To
+   * - ``u_ahb.hrdata_q[12]$_SDFFE_PP0P_/D``
+     - ``u_ahb._095_``
+     - ``metal_hrdata_12``
+   * - ``err_flags[0]$_DFF_P_/SI``
+     - ``_1661_``
+     - ``metal_err_zero_n``
+   * - ``u_cdc.u_sync_status.sync_q[0]$_DFF_P_/SI``
+     - ``_0124_``
+     - ``metal_status_zero_meta_n``
+   * - ``u_cdc.u_sync_status.sync_q[4]$_DFF_P_/SI``
+     - ``u_cdc._093_``
+     - ``metal_status_zero_n``
+   * - ``u_req_1.s2_high[11]$_DFF_P_/SE``
+     - ``scan_en_128``
+     - ``metal_scan_en_band4``
+   * - ``u_aligner.st08_shift[54]$_DFF_P_/SE``
+     - ``scan_en_117``
+     - ``metal_scan_en_band5``
+
+Each group keeps a free flop, so the free spares still reach every register
+within 33.5 um (flop) and 29.8 um (gate), as in release 1.4. The first
+choice took both flops of band5, which left 23 registers between band4, band5
+and open3 up to 41.7 um from a free flop. The synchronizer's second stage was
+moved to open3 for that reason.
+
+Clocks, chains and scan enable
+------------------------------
+
+Each new register takes a leaf of a free-running clock, chosen by its
+function as the spares page requires:
+
+- ``err_flags[4]`` has a reset and is a sticky state bit, so it goes on
+  ``clknet_leaf_79_core_clk``, the ungated core leaf of ``err_flags[3:0]``. No
+  clock gate lies between it and the root, so the reset is never missed.
+- The two synchronizer stages go on ungated ``hclk`` leaves, as every stage of
+  the STATUS synchronizer of release 1.4 does (leaves 3, 4 and 6 of the fabric
+  tree). ``meta_q[6]`` takes leaf 3, which clocks ``sync_q[0]`` to ``sync_q[3]``,
+  and ``sync_q[6]`` takes leaf 6, which clocks ``sync_q[4]``, ``sync_q[5]`` and
+  ``meta_q[5]``, each the nearer leaf of its group.
+
+Each register goes into a chain between two consecutive flops of its own
+leaf, so that both links are timed as the chain's links of that leaf:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Register
+     - Chain
+     - Between
+   * - ``err_flags[4]``
+     - 6
+     - ``u_req_0.err_chroma_height`` and ``err_flags[0]`` (leaf 79)
+   * - ``u_cdc.u_sync_status.meta_q[6]``
+     - 15
+     - ``u_cdc.u_sync_status.sync_q[3]`` and ``sync_q[0]`` (leaf 3)
+   * - ``u_cdc.u_sync_status.sync_q[6]``
+     - 15
+     - ``u_cdc.request`` and ``u_cdc.u_sync_status.sync_q[4]`` (leaf 6)
+
+Chain 6 grows from 546 to 547 flops and chain 15 from 234 to 236. Chain 15
+neither starts nor ends on a synchronizer stage.
+
+Every branch of the scan enable tree near the groups drives 24 loads. Each
+group's ``BUFx4`` therefore takes the branch's net on its input and one of the
+branch's loads, the flop nearest the buffer, on its output, so that the branch
+still drives 24. ``metal_scan_en_band4`` drives ``err_flags[4]`` and
+``u_req_1.s2_high[11]``, and ``metal_scan_en_band5`` drives both synchronizer
+stages and ``u_aligner.st08_shift[54]``. Both buffers are on the enable's shift
+path only, and functional mode holds ``scan_en`` at 0.
+
+Crossing into hclk
+------------------
+
+``err_flags[4]`` crosses to ``hclk`` through ``meta_q[6]`` and ``sync_q[6]``, as
+the other error bits do, with the same lag of two to three ``hclk`` edges. The
+functional constraints already bound every path between the two clocks to one
+core period, ignoring clock latency, and make hold between them false, so the
+new path is constrained without a change to them. The sign-off crossing list
+already names ``err_flags*`` as sources of the two-flop synchronizer scheme.
+The data path from ``err_flags[4]`` to ``meta_q[6]`` passes one inverter, as
+those of the other error bits do.
+
+Wires and slack
+---------------
+
+The stage reports each net that the fix adds or loads, from its routed
+shapes, and the slack through its driver at both grades. Figures from run 39
+(setup at the slow corner, hold at the worst corner, picoseconds):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 10
+
+   * - Net
+     - Wire (um)
+     - Setup, fast
+     - Setup, base
+     - Hold
+   * - ``_1663_``, ``_1662_`` (ERR_BAND pulses)
+     - 25.9, 23.4
+     - 493.1
+     - 565.6
+     - 26.8
+   * - zero_q QN of blocks 0 and 1
+     - 37.3, 36.4
+     - 498.1
+     - 570.6
+     - 22.9
+   * - ``net565`` (core reset, inverted)
+     - 51.8
+     - 128.3
+     - 200.8
+     - 150.1
+   * - ``_1659_`` (clear, inverted)
+     - 31.4
+     - 551.1
+     - 623.6
+     - 35.0
+   * - ``metal_err_zero_next`` (``err_flags[4]`` D)
+     - 2.9
+     - 271.8
+     - 344.3
+     - 37.1
+   * - ``metal_err_zero`` (to ``meta_q[6]`` D)
+     - 38.3
+     - 596.5
+     - 669.0
+     - false
+   * - ``metal_status_zero_meta`` (``sync_q[6]`` D)
+     - 43.0
+     - 3155.1
+     - 3155.1
+     - 39.6
+   * - ``u_ahb._035_`` (STATUS select)
+     - 23.0
+     - 1389.0
+     - 1389.0
+     - 47.7
+   * - ``metal_hrdata_12`` (``hrdata_q[12]`` D)
+     - 11.5
+     - 1327.2
+     - 1327.2
+     - 42.2
+   * - ``clknet_leaf_79_core_clk``
+     - 59.6
+     - 93.7
+     - 166.2
+     - 16.0
+   * - ``clknet_leaf_3_hclk``
+     - 34.2
+     - 3074.3
+     - 3074.3
+     - 25.6
+   * - ``clknet_leaf_6_hclk``
+     - 23.4
+     - 642.8
+     - 715.3
+     - 14.4
+
+The setup figure of ``net565`` and of the clock leaves is the worst path
+through those nets, which the fix does not end (on leaf 6, a crossing path
+bounded by one core period). The new chain links hold
+20.6 ps or more in shift mode. The fix leaves the worst setup and hold slacks
+of both grades unchanged; 75 of the 900 worst setup ends lost up to 0.8 ps
+through rerouted neighbours, and 16 of the 800 worst hold ends up to 1.4 ps.
+
+Masks
+-----
+
+A metal-only fix re-cuts only the masks of the layers whose shapes change.
+``make metal-masks`` compares ``14_spare.gds`` with ``15_metal.gds`` layer by
+layer and lists them; the release notes give its list. The layers of
+the cells (M1 pins and rails, and everything below M1), V7 to M9 and the
+pins of the ports must not change.
+
+Routing layers of the fix
+-------------------------
+
+The spares page allowed a fix M2 to M7 with V1 to V6 and forbade M1. That is
+not what the router does: it reaches a pin from M1, and 47,292 of the nets in
+the NETS section of ``14_spare.def`` carry M1 wires. Every one of the twelve new
+nets of this fix has M1 route shapes too. A fix may therefore add M1 route
+shapes of its own nets and remove those of the nets that it reroutes. It never
+changes an M1 shape of a cell (pins, rails, the cell's own wiring), which is
+what the mask comparison holds it to at the cell level: every instance keeps
+its master, place and orientation, and the cells' layout is part of the
+instance. The M1 mask is then re-cut with the other routing masks. The spares
+page now says so.
+
+What the fix does not cover
+---------------------------
+
+- ERR_ZERO is set only by a zero answer. A crossing request that is served
+  in full sets ERR_BAND alone.
+- ID is unchanged. It has no revision field, and its value names the design
+  and its lanes, which the fix does not change, so software that must know
+  whether STATUS[12] exists tells release 1.5 from its own records of the
+  part. On release 1.4 the bit reads 0.
+- No other register bit changes.
