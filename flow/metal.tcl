@@ -256,7 +256,14 @@ proc fix_slacks {label} {
         puts [format "metal %s: net %-28s %6.1f um  setup %8.1f ps  hold %8.1f ps" $label $name [routed_length $net] \
                   [get_property $pin slack_max] [get_property $pin slack_min]]
     }
-    foreach entry $moves {
+    set ends {}
+    foreach entry $::pins {
+        lassign $entry name pin
+        if {$pin in {D SI}} {
+            lappend ends [list $name $pin]
+        }
+    }
+    foreach entry [concat $ends $moves] {
         lassign $entry name pin
         set sta_pin [get_pins "$name/$pin"]
         puts [format "metal %s: pin %-37s  setup %8.1f ps  hold %8.1f ps" $label "$name/$pin" \
