@@ -8,15 +8,15 @@ define eco_logic_synthesis
 	    $(foreach cell,$(DONT_USE),--dont-use '$(cell)') --sdc $(3) --same-polarity -o $(1) $(2)
 endef
 
-# Equivalence of the changed layout's netlist with the changed RTL, as for
-# the frozen layout, with the changed synthesis's stages as hints
+# Equivalence of a changed layout's netlist (1) with a changed RTL (2), as
+# for the frozen layout, with that RTL's synthesis stages (3) as hints
 define run_eco_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
-	    -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(ECO_RTL_FILES)
+	    -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(2)
 	env LAYOUT_IN=$(realpath $(1)) NETLIST_OUT=$(EQUIV_DIR)/in/netlist.v \
 	    $(LAYOUT) tools/strip_scan_outputs.tcl > $(EQUIV_DIR)/strip.log 2>&1
-	cp -r $(ECO_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	cp -r $(3)/synth/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
