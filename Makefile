@@ -50,12 +50,13 @@ ECO_CELLS := $(ECO_BUILD)/zero/zero.cells
 ECO_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 FROZEN_SOURCES := $(shell find rtl tb model tests design.json -type f -not -path '*__pycache__*' | sort)
 ECO_CONFIG := signoff/$(TOP)_eco.toml
-SIGNOFF_CONFIG := signoff/$(TOP)_spare.toml
+SPARE_CONFIG := signoff/$(TOP)_spare.toml
+SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
 .PHONY: eco eco-src eco-synth signoff-frozen signoff-eco equiv-eco probes
 .PHONY: spare check-spares test-check-spares equiv-spare
-.PHONY: metal metal-src metal-synth
+.PHONY: metal metal-src metal-synth equiv-metal metal-masks test-metal-masks test-metal-bench signoff-spare
 .PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final early hold-report check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
@@ -113,12 +114,12 @@ $(ECO_CELLS): $(ECO_BUILD)/zero.stamp
 	$(SYNTH_SUMMARY) $(dir $@)synth.log
 	$(PYTHON) scripts/eco_cells.py $(dir $@)zero.v --top ilr_zero --out $@
 
-# Every bench run of the changed design with the probes bound inside its RTL:
-# the array indexes that synthesis warns about, and the held rows that each
-# zero decision uses
-probes: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory -f tools/sim.mk sim DESIGN=$(ECO_DESIGN) SIM_BUILD=$(ECO_BUILD)/probes \
-	    SIM_EXTRA=$(ECO_SRC)/tb/ilr_tb_probes.sv
+# Every bench run of the released design with the probes bound inside its
+# RTL: the array indexes that synthesis warns about, and the held rows that
+# each zero decision uses
+probes: $(METAL_DESIGN)
+	$(MAKE) --no-print-directory -f tools/sim.mk sim DESIGN=$(METAL_DESIGN) SIM_BUILD=$(METAL_BUILD)/probes \
+	    SIM_EXTRA=$(METAL_SRC)/tb/ilr_tb_probes.sv
 
 eco-src: $(ECO_DESIGN)
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v
@@ -152,6 +153,20 @@ $(METAL_BUILD)/synth/$(TOP).v: $(METAL_BUILD)/synth.stamp $(METAL_DESIGN)
 	    TOP=$(TOP) RTL_FILES="$(METAL_RTL_FILES)" SIGNOFF_DIR=$(SIGNOFF_DIR) SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) \
 	    $(SYNTHESIS) > $(METAL_BUILD)/synth/synth.log 2>&1 || { tail -20 $(METAL_BUILD)/synth/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(METAL_BUILD)/synth/synth.log
+
+# The release 1.5 bench and model on release 1.4's RTL: the zeros run must fail
+METAL_BENCH_CHECK := $(METAL_BUILD)/bench-on-1.4
+test-metal-bench: $(METAL_DESIGN)
+	rm -rf $(METAL_BENCH_CHECK) && mkdir -p $(METAL_BENCH_CHECK)
+	cp -r rtl tb model tests design.json $(METAL_BENCH_CHECK)/
+	for patch in $(ECO_PATCHES) eco/metal_model.patch eco/metal_bench.patch; do \
+	    patch -s -p1 -d $(METAL_BENCH_CHECK) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(METAL_BENCH_CHECK)/design.json --root $(METAL_BENCH_CHECK)
+	if $(MAKE) --no-print-directory -f tools/sim.mk sim DESIGN=$(METAL_BENCH_CHECK)/design.json \
+	        SIM_BUILD=$(METAL_BENCH_CHECK)/sim > $(METAL_BENCH_CHECK)/sim.log 2>&1; then \
+	    echo "test-metal-bench: the release 1.5 bench passed on release 1.4's RTL"; exit 1; \
+	fi; grep -E "^FAIL|BENCH FAIL" $(METAL_BENCH_CHECK)/sim.log | head -4; \
+	echo "test-metal-bench: failed as expected"
 
 metal-src: $(METAL_DESIGN)
 metal-synth: $(METAL_BUILD)/synth/$(TOP).v
@@ -191,10 +206,11 @@ $(eval $(call layout_stage,14_spare,$(BUILD)/13_zero.odb,spare,flow/eco_common.t
 # Release 1.5's metal-only fix on the spares of release 1.4
 $(eval $(call layout_stage,15_metal,$(BUILD)/14_spare.odb,metal,flow/eco_common.tcl $(METAL_CONNECTIONS)))
 
-# The routed design that the checks, views and sign-off take: the spares'
-# database by default, release 1.3's with ROUTED_STAGE=13_zero, or the frozen
-# database with ROUTED_STAGE=12_final ROUTED_NAME=final
-ROUTED_STAGE ?= 14_spare
+# The routed design that the checks, views and sign-off take: the metal fix's
+# database by default, release 1.4's with ROUTED_STAGE=14_spare, release 1.3's
+# with ROUTED_STAGE=13_zero, or the frozen database with ROUTED_STAGE=12_final
+# ROUTED_NAME=final
+ROUTED_STAGE ?= 15_metal
 ROUTED_NAME ?= $(ROUTED_STAGE)
 ROUTED_DB := $(BUILD)/$(ROUTED_STAGE).odb
 ROUTED_DEF := $(BUILD)/$(ROUTED_NAME).def
@@ -248,8 +264,9 @@ check-routed: $(ROUTED_DB)
 # register, their ties, and no net shared with the start design. The check
 # must fail on a copy with the group in the middle of the east strip taken out.
 SPARE_START := $(BUILD)/13_zero.def
+SPARE_USED := $(if $(filter 15_metal,$(ROUTED_STAGE)),--used $(METAL_CONNECTIONS) --before $(BUILD)/14_spare.def)
 check-spares: $(ROUTED_DB)
-	$(PYTHON) scripts/check_spares.py --def $(ROUTED_DEF) --start $(SPARE_START) --lef $(LEF_FILES)
+	$(PYTHON) scripts/check_spares.py --def $(ROUTED_DEF) --start $(SPARE_START) --lef $(LEF_FILES) $(SPARE_USED)
 
 test-check-spares: $(ROUTED_DB)
 	$(PYTHON) tests/flow/drop_spare_group.py $(ROUTED_DEF) $(BUILD)/spare_dropped.def strip2
@@ -284,34 +301,51 @@ test-scan-shift: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/scan_chains.svh
 	    echo "test-scan-shift: the cut chain passed"; exit 1; \
 	fi; grep -E "passed" $(SCAN_BUILD)/broken.log; echo "test-scan-shift: failed as expected"
 
-# Sign-off of the whole design at each grade in turn, both modes and every
-# corner, then the own checks that it does not make; every part runs, and any
-# failure fails the target. One whole sign-off runs at a time, for memory, on
-# THREADS cores.
-SIGNOFF_OUT := build/signoff-spare-$(GRADE)
-signoff: spare
-	status=0; \
+# Sign-off of the whole design at both grades side by side, both modes and
+# every corner, then the own checks that it does not make; every part runs,
+# and any failure fails the target. Each grade's run takes THREADS cores.
+SIGNOFF_OUT := build/signoff-metal-$(GRADE)
+signoff: metal
+	status=0; pids=""; \
 	for grade in $(GRADES); do \
 	    echo "signoff, $$grade grade"; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --out build/signoff-spare-$$grade || status=1; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --out build/signoff-metal-$$grade \
+	        > build/signoff-metal-$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" build/signoff-metal-$$grade.log; done; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory test-check-spares || status=1; \
-	$(MAKE) --no-print-directory equiv-spare || status=1; \
+	$(MAKE) --no-print-directory equiv-metal || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory probes || status=1; \
+	$(MAKE) --no-print-directory test-metal-bench || status=1; \
+	$(MAKE) --no-print-directory metal-masks || status=1; \
+	$(MAKE) --no-print-directory test-metal-masks || status=1; \
 	$(MAKE) --no-print-directory drc-draws || status=1; \
 	exit $$status
 
 # The release bars of each grade on the signed-off database, after make
 # signoff: nothing may be open
-release: spare
-	status=0; \
+release: metal
+	status=0; pids=""; \
 	for grade in $(GRADES); do \
 	    echo "release, $$grade grade"; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --release --out build/release-spare-$$grade || status=1; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --release --out build/release-metal-$$grade \
+	        > build/release-metal-$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do grep -E "^SIGNOFF" build/release-metal-$$grade.log; done; \
+	exit $$status
+
+# Release 1.4's sign-off of each grade on the database that the fix starts from
+signoff-spare: spare
+	status=0; \
+	for grade in $(GRADES); do \
+	    echo "signoff of release 1.4, $$grade grade"; \
+	    signoff run $(SPARE_CONFIG) -j $(THREADS) -D grade=$$grade --out build/signoff-spare-$$grade || status=1; \
 	done; \
 	exit $$status
 
@@ -337,10 +371,10 @@ signoff-frozen: $(BUILD)/final.gds
 # cores and DRC_JOBS runs side by side, and the map of the windows that the draws judged together,
 # seed 0 being the whole run's
 DRC_SEEDS := 1 2 3 4 5 6 7 8
-DRC_JOBS ?= 2
-DRC_CORES ?= 4
+DRC_JOBS ?= 4
+DRC_CORES ?= 3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-drc-draws: spare
+drc-draws: metal
 	status=0; \
 	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
 	    'signoff run $(SIGNOFF_CONFIG) -j $(DRC_CORES) -D grade=$(GRADE) --only drc --seed SEED --out build/signoff-drc-sSEED \
@@ -492,26 +526,30 @@ equiv-final: $(BUILD)/12_final.odb
 # Equivalence of the changed netlist with the changed RTL, and of the
 # netlist with the spares
 equiv-eco: $(BUILD)/13_zero.odb $(ECO_BUILD)/synth/$(TOP).v
-	$(call run_eco_equivalence,$(BUILD)/13_zero.odb)
+	$(call run_eco_equivalence,$(BUILD)/13_zero.odb,$(ECO_RTL_FILES),$(ECO_BUILD))
 
 equiv-spare: $(BUILD)/14_spare.odb $(ECO_BUILD)/synth/$(TOP).v
-	$(call run_eco_equivalence,$(BUILD)/14_spare.odb)
+	$(call run_eco_equivalence,$(BUILD)/14_spare.odb,$(ECO_RTL_FILES),$(ECO_BUILD))
+
+# Equivalence of the metal fix's netlist with release 1.5's RTL
+equiv-metal: $(BUILD)/15_metal.odb $(METAL_BUILD)/synth/$(TOP).v
+	$(call run_eco_equivalence,$(BUILD)/15_metal.odb,$(METAL_RTL_FILES),$(METAL_BUILD))
 
 # Checks of every landing: the flow through placement with its own checks,
 # equivalence of its last netlist and early sign-off, and the bench, coverage
 # and mutants of the released design, which is the frozen one with the
 # patches of eco/ applied. The frozen sources reach the bench through that
 # copy, so they get no bench run of their own.
-ci: test-model test-checks place equiv early eco-src probes
+ci: test-model test-checks place equiv early metal-src probes
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Reference model tests and the case files against their generator, of the
-# frozen design and of the changed one
-test-model: $(ECO_DESIGN)
+# frozen design and of the released one
+test-model: $(METAL_DESIGN)
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_offset_bound.py
 	$(PYTHON) model/gen_cases.py --check
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_offset_bound.py
-	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --check
+	cd $(METAL_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_offset_bound.py
+	cd $(METAL_SRC) && $(PYTHON) model/gen_cases.py --check
 
 # Early sign-off on the placed design
 early: $(BUILD)/7_placed.odb
