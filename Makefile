@@ -557,7 +557,7 @@ early: $(BUILD)/7_placed.odb
 
 # Pictures of the placed and the routed design: drawn large enough for the
 # cells to show, then scaled down to a modest file
-picture: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png doc/layout_spare.png
+picture: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png doc/layout_spare.png doc/layout_metal.png
 doc/layout_placed.png: $(BUILD)/7_placed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/7_placed.def IMAGE=$(BUILD)/layout_placed_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
@@ -578,6 +578,12 @@ doc/layout_spare.png: $(BUILD)/14_spare.odb flow/picture_eco.tcl scripts/spare_p
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/14_spare.def IMAGE=$(BUILD)/layout_spare_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture_eco.tcl > $(BUILD)/logs/picture_spare.log 2>&1
 	$(PYTHON) scripts/spare_picture.py --def $(BUILD)/14_spare.def --image $(BUILD)/layout_spare_full.png --out $@
+
+doc/layout_metal.png: $(BUILD)/15_metal.odb flow/picture_eco.tcl scripts/metal_picture.py $(METAL_CONNECTIONS)
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/15_metal.def IMAGE=$(BUILD)/layout_metal_full.png WIDTH=2400 \
+	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture_eco.tcl > $(BUILD)/logs/picture_metal.log 2>&1
+	$(PYTHON) scripts/metal_picture.py --def $(BUILD)/15_metal.def --before $(BUILD)/14_spare.def \
+	    --connections $(METAL_CONNECTIONS) --image $(BUILD)/layout_metal_full.png --out $@ --detail doc/layout_metal_detail.png
 
 clean:
 	rm -rf $(BUILD)
