@@ -48,11 +48,13 @@ move u_req_1.s2_high[11]$_DFF_P_ SE metal_scan_en_band4
 
 # Two-flop synchronizer into hclk: the first stage in group band5 and the
 # second beside the read register in group open3, so that each group keeps a
-# free flop. Each stage goes between two flops of its clock leaf.
+# free flop. Each stage goes between two flops of its clock leaf, and each
+# group's buffer takes one load of a full scan enable branch with it.
 cell spare_band5_sdfhx1_0  u_cdc.u_sync_status.meta_q[6]$_DFF_P_
 cell spare_band5_invx2_0   metal_status_zero_inverter
 cell spare_band5_bufx4_0   metal_scan_en_buffer_band5
 cell spare_open3_sdfhx1_0  u_cdc.u_sync_status.sync_q[6]$_DFF_P_
+cell spare_open3_bufx4_0   metal_scan_en_buffer_open3
 
 pin u_cdc.u_sync_status.meta_q[6]$_DFF_P_ CLK clkbuf_leaf_3_hclk/Y
 pin u_cdc.u_sync_status.meta_q[6]$_DFF_P_ D metal_err_zero
@@ -67,13 +69,17 @@ pin metal_status_zero_inverter Y metal_status_zero_meta
 pin u_cdc.u_sync_status.sync_q[6]$_DFF_P_ CLK clkbuf_leaf_6_hclk/Y
 pin u_cdc.u_sync_status.sync_q[6]$_DFF_P_ D metal_status_zero_meta
 pin u_cdc.u_sync_status.sync_q[6]$_DFF_P_ QN metal_status_zero_n
-pin u_cdc.u_sync_status.sync_q[6]$_DFF_P_ SE metal_scan_en_band5
+pin u_cdc.u_sync_status.sync_q[6]$_DFF_P_ SE metal_scan_en_open3
 pin u_cdc.u_sync_status.sync_q[6]$_DFF_P_ SI u_cdc.request$_DFFE_PP_/QN
 move u_cdc.u_sync_status.sync_q[4]$_DFF_P_ SI metal_status_zero_n
 
 pin metal_scan_en_buffer_band5 A scan_en_buffer_117/Y
 pin metal_scan_en_buffer_band5 Y metal_scan_en_band5
 move u_aligner.st08_shift[54]$_DFF_P_ SE metal_scan_en_band5
+
+pin metal_scan_en_buffer_open3 A scan_en_buffer_63/Y
+pin metal_scan_en_buffer_open3 Y metal_scan_en_open3
+move u_ahb.hreadyout_q$_SDFF_PP1_ SE metal_scan_en_open3
 
 # STATUS read data bit 12, beside the read register (group open3)
 cell spare_open3_nor2x1_0  metal_status_zero_read_gate
