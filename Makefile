@@ -56,7 +56,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) t
 
 .PHONY: eco eco-src eco-synth signoff-frozen signoff-eco equiv-eco probes
 .PHONY: spare check-spares test-check-spares equiv-spare
-.PHONY: metal metal-src metal-synth equiv-metal metal-masks test-metal-masks test-metal-bench signoff-spare
+.PHONY: metal metal-src metal-synth equiv-metal metal-masks test-metal-masks test-metal-bench metal-layout test-metal-layout signoff-spare
 .PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final early hold-report check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
@@ -167,6 +167,17 @@ test-metal-bench: $(METAL_DESIGN)
 	    echo "test-metal-bench: the release 1.5 bench passed on release 1.4's RTL"; exit 1; \
 	fi; grep -E "^FAIL|BENCH FAIL" $(METAL_BENCH_CHECK)/sim.log | head -4; \
 	echo "test-metal-bench: failed as expected"
+
+# The fix's DEF against release 1.4's: outline, port pins, power grid and
+# every cell unchanged but for the renamed spares; the check must fail on a
+# copy with a grid shape or a cell moved
+metal-layout: $(BUILD)/15_metal.odb
+	$(PYTHON) scripts/metal_layout_check.py --before $(BUILD)/14_spare.def --after $(BUILD)/15_metal.def \
+	    --connections $(METAL_CONNECTIONS)
+
+test-metal-layout: $(BUILD)/15_metal.odb
+	$(PYTHON) tests/flow/metal_bad_layout.py $(BUILD)/14_spare.def $(BUILD)/15_metal.def $(METAL_CONNECTIONS) \
+	    $(METAL_BUILD)/bad-layout
 
 metal-src: $(METAL_DESIGN)
 metal-synth: $(METAL_BUILD)/synth/$(TOP).v
@@ -322,6 +333,8 @@ signoff: metal
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory probes || status=1; \
 	$(MAKE) --no-print-directory test-metal-bench || status=1; \
+	$(MAKE) --no-print-directory metal-layout || status=1; \
+	$(MAKE) --no-print-directory test-metal-layout || status=1; \
 	$(MAKE) --no-print-directory metal-masks || status=1; \
 	$(MAKE) --no-print-directory test-metal-masks || status=1; \
 	$(MAKE) --no-print-directory drc-draws || status=1; \
