@@ -216,9 +216,10 @@ text that the RTL of the change did not have; they are kept as found.
        also set for crossing requests that are served, and ID reads as in
        release 1.2.
      - Minor
-     - None in this release: a status bit would exceed the change's size.
-       Listed in the integration notes and the open items.
-     - None
+     - Closed in release 1.5: STATUS[12], ERR_ZERO, set with ERR_BAND by a
+       zero answer alone, made from spare cells (:doc:`metal`).
+     - The bench's zeros run on the 1.5 RTL and netlist, and ``make
+       test-metal-bench``, which fails on the 1.4 RTL
    * - Z8
      - At 1.5x chroma band 2 has no crossing request one row inside the
        limit.
@@ -254,8 +255,9 @@ and the spare check were then fixed.
        and registers with a reset go on a free-running leaf, and a gated leaf
        only serves a register whose every load condition, reset included,
        opens that gate.
-     - Not run: no fix uses a spare yet. The fix's own equivalence proof
-       with the clock gates as enables, and its bench, must cover it.
+     - Release 1.5's fix (run 40): its three registers take ungated leaves
+       (:doc:`metal`), and ``make equiv-metal`` and the bench on the final
+       netlist cover their reset.
    * - S2
      - The tied spare flops fail the project's checks as they stood: the
        gating check traces 86 clocks to a tie cell and fails, and the
@@ -279,8 +281,9 @@ and the spare check were then fixed.
        leaf and clocks it from that leaf, and splits a full scan enable
        branch through the group's BUFx4. The spare check gives each group's
        distance to the nearest scan enable branch.
-     - ``make check-spares`` (branches); the hold of a joined flop is not
-       run until a fix uses one
+     - ``make check-spares`` (branches); release 1.5's fix (run 40) joins
+       three flops this way, with shift-mode hold of 20.6 ps or more on its
+       six links, and splits three branches
    * - S4
      - The reach was measured to the nearest site of any region, but a
        lane's logic may only use the spares in its own fence: a lane 0
@@ -316,15 +319,16 @@ and the spare check were then fixed.
        it again, and the spare check fails on it.
      - Moderate
      - A fix renames every spare that it uses.
-     - Not run: no fix uses a spare yet
+     - Release 1.5's stage renames its 13 spares, and ``make check-spares``
+       counts them apart (run 40)
    * - S8
      - A fix's sign-off was given as timing at both grades only, and the plan
        allowed M1 changes although signals route on M2 to M7.
      - Moderate
      - The plan lists a fix's sign-off (the whole run of a configuration of
-       its own, with base layers kept) and limits its wires to M2 to M7 with
-       V1 to V6.
-     - Not run: no fix uses a spare yet
+       its own, with base layers kept) and limited its wires to M2 to M7 with
+       V1 to V6, which S10 corrects.
+     - Release 1.5's configuration ``signoff/ilr_metal.toml`` (run 40)
    * - S9
      - Names and counts did not add up: ties named ``tielo`` against the
        rule's ``tielox1``, the open rows' groups named as channels, and the
@@ -334,6 +338,110 @@ and the spare check were then fixed.
        ``open0`` to ``open3``, and the shares are given of the placed cells
        with the spares.
      - ``make check-spares`` in runs 36 and 37
+   * - S10
+     - The plan allowed a fix M2 to M7 with V1 to V6 and forbade M1, but the
+       router reaches every pin from M1: 47,292 nets in the NETS section of
+       a clean rebuild of ``14_spare.def`` carry M1 wires, and every net that
+       joins a spare's pin gets M1 route shapes too (all 13 new nets of
+       release 1.5). Wafers held after M1 on the plan's word could not take
+       such a fix.
+     - Moderate
+     - A fix may add M1 route shapes of its own nets and remove those of the
+       nets that it reroutes, and never changes a cell's shapes. The spares
+       page and :doc:`metal` say so, and M1 is re-cut with M2 to M7.
+     - Run 40: the 13 new nets' M1 wires, ``make metal-masks`` and ``make
+       metal-layout``
+
+Release 1.5 metal fix
+---------------------
+
+The plan of the fix (:doc:`metal`) was read by one reviewer who had only the
+specification, the interface page, the spares page, the integration notes
+and the plan, and who worked every order of events of the set, clear and
+reset through the plan's gates. The reviewer found the gate-level logic
+right. The findings below were fixed before the fix's sign-off run, except
+where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ERR_BAND and ERR_ZERO of one zero answer pass separate
+       synchronizers, so a read can see bit 9 without bit 12 for one
+       ``hclk`` cycle. Software that takes that as a served block and writes
+       CLEAR_ERRORS clears ERR_ZERO before it was ever read.
+     - Moderate
+     - The interface page tells software to read STATUS again three
+       ``hclk`` cycles later before it takes ERR_BAND alone as a served block
+       and before it clears. The bits of release 1.4 behave the same.
+     - Documentation only. No simulation shows it, since the RTL and the
+       netlist models resolve both first stages in the same edge
+   * - M2
+     - The integration notes and the specification still gave release 1.3's
+       chain lengths (546 and 234), 86 free spare flops and four error bits:
+       a test program would unload chains 6 and 15 one and two flops short.
+     - Moderate
+     - Chain 6 is 547 flops and chain 15 is 236; 83 spare flops and 850
+       spare gates are left; ``err_flags`` has five bits. Both pages say so.
+     - ``make scan-shift`` at the new lengths and ``make check-spares``
+       (run 40)
+   * - M3
+     - The integration notes still said that a fix uses M2 to M7 alone, that
+       STATUS cannot tell a zero answer, and that the hand-off figures are
+       those of release 1.4, although three clock leaves gain a load.
+     - Moderate
+     - The notes give STATUS[12], the spares used and left, the masks
+       re-cut from M1 to M7, and the views written again from the 1.5
+       database.
+     - ``make views`` on the 1.5 database
+   * - M4
+     - The mask comparison cannot show the power grid or the port pins
+       untouched: both lie partly on M1 to M7 and V1 to V6, which the fix
+       may change, so a notched rail or a lost grid via gives the same layer
+       list as a clean fix.
+     - Minor
+     - ``make metal-layout`` requires every power grid shape, port pin,
+       row and track of the DEF equal to release 1.4's and every cell in its
+       place, and ``make test-metal-layout`` shows it failing on a copy with
+       one grid shape and one cell moved. Sign-off's DRC and LVS judge the
+       merged GDS.
+     - Run 40
+   * - M5
+     - The plan gave 14 of the nets that the fix adds or loads; the scan
+       links ``_1661_`` and ``u_cdc._093_`` (a crossing source), the scan
+       enable nets and three gate outputs were missing.
+     - Minor
+     - The plan's table gives all 30 nets of the connection list with
+       wire, setup at both grades and hold, and the shift-mode hold of the
+       six chain links.
+     - The stage's log, run 40
+   * - M6
+     - ``sync_q[6]`` in open3 took its scan enable from band5's buffer
+       through a 47 um net while open3's buffer stayed free.
+     - Minor
+     - ``sync_q[6]`` takes open3's buffer, which splits ``scan_en_63`` and
+       takes ``u_ahb.hreadyout_q``'s enable with it (6.9 um).
+     - Run 40
+   * - M7
+     - The plan called the STATUS select ``!u_ahb._035_`` and then gave it as
+       ``u_ahb._285_/Y``, low for a read of STATUS, which read literally
+       inverts bit 12; two zero flag nets had no name.
+     - Minor
+     - The plan names ``u_ahb._035_`` as the net that ``u_ahb._285_/Y``
+       drives, 0 only for a read of STATUS, and names every net.
+     - ``make equiv-metal`` proves the read path equal to the RTL in every
+       state, other registers' bit 12 included
+
+The reviewer raised two points without a failing case: no antenna figure
+was given (the stage counts 0 nets against the router's antenna rules, and
+the kit gives sign-off none), and the RTL's set term was not stated (the plan
+now gives it).
 
 Noted without a finding
 -----------------------

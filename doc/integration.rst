@@ -5,6 +5,13 @@ The resampler is delivered as one flat hard macro, ``ilr``, for the decoder
 SoC's top level. This page lists what you need to place, connect, constrain
 and bring it up. Port meanings and register fields are in :doc:`interface`.
 
+Release 1.5 is release 1.4's layout (commit ``f0d2235``) with a metal-only
+fix: 13 of its spare cells, renamed and joined by new wires on M1 to M7 with
+V1 to V6, add STATUS[12], ERR_ZERO (see STATUS[12] below, and :doc:`metal`).
+No cell moved, changed master or orientation, and the fill, taps and power
+grid are those of release 1.4. ``make views`` writes the hand-off from the
+release 1.5 layout.
+
 Release 1.4 is release 1.3's layout (commit ``bc5e8db``) with 43 groups of
 spare cells, tied off, in its free space (see Spare cells below, and
 :doc:`spares`): 1,075 cells added, none moved, removed or resized, and the
@@ -558,10 +565,11 @@ Requests and output). For the SoC this changes the following:
 - The enhancement core receives exactly the beats of a normal block of the
   request's size, ``elN_tlast`` on the last, with every sample 0. It must not
   use them as prediction. The block's latency from the accept is unchanged.
-- ERR_BAND is set, as for every crossing request. STATUS does not tell a
-  zero answer from a crossing request that was served, and ID reads as in
-  release 1.2, so software that needs to know must treat any ERR_BAND as a
-  possibly zero block of the core that sent it.
+- ERR_BAND is set, as for every crossing request, and from release 1.5 on
+  ERR_ZERO with it (STATUS[12] below). On release 1.3 and 1.4 STATUS does
+  not tell a zero answer from a crossing request that was served, so
+  software there must treat any ERR_BAND as a possibly zero block of the
+  core that sent it.
 - The core's later requests, the other core, the row releases and the credits
   go on. A faulty enhancement core or firmware can no longer stop the base
   stream with such a request. Only a core reset recovered from it before.
@@ -610,14 +618,63 @@ south-east corner. Each cell is ``spare_<group>_<cell>_<index>``
 ``make check-spares`` lists every group with its place.
 
 The netlist ``ilr.v`` holds the spares. In your flat timing and checks, the
-86 spare registers have their clock, data, scan input and scan enable tied
-low and their outputs open: they are registers with no clock that start and
-end no path, and the 860 spare gates drive nothing. They are on no scan
-chain and behind no clock gate, and the 16 chains and their lengths are
-those of release 1.3.
+free spare registers (86 in release 1.4, 83 in release 1.5) have their
+clock, data, scan input and scan enable tied low and their outputs open:
+they are registers with no clock that start and end no path, and the free
+spare gates (860, then 850) drive nothing. They are on no scan chain and
+behind no clock gate. The 16 chains are those of release 1.3 in release 1.4,
+and release 1.5 adds its three registers to chains 6 and 15.
 
 A metal-only fix may take spare inputs off their ties and join spare outputs
-to nets, with wires and vias on M2 to M7 alone, keeping every cell, fill
-included, where it stands (:doc:`spares`, How a fix uses the spares). It
-needs no change at the SoC's side unless it changes the ports' timing, and
-it comes with new views.
+to nets, with route shapes on M1 to M7 and vias V1 to V6, keeping every cell,
+fill included, where it stands (:doc:`spares`, How a fix uses the spares).
+The router reaches every pin from M1, so such a fix re-cuts M1 with the
+other routing masks, and wafers must be held before M1 to take one. It needs
+no change at the SoC's side unless it changes the ports' timing, and it comes
+with new views.
+
+STATUS[12]
+----------
+
+Release 1.5 adds ERR_ZERO to STATUS (:doc:`interface`, Registers). It is set
+with ERR_BAND when a crossing request is answered with a zero block, cleared
+by CLEAR_ERRORS like the other error bits, and 0 at reset. A crossing
+request that is served in full sets ERR_BAND alone. Each error bit passes its
+own synchronizer, so the two bits of one zero answer can reach STATUS one
+``hclk`` cycle apart: if you read ERR_BAND without ERR_ZERO, read STATUS again
+three ``hclk`` cycles later before you treat the block as served or write
+CLEAR_ERRORS. ID is unchanged, since it has no revision field; on release
+1.4 parts STATUS[12] reads 0. No other register bit and no port changes.
+
+The fix used 13 spares of three groups, all in the middle band and the open
+rows east of the south bank row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Spares used
+     - For
+   * - ``band4``
+     - ``SDFHx1``, ``OAI22x1``, ``AO21x1``, ``AND2x2``, ``INVx2``, ``BUFx4``
+     - ``err_flags[4]`` with its set, keep and reset terms, and a scan enable
+       buffer
+   * - ``band5``
+     - ``SDFHx1``, ``INVx2``, ``BUFx4``
+     - the synchronizer's first stage ``u_cdc.u_sync_status.meta_q[6]``
+   * - ``open3``
+     - ``SDFHx1``, ``NOR2x1``, ``OR2x2``, ``BUFx4``
+     - the second stage ``sync_q[6]`` and the STATUS read term into
+       ``u_ahb.hrdata_q[12]``
+
+The fix's gates carry names ``metal_*``, and its registers the names that
+synthesis gives the 1.5 RTL. 1,062 spares are left, 933 cells (83 flops)
+and the 129 ties, and every register still lies within 33.5 um of a free
+spare flop and 29.8 um of a free spare gate (``make check-spares``). The
+three new registers are on the scan chains: chain 6 is now 547 flops long
+and chain 15 236 (8,440 flops in all); the other chains are unchanged. Three
+clock leaves gain a register (core leaf 79, ``hclk`` leaves 3 and 6), and the
+views of release 1.5 are written again from its database.
+
+The masks to re-cut for release 1.5 are those that ``make metal-masks``
+lists (:doc:`release`, Release 1.5).

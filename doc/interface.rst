@@ -200,6 +200,14 @@ an address above 0x18, gets the two-cycle ERROR response and changes nothing.
 Reads of any size return the whole word; HADDR[1:0] is ignored. Writes to
 STATUS and ID are ignored with OKAY.
 
+The error bits of STATUS are set in the core domain and each reaches STATUS
+through its own two-flop synchronizer, two or three ``hclk`` cycles later. Bits
+that one event sets in the same core cycle, such as ERR_BAND and ERR_ZERO of a
+zero answer, can therefore appear one ``hclk`` cycle apart. If you read
+ERR_BAND without ERR_ZERO, read STATUS again at least three ``hclk`` cycles
+later before you take the block as served in full, and before you write
+CLEAR_ERRORS, which would otherwise clear an ERR_ZERO still on its way.
+
 A write of COMMIT with bit 0 set sends CTRL, BASE_SIZE, SCALE and OFFSET to
 the core domain as one configuration; bit 1 clears the error bits. Both
 travel by one handshake. From that write until the handshake's acknowledge

@@ -504,7 +504,8 @@ the hold requirement, the uncertainty and the margin. Chains 0 to 14 hold
 546 flops each and chain 15 holds 234. From release 1.3 on, the change's 13
 registers make chain 7 558 flops long and chain 11 547 (8,437 flops in all).
 The 86 spare flops of release 1.4 are on no chain until a fix joins one
-(:doc:`spares`).
+(:doc:`spares`). Release 1.5's fix joins three: chain 6 becomes 547 flops long
+and chain 15 236 (8,440 flops in all, :doc:`metal`).
 
 Clock gating
 ~~~~~~~~~~~~
