@@ -120,7 +120,10 @@ foreach entry $cells {
             $iterm disconnect
         }
     }
-    $inst rename $name
+    # Store the name as the database stores the synthesized registers' names,
+    # with the bus brackets escaped, so that the netlist, the extraction and
+    # the timing read it as one name
+    $inst rename [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
     lappend used $inst
     puts "metal: $spare is now $name ([[$inst getMaster] getName])"
 }
