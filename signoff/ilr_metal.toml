@@ -16,17 +16,19 @@ keep = ["ports", "logic", "clock_tree", "base_layers", "pins", "pin_order", "out
 layers = ["V7", "M8", "V8", "M9"]
 reason = "release 1.4's routed database, signed off at both grades; the fix joins thirteen of its spare cells with new wires and vias on M1 to M7, and every cell keeps its master, place and orientation"
 except = [
-    # the fix's cells under their spare names, taken off their ties
-    "spare_band4_oai22x1_0", "spare_band4_invx2_0", "spare_band4_ao21x1_0", "spare_band4_and2x2_0",
-    "spare_band4_sdfhx1_1", "spare_band4_bufx4_0",
-    "spare_band5_sdfhx1_0", "spare_band5_invx2_0", "spare_band5_bufx4_0", "spare_open3_sdfhx1_0",
-    "spare_open3_nor2x1_0", "spare_open3_or2x2_0", "spare_open3_bufx4_0",
+    # the fix's three registers under their spare names, which the clock
+    # tree check reports as sinks that moved from a tie to a leaf; the ten
+    # renamed gates and buffers match no change under their spare names, so
+    # they are listed under their new names alone
+    "spare_band4_sdfhx1_1", "spare_band5_sdfhx1_0", "spare_open3_sdfhx1_0",
     # the same cells under the fix's names: the sticky bit, its synchronizer
     # into hclk, the read data term and three scan enable buffers
     "metal_*", "err_flags[4]$_DFF_P_",
     "u_cdc.u_sync_status.meta_q[6]$_DFF_P_", "u_cdc.u_sync_status.sync_q[6]$_DFF_P_",
     # the STATUS read register, whose next state now ORs in ERR_ZERO
     "u_ahb.hrdata_q[12]$_SDFFE_PP0P_",
+    # the chain neighbours whose scan input now comes from a new register
+    "err_flags[0]", "u_cdc.u_sync_status.sync_q[0]", "u_cdc.u_sync_status.sync_q[4]",
 ]
 
 # The fix's own bounds: every added and removed cell is a renamed spare
