@@ -179,6 +179,18 @@ test-metal-layout: $(BUILD)/15_metal.odb
 	$(PYTHON) tests/flow/metal_bad_layout.py $(BUILD)/14_spare.def $(BUILD)/15_metal.def $(METAL_CONNECTIONS) \
 	    $(METAL_BUILD)/bad-layout
 
+# The fix's GDS against release 1.4's, layer by layer: the masks to re-cut,
+# and a failure on any moved cell or change outside M1 to M7 and V1 to V6;
+# the comparison must fail on copies with a cell moved or an M8 shape added
+METAL_MASKS := $(BUILD)/reports/metal_masks.rst
+metal-masks: $(BUILD)/15_metal.gds
+	mkdir -p $(dir $(METAL_MASKS))
+	$(KLAYOUT_PYTHON) scripts/metal_masks.py $(BUILD)/14_spare.gds $(BUILD)/15_metal.gds --out $(METAL_MASKS) \
+	    --threads $(THREADS)
+
+test-metal-masks: $(BUILD)/14_spare.gds
+	$(KLAYOUT_PYTHON) tests/flow/metal_bad_masks.py $(BUILD)/14_spare.gds $(METAL_BUILD)/bad-masks
+
 metal-src: $(METAL_DESIGN)
 metal-synth: $(METAL_BUILD)/synth/$(TOP).v
 metal: $(BUILD)/15_metal.gds $(METAL_BUILD)/synth/$(TOP).v

@@ -348,9 +348,11 @@ and the spare check were then fixed.
      - Moderate
      - A fix may add M1 route shapes of its own nets and remove those of the
        nets that it reroutes, and never changes a cell's shapes. The spares
-       page and :doc:`metal` say so, and M1 is re-cut with M2 to M7.
-     - Run 40: the 13 new nets' M1 wires, ``make metal-masks`` and ``make
-       metal-layout``
+       page and :doc:`metal` say so. M1 is re-cut when those shapes leave
+       the cells' pins; in release 1.5 they do not, and the M1 mask is
+       unchanged.
+     - Runs 40 and 41: the 13 new nets' M1 wires, ``make metal-masks`` and
+       ``make metal-layout``
 
 Release 1.5 metal fix
 ---------------------

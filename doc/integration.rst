@@ -628,8 +628,10 @@ and release 1.5 adds its three registers to chains 6 and 15.
 A metal-only fix may take spare inputs off their ties and join spare outputs
 to nets, with route shapes on M1 to M7 and vias V1 to V6, keeping every cell,
 fill included, where it stands (:doc:`spares`, How a fix uses the spares).
-The router reaches every pin from M1, so such a fix re-cuts M1 with the
-other routing masks, and wafers must be held before M1 to take one. It needs
+The router reaches every pin from M1, so such a fix can need M1 re-cut with
+the other routing masks, and wafers held before M1 can take any fix. Release
+1.5's fix leaves the M1 mask unchanged (its M1 shapes are via landings inside
+the cells' pins) and re-cuts V1 to V6 and M2 to M7. It needs
 no change at the SoC's side unless it changes the ports' timing, and it comes
 with new views.
 

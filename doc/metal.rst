@@ -446,6 +446,8 @@ Masks
 -----
 
 A metal-only fix re-cuts only the masks of the layers whose shapes change.
+In run 41 they are V1 to V6 and M2 to M7, twelve masks; M1's merged geometry
+is unchanged, and every other layer is identical.
 ``make metal-masks`` compares ``14_spare.gds`` with ``15_metal.gds`` layer by
 layer and lists them; the release notes give its list. It fails if a cell
 instance moves or a layer outside M1 to M7 and V1 to V6 changes. The power
@@ -466,8 +468,10 @@ shapes of its own nets and remove those of the nets that it reroutes. It never
 changes an M1 shape of a cell (pins, rails, the cell's own wiring), which is
 what the mask comparison holds it to at the cell level: every instance keeps
 its master, place and orientation, and the cells' layout is part of the
-instance. The M1 mask is then re-cut with the other routing masks. The spares
-page now says so.
+instance. In this fix every new M1 shape is a via landing inside a cell's M1
+pin, so the merged M1 geometry, and with it the M1 mask, is unchanged (run
+41, ``make metal-masks``). A fix whose M1 route shapes leave the pins must
+re-cut M1 as well. The spares page now says so.
 
 What the fix does not cover
 ---------------------------

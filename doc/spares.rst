@@ -161,7 +161,9 @@ and changes only route shapes on M1 to M7 with V1 to V6. The router reaches
 a pin from M1, so a fix adds M1 route shapes of its own nets and removes those
 of the nets that it reroutes (47,292 nets of release 1.4 carry M1 wires). It
 never changes a cell's own shapes, such as its M1 pins and rails, nor M8, V7,
-V8 and M9, which carry the power grid, nor anything below M1.
+V8 and M9, which carry the power grid, nor anything below M1. Where its M1
+shapes stay inside the cells' pins, as the via landings of release 1.5's fix
+do, the M1 mask itself is unchanged.
 
 - It may take an input of a spare off its tie net and join it to a net of the
   design or of the fix, and join a spare's output to a new net. A tie whose
