@@ -74,6 +74,36 @@ ilr-fast,setup_slack_ns,0.033873
 ilr-fast,synth_cells,36204
 ilr-fast,timed_endpoints,39272
 ilr-fast,wire_length_um,726921
+ilr-metal-base,bench_block_cycles,96
+ilr-metal-base,bench_latency_cycles,21
+ilr-metal-base,cell_area_um2,7161.84
+ilr-metal-base,core_area_um2,63186.5
+ilr-metal-base,die_area_um2,63186.5
+ilr-metal-base,excepted_endpoints,404
+ilr-metal-base,exceptions,10
+ilr-metal-base,hold_slack_ns,0.004182
+ilr-metal-base,max_delays_ns,0.84175
+ilr-metal-base,period_ns,0.84175
+ilr-metal-base,power_mw,87.2082
+ilr-metal-base,setup_slack_ns,0.106532
+ilr-metal-base,synth_cells,36216
+ilr-metal-base,timed_endpoints,39336
+ilr-metal-base,wire_length_um,732164
+ilr-metal-fast,bench_block_cycles,96
+ilr-metal-fast,bench_latency_cycles,21
+ilr-metal-fast,cell_area_um2,7161.84
+ilr-metal-fast,core_area_um2,63186.5
+ilr-metal-fast,die_area_um2,63186.5
+ilr-metal-fast,excepted_endpoints,404
+ilr-metal-fast,exceptions,10
+ilr-metal-fast,hold_slack_ns,0.004182
+ilr-metal-fast,max_delays_ns,1.61098
+ilr-metal-fast,period_ns,0.76923
+ilr-metal-fast,power_mw,91.5153
+ilr-metal-fast,setup_slack_ns,0.034012
+ilr-metal-fast,synth_cells,36216
+ilr-metal-fast,timed_endpoints,39336
+ilr-metal-fast,wire_length_um,732164
 ilr-spare-base,bench_block_cycles,96
 ilr-spare-base,bench_latency_cycles,21
 ilr-spare-base,cell_area_um2,7161.84
