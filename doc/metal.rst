@@ -438,9 +438,10 @@ the worst path through those nets, which the fix does not end (on leaf 6 and
 ``u_cdc._093_``, a crossing path bounded by one core period). The crossing
 from ``err_flags[4]`` to ``meta_q[6]`` has 596 ps of its 769 ps bound at the
 fast grade. In shift mode the six new chain links hold 20.6 ps or more. The
-fix leaves the worst setup and hold slacks of both grades unchanged; 76 of the
-900 worst setup ends lost up to 0.8 ps through rerouted neighbours, and 23 of
-the 800 worst hold ends up to 1.4 ps.
+fix leaves the worst setup and hold slacks of both grades unchanged; of the
+900 worst setup ends, those under 200 ps lost at most 0.86 ps through
+rerouted neighbours, and of the 800 worst hold ends none lost more than
+2.88 ps (the moved scan link into ``sync_q[4]``, at 20.6 ps).
 
 Masks
 -----

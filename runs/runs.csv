@@ -37,3 +37,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 36,2026-12-24,working,signoff --record,34.0,0.0,4.2,0,0,7161.8,44437,release 1.4 stage (sites moved to the emptiest window): SIGNOFF PASS ilr-spare-base and ilr-spare-fast with 29 checks each; 1075 cells added (946 spares and 129 ties); 164 nets rerouted; own checks; check-spares; equiv-spare EQUIVALENT; scan shift 16/16; views check pass
 37,2026-12-24,f0d2235,signoff (clean checkout),34.0,0.0,4.2,0,0,7161.8,44437,release 1.4: make signoff from a clean checkout; 13_zero and 14_spare DEFs identical to the working build; SIGNOFF PASS ilr-spare-base and ilr-spare-fast with 29 checks each (record within 2%); own checks; check-spares and its bad copy; equiv-spare EQUIVALENT; scan shift 16/16; correlation; probes; DRC draws of seeds 1 to 8 pass (378 of 667 windows over seeds 0 to 8); exit 0 in 238 min
 38,2026-12-24,f0d2235,signoff --release,34.0,0.0,4.2,0,0,7161.8,44437,release bars at both grades on the spare database: SIGNOFF PASS with 29 checks each; 109 min on 7 threads beside run 37
+39,2026-12-24,working,metal stage and signoff (trial),21.9,0.0,5.2,0,0,7161.8,44437,first metal fix (12 spares; flow's figures at the fast grade): both band5 flops taken left 23 registers up to 41.7 um from a free spare flop; a cell and a net of one name stopped sign-off's netlist reader; the stage's base-grade report repeated the fast grade; sign-off stopped
+40,2026-12-24,working,signoff --record (stopped),34.0,0.0,4.2,0,0,7161.8,44437,13 spares (open3's own scan enable buffer after the review): frozen failed on three chain neighbours and ten unmatched spare names; 15 nets without parasitics and power and IR errors because the renamed registers' names were stored with plain brackets; stopped before gate simulation and DRC
+41,2026-12-24,working,signoff --record,34.0,0.0,4.2,0,0,7161.8,44437,release 1.5 (names escaped): SIGNOFF PASS ilr-metal-base and ilr-metal-fast with 29 checks each; 13 cells added and 13 removed (renamed spares); 38 nets rerouted; equiv-metal EQUIVALENT; scan shift 16/16 (chain 6 547 and chain 15 236); correlation 12.1/1.0 ps; check-spares 33.5/29.8 um; metal-layout and metal-masks pass (V1 to V6 and M2 to M7)
