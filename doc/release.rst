@@ -1,6 +1,212 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 adds STATUS[12], ERR_ZERO, set with ERR_BAND when a crossing
+request is answered with a zero block (:doc:`interface`, Registers). It is a
+metal-only fix on the release 1.4 layout (commit ``f0d2235``), made as it
+would be on silicon that already exists: 13 spare cells of groups band4,
+band5 and open3 are renamed and joined by new wires and vias, and every cell
+of release 1.4, fill and taps included, keeps its master, place and
+orientation (:doc:`metal`). The RTL, model and bench changes are the patches
+``eco/metal_rtl.patch``, ``eco/metal_model.patch`` and
+``eco/metal_bench.patch``, applied after release 1.3's to a copy under
+``build/metal/src``; the gates are the connection list
+``eco/metal_connections.txt``, which the stage ``flow/metal.tcl`` reads on the
+rebuilt 1.4 database. Release 1.5 has its own sign-off configuration,
+``signoff/ilr_metal.toml`` (``ilr-metal-base``, ``ilr-metal-fast``), with the
+locked limits, each grade's file, a ``[frozen]`` table that keeps release
+1.4's ports, logic, clock trees, base layers, pins, pin order, outline and V7
+to M9, and the fix's goals. The 1.4 configuration still runs on the 1.4
+database (``make signoff-spare``), and 1.3's and 1.2's on theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - 39
+     - the stage and ``signoff run signoff/ilr_metal.toml`` on its first
+       layout
+     - spare check failed (23 registers beyond 40 um of a free spare flop);
+       sign-off stopped on a gate named like its net
+     - stopped
+   * - 40
+     - ``signoff run signoff/ilr_metal.toml --record`` at each grade after
+       the review's changes
+     - frozen, parasitics, power and IR failed: chain neighbours not
+       excepted, spare names listed that match no change, and the new
+       registers' names stored without escaped brackets
+     - stopped after about 50 minutes
+   * - 41
+     - ``signoff run signoff/ilr_metal.toml --record`` at each grade, with
+       the project's own checks
+     - SIGNOFF PASS at each grade, 29 passed; own checks, proof, scan shift,
+       spare check, correlation, probes, layout and mask comparisons pass
+     - about 60 minutes each, side by side on 7 threads
+
+``runs/run_039_metal.rst`` records the trials and what failed.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- STATUS[12], ERR_ZERO: a fifth sticky error register in the core domain,
+  set by ``(err_band[0] & block_zero[0]) | (err_band[1] & block_zero[1])``,
+  cleared by CLEAR_ERRORS with a zero answer in the clear's cycle kept, and a
+  seventh bit of the STATUS synchronizer into ``hclk``. Review finding Z7 is
+  closed. ID and every other register bit are unchanged.
+- 13 spares used (three flops, ten gates and buffers), 38 nets rerouted, no
+  cell added, moved or resized beyond the renamed spares; the new registers
+  sit on ungated leaves and between two flops of their leaf on chains 6 and
+  15, which grow to 547 and 236 flops.
+- A fix may add M1 route shapes of its own nets (review finding S10); this
+  one's stay inside the cells' pins, so the M1 mask is unchanged.
+- A fresh review of the plan found seven faults (:doc:`design_review`, M1
+  to M7); the second synchronizer stage now takes its scan enable from its
+  own group, and the layout check holds the power grid and port pins.
+
+Masks to re-cut
+~~~~~~~~~~~~~~~
+
+``make metal-masks`` compared ``14_spare.gds`` with ``15_metal.gds`` in run
+41. These twelve masks change; every other layer, from the wells to M9, is
+identical, and M1 has other shapes with the same merged geometry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+     - Changed area
+   * - V1
+     - 21/0
+     - 0.036 um\ :sup:`2`
+   * - M2
+     - 20/0
+     - 1.801 um\ :sup:`2`
+   * - V2
+     - 25/0
+     - 0.083 um\ :sup:`2`
+   * - M3
+     - 30/0
+     - 2.979 um\ :sup:`2`
+   * - V3
+     - 35/0
+     - 0.070 um\ :sup:`2`
+   * - M4
+     - 40/0
+     - 4.570 um\ :sup:`2`
+   * - V4
+     - 45/0
+     - 0.051 um\ :sup:`2`
+   * - M5
+     - 50/0
+     - 4.266 um\ :sup:`2`
+   * - V5
+     - 55/0
+     - 0.031 um\ :sup:`2`
+   * - M6
+     - 60/0
+     - 4.150 um\ :sup:`2`
+   * - V6
+     - 65/0
+     - 0.025 um\ :sup:`2`
+   * - M7
+     - 70/0
+     - 2.171 um\ :sup:`2`
+
+Figures beside release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - 1.4, base (run 36)
+     - 1.4, fast (run 36)
+     - 1.5, base (run 41)
+     - 1.5, fast (run 41)
+   * - Setup slack, SS
+     - +106.5 ps
+     - +34.0 ps
+     - +106.5 ps
+     - +34.0 ps
+   * - Hold slack, FF and SS (both modes)
+     - +4.2, +22.3 ps
+     - +4.2, +22.3 ps
+     - +4.2, +22.2 ps
+     - +4.2, +22.2 ps
+   * - Setup slack of the fix's worst end (``err_flags[4]``)
+     - none
+     - none
+     - +344 ps
+     - +272 ps
+   * - Cells added, removed, resized, moved
+     - 1,075, 0, 0, 0
+     - 1,075, 0, 0, 0
+     - 13, 13, 0, 0
+     - 13, 13, 0, 0
+   * - Nets rerouted
+     - 164
+     - 164
+     - 38
+     - 38
+   * - Registers
+     - 8,437
+     - 8,437
+     - 8,440
+     - 8,440
+   * - Standard-cell area
+     - 7,161.8 um\ :sup:`2`
+     - 7,161.8 um\ :sup:`2`
+     - 7,161.8 um\ :sup:`2`
+     - 7,161.8 um\ :sup:`2`
+   * - Leakage, typical corner
+     - 1.4353 mW
+     - 1.4353 mW
+     - 1.4353 mW
+     - 1.4353 mW
+   * - Power on the workload (estimate)
+     - 87.20 mW
+     - 91.51 mW
+     - 87.21 mW
+     - 91.52 mW
+   * - Static IR drop, worst rail (estimate)
+     - 1.58%
+     - 1.64%
+     - 1.58%
+     - 1.64%
+   * - SLVT share; gated share
+     - 19.0%; 92.1%
+     - 19.0%; 92.1%
+     - 19.0%; 92.0%
+     - 19.0%; 92.0%
+   * - Hold cells
+     - 545
+     - 545
+     - 545
+     - 545
+   * - Sign-off DRC, seed 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+Open points
+~~~~~~~~~~~
+
+- ERR_BAND and ERR_ZERO of one zero answer can reach STATUS one ``hclk``
+  cycle apart; software reads STATUS again before it takes ERR_BAND alone
+  as a served block (:doc:`design_review`, M1).
+- The equivalence check failed on a copy with the cores' zero flags
+  swapped by running out of its budget, not with a counterexample.
+
 Release 1.4
 -----------
 
@@ -156,9 +362,9 @@ Figures beside release 1.3
 Open points
 ~~~~~~~~~~~
 
-- No fix has used a spare yet, so the rules for joining a spare flop to a
-  clock leaf, a scan chain and the scan enable tree are untried on the
-  layout.
+- No fix had used a spare in release 1.4, so the rules for joining a spare
+  flop to a clock leaf, a scan chain and the scan enable tree were untried;
+  release 1.5's fix tried them.
 - The DRC draws judged 378 of the 667 windows over seeds 0 to 8; 213 of
   the 289 never judged lie over the banks.
 - 24 start ends lost up to 1.00 ps of setup slack to the coupling of tie
