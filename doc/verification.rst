@@ -372,8 +372,15 @@ Runs
        each core's zero block follows its own 16x16 luma block at once. Last,
        a picture at 2x and one at 1.5x with random back-pressure and gaps,
        eight zero blocks and four crossing requests that are served, one of
-       the zero-answered requests with plane code 3.
-     - Zero answer
+       the zero-answered requests with plane code 3. From release 1.5 each
+       zero case ends with STATUS 0x1200 (ERR_ZERO with ERR_BAND) and a
+       CLEAR_ERRORS, so that each core's term is seen alone; then single
+       requests check that a core's zero answer gives 0x1200 and is cleared
+       while its block is still the last one, that the other core's served
+       crossing request right after gives 0x0200, both ways round, and that
+       a zero answer accepted against a CLEAR_ERRORS sweep is lost only when
+       it comes before the clear's cycle and kept from that cycle on.
+     - Zero answer, STATUS[12]
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
