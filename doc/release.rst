@@ -50,7 +50,12 @@ database (``make signoff-spare``), and 1.3's and 1.2's on theirs.
        spare check, correlation, probes, layout and mask comparisons pass
      - about 60 minutes each, side by side on 7 threads
 
-``runs/run_039_metal.rst`` records the trials and what failed.
+Run 42, ``make signoff`` from a clean checkout of ``8400b36``, and run 43,
+``make release`` started beside it, were stopped when four sign-off runs and
+the views ran out of the machine's memory. Run 44 repeats ``make signoff``
+from a clean checkout of ``5b0b241`` (the same sources, flow and
+configuration). ``runs/run_039_metal.rst`` records the trials and what
+failed.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-Runs 39 to 43: metal-only fix for ERR_ZERO
+Runs 39 to 44: metal-only fix for ERR_ZERO
 ==========================================
 
 Release 1.5 adds STATUS[12], ERR_ZERO, to the release 1.4 layout with spare
@@ -7,8 +7,8 @@ starts from the rebuilt ``build/flow/14_spare.odb``, reads the connection list
 ``eco/metal_connections.txt``, renames the spares that it uses, joins their
 pins, moves seven start pins and routes the touched nets incrementally. It
 runs no placement, refill, buffering, resizing or antenna repair, and takes
-about a minute. Runs 39 to 41 are the working checkout, run 42 is ``make
-signoff`` from a clean checkout and run 43 ``make release`` in it.
+about a minute. Runs 39 to 41 are the working checkout; runs 42 and 44 are
+``make signoff`` from clean checkouts and run 43 ``make release``.
 
 Trials and what failed
 ----------------------
@@ -81,6 +81,26 @@ release 1.4 from a file that the make run had not rebuilt, because the
 database was marked as old on its command line, and failed on chain 15 (216
 errors); rebuilt from the 1.5 database, the lengths were 547 and 236 and all
 chains passed.
+
+Clean checkouts
+---------------
+
+Run 42, ``make signoff`` from a clean checkout of ``8400b36`` on 7 threads,
+rebuilt the design to ``15_metal`` in 11 minutes and started both sign-off
+runs. Thirty-five minutes later ``make release`` (run 43) was started in the
+same checkout, so that four sign-off runs and the views of the working build
+shared the 47 GB. The kernel ran out of memory, the routing check's DRC tile
+of run 42 ended with signal 9, and every run then stopped:
+
+.. code-block:: text
+
+   ERROR routing      5 of 6 items passed, 2254 s
+       error rules: openroad exited with -9: SCRIPT FINISHED
+
+Two sign-off runs side by side had used about 23 GB. Run 44 repeats ``make
+signoff`` from a clean checkout of ``5b0b241``, whose sources, flow and
+configuration are those of ``8400b36``, with nothing but the views beside it;
+``make release`` follows it alone.
 
 Checks seen to fail
 -------------------

@@ -40,3 +40,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 39,2026-12-24,working,metal stage and signoff (trial),21.9,0.0,5.2,0,0,7161.8,44437,first metal fix (12 spares; flow's figures at the fast grade): both band5 flops taken left 23 registers up to 41.7 um from a free spare flop; a cell and a net of one name stopped sign-off's netlist reader; the stage's base-grade report repeated the fast grade; sign-off stopped
 40,2026-12-24,working,signoff --record (stopped),34.0,0.0,4.2,0,0,7161.8,44437,13 spares (open3's own scan enable buffer after the review): frozen failed on three chain neighbours and ten unmatched spare names; 15 nets without parasitics and power and IR errors because the renamed registers' names were stored with plain brackets; stopped before gate simulation and DRC
 41,2026-12-24,working,signoff --record,34.0,0.0,4.2,0,0,7161.8,44437,release 1.5 (names escaped): SIGNOFF PASS ilr-metal-base and ilr-metal-fast with 29 checks each; 13 cells added and 13 removed (renamed spares); 38 nets rerouted; equiv-metal EQUIVALENT; scan shift 16/16 (chain 6 547 and chain 15 236); correlation 12.1/1.0 ps; check-spares 33.5/29.8 um; metal-layout and metal-masks pass (V1 to V6 and M2 to M7)
+42,2026-12-24,8400b36,signoff (clean checkout; stopped),,,,,,,,make signoff from a clean checkout: the flow rebuilt 15_metal in 11 minutes; the sign-off runs were stopped 35 minutes in when make release (run 43) started beside them and the views run: out of memory (the routing check's DRC tile killed with signal 9) and all runs ended
+43,2026-12-24,8400b36,signoff --release (stopped),,,,,,,,make release in run 42's checkout beside it; stopped by the same memory exhaustion after its first checks
