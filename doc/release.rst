@@ -54,8 +54,12 @@ Run 42, ``make signoff`` from a clean checkout of ``8400b36``, and run 43,
 ``make release`` started beside it, were stopped when four sign-off runs and
 the views ran out of the machine's memory. Run 44 repeats ``make signoff``
 from a clean checkout of ``5b0b241`` (the same sources, flow and
-configuration). ``runs/run_039_metal.rst`` records the trials and what
-failed.
+configuration); it rebuilt ``14_spare.def`` and ``15_metal.def`` byte-identical
+to the working build and gave SIGNOFF PASS at both grades, 29 checks each,
+the record within 2%, in 62 minutes side by side on 7 threads. Its own
+checks and DRC draws and ``make release`` (run 45) were still running when
+these notes were written. ``runs/run_039_metal.rst`` records the trials and
+what failed.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

@@ -97,10 +97,20 @@ of run 42 ended with signal 9, and every run then stopped:
    ERROR routing      5 of 6 items passed, 2254 s
        error rules: openroad exited with -9: SCRIPT FINISHED
 
-Two sign-off runs side by side had used about 23 GB. Run 44 repeats ``make
+Two sign-off runs side by side had used about 23 GB. Run 44 repeated ``make
 signoff`` from a clean checkout of ``5b0b241``, whose sources, flow and
-configuration are those of ``8400b36``, with nothing but the views beside it;
-``make release`` follows it alone.
+configuration are those of ``8400b36``, with nothing but the views beside it.
+The flow rebuilt ``14_spare.def`` and ``15_metal.def`` byte-identical to the
+working build in 12 minutes, and the sign-off runs took 62 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS ilr-metal-base: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ilr-metal-fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed
+
+``make release`` (run 45) started in the same checkout when the sign-off
+runs had ended, beside the own checks and the DRC draws.
 
 Checks seen to fail
 -------------------
