@@ -183,7 +183,7 @@ test-metal-layout: $(BUILD)/15_metal.odb
 # and a failure on any moved cell or change outside M1 to M7 and V1 to V6;
 # the comparison must fail on copies with a cell moved or an M8 shape added
 METAL_MASKS := $(BUILD)/reports/metal_masks.rst
-metal-masks: $(BUILD)/15_metal.gds
+metal-masks: $(BUILD)/14_spare.gds $(BUILD)/15_metal.gds
 	mkdir -p $(dir $(METAL_MASKS))
 	$(KLAYOUT_PYTHON) scripts/metal_masks.py $(BUILD)/14_spare.gds $(BUILD)/15_metal.gds --out $(METAL_MASKS) \
 	    --threads $(THREADS)
