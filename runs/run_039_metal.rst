@@ -109,6 +109,24 @@ working build in 12 minutes, and the sign-off runs took 62 minutes:
    SIGNOFF PASS ilr-metal-fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    PASS  record       17 of 17 items passed
 
+Its own checks passed: floorplan, slices, SLVT, gating and hold cells, the
+spare check and its test, the proof (EQUIVALENT), scan shift (16 passed),
+correlation, probes, ``test-metal-bench``, ``metal-layout`` and its test, and
+``test-metal-masks`` (which streams ``14_spare.gds``), but ``metal-masks``
+failed:
+
+.. code-block:: text
+
+   metal masks: build/flow/14_spare.gds is missing
+   metal masks: FAIL
+
+The target named only the fix's GDS as its input, and in a clean checkout
+nothing before it streams release 1.4's; the working build had it from
+release 1.4. The Makefile now names both GDS files. Run again in the same
+checkout after the test had streamed it, ``make metal-masks`` passed with
+the twelve masks of run 41. ``make signoff`` of run 44 therefore ends with a
+failure, and no clean run with the corrected Makefile was made.
+
 ``make release`` (run 45) started in the same checkout when the sign-off
 runs had ended, beside the own checks and the DRC draws.
 
