@@ -57,8 +57,10 @@ from a clean checkout of ``5b0b241`` (the same sources, flow and
 configuration); it rebuilt ``14_spare.def`` and ``15_metal.def`` byte-identical
 to the working build and gave SIGNOFF PASS at both grades, 29 checks each,
 the record within 2%, in 62 minutes side by side on 7 threads. Its own
-checks and DRC draws and ``make release`` (run 45) were still running when
-these notes were written. ``runs/run_039_metal.rst`` records the trials and
+checks passed but for the mask comparison, which lacked release 1.4's GDS
+in the clean build (prerequisite fixed; run again it passed), and its DRC
+draws of seeds 1 to 4 passed while seeds 5 to 8 did not finish. ``make
+release`` (run 45) gave SIGNOFF PASS at both grades under the release bars. ``runs/run_039_metal.rst`` records the trials and
 what failed.
 
 What changed, and why

@@ -128,7 +128,11 @@ the twelve masks of run 41. ``make signoff`` of run 44 therefore ends with a
 failure, and no clean run with the corrected Makefile was made.
 
 ``make release`` (run 45) started in the same checkout when the sign-off
-runs had ended, beside the own checks and the DRC draws.
+runs had ended, beside the own checks and the DRC draws, and gave SIGNOFF
+PASS ilr-metal-base and ilr-metal-fast, 29 checks each, under the release
+bars in about 110 minutes. The DRC draws of seeds 1 to 4 passed (about 95
+minutes beside the release runs); those of seeds 5 to 8 were still running
+when the session ended and are not judged.
 
 Checks seen to fail
 -------------------

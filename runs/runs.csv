@@ -43,3 +43,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 42,2026-12-24,8400b36,signoff (clean checkout; stopped),,,,,,,,make signoff from a clean checkout: the flow rebuilt 15_metal in 11 minutes; the sign-off runs were stopped 35 minutes in when make release (run 43) started beside them and the views run: out of memory (the routing check's DRC tile killed with signal 9) and all runs ended
 43,2026-12-24,8400b36,signoff --release (stopped),,,,,,,,make release in run 42's checkout beside it; stopped by the same memory exhaustion after its first checks
 44,2026-12-24,5b0b241,signoff (clean checkout),34.0,0.0,4.2,0,0,7161.8,44437,release 1.5: make signoff from a clean checkout; 14_spare and 15_metal DEFs identical to the working build; SIGNOFF PASS ilr-metal-base and ilr-metal-fast with 29 checks each (record within 2%) in 62 min side by side; own checks and DRC draws followed
+45,2026-12-24,5b0b241,signoff --release,34.0,0.0,4.2,0,0,7161.8,44437,release bars at both grades on the metal database: SIGNOFF PASS with 29 checks each; about 110 min on 7 threads beside run 44 own checks and DRC draws (seeds 1 to 4 pass; 5 to 8 not finished)
