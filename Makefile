@@ -4,7 +4,7 @@ include tools/tools.mk
 include tools/eco.mk
 
 TOP := ilr
-BUILD := build/flow
+BUILD ?= build/flow
 THREADS ?= 8
 PYTHON ?= python3
 
@@ -16,8 +16,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
 
-# Sources, as the design description lists them
-RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+# Sources, as the design description lists them, from the project's root or
+# from another copy's (release 1.5's frozen sources)
+SOURCE_ROOT ?= .
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join('$(SOURCE_ROOT)/' + f for f in json.load(open('$(SOURCE_ROOT)/design.json'))['files']))" 2>/dev/null)
 
 # Slow corner, LVT and SLVT, the macro's view last
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -37,27 +39,16 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* I
 FUNC_SDC := constraints/func.sdc
 LAYOUT_ENV = env FLOW_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIB_FILES)" \
     SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) THREADS=$(THREADS) HOOK_DIR=$(HOOK_DIR) DONT_USE="$(DONT_USE)" \
-    ECO_CELLS=$(ECO_CELLS) METAL_CONNECTIONS=$(METAL_CONNECTIONS)
+    ECO_CELLS=$(ECO_CELLS) METAL_CONNECTIONS=$(METAL_CONNECTIONS) SCAN_SPARE_ROOM=$(SCAN_SPARE_ROOM)
 
-# Release 1.3's change: the frozen sources with the patches of eco/ applied,
-# in a copy under build/, synthesized whole for sign-off's comparison; the
-# change's own logic is synthesized alone for the ECO stage
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_DESIGN := $(ECO_SRC)/design.json
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_CELLS := $(ECO_BUILD)/zero/zero.cells
-ECO_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
-FROZEN_SOURCES := $(shell find rtl tb model tests design.json -type f -not -path '*__pycache__*' | sort)
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-SPARE_CONFIG := signoff/$(TOP)_spare.toml
-SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
+# Room that each scan enable branch keeps for the flops of a spare group
+SCAN_SPARE_ROOM ?= 2
+
+SIGNOFF_CONFIG ?= signoff/$(TOP)2.toml
+SIGNOFF_NAME ?= ilr2
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
-.PHONY: eco eco-src eco-synth signoff-frozen signoff-eco equiv-eco probes
-.PHONY: spare check-spares test-check-spares equiv-spare
-.PHONY: metal metal-src metal-synth equiv-metal metal-masks test-metal-masks test-metal-bench metal-layout test-metal-layout signoff-spare
-.PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final early hold-report check-floorplan \
+.PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final equiv-routed equiv-1.5 test-equiv drop-in early hold-report check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
@@ -84,118 +75,6 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth.stamp
 	    $(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
 
-# The changed design's sources and synthesis
-$(ECO_BUILD)/src.stamp: $(ECO_PATCHES) scripts/eco_design.py $(FROZEN_SOURCES) FORCE
-	$(call stamp,"eco sources")
-
-$(ECO_DESIGN): $(ECO_BUILD)/src.stamp
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py $@ --root $(ECO_SRC)
-
-$(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/src.stamp tools/synth.tcl $(FUNC_SDC) tools/tools.mk FORCE
-	$(call stamp,"$(LIB_FILES)" "$(DONT_USE)" "$(GRADE)")
-
-$(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth.stamp $(ECO_DESIGN)
-	rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth
-	env SYNTH_DIR=$(ECO_BUILD)/synth THREADS=$(THREADS) LIB_FILES="$(LIB_FILES)" DONT_USE="$(DONT_USE)" \
-	    TOP=$(TOP) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_DIR=$(SIGNOFF_DIR) SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) \
-	    $(SYNTHESIS) > $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
-	$(SYNTH_SUMMARY) $(ECO_BUILD)/synth/synth.log
-
-$(ECO_BUILD)/zero.stamp: eco/zero_logic.sv eco/zero_logic.sdc scripts/eco_cells.py tools/eco.mk FORCE
-	$(call stamp,"$(LIB_FILES)" "$(DONT_USE)")
-
-$(ECO_CELLS): $(ECO_BUILD)/zero.stamp
-	rm -rf $(dir $@) && mkdir -p $(dir $@)
-	$(call eco_logic_synthesis,$(dir $@)zero.v,eco/zero_logic.sv,eco/zero_logic.sdc) > $(dir $@)synth.log 2>&1 \
-	    || { tail -20 $(dir $@)synth.log; exit 1; }
-	$(SYNTH_SUMMARY) $(dir $@)synth.log
-	$(PYTHON) scripts/eco_cells.py $(dir $@)zero.v --top ilr_zero --out $@
-
-# Every bench run of the released design with the probes bound inside its
-# RTL: the array indexes that synthesis warns about, and the held rows that
-# each zero decision uses
-probes: $(METAL_DESIGN)
-	$(MAKE) --no-print-directory -f tools/sim.mk sim DESIGN=$(METAL_DESIGN) SIM_BUILD=$(METAL_BUILD)/probes \
-	    SIM_EXTRA=$(METAL_SRC)/tb/ilr_tb_probes.sv
-
-eco-src: $(ECO_DESIGN)
-eco-synth: $(ECO_BUILD)/synth/$(TOP).v
-eco: $(BUILD)/13_zero.gds $(ECO_BUILD)/synth/$(TOP).v
-
-# Release 1.5's metal-only fix: release 1.3's patches and then the fix's own,
-# applied to a copy under build/, and the copy synthesized whole for sign-off's
-# comparison
-METAL_BUILD := build/metal
-METAL_SRC := $(METAL_BUILD)/src
-METAL_DESIGN := $(METAL_SRC)/design.json
-METAL_PATCHES := eco/metal_rtl.patch eco/metal_model.patch eco/metal_bench.patch
-METAL_CONNECTIONS := eco/metal_connections.txt
-METAL_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(METAL_DESIGN)'))['files']))")
-
-$(METAL_BUILD)/src.stamp: $(ECO_PATCHES) $(METAL_PATCHES) scripts/eco_design.py $(FROZEN_SOURCES) FORCE
-	$(call stamp,"metal sources")
-
-$(METAL_DESIGN): $(METAL_BUILD)/src.stamp
-	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
-	cp -r rtl tb model tests design.json $(METAL_SRC)/
-	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py $@ --root $(METAL_SRC)
-
-$(METAL_BUILD)/synth.stamp: $(METAL_BUILD)/src.stamp tools/synth.tcl $(FUNC_SDC) tools/tools.mk FORCE
-	$(call stamp,"$(LIB_FILES)" "$(DONT_USE)" "$(GRADE)")
-
-$(METAL_BUILD)/synth/$(TOP).v: $(METAL_BUILD)/synth.stamp $(METAL_DESIGN)
-	rm -rf $(METAL_BUILD)/synth && mkdir -p $(METAL_BUILD)/synth
-	env SYNTH_DIR=$(METAL_BUILD)/synth THREADS=$(THREADS) LIB_FILES="$(LIB_FILES)" DONT_USE="$(DONT_USE)" \
-	    TOP=$(TOP) RTL_FILES="$(METAL_RTL_FILES)" SIGNOFF_DIR=$(SIGNOFF_DIR) SDC_FILE=$(FUNC_SDC) GRADE=$(GRADE) \
-	    $(SYNTHESIS) > $(METAL_BUILD)/synth/synth.log 2>&1 || { tail -20 $(METAL_BUILD)/synth/synth.log; exit 1; }
-	$(SYNTH_SUMMARY) $(METAL_BUILD)/synth/synth.log
-
-# The release 1.5 bench and model on release 1.4's RTL: the zeros run must fail
-METAL_BENCH_CHECK := $(METAL_BUILD)/bench-on-1.4
-test-metal-bench: $(METAL_DESIGN)
-	rm -rf $(METAL_BENCH_CHECK) && mkdir -p $(METAL_BENCH_CHECK)
-	cp -r rtl tb model tests design.json $(METAL_BENCH_CHECK)/
-	for patch in $(ECO_PATCHES) eco/metal_model.patch eco/metal_bench.patch; do \
-	    patch -s -p1 -d $(METAL_BENCH_CHECK) < $$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py $(METAL_BENCH_CHECK)/design.json --root $(METAL_BENCH_CHECK)
-	if $(MAKE) --no-print-directory -f tools/sim.mk sim DESIGN=$(METAL_BENCH_CHECK)/design.json \
-	        SIM_BUILD=$(METAL_BENCH_CHECK)/sim > $(METAL_BENCH_CHECK)/sim.log 2>&1; then \
-	    echo "test-metal-bench: the release 1.5 bench passed on release 1.4's RTL"; exit 1; \
-	fi; grep -E "^FAIL|BENCH FAIL" $(METAL_BENCH_CHECK)/sim.log | head -4; \
-	echo "test-metal-bench: failed as expected"
-
-# The fix's DEF against release 1.4's: outline, port pins, power grid and
-# every cell unchanged but for the renamed spares; the check must fail on a
-# copy with a grid shape or a cell moved
-metal-layout: $(BUILD)/15_metal.odb
-	$(PYTHON) scripts/metal_layout_check.py --before $(BUILD)/14_spare.def --after $(BUILD)/15_metal.def \
-	    --connections $(METAL_CONNECTIONS)
-
-test-metal-layout: $(BUILD)/15_metal.odb
-	$(PYTHON) tests/flow/metal_bad_layout.py $(BUILD)/14_spare.def $(BUILD)/15_metal.def $(METAL_CONNECTIONS) \
-	    $(METAL_BUILD)/bad-layout
-
-# The fix's GDS against release 1.4's, layer by layer: the masks to re-cut,
-# and a failure on any moved cell or change outside M1 to M7 and V1 to V6;
-# the comparison must fail on copies with a cell moved or an M8 shape added
-METAL_MASKS := $(BUILD)/reports/metal_masks.rst
-metal-masks: $(BUILD)/14_spare.gds $(BUILD)/15_metal.gds
-	mkdir -p $(dir $(METAL_MASKS))
-	$(KLAYOUT_PYTHON) scripts/metal_masks.py $(BUILD)/14_spare.gds $(BUILD)/15_metal.gds --out $(METAL_MASKS) \
-	    --threads $(THREADS)
-
-test-metal-masks: $(BUILD)/14_spare.gds
-	$(KLAYOUT_PYTHON) tests/flow/metal_bad_masks.py $(BUILD)/14_spare.gds $(METAL_BUILD)/bad-masks
-
-metal-src: $(METAL_DESIGN)
-metal-synth: $(METAL_BUILD)/synth/$(TOP).v
-metal: $(BUILD)/15_metal.gds $(METAL_BUILD)/synth/$(TOP).v
-spare: $(BUILD)/14_spare.gds $(ECO_BUILD)/synth/$(TOP).v
-
 # Layout stages, each from the checkpoint before it
 define layout_stage
 $(BUILD)/$(1).stamp: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FUNC_SDC) $(4) FORCE
@@ -221,19 +100,16 @@ $(eval $(call layout_stage,10_routed,$(BUILD)/9_global_route.odb,detail_route,))
 $(eval $(call layout_stage,11_eco,$(BUILD)/10_routed.odb,eco,))
 $(eval $(call layout_stage,12_final,$(BUILD)/11_eco.odb,final,flow/clock_report.tcl))
 
-# Release 1.3's change, made as an ECO on the frozen routed database
-$(eval $(call layout_stage,13_zero,$(BUILD)/12_final.odb,eco_zero,flow/eco_common.tcl $(ECO_CELLS)))
+# Spare cells, placed and tied in the free space of the routed design
+$(eval $(call layout_stage,13_spare,$(BUILD)/12_final.odb,spare,flow/eco_common.tcl))
+$(BUILD)/13_spare.odb: LAYOUT_ENV += SPARE_START=12_final SPARE_STAGE=13_spare
 
-# Release 1.4's spare cells, placed and tied in the free space of the change
-$(eval $(call layout_stage,14_spare,$(BUILD)/13_zero.odb,spare,flow/eco_common.tcl))
-# Release 1.5's metal-only fix on the spares of release 1.4
-$(eval $(call layout_stage,15_metal,$(BUILD)/14_spare.odb,metal,flow/eco_common.tcl $(METAL_CONNECTIONS)))
+include release15.mk
 
-# The routed design that the checks, views and sign-off take: the metal fix's
-# database by default, release 1.4's with ROUTED_STAGE=14_spare, release 1.3's
-# with ROUTED_STAGE=13_zero, or the frozen database with ROUTED_STAGE=12_final
+# The routed design that the checks, views and sign-off take: the database
+# with the spares by default, or the one before them with ROUTED_STAGE=12_final
 # ROUTED_NAME=final
-ROUTED_STAGE ?= 15_metal
+ROUTED_STAGE ?= 13_spare
 ROUTED_NAME ?= $(ROUTED_STAGE)
 ROUTED_DB := $(BUILD)/$(ROUTED_STAGE).odb
 ROUTED_DEF := $(BUILD)/$(ROUTED_NAME).def
@@ -262,13 +138,8 @@ endef
 gds: $(ROUTED_GDS)
 $(BUILD)/final.gds: $(BUILD)/12_final.odb
 	$(call stream_gds,$(BUILD)/final.def,$@)
-$(BUILD)/13_zero.gds: $(BUILD)/13_zero.odb
-	$(call stream_gds,$(BUILD)/13_zero.def,$@)
-$(BUILD)/14_spare.gds: $(BUILD)/14_spare.odb
-	$(call stream_gds,$(BUILD)/14_spare.def,$@)
-$(BUILD)/15_metal.gds: $(BUILD)/15_metal.odb
-	$(call stream_gds,$(BUILD)/15_metal.def,$@)
-
+$(BUILD)/13_spare.gds: $(BUILD)/13_spare.odb
+	$(call stream_gds,$(BUILD)/13_spare.def,$@)
 # Checks of the routed design: the placement checks again on the final DEF,
 # and the hold cells by the link that they delay, at most the goal's count
 HOLD_CELLS_MAX := 4800
@@ -286,7 +157,7 @@ check-routed: $(ROUTED_DB)
 # The spare groups of the final database: their cells, their reach from every
 # register, their ties, and no net shared with the start design. The check
 # must fail on a copy with the group in the middle of the east strip taken out.
-SPARE_START := $(BUILD)/13_zero.def
+SPARE_START := $(BUILD)/$(if $(filter 14_spare 15_metal,$(ROUTED_STAGE)),13_zero,final).def
 SPARE_USED := $(if $(filter 15_metal,$(ROUTED_STAGE)),--used $(METAL_CONNECTIONS) --before $(BUILD)/14_spare.def)
 check-spares: $(ROUTED_DB)
 	$(PYTHON) scripts/check_spares.py --def $(ROUTED_DEF) --start $(SPARE_START) --lef $(LEF_FILES) $(SPARE_USED)
@@ -327,69 +198,39 @@ test-scan-shift: $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/scan_chains.svh
 # Sign-off of the whole design at both grades side by side, both modes and
 # every corner, then the own checks that it does not make; every part runs,
 # and any failure fails the target. Each grade's run takes THREADS cores.
-SIGNOFF_OUT := build/signoff-metal-$(GRADE)
-signoff: metal
+SIGNOFF_OUT := build/signoff-$(SIGNOFF_NAME)-$(GRADE)
+signoff: $(ROUTED_GDS)
 	status=0; pids=""; \
 	for grade in $(GRADES); do \
 	    echo "signoff, $$grade grade"; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --out build/signoff-metal-$$grade \
-	        > build/signoff-metal-$$grade.log 2>&1 & pids="$$pids $$!"; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --out build/signoff-$(SIGNOFF_NAME)-$$grade \
+	        > build/signoff-$(SIGNOFF_NAME)-$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(GRADES); do grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" build/signoff-metal-$$grade.log; done; \
+	for grade in $(GRADES); do grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" build/signoff-$(SIGNOFF_NAME)-$$grade.log; done; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory test-check-spares || status=1; \
-	$(MAKE) --no-print-directory equiv-metal || status=1; \
+	$(MAKE) --no-print-directory equiv-routed || status=1; \
+	$(MAKE) --no-print-directory test-equiv || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory probes || status=1; \
-	$(MAKE) --no-print-directory test-metal-bench || status=1; \
-	$(MAKE) --no-print-directory metal-layout || status=1; \
-	$(MAKE) --no-print-directory test-metal-layout || status=1; \
-	$(MAKE) --no-print-directory metal-masks || status=1; \
-	$(MAKE) --no-print-directory test-metal-masks || status=1; \
+	$(MAKE) --no-print-directory drop-in || status=1; \
 	$(MAKE) --no-print-directory drc-draws || status=1; \
 	exit $$status
 
 # The release bars of each grade on the signed-off database, after make
-# signoff: nothing may be open
-release: metal
+# signoff and never beside it: nothing may be open
+release: $(ROUTED_GDS)
 	status=0; pids=""; \
 	for grade in $(GRADES); do \
 	    echo "release, $$grade grade"; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --release --out build/release-metal-$$grade \
-	        > build/release-metal-$$grade.log 2>&1 & pids="$$pids $$!"; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --release --out build/release-$(SIGNOFF_NAME)-$$grade \
+	        > build/release-$(SIGNOFF_NAME)-$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(GRADES); do grep -E "^SIGNOFF" build/release-metal-$$grade.log; done; \
-	exit $$status
-
-# Release 1.4's sign-off of each grade on the database that the fix starts from
-signoff-spare: spare
-	status=0; \
-	for grade in $(GRADES); do \
-	    echo "signoff of release 1.4, $$grade grade"; \
-	    signoff run $(SPARE_CONFIG) -j $(THREADS) -D grade=$$grade --out build/signoff-spare-$$grade || status=1; \
-	done; \
-	exit $$status
-
-# Release 1.3's sign-off of each grade on the database that the spares start
-# from, and release 1.2's on the frozen database that the change starts from
-signoff-eco: eco
-	status=0; \
-	for grade in $(GRADES); do \
-	    echo "signoff of release 1.3, $$grade grade"; \
-	    signoff run $(ECO_CONFIG) -j $(THREADS) -D grade=$$grade --out build/signoff-eco-$$grade || status=1; \
-	done; \
-	exit $$status
-
-signoff-frozen: $(BUILD)/final.gds
-	status=0; \
-	for grade in $(GRADES); do \
-	    echo "signoff of the frozen database, $$grade grade"; \
-	    signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$$grade --out build/signoff-$$grade || status=1; \
-	done; \
+	for grade in $(GRADES); do grep -E "^SIGNOFF" build/release-$(SIGNOFF_NAME)-$$grade.log; done; \
 	exit $$status
 
 # Further draws of the sign-off DRC's windows, one seed a run on DRC_CORES
@@ -399,12 +240,12 @@ DRC_SEEDS := 1 2 3 4 5 6 7 8
 DRC_JOBS ?= 4
 DRC_CORES ?= 3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-drc-draws: metal
+drc-draws: $(ROUTED_GDS)
 	status=0; \
 	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
-	    'signoff run $(SIGNOFF_CONFIG) -j $(DRC_CORES) -D grade=$(GRADE) --only drc --seed SEED --out build/signoff-drc-sSEED \
-	        > build/signoff-drc-sSEED.log 2>&1; status=$$?; tail -3 build/signoff-drc-sSEED.log; exit $$status' || status=1; \
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),build/signoff-drc-s$(seed)) \
+	    'signoff run $(SIGNOFF_CONFIG) -j $(DRC_CORES) -D grade=$(GRADE) --only drc --seed SEED --out build/signoff-$(SIGNOFF_NAME)-drc-sSEED \
+	        > build/signoff-$(SIGNOFF_NAME)-drc-sSEED.log 2>&1; status=$$?; tail -3 build/signoff-$(SIGNOFF_NAME)-drc-sSEED.log; exit $$status' || status=1; \
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),build/signoff-$(SIGNOFF_NAME)-drc-s$(seed)) \
 	    --def $(ROUTED_DEF) || status=1; \
 	exit $$status
 
@@ -548,41 +389,42 @@ equiv: $(BUILD)/7_placed.odb
 equiv-final: $(BUILD)/12_final.odb
 	$(call run_equivalence,$(BUILD)/12_final.odb)
 
-# Equivalence of the changed netlist with the changed RTL, and of the
-# netlist with the spares
-equiv-eco: $(BUILD)/13_zero.odb $(ECO_BUILD)/synth/$(TOP).v
-	$(call run_eco_equivalence,$(BUILD)/13_zero.odb,$(ECO_RTL_FILES),$(ECO_BUILD))
+equiv-routed: $(ROUTED_DB)
+	$(call run_equivalence,$(ROUTED_DB))
 
-equiv-spare: $(BUILD)/14_spare.odb $(ECO_BUILD)/synth/$(TOP).v
-	$(call run_eco_equivalence,$(BUILD)/14_spare.odb,$(ECO_RTL_FILES),$(ECO_BUILD))
+# The project's RTL against release 1.5's patched RTL, through the placed
+# netlist of the project's RTL
+equiv-1.5: $(BUILD)/7_placed.odb $(METAL_DESIGN)
+	$(call run_eco_equivalence,$(BUILD)/7_placed.odb,$(METAL_RTL_FILES),$(BUILD))
 
-# Equivalence of the metal fix's netlist with release 1.5's RTL
-equiv-metal: $(BUILD)/15_metal.odb $(METAL_BUILD)/synth/$(TOP).v
-	$(call run_eco_equivalence,$(BUILD)/15_metal.odb,$(METAL_RTL_FILES),$(METAL_BUILD))
+# Every bench run with the probes bound inside the RTL: the array indexes
+# that synthesis warns about, the held rows that each zero decision uses and
+# the banks' clock edges
+PROBES_DESIGN ?= design.json
+PROBES_EXTRA ?= tb/ilr_tb_probes.sv
+probes: $(PROBES_DESIGN)
+	$(MAKE) --no-print-directory -f tools/sim.mk sim DESIGN=$(PROBES_DESIGN) SIM_BUILD=$(BUILD)/probes \
+	    SIM_EXTRA=$(PROBES_EXTRA)
 
 # Checks of every landing: the flow through placement with its own checks,
 # equivalence of its last netlist and early sign-off, and the bench, coverage
-# and mutants of the released design, which is the frozen one with the
-# patches of eco/ applied. The frozen sources reach the bench through that
-# copy, so they get no bench run of their own.
-ci: test-model test-checks place equiv early metal-src probes
+# and mutants of the design
+ci: test-model test-checks place equiv early probes
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Reference model tests and the case files against their generator, of the
 # frozen design and of the released one
-test-model: $(METAL_DESIGN)
+test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_offset_bound.py
 	$(PYTHON) model/gen_cases.py --check
-	cd $(METAL_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_offset_bound.py
-	cd $(METAL_SRC) && $(PYTHON) model/gen_cases.py --check
 
 # Early sign-off on the placed design
 early: $(BUILD)/7_placed.odb
-	signoff run signoff/$(TOP).toml -j $(THREADS) -D grade=$(GRADE) --early $(BUILD)/7_placed.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$(GRADE) --early $(BUILD)/7_placed.def --out build/signoff-early
 
 # Pictures of the placed and the routed design: drawn large enough for the
 # cells to show, then scaled down to a modest file
-picture: doc/layout_placed.png doc/layout_routed.png doc/layout_eco.png doc/layout_spare.png doc/layout_metal.png
+picture: doc/layout_placed.png doc/layout_routed.png
 doc/layout_placed.png: $(BUILD)/7_placed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/7_placed.def IMAGE=$(BUILD)/layout_placed_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
@@ -591,24 +433,6 @@ doc/layout_routed.png: $(ROUTED_DB) flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(ROUTED_DEF) IMAGE=$(BUILD)/layout_routed_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 	convert $(BUILD)/layout_routed_full.png -resize 900x -colors 32 $@
-
-# The change's cells marked in red on the routed layout's cells
-doc/layout_eco.png: $(BUILD)/13_zero.odb flow/picture_eco.tcl scripts/eco_picture.py
-	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/13_zero.def IMAGE=$(BUILD)/layout_eco_full.png WIDTH=2400 \
-	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture_eco.tcl > $(BUILD)/logs/picture_eco.log 2>&1
-	$(PYTHON) scripts/eco_picture.py --def $(BUILD)/13_zero.def --image $(BUILD)/layout_eco_full.png --out $@
-
-# The spare groups boxed in red on the routed layout's cells
-doc/layout_spare.png: $(BUILD)/14_spare.odb flow/picture_eco.tcl scripts/spare_picture.py
-	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/14_spare.def IMAGE=$(BUILD)/layout_spare_full.png WIDTH=2400 \
-	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture_eco.tcl > $(BUILD)/logs/picture_spare.log 2>&1
-	$(PYTHON) scripts/spare_picture.py --def $(BUILD)/14_spare.def --image $(BUILD)/layout_spare_full.png --out $@
-
-doc/layout_metal.png: $(BUILD)/15_metal.odb flow/picture_eco.tcl scripts/metal_picture.py $(METAL_CONNECTIONS)
-	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/15_metal.def IMAGE=$(BUILD)/layout_metal_full.png WIDTH=2400 \
-	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture_eco.tcl > $(BUILD)/logs/picture_metal.log 2>&1
-	$(PYTHON) scripts/metal_picture.py --def $(BUILD)/15_metal.def --before $(BUILD)/14_spare.def \
-	    --connections $(METAL_CONNECTIONS) --image $(BUILD)/layout_metal_full.png --out $@ --detail doc/layout_metal_detail.png
 
 clean:
 	rm -rf $(BUILD)

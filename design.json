@@ -44,7 +44,8 @@
       "+test=resets",
       "+test=bands +cases=band_1p5x",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=zeros +seed=1 +cases=zero_luma_2x,zero_chroma_1p5x,zero_edges"
     ]
   },
   "spec": "doc/spec.rst",

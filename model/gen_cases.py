@@ -34,6 +34,7 @@ class Case:
     requests: list = field(default_factory=lambda: [[], []])
     noisy: bool = False
     straddle: bool = False
+    zero_answers: int = 0
 
 
 def enhanced_size(config, plane):
@@ -373,6 +374,100 @@ def case_band_1p5x():
                 [first, second], requests, noisy=True)
 
 
+def half_picture_requests(rng, config, band, half):
+    """Luma, Cb and Cr requests of one band on the left (0) or right (1) half of the columns."""
+    _, luma_height = enhanced_size(config, LUMA)
+    chroma_width, chroma_height = enhanced_size(config, CB)
+    low = half * chroma_width // 2
+    high = (half + 1) * chroma_width // 2
+    requests = chroma_band_requests(rng, band, config, low, high)
+    requests.insert(1, random_request(rng, band, LUMA, 2 * low, 2 * high))
+    heights = {LUMA: luma_height, CB: chroma_height, CR: chroma_height}
+    return [request for request in requests if request.y + request.h <= heights[request.plane]]
+
+
+def case_zero_luma_2x():
+    rng = random.Random(3002)
+    config = Config(96, 64, SCALE_2X, SCALE_2X, luma_offset_x=2, chroma_offset_x=-2,
+                    chroma_offset_y=-16)
+    core0, core1 = [], []
+    for band in range(8):
+        core1.extend(half_picture_requests(rng, config, band, 1))
+        if band == 3:
+            # Chroma row 10 is held for band 3, so chroma row 19 and with it luma row 40 can
+            # never be sent, and the window reaches row 40. The luma buffer alone would take
+            # rows up to 41.
+            core0.append(Request(20, 60, 10, 13, LUMA))
+        core0.extend(half_picture_requests(rng, config, band, 0))
+    return Case("zero_luma_2x",
+                "Luma at 2x with CHROMA_Y -16, core 0 opens band 3 with a request into band 4 "
+                "whose last window row follows a chroma row that cannot be sent, and gets a zero "
+                "block, then goes on to band 7 while core 1 works through the picture",
+                [config], [mark_last(core0), mark_last(core1)], zero_answers=1)
+
+
+def case_zero_chroma_1p5x():
+    rng = random.Random(3003)
+    config = Config(120, 64, SCALE_1P5X, SCALE_1P5X, luma_offset_x=-3, luma_offset_y=-118,
+                    chroma_offset_x=2, chroma_offset_y=-43)
+    core0, core1 = [], []
+    for band in range(6):
+        core0.extend(half_picture_requests(rng, config, band, 0))
+        if band == 2:
+            # Luma row 10 is held for band 2, so luma row 31 and with it chroma row 15 can never
+            # be sent, and the window reaches row 15. The chroma buffer alone would take rows up
+            # to 15.
+            core1.append(Request(50, 17, 13, 8, CB))
+        core1.extend(half_picture_requests(rng, config, band, 1))
+    return Case("zero_chroma_1p5x",
+                "Chroma at 1.5x with LUMA_Y -118 and CHROMA_Y -43, core 1 opens band 2 with a Cb "
+                "request into band 3 whose last window row follows a luma row that cannot be "
+                "sent, and gets a zero block, then goes on to band 5 while core 0 works through "
+                "the picture, random unused base bits",
+                [config], [mark_last(core0), mark_last(core1)], noisy=True, zero_answers=1)
+
+
+def case_zero_edges():
+    rng = random.Random(3004)
+    configs = (
+        Config(96, 64, SCALE_2X, SCALE_2X, luma_offset_x=1, chroma_offset_x=-1, chroma_offset_y=16),
+        Config(96, 64, SCALE_2X, SCALE_2X, luma_offset_x=-3, chroma_offset_x=2,
+               chroma_offset_y=-16),
+        Config(96, 64, SCALE_1P5X, SCALE_1P5X, luma_offset_x=-2, luma_offset_y=-2,
+               chroma_offset_x=3),
+    )
+
+    # Pairs of crossing requests that open a band of core 0, one a row short of the end row
+    # (served) and one on it (zeros), by picture and band. The end rows are luma 26 from the
+    # luma buffer in picture 0, luma 24 after chroma row 11 and chroma 15 from the chroma
+    # buffer in picture 1, and chroma 13, luma 38 after chroma row 18 and luma 49 from the
+    # luma buffer in picture 2.
+    edges = (
+        {1: [Request(10, 29, 10, 15, LUMA), Request(20, 29, 10, 16, LUMA)]},
+        {1: [Request(20, 25, 10, 16, LUMA), Request(10, 25, 10, 15, LUMA)],
+         2: [Request(5, 21, 10, 7, CB), Request(12, 21, 10, 8, CR)]},
+        {1: [Request(12, 10, 10, 8, CR), Request(5, 10, 10, 7, CB)],
+         2: [Request(10, 37, 10, 15, LUMA), Request(20, 37, 10, 16, LUMA)],
+         3: [Request(20, 53, 10, 16, LUMA), Request(10, 53, 10, 15, LUMA)]},
+    )
+
+    core0, core1 = [], []
+    for config, picture_edges in zip(configs, edges):
+        picture0, picture1 = [], []
+        _, luma_height = enhanced_size(config, LUMA)
+        for band in range(-(-luma_height // 16)):
+            picture0.extend(picture_edges.get(band, []))
+            picture0.extend(half_picture_requests(rng, config, band, 0))
+            picture1.extend(half_picture_requests(rng, config, band, 1))
+        core0.extend(mark_last(picture0))
+        core1.extend(mark_last(picture1))
+    return Case("zero_edges",
+                "Crossing requests of core 0 one row short of the end row and on it, luma with "
+                "the end from its own buffer and from the chroma rows, chroma with its own, at 2x "
+                "in two pictures and at 1.5x, while core 1 works through all three pictures",
+                list(configs), [core0, core1], zero_answers=6)
+
+
 CASE_BUILDERS = (
     case_luma_2x,
     case_luma_1p5x,
@@ -385,6 +480,9 @@ CASE_BUILDERS = (
     case_one_core,
     case_workload,
     case_band_1p5x,
+    case_zero_luma_2x,
+    case_zero_chroma_1p5x,
+    case_zero_edges,
 )
 
 
@@ -409,6 +507,11 @@ def check_case(case):
         for config in case.configs:
             if config.core_enabled(core) and not any(request.last for request in requests):
                 raise ValueError(f"{case.name}: core {core} never ends its picture")
+    zeros = sum(sum(model.zero_answers(case.configs, core, requests))
+                for core, requests in enumerate(case.requests))
+    if zeros != case.zero_answers:
+        raise ValueError(f"{case.name}: {zeros} zero-answered requests, "
+                         f"expected {case.zero_answers}")
     if not case.straddle:
         return
     for core, requests in enumerate(case.requests):
@@ -454,11 +557,9 @@ def write_case(case, folder):
     folder.mkdir(parents=True, exist_ok=True)
     for core, requests in enumerate(case.requests):
         errors |= model.request_errors(case.configs, core, requests)
-        output_words = []
-        for request, index in zip(requests, model.request_pictures(case.configs, core, requests)):
-            beats = model.request_beats(pictures[index], case.configs[index], request)
-            output_words.extend(model.pack_output_word(tdata, tlast) for tdata, tlast in beats)
-            walks += model.walk_count(request)
+        beats = model.core_beats(pictures, case.configs, core, requests)
+        output_words = [model.pack_output_word(tdata, tlast) for tdata, tlast in beats]
+        walks += sum(model.walk_count(request) for request in requests)
         write_hex(folder / f"req{core}.hex", [model.pack_request_word(r) for r in requests],
                   REQUEST_DIGITS)
         write_hex(folder / f"exp{core}.hex", output_words, OUTPUT_DIGITS)
@@ -483,6 +584,7 @@ def write_case(case, folder):
         "walk_cycles": 24 * walks,
         "errors": errors,
         "rows_held": (peak_luma, peak_chroma),
+        "zero_answers": case.zero_answers,
     }
 
 
@@ -497,7 +599,9 @@ def write_all(root, quiet=False):
                   f"output beats {stats['outputs'][0]}+{stats['outputs'][1]}, "
                   f"{stats['walk_cycles']} walk cycles, errors {stats['errors']:#05x}, "
                   f"rows held at most {stats['rows_held'][0]} luma and "
-                  f"{stats['rows_held'][1]} chroma", flush=True)
+                  f"{stats['rows_held'][1]} chroma"
+                  + (f", {stats['zero_answers']} zero-answered" if stats['zero_answers'] else ""),
+                  flush=True)
 
 
 def compare_trees(expected, actual):

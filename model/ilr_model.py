@@ -71,6 +71,7 @@ ERR_CHROMA_HEIGHT = 1 << 8
 ERR_BAND = 1 << 9
 ERR_BASE_ROW = 1 << 10
 ERR_REQUEST = 1 << 11
+ERR_ZERO = 1 << 12
 
 # Base stream user bits
 TUSER_ROW_START = 0x1
@@ -271,11 +272,16 @@ def last_band(served):
     return (served.y + served.h - 1) // band_lines(served.plane)
 
 
-def window_last_row(config, served):
-    """Last base row that must be written before the request is accepted."""
+def window_bottom(config, served):
+    """Last window row of a served request before clamping to the picture."""
     row_ref, _ = row_reference(config, served.plane, served.y + served.h - 1)
     below = 2 if is_chroma(served.plane) else 4
-    return clamp(row_ref + below, 0, config.plane_height(served.plane) - 1)
+    return row_ref + below
+
+
+def window_last_row(config, served):
+    """Last base row that must be written before the request is accepted."""
+    return clamp(window_bottom(config, served), 0, config.plane_height(served.plane) - 1)
 
 
 def held_rows(config, band):
@@ -288,6 +294,39 @@ def held_rows(config, band):
     luma_row = clamp(luma_ref - 3, 0, config.plane_height(LUMA) - 1)
     chroma_row = clamp(chroma_ref - 1, 0, config.plane_height(CB) - 1)
     return luma_row, chroma_row
+
+
+def row_ends(config, band):
+    """First luma and first chroma row that the base can never write while a core holds band.
+
+    Each is a whole buffer below the core's first held row of its plane.
+    """
+    luma_first, chroma_first = held_rows(config, band)
+    return luma_first + LUMA_CREDITS, chroma_first + CHROMA_CREDITS
+
+
+def row_end(config, plane, band):
+    """First row of a plane that the base can never write while a core holds band.
+
+    In the base order luma row 2c + 2 follows chroma row c, and chroma row c
+    follows luma row 2c + 1, so the other plane's end can come first.
+    """
+    luma_end, chroma_end = row_ends(config, band)
+    if is_chroma(plane):
+        return min(chroma_end, luma_end >> 1)
+    return min(luma_end, 2 * chroma_end + 2)
+
+
+def zero_answer(config, served, band):
+    """A served request that is answered with zeros at its core's progress band.
+
+    The request crosses a band edge and its last window row, clamped to the
+    picture, is a row that the base can never write while the request waits.
+    """
+    if first_band(served) == last_band(served):
+        return False
+    end = row_end(config, served.plane, band)
+    return window_bottom(config, served) >= end and config.plane_height(served.plane) > end
 
 
 def block_samples(picture, config, served):
@@ -317,10 +356,17 @@ def block_samples(picture, config, served):
     return block
 
 
-def request_beats(picture, config, request, lanes=LANES):
-    """Output beats (tdata, tlast) of one request, in stream order."""
+def request_beats(picture, config, request, lanes=LANES, zero=False):
+    """Output beats (tdata, tlast) of one request, in stream order.
+
+    A zero-answered request keeps the beats and tlast of its served size with
+    every sample 0.
+    """
     served, _ = serve(request)
-    block = block_samples(picture, config, served)
+    if zero:
+        block = [[0] * served.w for _ in range(served.h)]
+    else:
+        block = block_samples(picture, config, served)
     walks = -(-served.w // lanes)
     beats = []
     for walk in range(walks):
@@ -476,17 +522,60 @@ def request_pictures(configs, core, requests):
     return pictures
 
 
+def progress_bands(configs, core, requests):
+    """Progress band of one core once each of its requests is presented.
+
+    The band is the highest band that the core has presented in the
+    request's picture, this request included.
+    """
+    bands = []
+    previous_picture = None
+    highest = 0
+    for request, picture in zip(requests, request_pictures(configs, core, requests)):
+        served, _ = serve(request)
+        if picture != previous_picture:
+            previous_picture = picture
+            highest = 0
+        highest = max(highest, first_band(served))
+        bands.append(highest)
+    return bands
+
+
+def zero_answers(configs, core, requests):
+    """Whether each request of one core is answered with zeros."""
+    pictures = request_pictures(configs, core, requests)
+    bands = progress_bands(configs, core, requests)
+    return [zero_answer(configs[picture], serve(request)[0], band)
+            for request, picture, band in zip(requests, pictures, bands)]
+
+
+def core_beats(pictures, configs, core, requests, lanes=LANES):
+    """Output beats of every request of one core, in stream order."""
+    beats = []
+    indexes = request_pictures(configs, core, requests)
+    zeros = zero_answers(configs, core, requests)
+    for request, index, zero in zip(requests, indexes, zeros):
+        beats.extend(request_beats(pictures[index], configs[index], request, lanes, zero))
+    return beats
+
+
 def request_errors(configs, core, requests):
-    """Sticky STATUS error bits that one core's requests set."""
+    """Sticky STATUS error bits that one core's requests set.
+
+    A crossing request answered with zeros sets ERR_ZERO beside ERR_BAND.
+    """
     errors = 0
     pictures = request_pictures(configs, core, requests)
+    zeros = zero_answers(configs, core, requests)
     previous_picture = None
     previous_band = 0
-    for request, picture in zip(requests, pictures):
+    for request, picture, zero in zip(requests, pictures, zeros):
         served, flags = serve(request)
         errors |= flags
         if first_band(served) != last_band(served):
             errors |= ERR_BAND
+        if zero:
+            errors |= ERR_ZERO
         if picture != previous_picture:
             previous_picture = picture
             previous_band = 0
@@ -502,12 +591,14 @@ class Stall(Exception):
     pass
 
 
-def replay_credits(configs, requests_by_core):
+def replay_credits(configs, requests_by_core, answer_zeros=True):
     """Replay a case at the level of rows, credits and requests.
 
     Base rows are sent in stream order against credits, a request finishes
-    as soon as its window rows are written, and rows are released by the
-    band rule. Raises Stall when nothing can move before the end.
+    as soon as its window rows are written, or once its picture has started
+    if it is answered with zeros, and rows are released by the band rule.
+    With answer_zeros false no request gets zeros, as in release 1.2.
+    Raises Stall when nothing can move before the end.
     Returns the largest number of luma and chroma rows held at once.
     """
     stream = []
@@ -567,7 +658,9 @@ def replay_credits(configs, requests_by_core):
                     break
                 served, _ = serve(request)
                 last_row = window_last_row(configs[picture], served)
-                if is_chroma(served.plane):
+                if answer_zeros and zero_answer(configs[picture], served, state["band"]):
+                    ready = True
+                elif is_chroma(served.plane):
                     ready = min(rows_written(picture, CB), rows_written(picture, CR)) > last_row
                 else:
                     ready = rows_written(picture, LUMA) > last_row

@@ -78,12 +78,12 @@ module ilr
   logic [1:0]  commit_flags;
   logic        handshake_busy;
   logic        status_busy;
-  logic [3:0]  status_errors;
+  logic [4:0]  status_errors;
   logic        cfg_pending_valid;
   cfg_t        cfg_pending;
   logic        cfg_take;
   logic        err_clear;
-  logic [3:0]  err_flags;
+  logic [4:0]  err_flags;
 
   // base side
   logic        pic_request;
@@ -110,6 +110,8 @@ module ilr
   logic [10:0] ctx_luma_rows [2];
   logic [9:0]  ctx_chroma_rows [2];
   logic        ctx_closed [2];
+  logic [10:0] held_luma [2][2];
+  logic [9:0]  held_chroma [2][2];
 
   // requests, one entry per core
   logic        req_valid [2];
@@ -132,6 +134,8 @@ module ilr
   logic        head_last [2];
   logic        head_ctx [2];
   logic [8:0]  head_band [2];
+  logic        head_zero [2];
+  logic        block_zero [2];
   logic        accept [2];
   logic        err_request [2];
   logic        err_chroma_height [2];
@@ -147,8 +151,10 @@ module ilr
   logic        block_busy [2];
   logic        block_ctx [2];
   logic [8:0]  block_band [2];
+  logic        busy [2];
   logic        walk_start;
   walk_t       walk;
+  logic        walk_zero;
   logic        beat_valid;
   beat_t       beat;
   logic [63:0] out_tdata [2];
@@ -248,15 +254,18 @@ module ilr
 
   // collect sticky errors
   // A rule break in the cycle of a clear is kept, so that no error is lost.
+  // The ERR_BAND pulse of an accepted request comes two cycles after the
+  // accept, when the scheduler already holds the zero flag of its block.
   always_ff @(posedge core_clk) begin
     if (core_rst[0]) begin
       err_flags <= '0;
     end else begin
-      err_flags <= (err_clear ? 4'd0 : err_flags) |
-                   ((4'(err_chroma_height[0] || err_chroma_height[1])) << ERR_CHROMA_HEIGHT) |
-                   ((4'(err_band[0] || err_band[1])) << ERR_BAND) |
-                   ((4'(err_base_row)) << ERR_BASE_ROW) |
-                   ((4'(err_request[0] || err_request[1])) << ERR_REQUEST);
+      err_flags <= (err_clear ? 5'd0 : err_flags) |
+                   ((5'(err_chroma_height[0] || err_chroma_height[1])) << ERR_CHROMA_HEIGHT) |
+                   ((5'(err_band[0] || err_band[1])) << ERR_BAND) |
+                   ((5'(err_base_row)) << ERR_BASE_ROW) |
+                   ((5'(err_request[0] || err_request[1])) << ERR_REQUEST) |
+                   ((5'((err_band[0] && block_zero[0]) || (err_band[1] && block_zero[1]))) << ERR_ZERO);
     end
   end
 
@@ -327,7 +336,9 @@ module ilr
     .ctx_chroma_base   (ctx_chroma_base),
     .ctx_luma_rows     (ctx_luma_rows),
     .ctx_chroma_rows   (ctx_chroma_rows),
-    .ctx_closed        (ctx_closed)
+    .ctx_closed        (ctx_closed),
+    .held_luma         (held_luma),
+    .held_chroma       (held_chroma)
   );
 
   // ------------------------------------------------------------------
@@ -351,6 +362,9 @@ module ilr
   assign req_last[1] = el1_req_last;
   assign el1_req_ready = req_ready[1];
 
+  assign busy[0] = tail_busy[0] || block_busy[0];
+  assign busy[1] = tail_busy[1] || block_busy[1];
+
   ilr_req #(.CORE(1'b0)) u_req_0 (
     .clk               (core_clk),
     .rst               (core_rst[3]),
@@ -369,6 +383,9 @@ module ilr
     .ctx_luma_rows     (ctx_luma_rows),
     .ctx_chroma_rows   (ctx_chroma_rows),
     .ctx_closed        (ctx_closed),
+    .busy              (busy[0]),
+    .held_luma         ('{held_luma[0][0], held_luma[1][0]}),
+    .held_chroma       ('{held_chroma[0][0], held_chroma[1][0]}),
     .present           (present[0]),
     .startable         (startable[0]),
     .head_x            (head_x[0]),
@@ -379,6 +396,7 @@ module ilr
     .head_last         (head_last[0]),
     .head_ctx          (head_ctx[0]),
     .head_band         (head_band[0]),
+    .head_zero         (head_zero[0]),
     .accept            (accept[0]),
     .err_request       (err_request[0]),
     .err_chroma_height (err_chroma_height[0]),
@@ -403,6 +421,9 @@ module ilr
     .ctx_luma_rows     (ctx_luma_rows),
     .ctx_chroma_rows   (ctx_chroma_rows),
     .ctx_closed        (ctx_closed),
+    .busy              (busy[1]),
+    .held_luma         ('{held_luma[0][1], held_luma[1][1]}),
+    .held_chroma       ('{held_chroma[0][1], held_chroma[1][1]}),
     .present           (present[1]),
     .startable         (startable[1]),
     .head_x            (head_x[1]),
@@ -413,6 +434,7 @@ module ilr
     .head_last         (head_last[1]),
     .head_ctx          (head_ctx[1]),
     .head_band         (head_band[1]),
+    .head_zero         (head_zero[1]),
     .accept            (accept[1]),
     .err_request       (err_request[1]),
     .err_chroma_height (err_chroma_height[1]),
@@ -431,6 +453,7 @@ module ilr
     .head_plane      (head_plane),
     .head_ctx        (head_ctx),
     .head_band       (head_band),
+    .head_zero       (head_zero),
     .accept          (accept),
     .free_beats      (free_beats),
     .reserve         (reserve),
@@ -444,8 +467,10 @@ module ilr
     .block_busy      (block_busy),
     .block_ctx       (block_ctx),
     .block_band      (block_band),
+    .block_zero      (block_zero),
     .walk_start      (walk_start),
-    .walk            (walk)
+    .walk            (walk),
+    .walk_zero       (walk_zero)
   );
 
   assign out_tready[0] = el0_tready;
@@ -497,6 +522,7 @@ module ilr
     .scan_en        (scan_en),
     .walk_start     (walk_start),
     .walk           (walk),
+    .walk_zero      (walk_zero),
     .rd_first_sel   (rd_first_sel),
     .rd_first_addr  (rd_first_addr),
     .rd_second_sel  (rd_second_sel),

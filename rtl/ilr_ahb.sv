@@ -25,7 +25,7 @@ module ilr_ahb
   output logic [1:0]  commit_flags,
   input  logic        handshake_busy,
   input  logic        status_busy,
-  input  logic [3:0]  status_errors
+  input  logic [4:0]  status_errors
 );
 
   localparam logic [2:0] INDEX_CTRL = 3'd0;
@@ -155,7 +155,7 @@ module ilr_ahb
       INDEX_BASE_SIZE: read_value = {5'd0, height_next, 5'd0, width_next};
       INDEX_SCALE: read_value = scale_next;
       INDEX_OFFSET: read_value = offset_next;
-      INDEX_STATUS: read_value = {20'd0, status_errors, 7'd0, status_busy || commit_valid};
+      INDEX_STATUS: read_value = {19'd0, status_errors, 7'd0, status_busy || commit_valid};
       INDEX_ID: read_value = {ID_CODE, 8'(LANES)};
       default: read_value = '0;
     endcase

@@ -14,7 +14,7 @@ module ilr_cdc
   input  cfg_t       cfg,
   output logic       handshake_busy,
   output logic       status_busy,
-  output logic [3:0] status_errors,
+  output logic [4:0] status_errors,
 
   input  logic       core_clk,
   input  logic       core_rst,
@@ -24,7 +24,7 @@ module ilr_cdc
   output cfg_t       cfg_pending,
   input  logic       cfg_take,
   output logic       err_clear,
-  input  logic [3:0] err_flags
+  input  logic [4:0] err_flags
 );
 
   logic       shadow_clk;
@@ -77,10 +77,12 @@ module ilr_cdc
   end
 
   // acknowledge and status from the core domain
-  ilr_sync #(.WIDTH(6)) u_sync_status (
+  // ERR_ZERO takes the synchronizer's top bit, so that the bits below keep
+  // their places.
+  ilr_sync #(.WIDTH(7)) u_sync_status (
     .clk (hclk),
-    .d   ({request_seen, cfg_pending_valid, err_flags}),
-    .q   ({ack_sync, pending_sync, status_errors})
+    .d   ({err_flags[4], request_seen, cfg_pending_valid, err_flags[3:0]}),
+    .q   ({status_errors[4], ack_sync, pending_sync, status_errors[3:0]})
   );
 
   always_ff @(posedge hclk) begin

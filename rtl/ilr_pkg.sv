@@ -24,11 +24,12 @@ package ilr_pkg;
   localparam logic [1:0] PLANE_CB = 2'd1;
   localparam logic [1:0] PLANE_CR = 2'd2;
 
-  // sticky error bits, as in STATUS[11:8]
+  // sticky error bits, as in STATUS[12:8]
   localparam int ERR_CHROMA_HEIGHT = 0;
   localparam int ERR_BAND = 1;
   localparam int ERR_BASE_ROW = 2;
   localparam int ERR_REQUEST = 3;
+  localparam int ERR_ZERO = 4;
 
   // one committed configuration
   typedef struct packed {

@@ -10,6 +10,7 @@ module ilr_posgen
   input  logic                                   scan_en,
   input  logic                                   walk_start,
   input  walk_t                                  walk,
+  input  logic                                   walk_zero,
   output logic [BANKS-1:0]                       rd_first_sel,
   output logic [RAM_ADDR_BITS-1:0]               rd_first_addr,
   output logic [BANKS-1:0]                       rd_second_sel,
@@ -439,7 +440,7 @@ module ilr_posgen
   always_ff @(posedge row_clk) begin
     row_step <= walk.scale_y;
     row_chroma <= walk_chroma;
-    row_lanes <= walk.lanes;
+    row_lanes <= walk_zero ? 3'd0 : walk.lanes;
     row_core <= walk.core;
     row_block_last <= walk.last;
   end

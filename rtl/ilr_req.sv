@@ -25,6 +25,9 @@ module ilr_req
   input  logic [10:0] ctx_luma_rows [2],
   input  logic [9:0]  ctx_chroma_rows [2],
   input  logic        ctx_closed [2],
+  input  logic        busy,
+  input  logic [10:0] held_luma [2],
+  input  logic [9:0]  held_chroma [2],
 
   // presented request
   output logic        present,
@@ -37,6 +40,7 @@ module ilr_req
   output logic        head_last,
   output logic        head_ctx,
   output logic [8:0]  head_band,
+  output logic        head_zero,
   input  logic        accept,
 
   // error pulses, one per accepted request
@@ -93,6 +97,16 @@ module ilr_req
 
   logic [8:0]  band_high;
   logic        band_seen;
+
+  localparam logic [3:0] SETTLE_CYCLES = 4'd10;
+
+  logic [3:0]  settle;
+  logic [11:0] luma_end;
+  logic [11:0] chroma_end;
+  logic [11:0] luma_by_chroma;
+  logic [11:0] chroma_by_luma;
+  logic [11:0] row_end;
+  logic        unservable;
 
   logic        port_clk;
   logic        head_clk;
@@ -282,11 +296,54 @@ module ilr_req
     end
   end
 
+  // Count the cycles in which the request is presented with no block of this
+  // core reading, up to ten. The port gate runs in each of them, and in the
+  // cycle before a request is presented, which clears the count.
+  always_ff @(posedge port_clk) begin
+    if (present && !busy) begin
+      if (settle != SETTLE_CYCLES) begin
+        settle <= settle + 4'd1;
+      end
+    end else begin
+      settle <= '0;
+    end
+  end
+
+  // First rows that the base cannot write while this core holds its band:
+  // a whole buffer below the core's first held row of the plane, or, in the
+  // base order of two luma rows and then one Cb and one Cr row, a row that
+  // follows the other plane's first such row (luma row 2c + 2 follows chroma
+  // row c, chroma row c follows luma row 2c + 1).
+  assign luma_end = {1'b0, held_luma[s3_ctx]} + 12'(LUMA_ROWS);
+  assign chroma_end = {2'b00, held_chroma[s3_ctx]} + 12'(CHROMA_ROWS);
+  assign luma_by_chroma = {chroma_end[10:0], 1'b0} + 12'd2;
+  assign chroma_by_luma = {1'b0, luma_end[11:1]};
+
+  always_comb begin
+    if (s3_luma) begin
+      row_end = (luma_end < luma_by_chroma) ? luma_end : luma_by_chroma;
+    end else begin
+      row_end = (chroma_end < chroma_by_luma) ? chroma_end : chroma_by_luma;
+    end
+  end
+
+  // Answer with zeros a crossing request whose clamped last window row is
+  // such a row, since it could never be written. The held rows follow the
+  // core's band up to nine cycles late, so the rule waits for ten quiet
+  // cycles.
+  assign unservable = s1_cross && (settle == SETTLE_CYCLES) && (s3_row >= $signed({3'b000, row_end})) &&
+                      ({1'b0, s3_height} > row_end);
+
+  // keep the zero decision beside the head
+  always_ff @(posedge head_clk) begin
+    head_zero <= unservable;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       startable <= 1'b0;
     end else begin
-      startable <= s3_valid && steady && (rows_written || ctx_closed[s3_ctx]);
+      startable <= s3_valid && steady && (rows_written || ctx_closed[s3_ctx] || head_zero);
     end
   end
 

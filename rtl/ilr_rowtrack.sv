@@ -46,7 +46,11 @@ module ilr_rowtrack
   output logic [3:0]  ctx_chroma_base [2],
   output logic [10:0] ctx_luma_rows [2],
   output logic [9:0]  ctx_chroma_rows [2],
-  output logic        ctx_closed [2]
+  output logic        ctx_closed [2],
+
+  // first held row of each core in each context
+  output logic [10:0] held_luma [2][2],
+  output logic [9:0]  held_chroma [2][2]
 );
 
   localparam logic [4:0] LUMA_CREDITS = 5'(LUMA_ROWS);
@@ -469,6 +473,9 @@ module ilr_rowtrack
       end
     end
   end
+
+  assign held_luma = luma_first;
+  assign held_chroma = chroma_first;
 
   always_ff @(posedge clk) begin
     for (int ctx = 0; ctx < 2; ctx++) begin

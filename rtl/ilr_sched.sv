@@ -18,6 +18,7 @@ module ilr_sched
   input  logic [1:0]  head_plane [2],
   input  logic        head_ctx [2],
   input  logic [8:0]  head_band [2],
+  input  logic        head_zero [2],
   output logic        accept [2],
 
   // output FIFO room
@@ -37,9 +38,11 @@ module ilr_sched
   output logic        block_busy [2],
   output logic        block_ctx [2],
   output logic [8:0]  block_band [2],
+  output logic        block_zero [2],
 
   output logic        walk_start,
-  output walk_t       walk
+  output walk_t       walk,
+  output logic        walk_zero
 );
 
   // The last bank address of a walk is registered 26 cycles after the walk.
@@ -149,6 +152,7 @@ module ilr_sched
     logic [8:0]  band_q;
     logic        tail_ctx_q;
     logic [8:0]  tail_band_q;
+    logic        zero_q;
 
     assign load = pick_valid && pick_new && pick_core == 1'(core);
     assign step = form_valid && form_core == 1'(core);
@@ -186,6 +190,7 @@ module ilr_sched
       plane_q <= head_plane[core];
       ctx_q <= head_ctx[core];
       band_q <= head_band[core];
+      zero_q <= head_zero[core];
     end
 
     // column, columns left and tail, clocked at the load and at each walk
@@ -221,6 +226,7 @@ module ilr_sched
     assign tail_ctx[core] = tail_ctx_q;
     assign tail_band[core] = tail_band_q;
     assign tail_busy[core] = tail_count[core] != 5'd0;
+    assign block_zero[core] = zero_q;
   end
 
   // form the walk
@@ -258,6 +264,7 @@ module ilr_sched
     walk.off_y <= luma ? cfg.off_ly : cfg.off_cy;
     walk.row_base <= luma ? ctx_luma_base[block_ctx[form_core]] :
                             {1'b0, ctx_chroma_base[block_ctx[form_core]]};
+    walk_zero <= block_zero[form_core];
   end
 
 endmodule

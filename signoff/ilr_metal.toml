@@ -3,15 +3,15 @@
 # and fast with -D grade=fast. The design is release 1.5's changed design.
 include = ["signoff/ilr.limits.toml", "signoff/grade/$grade.toml", "signoff/ilr.common.toml"]
 name = "ilr-metal-$grade"
-design = "build/metal/src/design.json"
+design = "build/metal-1.5/src/design.json"
 
 [files]
-synth = "build/metal/synth/ilr.v"
-def = "build/flow/15_metal.def"
-gds = "build/flow/15_metal.gds"
+synth = "build/metal-1.5/synth/ilr.v"
+def = "build/flow-1.5/15_metal.def"
+gds = "build/flow-1.5/15_metal.gds"
 
 [frozen]
-start = "build/flow/14_spare.def"
+start = "build/flow-1.5/14_spare.def"
 keep = ["ports", "logic", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "release 1.4's routed database, signed off at both grades; the fix joins thirteen of its spare cells with new wires and vias on M1 to M7, and every cell keeps its master, place and orientation"

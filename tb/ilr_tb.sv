@@ -148,6 +148,7 @@ module ilr_tb;
   // run state
   string test_name = "workload";
   string case_list = "";
+  string case_dir = "tests/cases/";
   int unsigned seed = 1;
   int unsigned rng = 32'h1234_5678;
   int unsigned base_rng = 32'h2468_ACE1;
@@ -198,6 +199,9 @@ module ilr_tb;
   request_t served [2][$];
   int request_pic [2][$];
   logic [67:0] expected [2][$];
+  bit zero_request [2][$];
+  int progress_picture [2] = '{-1, -1};
+  int progress_band [2] = '{0, 0};
   logic [31:0] segment_errors = 0;
   bit hreset_after_commit [$];
   bit pic_odd_rows [$];
@@ -380,6 +384,21 @@ module ilr_tb;
     picture = request_pic[c][index];
     if (pics_started > picture + 1 || pic_odd_rows[picture]) return;
     done = window_done_cycle(c, index);
+
+    // A zero answer waits for no row. Its last window row cannot even be sent before the
+    // accept, because it lies the buffer's rows below a row that its core still holds.
+    if (zero_request[c][index]) begin
+      if (done >= 0 && longint'(done) < cycle) begin
+        $display("  request x %0d y %0d w %0d h %0d plane %0d, picture %0d: last window row %0d sent at %0d",
+                 served[c][index].x, served[c][index].y, served[c][index].w, served[c][index].h,
+                 served[c][index].plane, picture,
+                 window_last_row(pic_config[picture], served[c][index]), done);
+        fail($sformatf("el%0d: zero-answered request %0d accepted after its window's last row was sent",
+                       c, index));
+      end
+      return;
+    end
+
     if (done < 0 || longint'(done) >= cycle) begin
       $display("  request x %0d y %0d w %0d h %0d plane %0d, picture %0d: last window row %0d sent at %0d",
                served[c][index].x, served[c][index].y, served[c][index].w, served[c][index].h,
@@ -461,6 +480,8 @@ module ilr_tb;
   block_start_t block_starts [$];
   int latency_worst = -1;
   int latency_count = 0;
+  int zero_blocks = 0;
+  int zero_latency_worst = -1;
   longint sink_activity = 0;
 
   function automatic string beat_text(logic [63:0] data, logic last);
@@ -516,6 +537,17 @@ module ilr_tb;
           if (not_ready_cycle[c] < accept_cycle[c][blocks_done[c]]) begin
             latency_count++;
             if (latency > latency_worst) latency_worst = latency;
+          end
+
+          // check a zero block's latency as a normal block's
+          if (blocks_done[c] < zero_request[c].size() && zero_request[c][blocks_done[c]]) begin
+            zero_blocks++;
+            if (not_ready_cycle[c] < accept_cycle[c][blocks_done[c]]) begin
+              if (latency > 24)
+                fail($sformatf("el%0d: zero block %0d starts %0d cycles after its accept, over 24", c,
+                               blocks_done[c], latency));
+              if (latency > zero_latency_worst) zero_latency_worst = latency;
+            end
           end
           in_block[c] = 1'b1;
         end
@@ -617,6 +649,10 @@ module ilr_tb;
 
     if (cycle > cycle_limit) fail($sformatf("watchdog: run longer than %0d core cycles", cycle_limit));
   end
+
+  // The array index checks and the zero decision's freshness check are probes
+  // bound inside the RTL (ilr_tb_probes.sv), which the project's own probe
+  // runs add to this bench.
 
   bit fabric_reset_seen = 1'b0;
 
@@ -847,8 +883,39 @@ module ilr_tb;
       served[c].delete();
       request_pic[c].delete();
       expected[c].delete();
+      zero_request[c].delete();
+      progress_picture[c] = -1;
+      progress_band[c] = 0;
     end
     segment_errors = 0;
+    zero_blocks = 0;
+    zero_latency_worst = -1;
+  endfunction
+
+  // Record whether a served request of core c is answered with zeros, with the highest band
+  // the core has presented in its picture as its progress.
+  function automatic bit note_zero_answer(int c, request_t s, int picture);
+    bit zero;
+    if (picture != progress_picture[c]) begin
+      progress_picture[c] = picture;
+      progress_band[c] = 0;
+    end
+    if (band_of(s.plane, s.y) > progress_band[c]) progress_band[c] = band_of(s.plane, s.y);
+    zero = zero_answer(pic_config[picture], s, progress_band[c]);
+    zero_request[c].push_back(zero);
+    return zero;
+  endfunction
+
+  // cores with a zero-answered request in the segment, as "el0", "el1" or "el0 and el1"
+  function automatic string zero_cores();
+    string cores = "";
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < zero_request[c].size(); i++)
+        if (zero_request[c][i]) begin
+          cores = {cores, cores == "" ? "" : " and ", $sformatf("el%0d", c)};
+          break;
+        end
+    return cores;
   endfunction
 
   // a picture whose configuration the segment writes (commit = 1) or that the test has committed
@@ -1003,17 +1070,19 @@ module ilr_tb;
     request_t s = serve(r, errors);
     config_t cfg = pic_config[picture];
     int walks = (s.w + LANES - 1) / LANES;
+    bit zero = note_zero_answer(c, s, picture);
     requests[c].push_back({1'b0, 12'(r.x), 12'(r.y), 5'(r.w), 5'(r.h), 2'(r.plane), 1'(r.last)});
     served[c].push_back(s);
     request_pic[c].push_back(picture);
     segment_errors |= errors;
     if (band_of(s.plane, s.y) != band_of(s.plane, s.y + s.h - 1)) segment_errors |= ERR_BAND;
+    if (zero) segment_errors |= ERR_ZERO;
     for (int n = 0; n < walks; n++)
       for (int j = 0; j < s.h; j++) begin
         logic [63:0] data = '0;
         for (int lane = 0; lane < LANES; lane++) begin
           int column = LANES * n + lane;
-          if (column < s.w && !dont_care)
+          if (column < s.w && !dont_care && !zero)
             data[16*lane +: 16] = 16'(out_sample(cfg, pic_seed[picture], picture, s.plane,
                                                  s.x + column, s.y + j, stale_row, stale_column));
         end
@@ -1150,7 +1219,7 @@ module ilr_tb;
 
   // decode one case folder into the segment
   task automatic load_case(string name);
-    string folder = {"tests/cases/", name, "/"};
+    string folder = {case_dir, name, "/"};
     int count;
     int pictures = 0;
     logic [31:0] regs [0:3] = '{default: '0};
@@ -1240,6 +1309,7 @@ module ilr_tb;
         requests[c].push_back(word);
         served[c].push_back(serve(r, errors));
         request_pic[c].push_back(next_picture[c]);
+        void'(note_zero_answer(c, served[c][count], next_picture[c]));
         if (r.last) next_picture[c]++;
         count++;
       end
@@ -1265,6 +1335,17 @@ module ilr_tb;
     $display("case %s: %0d pictures, %0d base beats, requests %0d and %0d, beats %0d and %0d", name,
              pictures, base_beats.size(), requests[0].size(), requests[1].size(), expected[0].size(),
              expected[1].size());
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < zero_request[c].size(); i++)
+        if (zero_request[c][i])
+          $display("case %s: el%0d request %0d (x %0d y %0d w %0d h %0d plane %0d) answered with zeros",
+                   name, c, i, served[c][i].x, served[c][i].y, served[c][i].w, served[c][i].h,
+                   served[c][i].plane);
+
+    // check the model's ERR_ZERO against the bench's own zero decisions
+    if (((segment_errors & ERR_ZERO) != 0) != (zero_cores() != ""))
+      fail($sformatf("%s: case.txt gives errors 0x%08h, but the bench finds %s", name, segment_errors,
+                     zero_cores() == "" ? "no zero answer" : {"zero answers of ", zero_cores()}));
   endtask
 
   // ------------------------------------------------------------------
@@ -1382,10 +1463,17 @@ module ilr_tb;
       read_status(status);
       if ((status & (ERR_ALL | COMMIT_BUSY)) != segment_errors)
         fail($sformatf("%s: STATUS 0x%08h at the end, expected 0x%08h", label, status, segment_errors));
+      if (segment_errors & ERR_ZERO)
+        $display("%s: STATUS 0x%08h, ERR_ZERO set by the zero answers of %s", label, status, zero_cores());
     end
     traffic_on = 1'b0;
     $display("%s: done at cycle %0d, %0d and %0d beats checked", label, cycle, beats_checked[0],
              beats_checked[1]);
+    if (zero_blocks > 0 && zero_latency_worst >= 0)
+      $display("%s: %0d zero blocks, latency at most %0d cycles with the stream ready", label,
+               zero_blocks, zero_latency_worst);
+    else if (zero_blocks > 0)
+      $display("%s: %0d zero blocks, none accepted with the stream ready", label, zero_blocks);
   endtask
 
   task automatic run_segment(string label, longint budget);
@@ -2402,6 +2490,333 @@ module ilr_tb;
     run_segment(label, 20000);
   endtask
 
+  // ------------------------------------------------------------------
+  // Zero answers under stress
+  // ------------------------------------------------------------------
+
+  // A request from band b into the next band whose last window row lies distance rows from the
+  // first row that the base can never send while its core holds band b.
+  function automatic request_t crossing_request(config_t cfg, int plane, int band, int distance,
+                                                int x, int w);
+    int lines = is_chroma(plane) ? 8 : 16;
+    int end_row = row_end(cfg, plane, band);
+    for (int y = band * lines + lines - 1; y >= band * lines; y--)
+      for (int h = band * lines + lines + 1 - y; h <= lines; h++)
+        if ((row_pos16(cfg, plane, y + h - 1) >>> 4) + (is_chroma(plane) ? 2 : 4) - end_row == distance)
+          return make_request(x, y, w, h, plane);
+    fail($sformatf("no request from band %0d of plane %0d ends %0d rows from row %0d", band, plane,
+                   distance, end_row));
+    return make_request(0, 0, 1, 1, 0);
+  endfunction
+
+  // add a crossing request, which must get zeros exactly when it reaches the end row
+  function automatic int add_crossing(int c, int picture, int plane, int band, int distance, int x,
+                                      int w);
+    request_t r = crossing_request(pic_config[picture], plane, band, distance, x, w);
+    add_request(c, r, picture);
+    if (zero_request[c][zero_request[c].size() - 1] != (distance >= 0))
+      fail($sformatf("el%0d request x %0d y %0d w %0d h %0d plane %0d %s zeros", c, r.x, r.y, r.w,
+                     r.h, r.plane, distance >= 0 ? "does not get" : "gets"));
+    return requests[c].size() - 1;
+  endfunction
+
+  // one core's blocks of one band, 16 columns wide, on its own half of every plane
+  function automatic void add_band_half(int c, int picture, int band);
+    config_t cfg = pic_config[picture];
+    int luma_width = (cfg.width * 65536) / cfg.scale_x;
+    int luma_height = (cfg.height * 65536) / cfg.scale_y;
+    for (int plane = 0; plane < 3; plane++) begin
+      int width = plane == 0 ? luma_width : luma_width / 2;
+      int lines = plane == 0 ? 16 : 8;
+      int rows = clamp((plane == 0 ? luma_height : luma_height / 2) - band * lines, 0, lines);
+      int right = (c + 1) * width / 2;
+      for (int x = c * width / 2; rows > 0 && x < right; x += 16)
+        add_request(c, make_request(x, band * lines, clamp(right - x, 1, 16), rows, plane), picture);
+    end
+  endfunction
+
+  function automatic void end_picture(int c);
+    requests[c][requests[c].size() - 1][0] = 1'b1;
+    served[c][served[c].size() - 1].last = 1;
+  endfunction
+
+  function automatic int first_beat(int c, int index);
+    int beats = 0;
+    for (int i = 0; i < index; i++) beats += (served[c][i].w + LANES - 1) / LANES * served[c][i].h;
+    return beats;
+  endfunction
+
+  task automatic test_zeros();
+    if (case_list != "") begin
+      test_cases(1'b0);
+      clear_errors("zero cases");
+    end
+    zeros_stopped_stream();
+    zeros_both_cores();
+    zeros_core_reset();
+    zeros_random();
+    zeros_status();
+  endtask
+
+  // CLEAR_ERRORS, after which STATUS must show no error bit
+  task automatic clear_errors(string what);
+    int waits;
+    ahb_write(REG_COMMIT, 32'h2, waits);
+    wait_status(ERR_ALL, 0, 40, {what, ": CLEAR_ERRORS"});
+  endtask
+
+  // A zero block whose stream stops in mid-block must wait for FIFO room like any block, and the
+  // other core's blocks must go on meanwhile.
+  task automatic zeros_stopped_stream();
+    for (int stopped = 0; stopped < 2; stopped++) begin
+      int other = 1 - stopped;
+      int index;
+      int first;
+      int other_beats;
+      longint start;
+      clear_segment();
+      add_config(make_config(3, 48, 64, 32768, 32768, 0, 0, 0, -16), 1'b1, seed + 40 + stopped);
+      add_base_picture(0, 1'b1);
+      for (int band = 0; band < 8; band++) begin
+        if (band == 2) index = add_crossing(stopped, 0, 0, 2, 0, 48 * stopped, 16);
+        for (int c = 0; c < 2; c++) add_band_half(c, 0, band);
+      end
+      for (int c = 0; c < 2; c++) end_picture(c);
+      first = first_beat(stopped, index);
+      start_segment();
+      start = cycle;
+      while (beats_checked[stopped] < first + 6) step_within(start, 40000, "first beats of the zero block");
+      sink_hold[stopped] = 1'b1;
+
+      start = cycle;
+      other_beats = beats_checked[other];
+      while (beats_checked[other] < other_beats + 96)
+        step_within(start, 6000, $sformatf("el%0d's beats while el%0d's zero block is stopped", other,
+                                           stopped));
+      if (beats_checked[stopped] >= first + 4 * served[stopped][index].h)
+        fail($sformatf("el%0d: zero block ended before its stream stopped", stopped));
+      $display("zeros: el%0d stopped at beat %0d of its zero block while el%0d served %0d beats",
+               stopped, beats_checked[stopped] - first, other, beats_checked[other] - other_beats);
+      sink_hold[stopped] = 1'b0;
+      finish_segment($sformatf("zeros: el%0d stopped in mid zero block", stopped), 60000);
+      clear_errors($sformatf("zeros: el%0d stopped in mid zero block", stopped));
+    end
+  endtask
+
+  // Both cores present a request that gets zeros in the same cycle, luma on one core and Cb on
+  // the other, once their earlier blocks are out.
+  task automatic zeros_both_cores();
+    int index [2];
+    longint start;
+    clear_segment();
+    add_config(make_config(3, 48, 64, 43691, 43691), 1'b1, seed + 42);
+    add_base_picture(0, 1'b0);
+    for (int band = 0; band < 6; band++) begin
+      if (band == 2) begin
+        index[0] = add_crossing(0, 0, 0, 2, 0, 0, 16);
+        index[1] = add_crossing(1, 0, 1, 2, 0, 24, 12);
+      end
+      for (int c = 0; c < 2; c++) add_band_half(c, 0, band);
+    end
+    for (int c = 0; c < 2; c++) end_picture(c);
+    request_limit = '{index[0], index[1]};
+    start_segment();
+    start = cycle;
+    while (blocks_done[0] < index[0] || blocks_done[1] < index[1])
+      step_within(start, 40000, "blocks before the zero-answered requests");
+    repeat (40) @(posedge core_clk);
+    request_limit = '{1 << 30, 1 << 30};
+    finish_segment("zeros: both cores at once", 60000);
+    clear_errors("zeros: both cores at once");
+    if (present_cycle[0][index[0]] != present_cycle[1][index[1]])
+      fail($sformatf("zeros: the two requests were presented at cycles %0d and %0d",
+                     present_cycle[0][index[0]], present_cycle[1][index[1]]));
+    $display("zeros: both cores presented at cycle %0d, accepted at %0d (el0) and %0d (el1)",
+             present_cycle[0][index[0]], accept_cycle[0][index[0]], accept_cycle[1][index[1]]);
+  endtask
+
+  // A core reset in mid zero block drops it like any block, and normal traffic with zero blocks
+  // follows.
+  task automatic zeros_core_reset();
+    int index;
+    int first;
+    longint start;
+    clear_segment();
+    add_config(make_config(3, 48, 64, 32768, 32768, 0, 0, 0, 16), 1'b1, seed + 43);
+    add_base_picture(0, 1'b1);
+    for (int band = 0; band < 8; band++) begin
+      if (band == 1) index = add_crossing(0, 0, 0, 1, 0, 0, 16);
+      for (int c = 0; c < 2; c++) add_band_half(c, 0, band);
+    end
+    for (int c = 0; c < 2; c++) end_picture(c);
+    first = first_beat(0, index);
+    start_segment();
+    start = cycle;
+    while (beats_checked[0] < first + 20 || !config_done)
+      step_within(start, 40000, "el0's zero block before the core reset");
+    $display("zeros: core reset at beat %0d of el0's zero block", beats_checked[0] - first);
+    core_reset(16, 0.4);
+    expect_initial_credits();
+    zeros_after_block();
+  endtask
+
+  // Each core's zero block follows its own 16x16 luma block at once. The spacing of their first
+  // beats is reported, since the zero decision waits for the last reads of the block before.
+  task automatic zeros_after_block();
+    int index [2];
+    clear_segment();
+    add_config(make_config(3, 48, 64, 43691, 43691, 0, -2, 0, 0), 1'b1, seed + 44);
+    add_base_picture(0, 1'b0);
+    for (int band = 0; band < 6; band++) begin
+      for (int c = 0; c < 2; c++) add_band_half(c, 0, band);
+      if (band == 1) begin
+        add_request(0, make_request(0, 16, 16, 16, 0), 0);
+        index[0] = add_crossing(0, 0, 2, 1, 0, 8, 16);
+      end
+      if (band == 3) begin
+        add_request(1, make_request(48, 48, 16, 16, 0), 0);
+        index[1] = add_crossing(1, 0, 0, 3, 0, 48, 16);
+      end
+    end
+    for (int c = 0; c < 2; c++) end_picture(c);
+    run_segment("zeros: zero blocks right after normal blocks", 60000);
+    clear_errors("zeros: zero blocks right after normal blocks");
+    foreach (block_starts[i])
+      for (int c = 0; c < 2; c++)
+        if (block_starts[i].core == c && block_starts[i].block == index[c])
+          for (int j = i - 1; j >= 0; j--)
+            if (block_starts[j].core == c) begin
+              $display("zeros: el%0d zero block starts %0d cycles after its 16x16 block before, accepted %0d cycles after it",
+                       c, block_starts[i].cycle - block_starts[j].cycle,
+                       accept_cycle[c][index[c]] - accept_cycle[c][index[c] - 1]);
+              break;
+            end
+  endtask
+
+  // Zero blocks and served crossing requests among random back-pressure and gaps, in a picture
+  // at 2x and one at 1.5x. One zero-answered request has plane code 3, which is served as luma.
+  task automatic zeros_random();
+    // band, plane and distance from the end row of each crossing request, by picture and core
+    int crossings [2][2][3][3] = '{
+      '{'{'{1, 0, 0}, '{3, 0, -1}, '{5, 1, 0}}, '{'{2, 2, 0}, '{3, 1, -1}, '{4, 0, 0}}},
+      '{'{'{1, 1, 0}, '{3, 0, -1}, '{4, 3, 0}}, '{'{2, 0, 0}, '{3, 2, -1}, '{4, 2, 0}}}};
+    clear_segment();
+    add_config(make_config(3, 48, 64, 32768, 32768, 0, 0, 0, -16), 1'b1, seed + 45);
+    add_config(make_config(3, 48, 64, 43691, 43691), 1'b1, seed + 46);
+    for (int p = 0; p < 2; p++) begin
+      add_base_picture(p, 1'b1);
+      for (int band = 0; band < (p == 0 ? 8 : 6); band++)
+        for (int c = 0; c < 2; c++) begin
+          for (int k = 0; k < 3; k++)
+            if (crossings[p][c][k][0] == band)
+              void'(add_crossing(c, p, crossings[p][c][k][1], band, crossings[p][c][k][2], 12 * c, 9));
+          add_band_half(c, p, band);
+        end
+      for (int c = 0; c < 2; c++) end_picture(c);
+    end
+    ready_pct = '{55, 70};
+    request_gap_pct = '{15, 25};
+    base_gap_pct = 20;
+    run_segment("zeros: random back-pressure", 400000);
+    ready_pct = '{100, 100};
+    request_gap_pct = '{0, 0};
+    base_gap_pct = 0;
+    clear_errors("zeros: random back-pressure");
+  endtask
+
+  // zero answers timed against a clear, and the cycle in which they meet it
+  localparam int CLEAR_SWEEP = 6;
+  localparam int CLEAR_MEETS = 2;
+
+  // STATUS after single zero answers and served crossing requests of each core. Each clear comes
+  // while the zero block is still its core's last block, and each served crossing request
+  // follows the other core's zero block. ERR_ZERO must therefore follow the zero flag of the
+  // accepted request's own block and nothing else.
+  task automatic zeros_status();
+    config_t cfg = make_config(3, 48, 64, 32768, 32768, 0, 0, 0, -16);
+    int zero_index [2];
+    int served_index [2];
+    int first_sweep;
+    clear_segment();
+    add_config(cfg, 1'b1, seed + 47);
+    add_base_picture(0, 1'b0);
+    zero_index[1] = add_crossing(1, 0, 0, 2, 0, 48, 4);
+    served_index[1] = add_crossing(1, 0, 0, 2, -1, 56, 4);
+    served_index[0] = add_crossing(0, 0, 0, 2, -1, 0, 4);
+    zero_index[0] = add_crossing(0, 0, 0, 2, 0, 8, 4);
+    first_sweep = requests[0].size();
+    for (int k = 0; k < CLEAR_SWEEP; k++) void'(add_crossing(0, 0, 0, 2, 0, 16, 4));
+    add_request(0, make_request(0, 112, 16, 16, 0, 1), 0);
+    add_request(1, make_request(48, 112, 16, 16, 0, 1), 0);
+    request_limit = '{0, 0};
+    start_segment();
+
+    zeros_status_step(1, zero_index[1], ERR_BAND | ERR_ZERO, "el1 zero answer");
+    zeros_status_step(0, served_index[0], ERR_BAND, "el0 served crossing request after el1's zero block");
+    zeros_status_step(0, zero_index[0], ERR_BAND | ERR_ZERO, "el0 zero answer");
+    zeros_status_step(1, served_index[1], ERR_BAND, "el1 served crossing request after el0's zero block");
+    zeros_clear_sweep(first_sweep);
+
+    request_limit = '{1 << 30, 1 << 30};
+    segment_errors = 0;
+    finish_segment("zeros: STATUS of single zero answers and served crossings", 40000);
+  endtask
+
+  // let one request of core c through, check the error bits it leaves, then clear them
+  task automatic zeros_status_step(int c, int index, logic [31:0] want, string what);
+    request_limit[c] = index + 1;
+    wait_blocks(c, index + 1, what);
+    wait_status(ERR_ALL, want, 40, what);
+    $display("zeros: %s sets STATUS 0x%04h", what, want);
+    clear_errors(what);
+  endtask
+
+  // Zero answers of el0 accepted in the core cycles around the error clear of a CLEAR_ERRORS
+  // write. Cycle 0 is the first core edge after the hclk edge at which the request toggle
+  // flips, one edge after the write. The clear then acts in the cycle after cycle 2, as does the
+  // ERR_BAND pulse of an accept seen at cycle 2. That accept must keep both bits, and one seen
+  // at cycle 1 must lose them.
+  task automatic zeros_clear_sweep(int first);
+    bit seen [int];
+    wait (config_done);
+    for (int k = 0; k < CLEAR_SWEEP; k++) begin
+      int index = first + k;
+      longint clear_cycle;
+      int offset;
+      int waits;
+      logic [31:0] status;
+      logic [31:0] want;
+      wait_status(ERR_ALL | COMMIT_BUSY, 0, 40, "zeros: STATUS before a timed clear");
+      hclk_step();
+      fork
+        begin
+          ahb_write(REG_COMMIT, 32'h2, waits);
+          @(posedge hclk);
+          @(posedge core_clk);
+          clear_cycle = cycle;
+        end
+        begin
+          repeat (k) @(posedge core_clk);
+          request_limit[0] = index + 1;
+        end
+      join
+      wait_blocks(0, index + 1, "zero block timed against a clear");
+      read_status(status);
+      offset = int'(accept_cycle[0][index] - clear_cycle);
+      want = offset >= CLEAR_MEETS ? ERR_BAND | ERR_ZERO : 0;
+      $display("zeros: el0 zero answer accepted at cycle %0d of a clear: STATUS 0x%04h", offset,
+               status & ERR_ALL);
+      if ((status & ERR_ALL) != want)
+        fail($sformatf("zeros: zero answer accepted at cycle %0d of a clear leaves STATUS 0x%08h, %s",
+                       offset, status, $sformatf("expected 0x%08h", want)));
+      seen[offset] = 1'b1;
+      if (want != 0) clear_errors("zeros: zero answer after a clear");
+    end
+    if (!seen.exists(CLEAR_MEETS) || !seen.exists(CLEAR_MEETS - 1))
+      fail($sformatf("zeros: no zero answer accepted at cycle %0d or %0d of a clear", CLEAR_MEETS - 1,
+                     CLEAR_MEETS));
+  endtask
+
   // random legal traffic
   task automatic test_random();
     int pictures = 2 + seed % 2;
@@ -2637,6 +3052,10 @@ module ilr_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_list));
+    if ($value$plusargs("case_dir=%s", case_dir)) begin
+      if (case_dir.len() > 0 && case_dir.getc(case_dir.len() - 1) != "/") case_dir = {case_dir, "/"};
+      $display("case folders read from '%s'", case_dir);
+    end
     void'($value$plusargs("seed=%d", seed));
     rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (rng == 0) rng = 1;
@@ -2656,6 +3075,7 @@ module ilr_tb;
       "resets": test_resets();
       "bands": test_bands();
       "random": test_random();
+      "zeros": test_zeros();
       default: fail({"unknown test ", test_name});
     endcase
 

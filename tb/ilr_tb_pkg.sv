@@ -22,7 +22,8 @@ package ilr_tb_pkg;
   localparam logic [31:0] ERR_BAND = 32'h0000_0200;
   localparam logic [31:0] ERR_BASE_ROW = 32'h0000_0400;
   localparam logic [31:0] ERR_REQUEST = 32'h0000_0800;
-  localparam logic [31:0] ERR_ALL = 32'h0000_0F00;
+  localparam logic [31:0] ERR_ZERO = 32'h0000_1000;
+  localparam logic [31:0] ERR_ALL = 32'h0000_1F00;
 
   // one picture configuration, as committed
   typedef struct {
@@ -165,6 +166,31 @@ package ilr_tb_pkg;
     int below = is_chroma(served.plane) ? 2 : 4;
     int row = (row_pos16(cfg, served.plane, served.y + served.h - 1) >>> 4) + below;
     return clamp(row, 0, plane_height(cfg, served.plane) - 1);
+  endfunction
+
+  // First luma and chroma rows that the base can never send while a core holds band b: a whole
+  // buffer below the core's first held row of the plane, or, in the base order, the row after
+  // the other plane's end (luma row 2c + 2 follows chroma row c, chroma row c follows luma row
+  // 2c + 1)
+  function automatic int row_end(config_t cfg, int plane, int band);
+    int luma_first = clamp((row_pos16(cfg, 0, 16 * band) >>> 4) - 3, 0, plane_height(cfg, 0) - 1);
+    int chroma_first = clamp((row_pos16(cfg, 1, 8 * band) >>> 4) - 1, 0, plane_height(cfg, 1) - 1);
+    int luma_end = luma_first + LUMA_CREDITS;
+    int chroma_end = chroma_first + CHROMA_CREDITS;
+    if (is_chroma(plane)) return chroma_end < (luma_end >> 1) ? chroma_end : luma_end >> 1;
+    return luma_end < 2 * chroma_end + 2 ? luma_end : 2 * chroma_end + 2;
+  endfunction
+
+  // A request across a band edge is answered with zeros when its last window row, clamped to
+  // the picture, is a row that the base can never send while its core holds band b.
+  function automatic bit zero_answer(config_t cfg, request_t served, int band);
+    int height = plane_height(cfg, served.plane);
+    int bottom;
+    int limit;
+    if (band_of(served.plane, served.y) == band_of(served.plane, served.y + served.h - 1)) return 1'b0;
+    bottom = (row_pos16(cfg, served.plane, served.y + served.h - 1) >>> 4) + (is_chroma(served.plane) ? 2 : 4);
+    limit = row_end(cfg, served.plane, band);
+    return bottom >= limit && height > limit;
   endfunction
 
   // generated base samples: a hash, with a quarter of them at each extreme

@@ -246,6 +246,24 @@ def test_band_errors():
     assert model.request_errors([config, config], 0, two_pictures) == 0
 
 
+def test_zero_answer_errors():
+    config = Config(96, 96, SCALE_2X, SCALE_2X)
+
+    # the crossing request of band 1 reaches the end row with 16 rows, not with 15
+    served = [Request(0, 16, 4, 4, LUMA), Request(20, 29, 8, 15, LUMA, 1)]
+    zero = [Request(0, 16, 4, 4, LUMA), Request(20, 29, 8, 16, LUMA, 1)]
+    assert model.zero_answers([config], 0, served) == [False, False]
+    assert model.zero_answers([config], 0, zero) == [False, True]
+    assert model.request_errors([config], 0, served) == model.ERR_BAND
+    assert model.request_errors([config], 0, zero) == model.ERR_BAND | model.ERR_ZERO
+
+    # the bit follows the request of either core, in any later picture
+    assert model.request_errors([config], 1, zero) == model.ERR_BAND | model.ERR_ZERO
+    later = [Request(0, 0, 4, 4, LUMA, 1)] + zero
+    assert model.request_errors([config, config], 0, later) == model.ERR_BAND | model.ERR_ZERO
+    assert model.ERR_ZERO == 1 << 12
+
+
 # Rows held and window rows
 
 def test_held_rows_by_hand():
@@ -272,10 +290,224 @@ def test_replay_finishes_and_stalls():
     luma_rows, chroma_rows = model.replay_credits([config], [requests, []])
     assert luma_rows <= model.LUMA_CREDITS and chroma_rows <= model.CHROMA_CREDITS
 
-    # a chroma request across a band edge whose window needs ten rows
+    # a chroma request across a band edge whose window needs ten rows gets zeros
     crossing = [Request(0, 16, 4, 16, LUMA), Request(10, 12, 8, 8, CB, 1)]
+    assert model.zero_answers([config], 0, crossing) == [False, True]
+    model.replay_credits([config], [crossing, []])
     with pytest.raises(model.Stall):
-        model.replay_credits([config], [crossing, []])
+        model.replay_credits([config], [crossing, []], answer_zeros=False)
+
+    # A luma request one row inside its own buffer gets zeros as well when its last window
+    # row follows, in the base order, a chroma row that can never be written.
+    config = Config(96, 96, SCALE_2X, SCALE_2X, luma_offset_y=-16, chroma_offset_y=-16)
+    inside = [Request(0, 16, 8, 4, LUMA), Request(0, 27, 8, 16, LUMA, 1)]
+    luma_end, chroma_end = model.row_ends(config, 1)
+    assert model.window_last_row(config, inside[1]) == luma_end - 1
+    assert model.window_last_row(config, inside[1]) >= 2 * chroma_end + 2
+    assert model.zero_answers([config], 0, inside) == [False, True]
+    model.replay_credits([config], [inside, []])
+    with pytest.raises(model.Stall):
+        model.replay_credits([config], [inside, []], answer_zeros=False)
+
+
+# Zero answer
+
+# Crossing requests on the zero side of one term of the rule, the other term lying further
+# down, and one row less on the served side. (scale, LUMA_Y, CHROMA_Y, plane, band, y, height)
+# A chroma request's other term, half the luma end, never comes first at 2x. At 1.5x it does,
+# for some offsets near the limit, but there every crossing request of the band already
+# reaches it (test_chroma_other_term), so that edge has no served side.
+ZERO_EDGES = {
+    "luma_own_2x": (SCALE_2X, 0, 16, LUMA, 1, 29, 16),
+    "luma_other_2x": (SCALE_2X, 0, -16, LUMA, 1, 25, 16),
+    "luma_own_1p5x": (SCALE_1P5X, 0, 16, LUMA, 1, 21, 16),
+    "luma_other_1p5x": (SCALE_1P5X, 0, 0, LUMA, 2, 36, 16),
+    "chroma_own_2x": (SCALE_2X, 0, 0, CB, 1, 13, 8),
+    "chroma_own_1p5x": (SCALE_1P5X, 0, 0, CR, 1, 10, 8),
+    "chroma_other_1p5x": (SCALE_1P5X, -118, -43, CB, 2, 17, 8),
+}
+EDGE_SIDES = [(edge, side) for edge in sorted(ZERO_EDGES) for side in ("zero", "served")
+              if (edge, side) != ("chroma_other_1p5x", "served")]
+
+
+def binding_terms(config, plane, band):
+    """The plane's own end and the end that the other plane gives it."""
+    luma_end, chroma_end = model.row_ends(config, band)
+    if plane == LUMA:
+        return luma_end, 2 * chroma_end + 2
+    return chroma_end, luma_end >> 1
+
+
+@pytest.mark.parametrize("edge, side", EDGE_SIDES)
+def test_zero_rule_edges(edge, side):
+    scale, luma_y, chroma_y, plane, band, y, height = ZERO_EDGES[edge]
+    config = Config(96, 96, scale, scale, luma_offset_y=luma_y, chroma_offset_y=chroma_y)
+    if side == "served":
+        height -= 1
+    request = Request(3, y, 9, height, plane, 1)
+    served, _ = model.serve(request)
+    assert (model.first_band(served), model.last_band(served)) == (band, band + 1)
+
+    # check the binding term and the distance from it
+    own, other = binding_terms(config, plane, band)
+    assert own < other if "_own_" in edge else other < own
+    end = model.row_end(config, plane, band)
+    assert model.window_bottom(config, served) - end == (0 if side == "zero" else -1)
+    assert config.plane_height(plane) > end
+
+    # the core presents band b first, so its progress is the request's own band
+    requests = [Request(0, 16 * band, 8, 4, LUMA), request]
+    zeros = model.zero_answers([config], 0, requests)
+    assert zeros == [False, side == "zero"]
+
+    picture = random_picture(config, 31)
+    normal = model.request_beats(picture, config, request)
+    beats = model.core_beats([picture], [config], 0, requests)[-len(normal):]
+    assert [tlast for _, tlast in beats] == [tlast for _, tlast in normal]
+    assert len(beats) == 3 * height
+    if side == "zero":
+        assert all(tdata == 0 for tdata, _ in beats)
+        assert any(tdata != 0 for tdata, _ in normal)
+    else:
+        assert beats == normal
+
+    # without zeros the zero side stalls in the base order, and the served side finishes
+    model.replay_credits([config], [requests, []])
+    if side == "zero":
+        with pytest.raises(model.Stall):
+            model.replay_credits([config], [requests, []], answer_zeros=False)
+    else:
+        model.replay_credits([config], [requests, []], answer_zeros=False)
+
+
+def legal_chroma_offsets(luma_y):
+    return [chroma_y for chroma_y in range(-128, 128) if abs(2 * chroma_y - luma_y) <= 32]
+
+
+@pytest.mark.parametrize("scale", [SCALE_2X, SCALE_1P5X])
+def test_chroma_other_term(scale):
+    # every legal offset pair, bands 0 to 23 (at 1.5x the held rows round alike about every
+    # third band)
+    binding = 0
+    for luma_y in range(-128, 128):
+        for chroma_y in legal_chroma_offsets(luma_y):
+            config = Config(96, 1080, scale, scale, luma_offset_y=luma_y, chroma_offset_y=chroma_y)
+            for band in range(24):
+                own, other = binding_terms(config, CB, band)
+                if other >= own:
+                    continue
+                binding += 1
+                lowest = min(model.window_bottom(config, Request(0, y, 4, 8 * band + 9 - y + extra, CB))
+                             for y in range(8 * band + 1, 8 * band + 8) for extra in range(y - 8 * band))
+                assert lowest >= other, f"LUMA_Y {luma_y} CHROMA_Y {chroma_y} band {band}"
+    print(f"chroma other term first at {binding} offset pairs and bands")
+    assert binding == 0 if scale == SCALE_2X else binding > 0
+
+
+# The sweep's offsets: none, and CHROMA_Y at 16 either side of LUMA_Y / 2
+SWEEP_OFFSETS = [(0, 0)] + [(luma_y, luma_y // 2 + mismatch)
+                            for luma_y in (-128, -118, -48, 48, 126) for mismatch in (-16, 16)]
+
+
+def test_zero_rule_is_exact_against_the_replay():
+    # Every crossing request of a 64-row picture goes after a request of its own band. The
+    # replay depends on the request only through its band and clamped last window row, so
+    # each of those is replayed once, without zeros and with them.
+    counts = {}
+    misses = []
+    for scale in (SCALE_2X, SCALE_1P5X):
+        for luma_y, chroma_y in SWEEP_OFFSETS:
+            config = Config(64, 64, scale, scale, luma_offset_y=luma_y, chroma_offset_y=chroma_y,
+                            enable=1)
+            stalls = {}
+            for plane in (LUMA, CB):
+                lines = model.band_lines(plane)
+                height = -(-config.plane_height(plane) * 65536 // scale)
+                tally = counts.setdefault((scale, plane), [0, 0, 0, 0])
+                for band in range(-(-height // lines)):
+                    for y in range(band * lines + 1, (band + 1) * lines):
+                        for h in range((band + 1) * lines - y + 1, lines + 1):
+                            request = Request(0, y, 4, h, plane, 1)
+                            requests = [Request(0, 16 * band, 4, 4, LUMA), request]
+                            key = (plane, band, model.window_last_row(config, request))
+                            if key not in stalls:
+                                try:
+                                    model.replay_credits([config], [requests, []], answer_zeros=False)
+                                    stalls[key] = False
+                                except model.Stall:
+                                    stalls[key] = True
+                                model.replay_credits([config], [requests, []])
+                            zero = model.zero_answer(config, request, band)
+                            own, _ = binding_terms(config, plane, band)
+                            tally[0] += 1
+                            tally[1] += zero
+                            tally[2] += zero and model.window_last_row(config, request) < own
+                            if zero != stalls[key]:
+                                tally[3] += 1
+                                misses.append((scale, luma_y, chroma_y, request, zero))
+
+    for (scale, plane), (requests, zeros, other, missed) in sorted(counts.items()):
+        print(f"sweep {'2x' if scale == SCALE_2X else '1.5x'} {'chroma' if plane else 'luma'}: "
+              f"{requests} crossing requests, {zeros} zero-answered ({other} by the other plane's "
+              f"term alone), {requests - zeros} served, {missed} not matching the replay")
+    assert not misses, f"{len(misses)} requests where the rule and the replay differ: {misses[:5]}"
+
+
+# A picture taller than the end row gives zeros, one whose last row lies above it serves the
+# request from its last rows. Luma heights are even, so the zero side is two rows taller there.
+# (plane, LUMA_Y, CHROMA_Y, band, y, base height with zeros, base height served)
+@pytest.mark.parametrize("plane, luma_y, chroma_y, band, y, zero_height, served_height", [
+    (LUMA, 0, 0, 2, 47, 36, 34),
+    (LUMA, 0, -16, 2, 47, 34, 32),
+    (CB, 0, 0, 2, 23, 34, 32),
+])
+def test_zero_rule_picture_height(plane, luma_y, chroma_y, band, y, zero_height, served_height):
+    request = Request(0, y, 8, 16 if plane == LUMA else 8, plane)
+    for height in (zero_height, served_height):
+        config = Config(96, height, SCALE_2X, SCALE_2X, luma_offset_y=luma_y,
+                        chroma_offset_y=chroma_y)
+        end = model.row_end(config, plane, band)
+        assert model.window_bottom(config, request) >= end
+        rows_beyond = config.plane_height(plane) - end
+        if height == zero_height:
+            assert rows_beyond == (2 if plane == LUMA else 1)
+        else:
+            assert rows_beyond == 0
+        assert model.zero_answer(config, request, band) == (height == zero_height)
+
+
+def test_zero_rule_serves_plane_3_as_luma():
+    config = Config(96, 96, SCALE_2X, SCALE_2X, chroma_offset_y=16)
+    for height in (15, 16):
+        luma = Request(20, 29, 8, height, LUMA)
+        plane_3 = Request(20, 29, 8, height, model.INVALID_PLANE)
+        assert model.zero_answers([config], 0, [plane_3]) == [height == 16]
+        assert model.zero_answers([config], 0, [luma]) == [height == 16]
+
+
+def test_zero_rule_needs_a_crossing():
+    # at 1x a request within one band needs 23 rows, but only a crossing request gets zeros
+    config = Config(96, 64, 65536, 65536)
+    request = Request(0, 16, 8, 16, LUMA)
+    assert model.window_bottom(config, request) >= model.row_end(config, LUMA, 1)
+    assert not model.zero_answer(config, request, 1)
+    assert model.zero_answer(config, Request(0, 17, 8, 16, LUMA), 1)
+
+
+def test_zero_rule_takes_the_highest_band():
+    config = Config(96, 96, SCALE_2X, SCALE_2X)
+    crossing = Request(20, 29, 8, 16, LUMA)
+    assert model.zero_answers([config], 0, [Request(0, 16, 4, 4, LUMA), crossing]) == [False, True]
+
+    # a later band presented first moves the held rows down, and the window fits again
+    late = [Request(0, 32, 4, 4, LUMA), crossing]
+    assert model.progress_bands([config], 0, late) == [2, 2]
+    assert model.zero_answers([config], 0, late) == [False, False]
+
+    # each picture starts again from band 0
+    two = [Request(0, 64, 4, 4, LUMA, 1), crossing]
+    assert model.progress_bands([config, config], 0, two) == [4, 1]
+    assert model.zero_answers([config, config], 0, two) == [False, True]
 
 
 # Beats
@@ -375,7 +607,8 @@ def case_folders():
 def test_cases_exist():
     names = [path.name for path in case_folders()]
     for name in ("luma_2x", "luma_1p5x", "chroma_2x", "chroma_1p5x", "straddle",
-                 "tall_chroma", "two_pictures", "one_core", "workload", "band_1p5x"):
+                 "tall_chroma", "two_pictures", "one_core", "workload", "band_1p5x",
+                 "zero_luma_2x", "zero_chroma_1p5x", "zero_edges"):
         assert name in names
 
 
@@ -407,13 +640,78 @@ def test_case_round_trip(folder):
         requests_by_core.append(requests)
         expected = [model.unpack_output_word(word)
                     for word in read_hex(folder / f"exp{core}.hex", 17)]
-        beats = []
-        for request, index in zip(requests, model.request_pictures(configs, core, requests)):
-            beats.extend(model.request_beats(pictures[index], configs[index], request))
+        beats = model.core_beats(pictures, configs, core, requests)
         assert beats == expected, f"core {core}"
         errors |= model.request_errors(configs, core, requests)
     assert int(info["errors"], 16) == errors
     model.replay_credits(configs, requests_by_core)
+
+
+# zero-answered requests of each new case, as (core, index)
+ZERO_CASES = {
+    "zero_luma_2x": [(0, 12)],
+    "zero_chroma_1p5x": [(1, 8)],
+    "zero_edges": [(0, 5), (0, 38), (0, 45), (0, 74), (0, 81), (0, 86)],
+}
+
+
+@pytest.mark.parametrize("folder", case_folders(), ids=lambda path: path.name)
+def test_case_zero_answers(folder):
+    writes = [model.unpack_config_word(word) for word in read_hex(folder / "config.hex", 16)]
+    configs = model.configs_from_writes(writes)
+    base = [model.unpack_base_word(word) for word in read_hex(folder / "base.hex", 18)]
+    pictures = model.pictures_from_base(base, configs)
+    zeros = []
+    for core in range(2):
+        requests = [model.unpack_request_word(word)
+                    for word in read_hex(folder / f"req{core}.hex", 10)]
+        flags = model.zero_answers(configs, core, requests)
+        zeros.extend((core, index) for index, zero in enumerate(flags) if zero)
+        if folder.name in ZERO_CASES:
+            continue
+
+        # cases without a zero answer keep the beats of release 1.2
+        plain = []
+        for request, index in zip(requests, model.request_pictures(configs, core, requests)):
+            plain.extend(model.request_beats(pictures[index], configs[index], request))
+        expected = [model.unpack_output_word(word)
+                    for word in read_hex(folder / f"exp{core}.hex", 17)]
+        assert plain == expected, f"core {core}"
+
+    errors = int((folder / "case.txt").read_text().split("errors ")[1][:8], 16)
+    if folder.name in ZERO_CASES:
+        assert zeros == ZERO_CASES[folder.name]
+        assert errors & model.ERR_BAND
+        assert errors & model.ERR_ZERO
+    else:
+        assert zeros == []
+        assert not errors & model.ERR_ZERO
+
+
+def test_zero_edges_case_covers_both_terms():
+    folder = CASES / "zero_edges"
+    writes = [model.unpack_config_word(word) for word in read_hex(folder / "config.hex", 16)]
+    configs = model.configs_from_writes(writes)
+    requests = [model.unpack_request_word(word) for word in read_hex(folder / "req0.hex", 10)]
+    pictures = model.request_pictures(configs, 0, requests)
+    bands = model.progress_bands(configs, 0, requests)
+
+    # (scale, plane, binding term, rows from the end row) of every crossing request
+    found = set()
+    for request, picture, band in zip(requests, pictures, bands):
+        served, _ = model.serve(request)
+        if model.first_band(served) == model.last_band(served):
+            continue
+        config = configs[picture]
+        own, other = binding_terms(config, served.plane, band)
+        distance = model.window_bottom(config, served) - min(own, other)
+        term = "own" if own < other else "other" if other < own else "both"
+        found.add((config.scale_y, "chroma" if model.is_chroma(served.plane) else "luma", term,
+                   distance))
+    for scale in (SCALE_2X, SCALE_1P5X):
+        for plane, term in (("luma", "own"), ("luma", "other"), ("chroma", "own")):
+            for distance in (-1, 0):
+                assert (scale, plane, term, distance) in found
 
 
 def test_generator_check_passes():

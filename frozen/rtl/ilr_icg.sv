@@ -1,0 +1,17 @@
+// Clock gate
+
+module ilr_icg (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .ENA  (en),
+    .SE   (test_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule
