@@ -16,3 +16,4 @@ Inter-layer reference resampler
    eco
    spares
    metal
+   power
