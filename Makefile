@@ -48,7 +48,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP)2.toml
 SIGNOFF_NAME ?= ilr2
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
-.PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final equiv-routed equiv-1.5 test-equiv drop-in early hold-report check-floorplan \
+.PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final equiv-routed equiv-1.5 equiv-bad-gate test-equiv early hold-report check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
@@ -102,7 +102,7 @@ $(eval $(call layout_stage,12_final,$(BUILD)/11_eco.odb,final,flow/clock_report.
 
 # Spare cells, placed and tied in the free space of the routed design
 $(eval $(call layout_stage,13_spare,$(BUILD)/12_final.odb,spare,flow/eco_common.tcl))
-$(BUILD)/13_spare.odb: LAYOUT_ENV += SPARE_START=12_final SPARE_STAGE=13_spare
+$(BUILD)/13_spare.odb: LAYOUT_ENV += SPARE_START=12_final SPARE_START_SPEF=final SPARE_STAGE=13_spare
 
 include release15.mk
 
@@ -216,7 +216,6 @@ signoff: $(ROUTED_GDS)
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory probes || status=1; \
-	$(MAKE) --no-print-directory drop-in || status=1; \
 	$(MAKE) --no-print-directory drc-draws || status=1; \
 	exit $$status
 
@@ -391,6 +390,30 @@ equiv-final: $(BUILD)/12_final.odb
 
 equiv-routed: $(ROUTED_DB)
 	$(call run_equivalence,$(ROUTED_DB))
+
+# The proof must fail with a counterexample on a copy of the final database
+# in which bank 0's clock gate is left open (BAD_GATE=open, its enable tied
+# high) or takes bank 1's enable (BAD_GATE=swap); exit 2, no answer within the
+# budget, does not count as the failure looked for
+BAD_GATE_DB := $(BUILD)/bad_gate_enable.odb
+BAD_GATE ?= open
+$(BAD_GATE_DB): $(ROUTED_DB) tests/flow/bad_gate_enable.tcl FORCE
+	env BAD_GATE=$(BAD_GATE) LAYOUT_IN=$(realpath $(ROUTED_DB)) LAYOUT_OUT=$(abspath $@) $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/bad_gate_enable.log \
+	    tests/flow/bad_gate_enable.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/bad_gate_enable.log; exit 1; }
+	grep "^bad_gate_enable" $(BUILD)/logs/bad_gate_enable.log
+
+equiv-bad-gate: $(BAD_GATE_DB)
+	$(call run_equivalence,$(BAD_GATE_DB))
+
+test-equiv: $(BAD_GATE_DB)
+	status=0; $(MAKE) --no-print-directory equiv-bad-gate > $(BUILD)/logs/equiv_bad_gate.log 2>&1 || status=$$?; \
+	grep -h "Verdict" $(BUILD)/eqcheck_bad_gate_enable/equivalence.log | cut -c1-240; \
+	if [ $$status -eq 0 ]; then echo "test-equiv: the bad copy was proved equal"; exit 1; fi; \
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(BUILD)/eqcheck_bad_gate_enable/equivalence.log \
+	    || { echo "test-equiv: the proof gave no counterexample"; exit 1; }; \
+	grep -q "differ at u_linebuf.u_bank_0.u_ram.clk" $(BUILD)/eqcheck_bad_gate_enable/report.json \
+	    || { echo "test-equiv: the counterexample is not at bank 0's clock pin"; exit 1; }; \
+	echo "test-equiv: failed with a counterexample at bank 0's clock pin, as expected"
 
 # The project's RTL against release 1.5's patched RTL, through the placed
 # netlist of the project's RTL

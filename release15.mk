@@ -229,3 +229,16 @@ doc/layout_metal.png: $(R15_BUILD)/15_metal.odb flow/picture_eco.tcl scripts/met
 	$(PYTHON) scripts/metal_picture.py --def $(R15_BUILD)/15_metal.def --before $(R15_BUILD)/14_spare.def \
 	    --connections $(METAL_CONNECTIONS) --image $(R15_BUILD)/layout_metal_full.png --out $@ --detail doc/layout_metal_detail.png
 
+
+# Release 1.5's outline, port pins and M8 to M9 grid, the view that release
+# 2.0's sign-off compares with; committed, and written again here from the
+# rebuilt release 1.5 layout
+HANDOFF_1P5 := signoff/handoff/ilr_1p5.def
+.PHONY: handoff-1.5
+handoff-1.5: $(R15_BUILD)/15_metal.def
+	$(PYTHON) scripts/handoff_def.py $< --source "release 1.5's outline, port pins and M8 to M9 grid, from $< (make release-1.5)" \
+	    --out $(HANDOFF_1P5)
+	git diff --stat --exit-code $(HANDOFF_1P5)
+
+$(R15_BUILD)/15_metal.def:
+	$(R15_MAKE) $(R15_BUILD)/15_metal.odb

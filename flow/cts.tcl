@@ -14,15 +14,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Take the bank clock pins off the clock net. The tree builder would put the
 # banks on a macro tree of their own, clocked well apart from the registers;
-# they are hung on the register tree once it stands.
+# they are hung on the register tree once it stands. A bank whose clock comes
+# through its own clock gate keeps the gate and its output net, and the gate
+# comes off the tree with the bank, to head the bank's chain later.
 set banks {}
+set bank_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm $macro_clock_pin]
-    dict set banks $inst [$pin getNet]
+    set net [$pin getNet]
+    dict set banks $inst $net
+    set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+    if {$driver ne "" && [string match $clock_gate_pattern [[$driver getMaster] getName]]} {
+        dict set bank_gates $inst $driver
+        [$driver findITerm $clock_gate_clock_pin] disconnect
+    }
     $pin disconnect
 }
-puts "clock: [dict size $banks] bank clock pins taken off the tree"
+puts "clock: [dict size $banks] bank clock pins taken off the tree, [dict size $bank_gates] of them with their clock gates"
 
 # Build both trees from strong buffers, with clock wires estimated on M5
 set_wire_rc -clock -layer $clock_wire_layer
@@ -104,14 +113,15 @@ puts [format "clock: core_clk registers at %.1f ps mean latency (fast), banks ai
 
 # Rank the tree nets for a bank pin by the latency that a chain from each
 # would give, with a small price on distance
-proc rank_feeds {x y} {
-    global candidates target bank_segment bank_stage_delay
+proc rank_feeds {x y gated} {
+    global candidates target bank_segment bank_stage_delay bank_gate_delay
     set ranked {}
     foreach candidate $candidates {
         lassign $candidate net latency
         lassign [nearest_pin $net $x $y] distance px py
         set stages [expr {int(ceil($distance / $bank_segment)) + 1}]
-        set cost [expr {abs($latency + $stages * $bank_stage_delay - $target) + 0.05 * $distance}]
+        set delay [expr {$stages * $bank_stage_delay + ($gated ? $bank_gate_delay : 0.0)}]
+        set cost [expr {abs($latency + $delay - $target) + 0.05 * $distance}]
         lappend ranked [list $cost $net $px $py $stages]
     }
     lsort -real -index 0 $ranked
@@ -120,15 +130,24 @@ proc rank_feeds {x y} {
 # Lay buffers evenly along the way from the feed pin across, then up or down
 # to the bank pin: the first stands at the feed pin, so that the tree takes
 # on almost no wire, and the last beside the bank pin, so that the pin's load
-# sees no long wire
+# sees no long wire. A bank's clock gate stands at the feed pin ahead of the
+# first buffer, so that the whole chain is still while the bank is idle.
 proc build_feed {bank feed px py x y stages} {
-    global block db bank_buffer macro_clock_pin dbu
+    global block db bank_buffer macro_clock_pin dbu bank_gates clock_gate_clock_pin clock_gate_output_pin
     set master [$db findMaster $bank_buffer]
     set box [$bank getBBox]
     set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
     set end_x [expr {$x + $side * round(1.5 * $dbu)}]
     set length [expr {abs($end_x - $px) + abs($y - $py)}]
     set net $feed
+    if {[dict exists $bank_gates $bank]} {
+        set gate [dict get $bank_gates $bank]
+        [$gate findITerm $clock_gate_clock_pin] connect $feed
+        set gate_master [$gate getMaster]
+        $gate setLocation [expr {$px - ($side < 0 ? 0 : [$gate_master getWidth])}] [expr {$py - [$gate_master getHeight] / 2}]
+        $gate setPlacementStatus PLACED
+        set net [[$gate findITerm $clock_gate_output_pin] getNet]
+    }
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set along [expr {$length * ($stage - 1) / double($stages - 1)}]
         set across [expr {min($along, abs($end_x - $px))}]
@@ -145,9 +164,9 @@ proc build_feed {bank feed px py x y stages} {
     [$bank findITerm $macro_clock_pin] connect $net
 }
 
-# Take a bank's chain apart again
+# Take a bank's chain apart again, and its clock gate off the feed
 proc remove_feed {bank} {
-    global block macro_clock_pin
+    global block macro_clock_pin bank_gates clock_gate_clock_pin
     set pin [$bank findITerm $macro_clock_pin]
     set net [$pin getNet]
     $pin disconnect
@@ -158,6 +177,9 @@ proc remove_feed {bank} {
         odb::dbNet_destroy $net
         set net $next
     }
+    if {[dict exists $bank_gates $bank]} {
+        [[dict get $bank_gates $bank] findITerm $clock_gate_clock_pin] disconnect
+    }
 }
 
 # Try the best ranked feeds for each bank and build the one nearest the aim
@@ -167,7 +189,7 @@ dict for {bank old_net} $banks {
     }
     lassign [[$bank findITerm $macro_clock_pin] getAvgXY] found x y
     set best ""
-    foreach trial [lrange [rank_feeds $x $y] 0 [expr {$bank_trials - 1}]] {
+    foreach trial [lrange [rank_feeds $x $y [dict exists $bank_gates $bank]] 0 [expr {$bank_trials - 1}]] {
         lassign $trial cost feed px py stages
         build_feed $bank $feed $px $py $x $y $stages
         estimate_parasitics -placement
@@ -179,15 +201,19 @@ dict for {bank old_net} $banks {
     }
     lassign $best lead feed px py stages
     build_feed $bank $feed $px $py $x $y $stages
-    puts [format "clock: %s fed from %s through %d buffers, %.1f ps ahead of the mean (fast)" \
-              [$bank getName] [$feed getName] $stages $lead]
+    puts [format "clock: %s fed from %s through %s%d buffers, %.1f ps ahead of the mean (fast)" \
+              [$bank getName] [$feed getName] [expr {[dict exists $bank_gates $bank] ? "its clock gate and " : ""}] $stages $lead]
 }
-# Keep repair off the bank chains
+# Keep repair off the bank chains and their gates
 foreach inst [$block getInsts] {
     if {[string match bank_clock_buffer_* [$inst getName]]} {
         $inst setDoNotTouch 1
         [[$inst findITerm Y] getNet] setDoNotTouch 1
     }
+}
+dict for {bank gate} $bank_gates {
+    $gate setDoNotTouch 1
+    [[$gate findITerm $clock_gate_output_pin] getNet] setDoNotTouch 1
 }
 
 # Stitch the chains again in the order of the tree's leaves. Flops on one

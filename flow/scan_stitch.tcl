@@ -97,12 +97,12 @@ proc centre {iterms} {
     }
     list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
-proc build_level {iterms group} {
-    global block db scan_buffer scan_fanout scan_enable buffer_count
+proc build_level {iterms group fanout} {
+    global block db scan_buffer scan_enable buffer_count
     set ordered [serpentine [lmap iterm $iterms { $iterm getInst }] $iterms]
     set inputs {}
-    for {set start 0} {$start < [llength $ordered]} {incr start $scan_fanout} {
-        set members [lrange $ordered $start [expr {$start + $scan_fanout - 1}]]
+    for {set start 0} {$start < [llength $ordered]} {incr start $fanout} {
+        set members [lrange $ordered $start [expr {$start + $fanout - 1}]]
         set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] "scan_en_buffer_[incr buffer_count]"]
         set net [odb::dbNet_create $block "scan_en_$buffer_count"]
         lappend ::tree [list $buffer $net]
@@ -128,16 +128,20 @@ set by_group {}
 foreach iterm $sinks {
     dict lappend by_group [[$iterm getInst] getGroup] $iterm
 }
+# Each branch that drives flops keeps room for the flops of a spare group, so
+# that a later fix can join them to the branch without splitting it
+set spare_room [expr {[info exists ::env(SCAN_SPARE_ROOM)] ? $::env(SCAN_SPARE_ROOM) : 0}]
+set leaf_fanout [expr {$scan_fanout - $spare_room}]
 set level {}
 dict for {group iterms} $by_group {
-    set inputs [build_level $iterms $group]
+    set inputs [build_level $iterms $group $leaf_fanout]
     while {[llength $inputs] > $scan_fanout} {
-        set inputs [build_level $inputs $group]
+        set inputs [build_level $inputs $group $scan_fanout]
     }
     lappend level {*}$inputs
 }
 while {[llength $level] > $scan_fanout} {
-    set level [build_level $level NULL]
+    set level [build_level $level NULL $scan_fanout]
 }
 
 # Keep timing repair from folding the tree, whose net is constant in
@@ -147,7 +151,7 @@ foreach entry $tree {
     $buffer setDoNotTouch 1
     $net setDoNotTouch 1
 }
-puts "scan enable: [llength $sinks] loads behind $buffer_count buffers"
+puts "scan enable: [llength $sinks] loads behind $buffer_count buffers, each branch with at most $leaf_fanout flops"
 
 global_connect
 run_hook scan_stitch

@@ -114,6 +114,11 @@ set bank_lead 45.0
 set bank_segment 90.0
 set bank_stage_delay 22.0
 set bank_trials 12
+# A bank's clock gate heads its chain; its delay is a first guess as well
+set clock_gate_pattern ICG*
+set clock_gate_clock_pin CLK
+set clock_gate_output_pin GCLK
+set bank_gate_delay 30.0
 
 # Routing
 # The stock quarter off every layer's capacity, for the vias and pins of a

@@ -39,8 +39,12 @@ set corner_groups 2
 set group_row_width 6.0
 set edge_clearance 6.0
 
+# Start and result stages: the routed design, or release 1.3's change on it
+set start_stage [expr {[info exists ::env(SPARE_START)] ? $::env(SPARE_START) : "13_zero"}]
+set spare_stage [expr {[info exists ::env(SPARE_STAGE)] ? $::env(SPARE_STAGE) : "14_spare"}]
+set start_spef [expr {[info exists ::env(SPARE_START_SPEF)] ? $::env(SPARE_START_SPEF) : $start_stage}]
 set ::clock_tree_built 1
-open_stage 13_zero $corners
+open_stage $start_stage $corners
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -73,7 +77,7 @@ proc worst_ends {kind count} {
     }
     return $ends
 }
-read_spef [file join $flow_dir 13_zero.spef]
+read_spef [file join $flow_dir $start_spef.spef]
 time_ports_from_tree
 set setup_before [worst_ends max 400]
 set hold_before [worst_ends min 400]
@@ -396,10 +400,10 @@ foreach inst [concat $spares $ties] {
 puts [format "spare: %d spares and %d ties added, %.1f um2" [llength $spares] [llength $ties] $area]
 
 # Write the layout, its netlist without the physical cells, and its extraction
-save_stage 14_spare
+save_stage $spare_stage
 set physical [lsort -unique [concat $filler_cells [list $tap_cell]]]
-write_verilog -remove_cells $physical [file join $flow_dir 14_spare.v]
-extract_and_read 14_spare
+write_verilog -remove_cells $physical [file join $flow_dir $spare_stage.v]
+extract_and_read $spare_stage
 
 # Compare the worst ends' slack with the start design's
 foreach {kind before} [list max $setup_before min $hold_before] {
@@ -422,5 +426,5 @@ foreach corner [dict keys $corners] {
 }
 lassign [slvt_cells] total cells
 puts [format "spare: SLVT %.1f%% of %d cells" [expr {100.0 * [llength $cells] / $total}] $total]
-report_stage 14_spare
+report_stage $spare_stage
 report_design_area

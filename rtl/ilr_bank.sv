@@ -72,6 +72,18 @@ module ilr_bank
     end
   end
 
+  // Macro clock, gated by the access that the macro takes at its next edge.
+  // The macro charges its clock energy on every edge, accessed or not, and
+  // its read word holds between accesses, so an edge without ce_q is wasted.
+  logic ram_clk;
+
+  ilr_icg u_gate_ram (
+    .clk     (clk),
+    .en      (ce_q),
+    .test_en (scan_en),
+    .gclk    (ram_clk)
+  );
+
   // Macro
   logic [RAM_BITS-1:0] read_data;
 
@@ -80,7 +92,7 @@ module ilr_bank
     .addr_in (addr_q),
     .we_in   (we_q),
     .wd_in   (wr_data),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce_q)
   );
 

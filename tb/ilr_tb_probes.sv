@@ -192,12 +192,54 @@ module ilr_tb_req_probe #(
   end
 endmodule
 
+// Bank: the macro's clock rises at exactly the rising edges that follow a
+// low phase with ce_q or scan_en high, so that every access gets its edge and
+// no other edge reaches the macro. The enable is taken in the low phase,
+// where the gate's latch follows it, and the edge is judged at the next
+// falling edge, once the reset has acted.
+module ilr_tb_bank_probe (
+  input logic clk,
+  input logic rst,
+  input logic scan_en,
+  input logic ce_q,
+  input logic ram_clk
+);
+  import ilr_tb_probe_pkg::*;
+
+  bit reset_seen = 1'b0;
+  bit enabled = 1'b0;
+  bit rose = 1'b0;
+  bit judged = 1'b0;
+
+  always @(posedge ram_clk) rose = 1'b1;
+
+  always @(negedge clk) begin
+    if (judged) begin
+      if (rose != enabled)
+        probe_fail($sformatf("%m: macro clock %s, enable %0d in the low phase before it",
+                             rose ? "rose" : "did not rise", enabled));
+    end
+    if (rst === 1'b1) reset_seen = 1'b1;
+    judged = reset_seen && !$isunknown({ce_q, scan_en});
+    enabled = ce_q === 1'b1 || scan_en === 1'b1;
+    rose = 1'b0;
+  end
+endmodule
+
 bind ilr_linebuf ilr_tb_linebuf_probe #(.BANKS(BANKS)) u_tb_probe (
   .clk       (clk),
   .rst       (rst),
   .wr_valid  (wr_valid),
   .wr_bank   (wr_bank),
   .read_busy (read_busy)
+);
+
+bind ilr_bank ilr_tb_bank_probe u_tb_probe (
+  .clk     (clk),
+  .rst     (rst),
+  .scan_en (scan_en),
+  .ce_q    (ce_q),
+  .ram_clk (ram_clk)
 );
 
 bind ilr_aligner ilr_tb_aligner_probe #(.LANES(LANES), .SPAN(SPAN)) u_tb_probe (
