@@ -48,7 +48,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP)2.toml
 SIGNOFF_NAME ?= ilr2
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
-.PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final equiv-routed equiv-1.5 equiv-bad-gate test-equiv early hold-report check-floorplan \
+.PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final equiv-routed equiv-1.5 equiv-bad-gate test-equiv test-probes early hold-report check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
@@ -155,12 +155,14 @@ check-routed: $(ROUTED_DB)
 	$(PYTHON) scripts/hold_cells.py --max $(HOLD_CELLS_MAX) --lef $(LEF_FILES) --out $(BUILD)/reports/hold_cells.tsv $(ROUTED_NETLIST)
 
 # The spare groups of the final database: their cells, their reach from every
-# register, their ties, and no net shared with the start design. The check
-# must fail on a copy with the group in the middle of the east strip taken out.
+# register, their ties, room on the nearest scan enable branch for each
+# group's flops, and no net shared with the start design. The check must fail
+# on a copy with the group in the middle of the east strip taken out.
 SPARE_START := $(BUILD)/$(if $(filter 14_spare 15_metal,$(ROUTED_STAGE)),13_zero,final).def
 SPARE_USED := $(if $(filter 15_metal,$(ROUTED_STAGE)),--used $(METAL_CONNECTIONS) --before $(BUILD)/14_spare.def)
+SPARE_ROOM := $(if $(filter 13_spare,$(ROUTED_STAGE)),--scan-room)
 check-spares: $(ROUTED_DB)
-	$(PYTHON) scripts/check_spares.py --def $(ROUTED_DEF) --start $(SPARE_START) --lef $(LEF_FILES) $(SPARE_USED)
+	$(PYTHON) scripts/check_spares.py --def $(ROUTED_DEF) --start $(SPARE_START) --lef $(LEF_FILES) $(SPARE_USED) $(SPARE_ROOM)
 
 test-check-spares: $(ROUTED_DB)
 	$(PYTHON) tests/flow/drop_spare_group.py $(ROUTED_DEF) $(BUILD)/spare_dropped.def strip2
@@ -216,6 +218,7 @@ signoff: $(ROUTED_GDS)
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory probes || status=1; \
+	$(MAKE) --no-print-directory test-probes || status=1; \
 	$(MAKE) --no-print-directory drc-draws || status=1; \
 	exit $$status
 
@@ -428,6 +431,22 @@ PROBES_EXTRA ?= tb/ilr_tb_probes.sv
 probes: $(PROBES_DESIGN)
 	$(MAKE) --no-print-directory -f tools/sim.mk sim DESIGN=$(PROBES_DESIGN) SIM_BUILD=$(BUILD)/probes \
 	    SIM_EXTRA=$(PROBES_EXTRA)
+
+# The bank probe must fail on a copy of the RTL whose banks' clock gates are
+# left open, as in release 1.5
+PROBE_CHECK := $(BUILD)/probe-check
+test-probes:
+	rm -rf $(PROBE_CHECK) && mkdir -p $(PROBE_CHECK)/tests
+	cp -r rtl tb model design.json $(PROBE_CHECK)/ && cp -r tests/cases $(PROBE_CHECK)/tests/
+	sed -i 's/^    \.en      (ce_q),$$/    .en      (1'"'"'b1),/' $(PROBE_CHECK)/rtl/ilr_bank.sv
+	grep -q "en      (1'b1)" $(PROBE_CHECK)/rtl/ilr_bank.sv || { echo "test-probes: the gate's enable was not found"; exit 1; }
+	$(PYTHON) scripts/eco_design.py $(PROBE_CHECK)/design.json --root $(PROBE_CHECK)
+	if $(MAKE) --no-print-directory -f tools/sim.mk sim DESIGN=$(PROBE_CHECK)/design.json SIM_BUILD=$(PROBE_CHECK)/sim \
+	        SIM_EXTRA=$(PROBE_CHECK)/tb/ilr_tb_probes.sv > $(PROBE_CHECK)/sim.log 2>&1; then \
+	    echo "test-probes: the probes passed on open bank gates"; exit 1; \
+	fi; grep -m2 "BENCH FAIL.*macro clock" $(PROBE_CHECK)/sim/logs/*.log \
+	    || { echo "test-probes: no bank probe failed"; exit 1; }; \
+	echo "test-probes: failed as expected"
 
 # Checks of every landing: the flow through placement with its own checks,
 # equivalence of its last netlist and early sign-off, and the bench, coverage

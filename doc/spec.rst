@@ -691,6 +691,9 @@ the frozen RTL gives the same figures as its synthesis netlist.
      - 74.4% (115 gates)
      - 92.1% (150 gates)
 
+From release 2.0 on, each bank's macro clock is gated as well (below). The
+macro is not a register, so the figures above do not count it.
+
 ``scripts/check_gating.py`` gives these figures from a synthesis or final
 netlist. It traces each flip-flop's clock pin through buffers and inverters
 to a gate or a port, and it fails on a clock that reaches neither and on a
@@ -732,6 +735,25 @@ groups of fewer than eight.
      - Synchronizers and the reset distribution
      - A synchronizer stage must see every edge, and a reset must act
        without an enable.
+
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+The macro charges its clock energy on every edge, whether or not it is
+accessed, and on the workload a bank is accessed in 7% to 9% of cycles. Each
+``ilr_bank`` therefore clocks its macro through ``ilr_icg`` (``u_gate_ram``).
+The gate's enable is ``ce_q``, the registered chip enable that the macro
+samples at its next edge, and its test enable is ``scan_en``. The macro sees
+an edge exactly in the cycles in which it reads or writes, and in every
+cycle of the shift mode. Its read word holds between reads, so the aligner's
+capture in the cycle after a read is unchanged. A reset clears ``ce_q``, so
+the gates are closed during a reset; no bank needs an edge while idle.
+
+The gate stands at the head of the bank's clock chain, so the chain's
+buffers toggle only with their bank. Its enable must settle before the
+gate's clock edge, which comes earlier than the registers' by the bank lead,
+the gate's delay and the chain's. :doc:`power` derives that budget and the
+saving.
 
 Floorplan
 ---------
@@ -801,7 +823,10 @@ Clock tree
 
 The bank clock pins are balanced to arrive before the registers' clock by at
 least 32 ps at the fast corner, which pays the macro's 50 ps input hold.
-Clock slew stays within 60 ps at the typical corner.
+Each bank is fed by a chain of buffers from a net of the register tree, with
+the bank's clock gate at the head of the chain (see Bank clock gates), and
+the chain is chosen for a lead of 45 ps at the fast corner, measured at the
+macro's pin. Clock slew stays within 60 ps at the typical corner.
 
 Hold
 ~~~~

@@ -269,18 +269,26 @@ def check_start(path, spares, spare_nets, check):
         check.expect(net not in start.nets, f"spare net {net} is a net of the start design")
 
 
-def report_scan_enable(layout, sizes, members, fanout):
+def report_scan_enable(layout, sizes, members, fanout, room_needed, check):
     """For each group, the nearest branch of the scan enable tree, which a
-    spare flop would join, and how many branches can take one more load."""
+    spare flop would join, and how many branches can take one more load.
+    With room_needed, the nearest branch that drives flops must have room
+    under the fanout for every spare flop of the group."""
     say("scan enable branches")
     branches = []
+    leaves = []
     room = 0
     for net, pins in layout.nets.items():
         drivers = [inst for inst, pin in pins if inst.startswith("scan_en_buffer_") and pin == "Y"]
         if len(drivers) == 1:
-            branches.append((*centre(layout, layout.components[drivers[0]], sizes), drivers[0]))
-            room += len(pins) - 1 < fanout
+            place = centre(layout, layout.components[drivers[0]], sizes)
+            loads = len(pins) - 1
+            branches.append((*place, drivers[0]))
+            room += loads < fanout
+            if any(pin == "SE" for inst, pin in pins):
+                leaves.append((*place, (drivers[0], fanout - loads)))
     farthest = (-1.0, None, None)
+    least = None
     for group, cells in members.items():
         places = [centre(layout, component, sizes) for component in cells if component.x is not None]
         if not places or not branches:
@@ -289,8 +297,20 @@ def report_scan_enable(layout, sizes, members, fanout):
         y = sum(place[1] for place in places) / len(places)
         distance, branch = nearest(x, y, branches)
         farthest = max(farthest, (distance, group, branch), key=lambda item: item[0])
+        if room_needed and leaves:
+            flops = sum(1 for component in cells if component.master.startswith("SDF"))
+            _, (leaf, free) = nearest(x, y, leaves)
+            if least is None or free - flops < least[0]:
+                least = (free - flops, group, leaf, free, flops)
+            check.expect(free >= flops, f"group {group}: its nearest flop branch {leaf} has room for {free} "
+                         f"loads, fewer than its {flops} spare flops")
     say(f"{len(branches)} branches, {room} of them under {fanout} loads; the farthest group from a branch is "
         f"{farthest[1]}, {farthest[0]:.1f} um from {farthest[2]}")
+    if room_needed:
+        check.expect(leaves, "no scan enable branch drives a flop")
+        if least is not None:
+            say(f"{len(leaves)} branches drive flops; the tightest group is {least[1]}, whose nearest flop branch "
+                f"{least[2]} has room for {least[3]} loads beside its {least[4]} spare flops")
 
 
 def read_used(path, check):
@@ -360,6 +380,8 @@ def main():
     parser.add_argument("--start", help="DEF of the design before the spares")
     parser.add_argument("--reach", type=float, default=40.0, help="farthest register from a spare flop or gate, um")
     parser.add_argument("--scan-fanout", type=int, default=24, help="most loads of a scan enable branch")
+    parser.add_argument("--scan-room", action="store_true",
+                        help="require room on each group's nearest flop branch for the group's spare flops")
     parser.add_argument("--used", help="a fix's connection list, whose cell lines name the spares it took")
     parser.add_argument("--before", help="DEF of the design before that fix, with every spare free")
     args = parser.parse_args()
@@ -386,7 +408,7 @@ def main():
             check_reach(layout, sizes, spares, args.reach, check)
             spare_nets = check_ties(layout, directions, spares, check)
             check_ports(layout, sizes, spares)
-            report_scan_enable(layout, sizes, members, args.scan_fanout)
+            report_scan_enable(layout, sizes, members, args.scan_fanout, args.scan_room, check)
             if args.start:
                 check_start(args.start, spares, spare_nets, check)
                 report_rerouted(args.def_file, args.start)

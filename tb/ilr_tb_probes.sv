@@ -215,9 +215,10 @@ module ilr_tb_bank_probe (
 
   always @(negedge clk) begin
     if (judged) begin
-      if (rose != enabled)
-        probe_fail($sformatf("%m: macro clock %s, enable %0d in the low phase before it",
-                             rose ? "rose" : "did not rise", enabled));
+      if (rose && !enabled)
+        probe_fail($sformatf("%m: macro clock rose, enable 0 in the low phase before it"));
+      if (!rose && enabled)
+        probe_fail($sformatf("%m: macro clock did not rise, enable 1 in the low phase before it"));
     end
     if (rst === 1'b1) reset_seen = 1'b1;
     judged = reset_seen && !$isunknown({ce_q, scan_en});
