@@ -48,7 +48,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP)2.toml
 SIGNOFF_NAME ?= ilr2
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
-.PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final equiv-routed equiv-1.5 equiv-bad-gate test-equiv test-probes early hold-report check-floorplan \
+.PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final equiv-routed equiv-1.5 equiv-bad-gate test-equiv test-probes bank-report early hold-report check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
@@ -276,6 +276,13 @@ setup-report: $(ROUTED_DB) flow/setup_final.tcl flow/setup_report.tcl
 	    > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/setup_report.log; exit 1; }
 	grep -E "^setup" $(BUILD)/logs/setup_report.log
 
+# Each bank's clock lead on the registers' mean at every corner, with its
+# chain and feed
+bank-report: $(ROUTED_DB) flow/bank_report.tcl
+	$(LAYOUT_ENV) ROUTED_STAGE=$(ROUTED_STAGE) ROUTED_NAME=$(ROUTED_NAME) $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/bank_report.log \
+	    flow/bank_report.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/bank_report.log; exit 1; }
+	grep -E "^bank" $(BUILD)/logs/bank_report.log
+
 # The flow's timing of the final design against sign-off's, at the ten worst
 # endpoints of each timer in the functional mode
 CORRELATION := $(BUILD)/reports/correlation.tsv
@@ -466,7 +473,7 @@ early: $(BUILD)/7_placed.odb
 
 # Pictures of the placed and the routed design: drawn large enough for the
 # cells to show, then scaled down to a modest file
-picture: doc/layout_placed.png doc/layout_routed.png
+picture: doc/layout_placed.png doc/layout_routed.png doc/layout_gates.png
 doc/layout_placed.png: $(BUILD)/7_placed.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/7_placed.def IMAGE=$(BUILD)/layout_placed_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
@@ -475,6 +482,13 @@ doc/layout_routed.png: $(ROUTED_DB) flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(ROUTED_DEF) IMAGE=$(BUILD)/layout_routed_full.png WIDTH=2400 \
 	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 	convert $(BUILD)/layout_routed_full.png -resize 900x -colors 32 $@
+
+# The banks' clock gates boxed in red and their chains drawn in yellow on the
+# routed layout's cells
+doc/layout_gates.png: $(ROUTED_DB) flow/picture_eco.tcl scripts/gate_picture.py
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(ROUTED_DEF) IMAGE=$(BUILD)/layout_gates_full.png WIDTH=2400 \
+	    LEF_FILES="$(LEF_FILES)" openroad -exit -no_init -no_splash flow/picture_eco.tcl > $(BUILD)/logs/picture_gates.log 2>&1
+	$(PYTHON) scripts/gate_picture.py --def $(ROUTED_DEF) --image $(BUILD)/layout_gates_full.png --out $@
 
 clean:
 	rm -rf $(BUILD)

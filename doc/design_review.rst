@@ -445,6 +445,81 @@ was given (the stage counts 0 nets against the router's antenna rules, and
 the kit gives sign-off none), and the RTL's set term was not stated (the plan
 now gives it).
 
+Release 2.0 bank clock gates
+----------------------------
+
+The plan of the banks' clock gates (:doc:`power`) was read by one reviewer
+who had only the specification, the interface page, the integration notes
+and the plan. The reviewer worked a read and the aligner's capture after
+it, back-to-back reads, a row's first and second words, a write then a
+read, the busy cycles at a walk boundary, glitches, scan shift and reset
+through the plan, and found no access that misses its edge, no write
+dropped and no gate left closed where an edge is needed. The findings below
+were fixed in the plan and the flow; the figures come from the sign-off of
+the 2.0 layout (run 47).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The chain nearest the 45 ps aim can lead by less than release 1.5's
+       48.5 to 61.6 ps, which costs hold slack at the bank's inputs and
+       setup slack on its read path. Nothing kept the lead above the spec's
+       floor of 32 ps, and a gate slower than the ranking's 30 ps guess
+       could leave a bank under it with the chain kept from repair.
+     - Moderate
+     - The clock tree step fails if a bank's best chain leads by less than
+       32 ps. The plan no longer claims release 1.5's margin; it names the
+       two paths that pay for a smaller lead.
+     - Leads 39.0 to 74.1 ps at the fast corner after routing; sign-off's
+       hold at the banks' inputs at least 18.8 ps (FF) and setup from the
+       banks' read data at least 315 ps (SS, fast grade), run 47
+   * - P2
+     - The enable's setup budget took the slow corner's insertion as twice
+       the fast corner's (it is about 1.6 times), which would clock the gate
+       before the clock port, and left out the uncertainty, the launch
+       register's spread and the derates. The hold budget assumed the
+       launch register at the mean.
+     - Minor
+     - The budget is redone from release 1.5's clock figures with those
+       terms: about 170 to 290 ps of setup at the slow corner, fast grade,
+       and about 60 ps or more of hold.
+     - Sign-off's setup at the gates' enables at least 173.6 ps (SS, fast
+       grade) and hold at least 188.4 ps (FF), run 47
+   * - P3
+     - The plan gave "port registers, which must see every edge" as a
+       reason against more register gates, but the spec's gating table
+       already gates the intake, packer and output port registers.
+     - Minor
+     - The reason now names the groups that the spec leaves ungated and
+       rests on the 8.7 mW of registers and tree.
+     - Documentation
+   * - P4
+     - The expected drop of about 1.1% scaled release 1.5's worst spot by
+       the total power, although only bank current falls and the worst spot
+       can move toward the lanes.
+     - Minor
+     - The plan gives release 1.5's drop as a bound and leaves the figure
+       to sign-off's ir check; the integration notes take the SoC's share
+       from that check.
+     - Sign-off ir: 1.12% (base) and 1.22% (fast), run 47
+   * - P5
+     - "Drops into the SoC's floorplan in release 1.5's place" hid that a
+       new layout changes every figure of the hand-off: clock insertion,
+       skew and bank leads, timing models, power, drop and the SoC's share,
+       and the spec's count of clock gates.
+     - Minor
+     - The plan lists what the SoC sees change, and the spec and the
+       integration notes give the 2.0 figures.
+     - Sign-off's frozen table against release 1.5's hand-off view (ports,
+       pins, pin order, outline, M8, V8 and M9 unchanged), run 47
+
 Noted without a finding
 -----------------------
 

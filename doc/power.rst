@@ -95,10 +95,12 @@ Measures
        below at no cost, so it is not a measure of its own.
    * - Gates higher in the register tree
      - none
-     - 92% of the registers are already behind a gate; the tree's leaves
-       that run free feed valid bits, synchronizers and the port registers,
-       which must see every edge. The registers and the tree together are
-       8.7 mW; no report points to a share worth a new gate.
+     - 92% of the registers are already behind a gate. The groups left on
+       the free-running clock (the spec, Clock gating) are valid bits, state
+       and counters, synchronizers and the hold pipeline, which change in
+       most cycles or must see every edge. The registers and the tree
+       together are 8.7 mW, and no report points to a share worth a new
+       gate.
    * - SLVT cells with slack back to LVT
      - none asked
      - The flow already returns every SLVT cell that has slack to spare
@@ -140,31 +142,41 @@ off the tree before the tree is built, ranks the tree nets by the latency
 that the gate and a chain from each would give (the gate's delay counted as
 30 ps, a first guess), builds the best ranked chains with the gate at the
 feed pin, measures each bank's lead at the fast corner, and keeps the chain
-whose lead is nearest 45 ps. The lead is measured at the macro's pin, so the
-gate's delay is inside it, and the macro's hold sees the same margin as in
-release 1.5. The gate and the chain are kept from timing repair. The gate's
+whose lead is nearest 45 ps. The step fails if a bank's best chain leads by
+less than the spec's floor of 32 ps. The lead is measured at the macro's
+pin, so the gate's delay is inside it. The aim is release 1.5's, but the
+leads that it reaches differ bank by bank: release 1.5's final layout has
+48.5 to 61.6 ps at the fast corner, so a bank may now lead by less than it
+did, which costs hold slack at its inputs and setup slack on its read path
+to the aligner. Sign-off's hold and setup at the banks' pins judge both, and
+the run record gives them. The gate and the chain are kept from timing
+repair. The gate's
 enable net runs from ``ce_q`` beside the bank to the feed pin, and is
 repaired like any data net.
 
 Enable timing at the gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ce_q`` is launched on the register tree, whose mean insertion is about
-200 ps at the fast corner and about twice that at the slow corner. The gate
-is clocked earlier than those registers by the bank lead plus its own delay
-and the chain's, 90 to 160 ps at the fast corner and about twice that at the
-slow corner. The ICG's latch is open while its clock is low, so the enable
-must settle before the gate's rising edge (setup) and stay until after it
-(hold).
+``ce_q`` is launched on the register tree, whose insertion in release 1.5
+is 172 to 205 ps at the fast corner and 278 to 322 ps at the slow corner
+(mean 189 and 298 ps, a ratio of about 1.6). The gate is clocked earlier
+than the mean by the bank lead plus the chain's delay, 90 to 160 ps at the
+fast corner and about 1.6 times that, up to about 260 ps, at the slow
+corner. The ICG's latch is open while its clock is low, so the enable must
+settle before the gate's rising edge (setup) and stay until after it (hold).
 
-- Setup, slow corner, fast grade (769.23 ps): the enable has the period
-  less the gate's early clock (up to about 320 ps), the register's
-  clock-to-output (about 60 ps), a wire of up to about 150 um (about 40 ps)
-  and the ICG's setup (about 50 ps), about 300 ps to spare. The base grade
-  has 72 ps more.
-- Hold, fast corner: the enable changes only after the register's clock,
-  which comes 90 ps or more after the gate's, plus its clock-to-output, so
-  hold has 100 ps or more at either grade, and the grade does not change it.
+- Setup, slow corner, fast grade (769.23 ps): from the period come the
+  setup uncertainty (25 ps), the gate's early clock (up to about 260 ps),
+  the launch register's place above the mean (up to about 23 ps), the
+  register's clock-to-output (about 60 ps), a wire of up to about 150 um
+  (about 40 ps), the ICG's setup (about 50 ps) and the 5% derates on the
+  clock and data paths (about 20 ps). That leaves about 290 ps, or about
+  170 ps if the gate's own delay (up to about 60 ps at this corner) and a
+  longer chain come on top. The base grade has 72 ps more.
+- Hold, fast corner: the enable changes only after its register's clock,
+  which is no earlier than about 17 ps ahead of the mean, so at least about
+  70 ps after the gate's, plus its clock-to-output; after the 10 ps
+  uncertainty, hold has about 60 ps or more at either grade.
 
 These are the ICG's own setup and hold checks against its clock pin, which
 the Liberty states and the timer checks at every corner like any register's.
@@ -190,10 +202,25 @@ gate's delay, so a chain may start higher in the tree or take a buffer less.
 Insertion and skew of the registers stay as in release 1.5; the run record
 gives them and each bank's lead.
 
-The static drop follows the average current. With about a third less power
-the drop should fall from 1.58% to about 1.1% on VSS at the base grade. The
-bank gates remove current where the banks stand, along the north and south
-edges, so the worst spot may move toward the lanes.
+The static drop follows the average current. The gates remove bank current
+alone, about 29 mW of the banks' 73.6 mW, and none of the logic's, so the
+drop of release 1.5 (1.58% on VSS at the base grade) is a bound, and
+scaling it by the total power (to about 1.05%) is the other end. The bank
+gates remove current where the banks stand, along the north and south edges,
+so the worst spot may move toward the lanes. The sign-off ir check gives the
+figure, and the SoC's share of the limit (:doc:`integration`, Power) follows
+from it.
+
+What the SoC sees
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps release 1.5's ports, pins, pin order, outline and M8 to M9
+grid, so its floorplan takes the block unchanged. It is a new layout,
+though, so every figure of the hand-off changes with it: the clock insertion
+and skew, the banks' leads, the timing models and the extraction, the power
+and drop and the SoC's share of the drop limit, and the spec's count of
+clock gates (160 with the banks'). New views come with release 2.0, and the
+integration notes give its figures.
 
 Verification
 ------------

@@ -691,8 +691,9 @@ the frozen RTL gives the same figures as its synthesis netlist.
      - 74.4% (115 gates)
      - 92.1% (150 gates)
 
-From release 2.0 on, each bank's macro clock is gated as well (below). The
-macro is not a register, so the figures above do not count it.
+From release 2.0 on, each bank's macro clock is gated as well (below), so
+the block has 160 clock gates. The macros are not registers, so the shares
+above do not count them.
 
 ``scripts/check_gating.py`` gives these figures from a synthesis or final
 netlist. It traces each flip-flop's clock pin through buffers and inverters

@@ -200,6 +200,10 @@ dict for {bank old_net} $banks {
         remove_feed $bank
     }
     lassign $best lead feed px py stages
+    if {$lead < $bank_lead_floor} {
+        error [format "clock: %s leads the registers' mean by %.1f ps at best, under the floor of %.1f ps" \
+                   [$bank getName] $lead $bank_lead_floor]
+    }
     build_feed $bank $feed $px $py $x $y $stages
     puts [format "clock: %s fed from %s through %s%d buffers, %.1f ps ahead of the mean (fast)" \
               [$bank getName] [$feed getName] [expr {[dict exists $bank_gates $bank] ? "its clock gate and " : ""}] $stages $lead]

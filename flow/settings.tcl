@@ -111,6 +111,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set macro_clock_pin clk
 set bank_buffer BUFx12f_ASAP7_75t_L
 set bank_lead 45.0
+# The spec's least lead, which the chosen chain must reach
+set bank_lead_floor 32.0
 set bank_segment 90.0
 set bank_stage_delay 22.0
 set bank_trials 12

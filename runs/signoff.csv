@@ -134,3 +134,33 @@ ilr-spare-fast,setup_slack_ns,0.034006
 ilr-spare-fast,synth_cells,36797
 ilr-spare-fast,timed_endpoints,39324
 ilr-spare-fast,wire_length_um,731776
+ilr2-base,bench_block_cycles,96
+ilr2-base,bench_latency_cycles,21
+ilr2-base,cell_area_um2,7045.87
+ilr2-base,core_area_um2,63186.5
+ilr2-base,die_area_um2,63186.5
+ilr2-base,excepted_endpoints,404
+ilr2-base,exceptions,10
+ilr2-base,hold_slack_ns,0.004681
+ilr2-base,max_delays_ns,0.84175
+ilr2-base,period_ns,0.84175
+ilr2-base,power_mw,56.7647
+ilr2-base,setup_slack_ns,0.099392
+ilr2-base,synth_cells,36686
+ilr2-base,timed_endpoints,39356
+ilr2-base,wire_length_um,731135
+ilr2-fast,bench_block_cycles,96
+ilr2-fast,bench_latency_cycles,21
+ilr2-fast,cell_area_um2,7045.87
+ilr2-fast,core_area_um2,63186.5
+ilr2-fast,die_area_um2,63186.5
+ilr2-fast,excepted_endpoints,404
+ilr2-fast,exceptions,10
+ilr2-fast,hold_slack_ns,0.004681
+ilr2-fast,max_delays_ns,1.61098
+ilr2-fast,period_ns,0.76923
+ilr2-fast,power_mw,58.2002
+ilr2-fast,setup_slack_ns,0.026872
+ilr2-fast,synth_cells,36686
+ilr2-fast,timed_endpoints,39356
+ilr2-fast,wire_length_um,731135
