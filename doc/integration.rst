@@ -5,25 +5,20 @@ The resampler is delivered as one flat hard macro, ``ilr``, for the decoder
 SoC's top level. This page lists what you need to place, connect, constrain
 and bring it up. Port meanings and register fields are in :doc:`interface`.
 
-Release 1.5 is release 1.4's layout (commit ``f0d2235``) with a metal-only
-fix: 13 of its spare cells, renamed and joined by new wires on M1 to M7 with
-V1 to V6, add STATUS[12], ERR_ZERO (see STATUS[12] below, and :doc:`metal`).
-No cell moved, changed master or orientation, and the fill, taps and power
-grid are those of release 1.4. ``make views`` writes the hand-off from the
-release 1.5 layout.
-
-Release 1.4 is release 1.3's layout (commit ``bc5e8db``) with 43 groups of
-spare cells, tied off, in its free space (see Spare cells below, and
-:doc:`spares`): 1,075 cells added, none moved, removed or resized, and the
-ports, pins, outline, netlist, logic, placement and clock trees of release
-1.3 unchanged. Release 1.3 was release 1.2's layout (commit ``1e1955d``)
-with a change made as an ECO: 428 cells added in the middle band
-(:doc:`release`). Every figure below names the run and the command that
-gives it again. ``make views`` rebuilds the hand-off from the release 1.4
-layout and prints the figures of the views; in run 36 it gave the clock
-figures of run 32 below to the 0.1 ps and the same largest model
-differences, and its check passed. The figures that neither change touches
-are from release 1.2's runs 28 and 29, as marked.
+Release 2.0 is a new base-layer layout of release 1.5's function whose one
+change is that each line buffer bank's clock is gated by its access (see
+Bank clock gates below, and :doc:`power`). Its ports, registers and outcomes
+are those of release 1.5, and its outline, port pins, pin order and M8 to
+M9 grid are those of release 1.5 as well, so your floorplan takes it in
+release 1.5's place; sign-off compares them with release 1.5's hand-off view
+and finds no change. Every other figure of the hand-off is new with the new
+layout: the clock insertion and skew, the banks' leads, the timing models,
+the extraction, the power and the drop, and so your share of the drop limit.
+``make views`` writes the hand-off from the release 2.0 layout
+(``build/flow/13_spare.*``). The figures below are from release 2.0's run
+47 (its sign-off and ``make views`` on the working build, whose DEF run 48
+rebuilt byte-identical from a clean checkout) unless a line names another
+release.
 
 The block has two speed grades on the one layout: ``core_clk`` at 841.75 ps
 (1.188 GHz) in the base grade and at 769.23 ps (1.30 GHz) in the fast grade.
@@ -46,7 +41,7 @@ empty, or if the folder holds a file that is not on the list.
    * - File
      - Content
    * - ``ilr.gds``
-     - The signed-off GDS, a copy of ``build/flow/final.gds``. The line
+     - The signed-off GDS, a copy of ``build/flow/13_spare.gds``. The line
        buffer banks are black boxes, to be merged with the memory's own
        layout.
    * - ``ilr.lef``
@@ -139,14 +134,14 @@ prints the picks:
      - ``core_clk`` budgets count from
      - ``hclk`` budgets count from
    * - slow
-     - ``u_rowtrack.g_ctx[1].cfg_q[35]$_DFF_P_/CLK``
-     - ``u_cdc.shadow_cfg[28]$_DFF_P_/CLK``
+     - ``u_out_0.g_entry[14].value[7]$_DFF_P_/CLK``
+     - ``u_ahb.offset_q[7]$_SDFFE_PP0P_/CLK``
    * - typical
-     - ``u_out_0.g_entry[29].value[23]$_DFF_P_/CLK``
-     - ``u_cdc.shadow_cfg[43]$_DFF_P_/CLK``
+     - ``u_aligner.st08_shift[77]$_DFF_P_/CLK``
+     - ``u_cdc.shadow_cfg[40]$_DFF_P_/CLK``
    * - fast
-     - ``u_out_0.g_entry[13].value[15]$_DFF_P_/CLK``
-     - ``u_ahb.hrdata_q[14]$_SDFFE_PP0P_/CLK``
+     - ``u_packer.g_group[4].samples[0]$_DFF_P_/CLK``
+     - ``u_ahb.write_index[2]$_DFFE_PP_/CLK``
 
 The sessions that write and check the views read the kit's sequential
 libraries with one change, made by ``scripts/views_liberty.py``. The clock
@@ -253,11 +248,10 @@ transition on every input and clock, which falls between the tables' points,
 5 fF on every output and no uncertainty. Each arc of the model may differ
 from the block's own timing of its path by 2 ps at most. That limit is a
 half of the hold slack that the block closes with at the fast corner, and
-more than twice the largest difference (0.71 ps), which comes from reading
+more than twice the largest difference (0.68 ps), which comes from reading
 the tables between their points. The largest difference of any arc of each
-model was this in ``make views`` of the release 1.3 layout (run 32, lines
-``check_views: MODE CORNER model, largest difference``), and the same for
-release 1.4 (run 36):
+model was this in ``make views`` of the release 2.0 layout (run 47, lines
+``check_views: MODE CORNER model, largest difference``):
 
 .. list-table::
    :header-rows: 1
@@ -267,17 +261,17 @@ release 1.4 (run 36):
      - Typical
      - Fast
    * - Functional, base grade
-     - 0.71 ps
-     - 0.55 ps
-     - 0.46 ps
+     - 0.68 ps
+     - 0.54 ps
+     - 0.52 ps
    * - Functional, fast grade
-     - 0.71 ps
-     - 0.55 ps
-     - 0.46 ps
+     - 0.68 ps
+     - 0.54 ps
+     - 0.52 ps
    * - Scan shift
-     - 0.71 ps
-     - 0.55 ps
-     - 0.46 ps
+     - 0.68 ps
+     - 0.54 ps
+     - 0.52 ps
 
 By arc, as model slack less the block's own slack (a positive figure means
 the model is optimistic), the largest differences were these in all three
@@ -291,21 +285,21 @@ modes (lines ``check_views: MODE CORNER model: ARC``):
      - Typical
      - Fast
    * - Setup
-     - -0.60 ps
-     - -0.49 ps
-     - -0.26 ps
+     - -0.40 ps
+     - -0.31 ps
+     - +0.29 ps
    * - Hold
-     - +0.56 ps
-     - +0.44 ps
+     - +0.43 ps
+     - +0.36 ps
      - -0.26 ps
    * - Clock-to-output, late
-     - -0.71 ps
+     - -0.68 ps
      - +0.54 ps
-     - +0.46 ps
+     - +0.52 ps
    * - Clock-to-output, early
-     - +0.65 ps
-     - -0.55 ps
+     - +0.64 ps
      - -0.46 ps
+     - -0.45 ps
 
 The check times the same paths again with the hand-off constraints' driving
 cell (``BUFx4_ASAP7_75t_L``) on every input and clock. Your delay
@@ -323,21 +317,21 @@ allow for it. It is the same in all three modes, to 0.01 ps (lines
      - Typical
      - Fast
    * - Setup
-     - +3.39 ps
-     - +2.97 ps
-     - +2.60 ps
+     - -3.97 ps
+     - -4.24 ps
+     - -3.54 ps
    * - Hold
-     - +6.04 ps
-     - +4.86 ps
-     - +3.62 ps
+     - +7.60 ps
+     - +6.54 ps
+     - +5.17 ps
    * - Clock-to-output, late
-     - -2.01 ps
-     - -1.95 ps
-     - -1.91 ps
+     - -1.22 ps
+     - -0.90 ps
+     - -0.63 ps
    * - Clock-to-output, early
-     - +4.13 ps
-     - +3.26 ps
-     - +2.70 ps
+     - +3.08 ps
+     - +2.12 ps
+     - +1.46 ps
 
 The largest hold figures are at ``el1_req_last`` falling, the largest setup
 figures at ``el0_tready`` (slow and fast) and ``bl_tdata[34]`` (typical)
@@ -355,14 +349,14 @@ bank clocks lead the block's registers by design. Balance to the registers,
 not to the banks, whose lead the models' insertion leaves out.
 
 Both grades run on the same clock tree; the grade changes the period alone.
-The figures below are the clock report of the release 1.3 layout from
-``make views`` in run 32, one session a corner (``grep '^clock'
-build/flow/logs/views_CORNER.log``), and, for the port registers' spread,
-the lines ``views CORNER: CLOCK port registers`` of the same run. Release
-1.2's figures differed by 0.4 ps at most, and release 1.4's (run 36) are the
-same. Insertion counts midway between each register's early and late
-arrival. The port registers are those that a port reaches through logic
-alone.
+The figures below are the clock report of the release 2.0 layout from
+``make views`` in run 47, one session a corner (``grep '^clock'
+build/flow/logs/views_CORNER.log``), and, for the port registers, the lines
+``views CORNER: CLOCK port registers`` of the same run. Insertion counts
+midway between each register's early and late arrival. The port registers
+are those that a port reaches through logic alone. Release 2.0's tree is
+built anew, so balance your tree to these figures, not to release 1.5's
+(mean 298.4, 228.2 and 189.4 ps for ``core_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -376,54 +370,54 @@ alone.
      - Banks ahead of the mean
    * - ``core_clk``
      - slow
-     - 278.3 to 321.6 ps
-     - 298.4 ps
-     - 284.1 to 311.4 ps (27.3 ps)
-     - 81.1 to 106.1 ps
+     - 305.7 to 345.3 ps
+     - 328.1 ps
+     - 307.2 to 338.7 ps (31.5 ps)
+     - 58.5 to 112.6 ps
    * - ``core_clk``
      - typical
-     - 210.5 to 246.6 ps
-     - 228.2 ps
-     - 216.4 to 238.9 ps (22.5 ps)
-     - 61.5 to 77.5 ps
+     - 237.5 to 270.1 ps
+     - 257.6 ps
+     - 243.2 to 266.5 ps (23.3 ps)
+     - 46.5 to 87.9 ps
    * - ``core_clk``
      - fast
-     - 172.1 to 205.1 ps
-     - 189.4 ps
-     - 176.7 to 198.9 ps (22.2 ps)
-     - 48.6 to 61.6 ps
+     - 198.8 to 228.8 ps
+     - 218.1 ps
+     - 204.4 to 226.0 ps (21.6 ps)
+     - 39.0 to 74.1 ps
    * - ``hclk``
      - slow
-     - 179.9 to 183.9 ps
-     - 181.1 ps
-     - 179.9 to 182.2 ps (2.3 ps)
+     - 172.1 to 181.4 ps
+     - 178.5 ps
+     - 172.2 to 180.8 ps (8.6 ps)
      -
    * - ``hclk``
      - typical
-     - 137.3 to 142.1 ps
-     - 138.6 ps
-     - 137.3 to 141.3 ps (4.0 ps)
+     - 134.8 to 142.3 ps
+     - 137.4 ps
+     - 134.8 to 140.1 ps (5.3 ps)
      -
    * - ``hclk``
      - fast
-     - 112.8 to 118.1 ps
-     - 114.3 ps
-     - 112.8 to 117.9 ps (5.1 ps)
+     - 110.5 to 119.2 ps
+     - 113.4 ps
+     - 110.5 to 116.2 ps (5.7 ps)
      -
 
-All 274 port registers of ``core_clk`` lie within 14.2 ps (slow), 11.8 ps
-(typical) and 12.7 ps (fast) of the mean, and all 132 of ``hclk`` within
-1.3, 2.7 and 3.7 ps. The clock slew at the registers' pins is at most
-35.8 ps at the typical corner.
+All 274 port registers of ``core_clk`` lie within 20.9 ps (slow), 14.3 ps
+(typical) and 13.6 ps (fast) of the mean, and all 133 of ``hclk`` within
+6.3, 2.7 and 2.9 ps. The clock slew at the registers' pins is at most
+34.8 ps at the typical corner.
 
 Hold margin
 -----------
 
 Hold inside the block is repaired to 5 ps beyond the 10 ps uncertainty, and
-on paths from and to the ports to 10 ps. The block closes hold at +4.2 ps at
-the fast corner and +21.8 ps at the slow corner in both modes, the same at
+on paths from and to the ports to 10 ps. The block closes hold at +4.7 ps at
+the fast corner and +18.3 ps at the slow corner in both modes, the same at
 both grades, since hold does not depend on the period (sign-off of the
-release 1.3 layout, run 32, as in release 1.2). Flat timing of the SoC reads the
+release 2.0 layout, run 47). Flat timing of the SoC reads the
 block's internal paths as the block does: whatever your clock does ahead of
 the block's clock pins (its slew, its source latency and their variation) is
 common to both ends of every internal path, and reconvergence pessimism
@@ -433,21 +427,20 @@ registers' clock by 19 ps and no internal hold slack by 0.01 ps
 sign-off, which reads some paths between clock gates up to 4 ps worse.
 
 On your own paths into the block, timed through the model with a driver,
-hold reads up to 6.0 ps better than the block's own timing of the same path
-with that driver (the table above), and on paths from its outputs up to
-4.1 ps better. Keep at least 7 ps of hold slack at the block's inputs and
-5 ps at your registers that its outputs reach, at every corner, or time those
+hold reads up to 7.6 ps better than the block's own timing of the same path
+with that driver (the table above, release 2.0), and on paths from its
+outputs up to 3.1 ps better. Keep at least 8 ps of hold slack at the block's
+inputs and 5 ps at your registers that its outputs reach, at every corner, or time those
 paths flat with ``ilr.v`` and the corner's SPEF before sign-off. Inside its
 own port paths the block keeps 10 ps, more than the largest of these.
 
 Power
 -----
 
-The block's own static drop, on the workload at each grade's period, is
-this (sign-off of the release 1.4 layout, run 36, check ``ir``, whose items
-``drop/VDD`` and ``drop/VSS`` the command ``signoff run signoff/ilr_spare.toml
--D grade=GRADE --only ir --out build/signoff-ir`` gives again; releases 1.2
-and 1.3 read the same drops, and the spares add 0.002 mW):
+The block's power and its own static drop, on the workload at each grade's
+period, are these (sign-off of the release 2.0 layout, run 47, checks
+``power`` and ``ir``; ``signoff run signoff/ilr2.toml -D grade=GRADE --only
+power,ir --out build/signoff-power`` gives them again):
 
 .. list-table::
    :header-rows: 1
@@ -457,36 +450,64 @@ and 1.3 read the same drops, and the spares add 0.002 mW):
      - VDD drop
      - VSS drop
    * - Base, 841.75 ps
-     - 87.20 mW
-     - 1.26% (8.8 mV)
-     - 1.58% (11.0 mV)
+     - 56.76 mW
+     - 1.03% (7.2 mV)
+     - 1.12% (7.8 mV)
    * - Fast, 769.23 ps
-     - 91.51 mW
-     - 1.31% (9.2 mV)
-     - 1.64% (11.5 mV)
+     - 58.20 mW
+     - 1.11% (7.8 mV)
+     - 1.22% (8.5 mV)
 
-All of these are estimates. They rest on the specification's 4 mW for each
-bank, which is its estimate at 1.188 GHz, and the sign-off's power of the
-banks on the workload follows from it (73.64 mW at the base grade, 76.69 mW
-at the fast grade, where the standard cells' power grows with the clock by
-9%). They assume that the supply enters only at bump sites over the M9
-straps, each rail's sites on a 40 um lattice offset from the other rail's
-by half a pitch, with a pad at least 16 um long over each site (see
-:doc:`spec`, Power grid, and the sources in ``signoff/ilr.common.toml``).
+Release 1.5 drew 87.21 mW and 91.52 mW, with drops of 1.58% and 1.64% on
+VSS. All of these are estimates. They rest on the specification's 4 mW for
+each bank, which is its estimate at 1.188 GHz, and on the memory's Liberty
+view, which charges 1.345 pJ on every edge of the bank's clock. The banks'
+share of the power on the workload is 44.20 mW at the base grade and
+44.47 mW at the fast grade, of which 40 mW is the fixed estimate. They
+assume that the supply enters only at bump sites over the M9 straps, each
+rail's sites on a 40 um lattice offset from the other rail's by half a
+pitch, with a pad at least 16 um long over each site (see :doc:`spec`,
+Power grid, and the sources in ``signoff/ilr.common.toml``).
 
-If the banks draw more at 1.30 GHz than that estimate, the drop grows with
-them. A static drop is linear in the currents, so at the fast grade the
-block's whole current could grow by a factor of 3 / 1.64 = 1.83 before its
-own drop reached 3% on VSS; the banks, 84% of the power, could then draw
-about twice the estimate. This is an estimate on an estimate: the banks'
-power at 1.30 GHz must come from the memory's own data, and the SoC's share
-of the limit below shrinks with it.
+If the banks draw more than that estimate, the drop grows with them. A
+static drop is linear in the currents, so at the fast grade the block's
+whole current could grow by a factor of 3 / 1.22 = 2.5 before its own drop
+reached 3% on VSS. This is an estimate on an estimate: the banks' power at
+1.30 GHz must come from the memory's own data, and your share of the limit
+below shrinks with it.
 
 The drop limit of 3% per rail holds for the sum of the levels, from the
 package to the block's cells. At the fast grade the SoC's bumps, pads and
-any grid above the block may therefore take at most 1.69% of the supply on
-VDD and 1.36% on VSS, 11.8 mV and 9.5 mV at the typical 0.7 V; at the base
-grade 1.74% and 1.42% (12.2 mV and 9.9 mV).
+any grid above the block may therefore take at most 1.89% of the supply on
+VDD and 1.78% on VSS, 13.2 mV and 12.5 mV at the typical 0.7 V; at the base
+grade 1.97% and 1.88% (13.8 mV and 13.2 mV).
+
+Bank clock gates
+----------------
+
+From release 2.0 on, each bank's macro clock passes a clock gate
+(``u_linebuf.u_bank_N.u_gate_ram.u_cell``, an ``ICGx1_ASAP7_75t_L``) whose
+enable is the bank's registered chip enable, so that the macro sees an edge
+only in a cycle in which it reads or writes. The gate stands at the head of
+the bank's chain of clock buffers, at the tree net that feeds the chain, so
+the chain is still while the bank is idle. For the SoC this means:
+
+- Nothing changes at the ports. A bank's read word holds between its
+  reads, as it did.
+- In the scan shift mode ``scan_en`` opens every gate, so every bank is
+  clocked in every shift cycle, as in release 1.5, and takes whatever the
+  chains shift through its controls. The banks' contents are lost in scan
+  test, as before.
+- The banks lead the registers' mean by 39.0 to 74.1 ps at the fast corner
+  (release 1.5: 48.6 to 61.6 ps), above the specification's 32 ps. The
+  lead is inside the block; balance your tree to the registers (Clocks).
+- The ten gates' enables have at least 173.6 ps of setup at the slow corner
+  at the fast grade and 188.4 ps of hold at the fast corner. They are
+  inside the block and need no constraint of yours.
+- The saving rests on the memory's Liberty view. If the memory that the
+  SoC uses spends less energy on an edge while not enabled, the gates save
+  less than the figures above say, by an amount that only that memory's
+  data can give.
 
 Placement in the SoC
 --------------------
@@ -584,9 +605,12 @@ Spare cells
 -----------
 
 From release 1.4 on, the layout holds 43 groups of spare cells in its free
-space, tied off, for later metal-only fixes (:doc:`spares`). They change
-nothing at the ports and nothing in the release 1.3 cells, nets and clock
-trees. Each group has the same 22 cells and 3 ties:
+space, tied off, for later metal-only fixes (:doc:`spares`). Release 2.0
+places the same groups on its own routed layout, all free, and every scan
+enable branch that drives flops keeps two of its 24 loads free, so that a
+fix can join a group's two flops to the branch nearest them without a
+split. They change nothing at the ports. Each group has the same 22 cells
+and 3 ties:
 
 .. list-table::
    :header-rows: 1
@@ -618,10 +642,11 @@ south-east corner. Each cell is ``spare_<group>_<cell>_<index>``
 ``make check-spares`` lists every group with its place.
 
 The netlist ``ilr.v`` holds the spares. In your flat timing and checks, the
-free spare registers (86 in release 1.4, 83 in release 1.5) have their
+free spare registers (86 in release 1.4, 83 in release 1.5, 86 in release
+2.0) have their
 clock, data, scan input and scan enable tied low and their outputs open:
 they are registers with no clock that start and end no path, and the free
-spare gates (860, then 850) drive nothing. They are on no scan chain and
+spare gates (860, then 850, and 860 in release 2.0) drive nothing. They are on no scan chain and
 behind no clock gate. The 16 chains are those of release 1.3 in release 1.4,
 and release 1.5 adds its three registers to chains 6 and 15.
 
@@ -647,6 +672,9 @@ own synchronizer, so the two bits of one zero answer can reach STATUS one
 three ``hclk`` cycles later before you treat the block as served or write
 CLEAR_ERRORS. ID is unchanged, since it has no revision field; on release
 1.4 parts STATUS[12] reads 0. No other register bit and no port changes.
+
+In release 2.0 ERR_ZERO is part of the RTL and built from the synthesized
+logic; the spares below are those that release 1.5's fix used.
 
 The fix used 13 spares of three groups, all in the middle band and the open
 rows east of the south bank row:

@@ -232,3 +232,42 @@ rises at exactly the edges that follow a low phase with ``ce_q`` or
 the RTL compares the banks at their pins, clock included, and is shown to
 fail with a counterexample on a copy in which one bank's gate takes its
 enable from another bank.
+
+Outcome
+-------
+
+Sign-off of the release 2.0 layout (run 47) measured what the plan
+expected, and a little more on the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Expected
+     - Base grade
+     - Fast grade
+   * - Power on the workload
+     - about 57.8 and 59.3 mW
+     - 56.76 mW
+     - 58.20 mW
+   * - The banks' clock pins
+     - about 2.5 and 2.8 mW
+     - 2.51 mW
+     - 2.75 mW
+   * - The clock tree, chains included
+     - under 0.5 mW saved
+     - 3.40 mW (0.82 mW saved)
+     - 3.71 mW (0.90 mW saved)
+   * - Static drop, worst rail
+     - between 1.05% and 1.58%
+     - 1.12%
+     - 1.22%
+
+Each bank's clock pin sees an edge in exactly the share of cycles in which
+its ``ce_in`` is high (0.070 to 0.091). The gates' enables have at least
+246.2 ps of setup at the slow corner at the base grade and 173.6 ps at the
+fast grade, and 188.4 ps of hold at the fast corner. The banks lead the
+registers' mean by 39.0 to 74.1 ps at the fast corner, above the 32 ps floor;
+their inputs keep at least 18.8 ps of hold, and their read data reach the
+aligner with at least 315 ps of setup at the fast grade. ``runs/run_046_power.rst``
+gives each bank's lead and the figures of both releases.

@@ -176,10 +176,14 @@ do, the M1 mask itself is unchanged.
   condition, reset included, opens that gate.
 - A spare flop goes into a scan chain between two consecutive flops of the
   leaf that clocks it, so that the link's hold is that of the chain as it
-  stood. Its scan enable joins the nearest branch of the scan enable tree;
-  since almost every branch already drives 24 loads, the fix moves one of
-  the branch's loads onto the group's BUFx4 and hangs the spare flop on that
-  buffer. The spare check gives each group's distance to the nearest branch.
+  stood. Its scan enable joins the nearest branch of the scan enable tree.
+  On release 1.4 and 1.5 almost every branch already drives 24 loads, so the
+  fix moves one of the branch's loads onto the group's BUFx4 and hangs the
+  spare flop on that buffer. From release 2.0 on every branch that drives
+  flops keeps two of its 24 loads free, and ``make check-spares`` requires
+  the branch nearest each group to have room for the group's flops, so the
+  flop joins that branch directly. The spare check gives each group's
+  distance to the nearest branch.
 - A spare in a lane's fence serves that lane's logic, so that the slice rule
   still holds.
 

@@ -156,9 +156,9 @@ These checks run in every cycle of every run:
 Probes
 ------
 
-Three checks read signals inside the RTL. They are modules in
-``tb/ilr_tb_probes.sv``, bound to the line buffer, the aligner, the row
-tracker and the request intakes, modules that only the RTL has. Sign-off's
+Four checks read signals inside the RTL. They are modules in
+``tb/ilr_tb_probes.sv``, bound to the line buffer, its banks, the aligner,
+the row tracker and the request intakes, modules that only the RTL has. Sign-off's
 bench may not reach inside the design, so its runs leave the file out;
 ``make probes`` builds the bench with it and runs every run of the changed
 design's ``design.json``, and CI and ``make signoff`` run that target. The
@@ -190,6 +190,17 @@ build the probes on it, which leaves the intakes' probe out.
      - The hold entry of the request's context (``s3_ctx``) and core was not
        computed from the core's progress band ``u_rowtrack.band[core]`` as it
        is in that cycle
+   * - Clock edges of each bank (release 2.0)
+     - Every falling edge of ``core_clk`` from the first core reset on, for
+       the rising edge before it, while ``ce_q`` and ``scan_en`` are known
+     - The macro's clock (``ram_clk``) rose without ``ce_q`` or ``scan_en``
+       high in the low phase before that edge, or did not rise with one of
+       them high
+
+The bank probe passes on every run of the release 2.0 RTL, and ``make
+test-probes`` runs it on a copy whose gates take a constant 1 as enable
+(release 1.5's free-running bank clocks), where every run that reaches a
+bank fails.
 
 Synthesis warns that each of the two indexes can pass the end of its array.
 Neither probe fires on the release 1.2 or the release 1.3 RTL, and each fired
@@ -517,6 +528,9 @@ again with the present bench::
 
     signoff run signoff/ilr.toml --only bench,mutants --seed N --out build/signoff-mut-sN
 
+(``signoff/ilr.toml`` is release 1.2's configuration, kept in its release
+commit.)
+
 Each draw is the same mutants in both runs. Seed 0 replaced one equivalent
 and one set-aside mutant in the draw over all modules and one equivalent in
 control logic, seed 1 none, and seed 2 two set aside over all modules and
@@ -569,6 +583,14 @@ one equivalent and one set aside in control logic.
      - 18
      - 18
      - 93 and 95 listed below
+
+On release 2.0's RTL the default draw (run 47, both grades) caught 28 of
+30 over all modules, with one mutant proved equivalent and one set aside and
+redrawn, and 20 of 20 in control logic. The survivors are 17 and 22, below.
+No mutant of either draw lies in the banks' clock gates, and a gate that
+always opens (release 1.5's free-running bank clock) would change nothing
+at the ports, so the bench could not catch it; the bank probe in ``make
+probes`` does (``make test-probes``).
 
 The survivors that the present bench catches, and the test that catches
 each:
