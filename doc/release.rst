@@ -1,6 +1,160 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base-layer spin of release 1.5 (commit ``5dd85b9``) whose
+one change of function gates each line buffer bank's clock by its access
+(:doc:`power`). The changes of releases 1.3 and 1.5 are rolled into the main
+sources: ``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``design.json`` hold
+release 1.5's function as plain RTL, identical to release 1.5's patched copy,
+and the placed netlist of that RTL was proved equal to release 1.5's patched
+RTL before the gates went in (``make equiv-1.5``,
+``tools/logs/equivalence_rollin.txt``). The flow builds release 2.0 from
+synthesis to GDS with the spare groups of release 1.4's plan on the routed
+design, and both grades are signed off on that one database with
+``signoff/ilr2.toml`` (``ilr2-base``, ``ilr2-fast``): the locked limits, each
+grade's file and power goal, the shared part, and a ``[frozen]`` table that
+holds the ports, pins, pin order, outline and M8, V8 and M9 shapes to
+release 1.5's hand-off view ``signoff/handoff/ilr_1p5.def``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - 46
+     - ``make release-1.5``, then ``signoff run signoff/ilr_metal.toml -D
+       grade=fast --only power,ir``
+     - release 1.5 rebuilt at the head; 91.515 mW at the fast grade, run 41's
+       figure
+     - about 10 minutes, then 20
+   * - 47
+     - the working build, ``signoff run signoff/ilr2.toml --record`` at each
+       grade, then the own checks and ``make views``
+     - SIGNOFF PASS at each grade, 29 passed; own checks pass
+     - 30 minutes side by side on 7 threads
+   * - 48
+     - ``make signoff`` from a clean checkout of ``e8d5079``
+     - exit 0: SIGNOFF PASS at each grade, 29 passed, the record within 2%;
+       ``13_spare.def`` byte-identical to run 47's; own checks and the DRC
+       draws of seeds 1 to 8 pass
+     - 91 minutes, the sign-off runs 27 minutes side by side on 7 threads
+   * - 49
+     - ``make release`` in the same checkout
+     - SIGNOFF PASS at each grade under the release bars, 29 passed
+     - 26 minutes side by side on 7 threads
+
+CI (``.ci/run``) passed in 9.6 minutes on 8 threads with no other run beside
+it (run 50). ``runs/run_046_power.rst`` records the trials and what failed.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- Each bank's macro clock passes ``ilr_icg`` on ``ce_q``, with ``scan_en`` as
+  its test enable, so the macro sees an edge only in a cycle in which it is
+  accessed, and in every cycle of scan shift. The reason is sign-off's power
+  report of release 1.5: 31.97 mW of 87.21 mW at the base grade, and 34.97 of
+  91.52 mW at the fast grade, on the banks' clock pins, which see an edge in
+  every cycle while ``ce_in`` is high in 7% to 9% of them.
+- The clock tree step puts each bank's gate at the head of its chain of clock
+  buffers, so the chains are still with their banks, and fails if a bank
+  leads the registers by less than 32 ps.
+- Every scan enable branch that drives flops keeps two of its 24 loads free,
+  so each spare group's flops can join the branch nearest them without a
+  split; ``make check-spares`` requires it.
+- A bank probe checks every macro clock edge in the project's probe runs.
+
+Figures beside release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - 1.5 base
+     - 1.5 fast
+     - 2.0 base
+     - 2.0 fast
+   * - Power on the workload (estimate)
+     - 87.21 mW
+     - 91.52 mW
+     - 56.76 mW
+     - 58.20 mW
+   * - Static IR drop, VDD and VSS (estimate)
+     - 1.26%, 1.58%
+     - 1.31%, 1.64%
+     - 1.03%, 1.12%
+     - 1.11%, 1.22%
+   * - Setup slack, SS
+     - +106.5 ps
+     - +34.0 ps
+     - +99.4 ps
+     - +26.9 ps
+   * - Hold slack, FF and SS
+     - +4.2, +22.2 ps
+     - +4.2, +22.2 ps
+     - +4.7, +18.3 ps
+     - +4.7, +18.3 ps
+   * - Banks' lead, fast corner
+     - 48.6 to 61.6 ps
+     - same
+     - 39.0 to 74.1 ps
+     - same
+   * - Placed cells (hold cells)
+     - 44,437 (545)
+     - same
+     - 43,340 (1,039)
+     - same
+   * - Standard-cell area
+     - 7,161.8 um\ :sup:`2`
+     - same
+     - 7,045.9 um\ :sup:`2`
+     - same
+   * - SLVT share
+     - 19.0%
+     - same
+     - 20.9%
+     - same
+   * - Free spares (flops), ties
+     - 933 (83), 129
+     - same
+     - 946 (86), 129
+     - same
+
+Masks
+~~~~~
+
+Every mask is new: release 2.0 is laid out from its RTL, so every cell,
+wire and via from the wells to M7 stands anew. The M8, V8 and M9 shapes of
+the power grid are those of release 1.5, shape for shape (sign-off's frozen
+table), as are the outline and the port pins, so the bump sites and the
+SoC's floorplan stay as they were; their masks are cut with the rest.
+
+Hand-off
+~~~~~~~~
+
+``make views`` writes the hand-off from ``build/flow/13_spare.*``, with the
+file list of :doc:`integration`. Its figures (clock insertion, the banks'
+leads, budgets' reference registers, power and drop) are release 2.0's and
+replace release 1.5's.
+
+Open points
+~~~~~~~~~~~
+
+- The saving rests on the memory's Liberty view, which charges the clock's
+  energy on every edge; a real memory that spends less while not enabled
+  would save less.
+- The proof gave no answer on a copy whose bank 0 gate takes bank 1's
+  enable; a copy with the gate left open fails with a counterexample.
+- Hold cells rose from 545 to 1,039, 231 of them at the aligner's
+  first-word registers behind banks that lead by 65 to 74 ps.
+
 Release 1.5
 -----------
 

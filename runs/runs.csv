@@ -44,3 +44,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 43,2026-12-24,8400b36,signoff --release (stopped),,,,,,,,make release in run 42's checkout beside it; stopped by the same memory exhaustion after its first checks
 44,2026-12-24,5b0b241,signoff (clean checkout),34.0,0.0,4.2,0,0,7161.8,44437,release 1.5: make signoff from a clean checkout; 14_spare and 15_metal DEFs identical to the working build; SIGNOFF PASS ilr-metal-base and ilr-metal-fast with 29 checks each (record within 2%) in 62 min side by side; own checks and DRC draws followed
 45,2026-12-24,5b0b241,signoff --release,34.0,0.0,4.2,0,0,7161.8,44437,release bars at both grades on the metal database: SIGNOFF PASS with 29 checks each; about 110 min on 7 threads beside run 44 own checks and DRC draws (seeds 1 to 4 pass; 5 to 8 not finished)
+46,2026-12-25,86c1941,release 1.5 rebuilt at the head,21.9,0.0,5.2,0,,7161.8,44437,make release-1.5 from frozen/ and eco/ in about ten minutes (flow's figures at the fast grade); power at the fast grade 91.515 mW (sign-off power and ir only) as in run 41; banks' leads 48.6 to 61.6 ps (fast) as in the integration notes; hand-off view of outline pins and M8 to M9 written from its 15_metal.def
+47,2026-12-25,working,signoff --record,26.9,0.0,4.7,0,0,7045.9,43340,release 2.0 with the banks' clock gates: SIGNOFF PASS ilr2-base (56.76 mW) and ilr2-fast (58.20 mW) with 29 checks each; frozen 7 of 7 against release 1.5's hand-off view; IR 1.12/1.22%; banks 39.0 to 74.1 ps ahead (fast); hold cells 1039; mutants 28/30 and 20/20 (17 and 22); own checks and make views pass
+48,2026-12-25,e8d5079,signoff (clean checkout),26.9,0.0,4.7,0,0,7045.9,43340,release 2.0: make signoff from a clean checkout ended with exit 0 after 91 min; 13_spare.def byte-identical to run 47; SIGNOFF PASS ilr2-base and ilr2-fast with 29 checks each (record 17 of 17); own checks pass; DRC draws of seeds 1 to 8 pass (375 of 667 windows judged over seeds 0 to 8)
+49,2026-12-25,e8d5079,signoff --release,26.9,0.0,4.7,0,0,7045.9,43340,release bars at both grades in run 48's checkout after it ended: SIGNOFF PASS ilr2-base and ilr2-fast with 29 checks each in 26 min side by side on 7 threads
+50,2026-12-25,f3c3749,CI (clean checkout),,,,,,,,.ci/run with an empty HOME on 8 threads and no other run beside it: passed in 573 s
