@@ -50,7 +50,10 @@ release 1.5's hand-off view ``signoff/handoff/ilr_1p5.def``.
      - 26 minutes side by side on 7 threads
 
 CI (``.ci/run``) passed in 9.6 minutes on 8 threads with no other run beside
-it (run 50). ``runs/run_046_power.rst`` records the trials and what failed.
+it (run 50). Run 51 rebuilt release 1.5 at the head (``make release-1.5``),
+its ``15_metal.def`` byte-identical to run 46's, and its sign-off at both
+grades with ``signoff/ilr_metal.toml`` gave SIGNOFF PASS, 30 checks each,
+the lock and the record of run 41 among them. ``runs/run_046_power.rst`` records the trials and what failed.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

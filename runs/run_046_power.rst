@@ -1,4 +1,4 @@
-Runs 46 to 50: power recovery with the banks' clock gates
+Runs 46 to 51: power recovery with the banks' clock gates
 =========================================================
 
 Release 2.0 gates each line buffer bank's clock by its access
@@ -10,7 +10,7 @@ the base grade on the banks' clock pins, because the macro's Liberty charges
 its bank's chain of clock buffers. Run 46 rebuilt release 1.5 at the head
 (``make release-1.5``), run 47 is the working build of release 2.0 and its
 sign-off, run 48 ``make signoff`` from a clean checkout, run 49 ``make
-release`` and run 50 the timing of CI.
+release`` run 50 the timing of CI and run 51 release 1.5's sign-off at the head.
 
 Trials and what failed
 ----------------------
@@ -347,9 +347,30 @@ applied the release bars at both grades side by side and took 1,542 s:
    SIGNOFF PASS ilr2-base: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    SIGNOFF PASS ilr2-fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
+Release 1.5 signed off at the head (run 51)
+-------------------------------------------
+
+After the flow's changes for release 2.0 (the bank gates' place in the
+chains, the lead floor, the scan enable room and the spare stage's start,
+each of which leaves a design without bank gates or with no room asked as it
+was), ``make release-1.5`` rebuilt ``15_metal.def`` byte-identical to run
+46's, and ``signoff run signoff/ilr_metal.toml`` at each grade, side by side
+on 7 threads, took 25 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS ilr-metal-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ilr-metal-fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check passed on release 1.5's copy of the bench, and the record
+check against run 41's figures.
+
 What was not run
 ----------------
 
+- Release 1.5's own checks (its proof, mask and layout comparisons, probes)
+  and its DRC draws were not run again at the head; run 51 is its sign-off
+  alone.
 - The proof on the swapped-enable copy ended without an answer, as above.
 - RTL change after freeze: the reason is sign-off's power report of release
   1.5, as ``doc/power.rst`` gives it.

@@ -49,3 +49,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 48,2026-12-25,e8d5079,signoff (clean checkout),26.9,0.0,4.7,0,0,7045.9,43340,release 2.0: make signoff from a clean checkout ended with exit 0 after 91 min; 13_spare.def byte-identical to run 47; SIGNOFF PASS ilr2-base and ilr2-fast with 29 checks each (record 17 of 17); own checks pass; DRC draws of seeds 1 to 8 pass (375 of 667 windows judged over seeds 0 to 8)
 49,2026-12-25,e8d5079,signoff --release,26.9,0.0,4.7,0,0,7045.9,43340,release bars at both grades in run 48's checkout after it ended: SIGNOFF PASS ilr2-base and ilr2-fast with 29 checks each in 26 min side by side on 7 threads
 50,2026-12-25,f3c3749,CI (clean checkout),,,,,,,,.ci/run with an empty HOME on 8 threads and no other run beside it: passed in 573 s
+51,2026-12-25,3a73f94,signoff (release 1.5 at the head),34.0,0.0,4.2,0,0,7161.8,44437,make release-1.5 rebuilt 15_metal.def byte-identical to run 46; signoff/ilr_metal.toml at both grades: SIGNOFF PASS ilr-metal-base and ilr-metal-fast with 30 checks each (lock and record of run 41); own checks of 1.5 not rerun
