@@ -93,6 +93,8 @@ module ilr
   logic        base_ctx;
   logic        release_luma;
   logic        release_chroma;
+  logic        return_luma;
+  logic        return_chroma;
   logic        row_written;
   logic [1:0]  row_plane;
   logic        row_ctx;
@@ -289,6 +291,8 @@ module ilr
     .ctx_cfg         (ctx_cfg),
     .release_luma    (release_luma),
     .release_chroma  (release_chroma),
+    .return_luma     (return_luma),
+    .return_chroma   (return_chroma),
     .row_written     (row_written),
     .row_plane       (row_plane),
     .row_ctx         (row_ctx),
@@ -317,6 +321,8 @@ module ilr
     .row_ctx           (row_ctx),
     .release_luma      (release_luma),
     .release_chroma    (release_chroma),
+    .return_luma       (return_luma),
+    .return_chroma     (return_chroma),
     .credit_luma       (bl_credit_luma),
     .credit_chroma     (bl_credit_chroma),
     .present           (present),

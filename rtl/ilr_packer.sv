@@ -25,6 +25,8 @@ module ilr_packer
   output logic        row_written,
   output logic [1:0]  row_plane,
   output logic        row_ctx,
+  output logic        return_luma,
+  output logic        return_chroma,
 
   // line buffer write port
   output logic        wr_valid,
@@ -77,6 +79,7 @@ module ilr_packer
   logic [9:0]  cb_count;
   logic [9:0]  cr_count;
   logic        chroma_from_cb;
+  logic signed [11:0] cb_lead;
   cfg_t        base_cfg;
 
   // ring of physical rows
@@ -113,6 +116,8 @@ module ilr_packer
   logic        close_row;
   logic        close_direct;
   logic        drop;
+  logic        drop_start;
+  logic        chroma_start;
   logic        row_plane_ok;
   logic [1:0]  start_plane;
   logic        start_full;
@@ -249,6 +254,8 @@ module ilr_packer
                      (!head.picture || pic_granted);
   assign pack = start_row || (head_valid && in_row && !new_row && word_free);
   assign consume = drop || pack;
+  assign drop_start = drop && new_row;
+  assign chroma_start = (start_row || drop_start) && (start_plane == PLANE_CB || start_plane == PLANE_CR);
 
   // row geometry at its first beat
   assign start_beats = (start_plane == PLANE_Y) ? luma_beats : chroma_beats;
@@ -281,10 +288,19 @@ module ilr_packer
       in_row <= 1'b0;
       draining <= 1'b0;
       err_base_row <= 1'b0;
+      return_luma <= 1'b0;
+      return_chroma <= 1'b0;
     end else begin
       pic_request <= head_valid && head.picture && !in_row && !pic_granted && drained &&
                      !pic_grant;
       err_base_row <= error;
+
+      // The base core paid a credit for a dropped luma, Cb or Cr row, and a
+      // Cb and a Cr row of one index share a chroma credit.
+      return_luma <= drop_start && head.plane == PLANE_Y;
+      return_chroma <= drop_start &&
+                       ((head.plane == PLANE_CB && cb_lead >= 0) ||
+                        (head.plane == PLANE_CR && cb_lead <= 0));
 
       if (pic_grant) begin
         have_pic <= 1'b1;
@@ -331,6 +347,7 @@ module ilr_packer
       luma_used <= '0;
       cb_used <= '0;
       cr_used <= '0;
+      cb_lead <= '0;
     end else begin
       // take a granted picture start
       if (pic_grant) begin
@@ -354,6 +371,13 @@ module ilr_packer
             cr_next <= (cr_next == 4'(CHROMA_ROWS - 1)) ? '0 : cr_next + 4'd1;
           end
         endcase
+      end
+
+      // Cb rows ahead of Cr rows in the picture, taken or dropped
+      if (pic_grant) begin
+        cb_lead <= '0;
+      end else if (chroma_start) begin
+        cb_lead <= (start_plane == PLANE_CB) ? cb_lead + 12'sd1 : cb_lead - 12'sd1;
       end
 
       // rows in the ring that are not released

@@ -23,6 +23,8 @@ module ilr_rowtrack
   input  logic        row_ctx,
   output logic        release_luma,
   output logic        release_chroma,
+  input  logic        return_luma,
+  input  logic        return_chroma,
   output logic        credit_luma,
   output logic        credit_chroma,
 
@@ -136,6 +138,10 @@ module ilr_rowtrack
   logic [3:0]  chroma_init;
   logic        luma_go;
   logic        chroma_go;
+  logic [5:0]  luma_owed;
+  logic [5:0]  chroma_owed;
+  logic        luma_repay;
+  logic        chroma_repay;
 
   // allocate a context at a picture start
   assign new_ctx = !base_ctx;
@@ -495,12 +501,19 @@ module ilr_rowtrack
   assign luma_go = (luma_init == 5'd0) && luma_go_ctx[luma_ptr];
   assign chroma_go = (chroma_init == 4'd0) && chroma_go_ctx[chroma_ptr];
 
+  // Credits of dropped rows wait for a cycle with no other credit of their
+  // plane, so that each plane sends at most one pulse a cycle.
+  assign luma_repay = (luma_init == 5'd0) && !luma_go && (luma_owed != 6'd0);
+  assign chroma_repay = (chroma_init == 4'd0) && !chroma_go && (chroma_owed != 6'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       luma_ptr <= 1'b0;
       chroma_ptr <= 1'b0;
       luma_init <= LUMA_CREDITS;
       chroma_init <= CHROMA_CREDITS;
+      luma_owed <= '0;
+      chroma_owed <= '0;
       credit_luma <= 1'b0;
       credit_chroma <= 1'b0;
       release_luma <= 1'b0;
@@ -518,8 +531,10 @@ module ilr_rowtrack
       if (chroma_init != 4'd0) begin
         chroma_init <= chroma_init - 4'd1;
       end
-      credit_luma <= (luma_init != 5'd0) || luma_go;
-      credit_chroma <= (chroma_init != 4'd0) || chroma_go;
+      luma_owed <= luma_owed + 6'(return_luma) - 6'(luma_repay);
+      chroma_owed <= chroma_owed + 6'(return_chroma) - 6'(chroma_repay);
+      credit_luma <= (luma_init != 5'd0) || luma_go || luma_repay;
+      credit_chroma <= (chroma_init != 4'd0) || chroma_go || chroma_repay;
       release_luma <= luma_go;
       release_chroma <= chroma_go;
     end

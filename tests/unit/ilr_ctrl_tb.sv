@@ -41,6 +41,8 @@ module ilr_ctrl_tb;
   cfg_t        ctx_cfg [2];
   logic        release_luma;
   logic        release_chroma;
+  logic        return_luma;
+  logic        return_chroma;
   logic        row_written;
   logic [1:0]  row_plane;
   logic        row_ctx;
@@ -111,6 +113,7 @@ module ilr_ctrl_tb;
     .pic_request (pic_request), .pic_luma_base (pic_luma_base),
     .pic_chroma_base (pic_chroma_base), .pic_grant (pic_grant), .base_ctx (base_ctx),
     .ctx_cfg (ctx_cfg), .release_luma (release_luma), .release_chroma (release_chroma),
+    .return_luma (return_luma), .return_chroma (return_chroma),
     .row_written (row_written), .row_plane (row_plane), .row_ctx (row_ctx),
     .wr_valid (wr_valid), .wr_bank (wr_bank), .wr_addr (wr_addr), .wr_data (wr_data),
     .wr_ready (wr_ready), .err_base_row (err_base_row)
@@ -123,6 +126,7 @@ module ilr_ctrl_tb;
     .pic_chroma_base (pic_chroma_base), .pic_grant (pic_grant), .base_ctx (base_ctx),
     .row_written (row_written), .row_plane (row_plane), .row_ctx (row_ctx),
     .release_luma (release_luma), .release_chroma (release_chroma),
+    .return_luma (return_luma), .return_chroma (return_chroma),
     .credit_luma (credit_luma), .credit_chroma (credit_chroma),
     .present (present), .head_band (head_band), .head_last (head_last),
     .req_ready (req_ready), .tail_busy (tail_busy), .tail_ctx (tail_ctx),
