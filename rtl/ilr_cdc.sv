@@ -128,6 +128,8 @@ module ilr_cdc
     cfg_pending <= shadow_cfg;
   end
 
+  // A capture at the edge of a take keeps the flag, because the picture
+  // took the older configuration at that edge.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       cfg_pending_valid <= 1'b0;

@@ -144,20 +144,21 @@ module ilr_rowtrack
   logic        chroma_repay;
 
   // allocate a context at a picture start
+  // The take acts at the allocation edge itself, so that a commit captured
+  // at that edge stays pending for the next picture.
   assign new_ctx = !base_ctx;
   assign allocate = pic_request && !pic_grant && !allocated[new_ctx] &&
                     (cfg_pending_valid || cfg_seen);
+  assign cfg_take = allocate && cfg_pending_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pic_grant <= 1'b0;
-      cfg_take <= 1'b0;
       cfg_seen <= 1'b0;
       base_ctx <= 1'b1;
       base_pic <= 2'd3;
     end else begin
       pic_grant <= allocate;
-      cfg_take <= allocate && cfg_pending_valid;
       if (allocate) begin
         cfg_seen <= 1'b1;
         base_ctx <= new_ctx;
