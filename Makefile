@@ -48,7 +48,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP)2.toml
 SIGNOFF_NAME ?= ilr2
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(HOOK_DIR)/*.tcl) tools/tools.mk
 
-.PHONY: all ci synth floorplan place cts route finish gds views signoff release equiv equiv-final equiv-routed equiv-1.5 equiv-bad-gate test-equiv test-probes bank-report early hold-report check-floorplan \
+.PHONY: all ci synth floorplan place cts route finish gds views signoff release four-state equiv equiv-final equiv-routed equiv-1.5 equiv-bad-gate test-equiv test-probes bank-report early hold-report check-floorplan \
         check-slices check-slvt check-gating check-routed check-views correlation setup-report drc-draws scan-shift test-scan-shift test-checks picture clean FORCE
 all: place
 
@@ -219,8 +219,14 @@ signoff: $(ROUTED_GDS)
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory probes || status=1; \
 	$(MAKE) --no-print-directory test-probes || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory drc-draws || status=1; \
 	exit $$status
+
+# Short run of the bench in four states from unknown registers and memories,
+# which fails on a control output that is unknown once the resets have acted
+four-state:
+	$(MAKE) --no-print-directory -f tools/sim.mk sim-x SIM_BUILD=$(BUILD)/sim
 
 # The release bars of each grade on the signed-off database, after make
 # signoff and never beside it: nothing may be open
