@@ -22,14 +22,14 @@ value. A write is taken at the edge that ends its data phase.
 HADDR[1:0] is ignored, so every access works on the whole word. A read of
 any size is served. A write of a size other than a word, and any transfer
 to 0x1C or above, gets the two-cycle ERROR response (HREADYOUT low with
-HRESP high, then HREADYOUT and HRESP high) and changes nothing. Writes to
-STATUS and ID complete with OKAY and change nothing. IDLE and BUSY
+HRESP high, then HREADYOUT and HRESP high) and changes nothing. Word writes
+to STATUS and ID complete with OKAY and change nothing. IDLE and BUSY
 transfers, and transfers with HSEL low, are answered with OKAY and no wait.
 
 A write to CTRL, BASE_SIZE, SCALE, OFFSET or COMMIT waits with HREADYOUT low
 (HRESP stays OKAY) while a commit is stored or in flight, and also when it
-follows a COMMIT write back to back. Reads and writes to STATUS and ID never
-wait.
+follows a COMMIT write back to back. Reads and word writes to STATUS and ID
+never wait.
 
 Commit handshake
 ----------------
@@ -73,13 +73,15 @@ one core period.
        commit is no longer sent and waiting writes are released.
    * - 5
      - core
-     - A base picture start pulses ``cfg_take`` and the pending flag falls.
-       COMMIT_BUSY falls when the fabric side sees it, two or three
-       ``hclk`` edges later.
+     - A base picture start pulses ``cfg_take`` and the pending flag falls,
+       unless a commit is captured in the cycle of the take. That commit
+       stays pending for the next picture start. COMMIT_BUSY falls when the
+       fabric side sees the flag fall, two or three ``hclk`` edges later.
 
-The core side captures within one ``hclk`` cycle of the toggle. A write
-queued directly behind a COMMIT is released four ``hclk`` cycles after its
-address phase in most cases, and five when a synchronizer resolves late.
+The core side captures within one ``hclk`` cycle of the toggle. For a write
+queued directly behind a COMMIT, HREADYOUT rises five ``hclk`` edges after
+the write's address phase, one edge later for each synchronizer that
+resolves late, and the write completes at the next edge.
 
 COMMIT_BUSY is the OR of the stored and sent states and the synchronized
 pending flag. The pending flag leaves the core domain in the same cycle as

@@ -71,10 +71,12 @@ applied to crossing requests only. The sums need 12 bits (``F + 21`` reaches
 2068).
 
 The second term follows the base order that the interface gives. A base core
-that sends the rows of one plane ahead of the other, as its credits allow,
-could have served some requests that meet only the second term; they are
-answered with zeros all the same, because the block cannot see the base
-core's order.
+that sends the rows of one plane ahead of the other, as its credits allow, can
+write every row of a request that meets only the second term. Such a request
+becomes startable as soon as its rows are written, while the rule is applied
+only after ten quiet cycles (see below). A crossing request whose rows are all
+written may therefore be served in full (ERR_BAND alone) or answered with
+zeros (ERR_ZERO), and which of the two it gets is free.
 
 Where it is computed
 --------------------

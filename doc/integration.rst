@@ -595,9 +595,10 @@ Requests and output). For the SoC this changes the following:
   go on. A faulty enhancement core or firmware can no longer stop the base
   stream with such a request. Only a core reset recovered from it before.
 - The rule assumes the usual base order of two luma rows, then one Cb and one
-  Cr row. A base core that runs one plane ahead of the other within its
-  credits could have served some of the requests that are answered with
-  zeros.
+  Cr row. A crossing request whose rows are all written, for example behind
+  a base core that runs one plane ahead within its credits, may be served in
+  full (ERR_BAND alone) or answered with zeros (ERR_ZERO), and which of the
+  two it gets is free.
 - Legal requests (within one band, in band order) are served exactly as in
   release 1.2.
 

@@ -197,8 +197,8 @@ Registers
 
 Unused bits read 0. A write with HSIZE other than a word, or any transfer to
 an address above 0x18, gets the two-cycle ERROR response and changes nothing.
-Reads of any size return the whole word; HADDR[1:0] is ignored. Writes to
-STATUS and ID are ignored with OKAY.
+Reads of any size return the whole word; HADDR[1:0] is ignored. Word writes
+to STATUS and ID are ignored with OKAY.
 
 The error bits of STATUS are set in the core domain and each reaches STATUS
 through its own two-flop synchronizer, two or three ``hclk`` cycles later. Bits
@@ -221,10 +221,10 @@ Requests and output
 -------------------
 
 A request (x, y, w, h, plane, last) asks for the block of ``w`` columns and
-``h`` rows at (x, y) of its plane. Its beats come in walks of ``LANES``
-columns: walk ``n`` covers columns ``x + LANES*n`` to
-``x + LANES*n + LANES - 1``, and gives one beat for each row ``y`` to
-``y + h - 1``, in order. Lanes whose column is at or beyond ``x + w`` carry 0.
+``h`` rows at (x, y) of its plane, and x + w and y + h must not exceed 4096.
+Its beats come in walks of ``LANES`` columns: walk ``n`` covers columns
+``x + LANES*n`` to ``x + LANES*n + LANES - 1``, and gives one beat for each
+row ``y`` to ``y + h - 1``, in order. Lanes whose column is at or beyond ``x + w`` carry 0.
 The last beat of the block has ``elN_tlast`` set. Each sample is the one that
 the arithmetic in :doc:`spec` gives, bit for bit, with the picture's
 configuration.
@@ -260,11 +260,14 @@ and one Cr row. The first beat of a picture carries picture start and row
 start and is luma row 0. The zero answer of a crossing request assumes that
 usual order.
 
-After a core reset the block sends 21 luma and 9 chroma credit pulses, then
-one pulse for each released row. A base core sends a luma row only when it
-holds a luma credit, and a Cb row and a Cr row for each chroma credit. The
-block also holds the first beat of a row (``bl_tready`` low) while that row
-would overwrite a row that is not released.
+After a core reset the block sends 21 luma and 9 chroma credit pulses. It
+then sends one pulse for each released row, and one for each luma or chroma
+row that it takes and drops (see Outcomes where requests meet). A base core
+sends a luma row only when it holds a luma credit, and a Cb row and a Cr row
+for each chroma credit. The block also holds the first beat of a row while
+that row would overwrite a row that is not released. It takes that beat and
+the one after it, and ``bl_tready`` is low from the third beat until the
+older row is released.
 
 Rows are released as the cores' progress passes them (see :doc:`spec`, Row
 tracking and credits). A core must present the requests of a picture in
@@ -284,7 +287,8 @@ Outcomes where requests meet
    * - A write and a read on one bank in one cycle
      - The read is done; the write waits, at most four cycles. Nothing is
        seen at the ports unless both word buffers are full, when
-       ``bl_tready`` drops.
+       ``bl_tready`` drops, or a picture start waits for the write, which
+       lengthens the ``bl_tready`` drop after the picture-start beat.
    * - Both cores present a ready request in one cycle
      - Round robin by block: the core that was not served last goes first;
        after a reset, core 0. The other is accepted when the first block's
@@ -297,7 +301,9 @@ Outcomes where requests meet
      - Served at once from whatever the buffer holds, which may be rows of a
        later picture position; ERR_BAND is set.
    * - A request across a band edge
-     - ERR_BAND is set when it is accepted. It is served in full once its
+     - ERR_BAND is set when it is accepted. The band rules use the served
+       height and plane, so a Cb request at y 0 with h 12, served as 8 rows,
+       does not cross. A crossing request is served in full once its
        rows are written, with its progress counted from its first line's
        band, unless its window reaches a row that the base cannot deliver
        while the core holds that band (more than 21 luma or 9 chroma rows
@@ -306,7 +312,9 @@ Outcomes where requests meet
        zero block of its size without waiting for rows, ERR_ZERO is set with
        ERR_BAND (release 1.5), and the core's later requests, the other core
        and the credits go on (release 1.3; up to release 1.2 it never became
-       ready).
+       ready). A crossing request whose rows are all written may be served
+       in full (ERR_BAND alone) or answered with zeros (ERR_ZERO), and
+       which of the two it gets is free.
    * - A core reset during a zero block
      - As for any block: its walks and beats are dropped.
    * - A zero block whose stream is stopped
@@ -316,6 +324,10 @@ Outcomes where requests meet
      - The configuration waits as pending and applies from the next picture
        start, for the base side and both cores. A second commit before that
        replaces it.
+   * - A commit close to a picture start
+     - The picture takes the old or the new configuration, whole, and which
+       of the two is free. A commit that it does not take applies from the
+       next picture start, and COMMIT_BUSY stays 1 until then.
    * - A chroma request with h above 8
      - Served as 8 rows; ERR_CHROMA_HEIGHT is set.
    * - w or h of 0 or above 16, or plane 3
@@ -334,14 +346,25 @@ Outcomes where requests meet
        new row; ERR_BASE_ROW.
    * - Plane 3, more rows than the picture has, or beats before the first
        picture start
-     - Taken and dropped; ERR_BASE_ROW.
+     - Taken and dropped; ERR_BASE_ROW. A dropped luma row returns its luma
+       credit, and a dropped chroma row returns one chroma credit, whether
+       its Cb row, its Cr row or both were sent. A plane-3 row returns
+       none.
    * - Picture start before all rows of the previous picture
-     - The previous picture is closed; its missing rows count as written with
-       undefined content; ERR_BASE_ROW.
+     - The previous picture is closed and ERR_BASE_ROW is set. Its missing
+       rows count as written, with undefined content, for its requests. They
+       take no place in the buffer and return no credit, and the next
+       picture's rows follow the last row sent. A chroma row of which only
+       the Cb row or only the Cr row was sent returns its credit.
    * - A picture start with no configuration committed since the core reset
-     - The beat waits (``bl_tready`` low) until a commit arrives.
+     - The beat and the one after it are taken, and ``bl_tready`` is low
+       from the third beat until a commit arrives.
    * - A picture start while both picture contexts are in use
-     - The beat waits until a core leaves the older picture.
+     - The beat and the one after it are taken, and ``bl_tready`` is low
+       from the third beat until a core leaves the older picture.
+   * - A base row that would overwrite a row that is not released
+     - The beat and the one after it are taken, and ``bl_tready`` is low
+       from the third beat until the older row is released.
 
 Resets
 ------
@@ -354,16 +377,16 @@ Resets
      - Effect
      - Minimum length
    * - ``core_rst_n``
-     - Takes effect three core cycles after the port falls and ends three
-       after it rises. Clears the core domain: no rows written,
-       configurations dropped, blocks and beats in flight dropped, errors
-       cleared. While it acts, ``bl_tready``, ``elN_req_ready``,
-       ``elN_tvalid`` and the credits are 0. Afterwards the 21 luma and 9
-       chroma credits are sent, and requests wait for a commit and a picture
-       start. AHB stays usable. A commit that reaches the core side during
-       the reset is dropped; a commit written while the fabric side still
-       sees the core reset is stored (COMMIT_BUSY reads 1) and sent once it
-       sees the reset end.
+     - Clears the core domain: no rows written, configurations dropped,
+       blocks and beats in flight dropped, errors cleared. ``bl_tready``,
+       ``elN_req_ready``, ``elN_tvalid`` and the credits are 0 from the
+       fourth ``core_clk`` edge after the port falls until the fourth edge
+       after it rises, and a transfer at the fourth edge after the fall is
+       dropped. The 21 luma and 9 chroma credits follow that last edge, and
+       requests wait for a commit and a picture start. AHB stays usable. A
+       commit that reaches the core side during the reset is dropped; a
+       commit written while the fabric side still sees the core reset is
+       stored (COMMIT_BUSY reads 1) and sent once it sees the reset end.
      - 16 core cycles
    * - ``hresetn``
      - Clears the registers to their reset values and the fabric end of the

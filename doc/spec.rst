@@ -46,10 +46,16 @@ Data flow and units
      - Job
    * - Write packer
      - ``ilr_packer``
-     - Registers the base stream in a skid buffer, packs four samples a beat
-       into 24-sample (240-bit) words and writes each word to its bank and
-       address. Holds two words, so ``bl_tready`` drops only when both are
-       full.
+     - Registers the base stream in a two-beat skid buffer, packs four
+       samples a beat into 24-sample (240-bit) words and writes each word to
+       its bank and address. Holds two words, so a bank wait drops
+       ``bl_tready`` only when both are full. ``bl_tready`` also drops after
+       each picture-start beat while the start is processed, from the third
+       beat for at most 11 cycles. The start waits for the previous row's
+       last word to be written and then for a picture context, so the drop
+       lasts 6 cycles when that word is written at once, one more when it
+       holds a single beat and waits for the word before it, and up to four
+       more while its bank is read.
    * - Line buffer
      - ``ilr_linebuf``, ``ilr_bank``
      - Ten banks, each a ``fakeram7_256x256`` behind ``ilr_bank``. Reads of
@@ -298,11 +304,11 @@ A block row (band) is 16 luma lines or 8 chroma lines: band ``y >> 4`` for
 luma and ``y >> 3`` for chroma. No request may cross a band edge. A core
 presents the requests of one picture in non-decreasing band order, all planes
 of a band before the next band. Requests that break these rules are served and
-flagged (ERR_BAND). A request across a band edge can need more rows than the
-buffer keeps beyond its band's top row (a 16-row luma request starting on a
-band's last line needs about 23 rows at 2x). Up to release 1.2 such a request
-never became ready. From release 1.3 on it is answered with a zero block, as
-the next section gives.
+flagged (ERR_BAND). The band rules use the served height and plane. A request
+across a band edge can need more rows than the buffer keeps beyond its band's
+top row (a 16-row luma request starting on a band's last line needs about 23
+rows at 2x). Up to release 1.2 such a request never became ready. From release
+1.3 on it is answered with a zero block, as the next section gives.
 
 Zero answer
 ~~~~~~~~~~~
@@ -331,7 +337,10 @@ the banks as usual, and the position generator gives the lanes an
 active-lane count of 0, so each lane's output register takes 0. Because the
 first held rows follow the core's band through a shared pipeline up to nine
 cycles late, the intake applies the rule only after ten cycles in which the
-request is presented and no block of its core is reading. The derivation and
+request is presented and no block of its core is reading. A request whose
+rows are written becomes startable before that, so a crossing request whose
+rows are all written may be served in full (ERR_BAND alone) or answered with
+zeros (ERR_ZERO), and which of the two it gets is free. The derivation and
 the registers are in :doc:`eco`.
 
 Progress
@@ -340,8 +349,9 @@ Progress
 Each core has one progress value in its current picture: the band of its
 newest presented request, but only once every earlier accepted request of that
 core has finished its last bank read; until then, the band of the oldest
-request still reading. Progress never decreases within a picture. Because a
-presented request cannot be withdrawn, it counts from the cycle it is
+request still reading. Before its first request of a picture, an enabled
+core's progress is band 0. Progress never decreases within a picture. Because
+a presented request cannot be withdrawn, it counts from the cycle it is
 presented.
 
 Band ``b`` holds, in its picture, the luma rows from
@@ -358,7 +368,9 @@ Release and credits
 ~~~~~~~~~~~~~~~~~~~
 
 A base row is released when neither core holds it. Released rows return one
-pulse each on ``bl_credit_luma`` or ``bl_credit_chroma``, in row order, at
+pulse each on ``bl_credit_luma`` or ``bl_credit_chroma``, in row order. Rows
+that the packer takes and drops return the credits that the base spent on
+them (see :doc:`interface`, Outcomes where requests meet). Credits leave at
 most one pulse a cycle per plane. A chroma credit allows one chroma row, Cb
 and Cr. After a core reset the block grants 21 luma and 9 chroma credits.
 

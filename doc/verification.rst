@@ -63,8 +63,8 @@ The plusargs are:
      - Meaning
    * - ``+test=NAME``
      - The run: ``workload``, ``cases``, ``pictures``, ``stalls``,
-       ``errors``, ``ahb``, ``resets``, ``bands``, ``random`` or, from
-       release 1.3 on, ``zeros``
+       ``errors``, ``ahb``, ``resets``, ``bands``, ``random``, ``zeros``
+       (from release 1.3 on), ``dropped_rows`` or ``commit_race``
    * - ``+cases=A,B``
      - Case folders to run, in order, with a core reset and a new
        configuration between them (``workload`` defaults to the case
@@ -96,7 +96,9 @@ and sends a luma row only with a luma credit in hand, and a Cb and a Cr row
 for each chroma credit. Of a picture's Cb and Cr rows of one number, the
 first one sent takes the chroma credit, so a picture that ends with more
 rows of one half than of the other has taken one credit for each row that
-either half reached. The enhancement cores present their requests in
+either half reached. A row that the block drops (past the picture's height,
+or before the first picture start after a core reset) costs its credit in
+the same way, and only a plane-3 row costs none. The enhancement cores present their requests in
 order and keep each one presented until it is accepted. The bench writes a
 picture's configuration once the previous picture has taken its own
 (COMMIT_BUSY reads 0) and then writes CTRL again with the same value. That
@@ -138,8 +140,8 @@ These checks run in every cycle of every run:
    * - Credits
      - The base core holds more than 21 luma or 9 chroma credits, fewer than
        21 and 9 pulses arrive within 80 cycles of a core reset, or, once
-       every beat of a segment has arrived, fewer than all rows are
-       credited back
+       every beat of a segment has arrived, fewer than all rows, dropped
+       rows included, are credited back
    * - STATUS
      - At the end of each segment the error bits differ from those the
        segment sets, or COMMIT_BUSY is still 1
@@ -392,6 +394,29 @@ Runs
        a zero answer accepted against a CLEAR_ERRORS sweep is lost only when
        it comes before the clear's cycle and kept from that cycle on.
      - Zero answer, STATUS[12]
+   * - ``test=dropped_rows``
+     - Dropped base rows and their credits, each part with ERR_BASE_ROW
+       read, every block bit-exact and every credit back, and a stop of 4,000
+       cycles failing the run. A Cr row past the height of a 68x32 picture,
+       then a 48x96 picture at 1.5x in which el0's Cb block at (0, 24, 16x8)
+       reads chroma rows 17 to 25, the whole chroma buffer, and el1 asks for
+       a 4x4 luma block. The same with a dropped Cb row alone, and with a
+       dropped Cb and Cr pair, which takes one credit. A luma row past the
+       height, then a request across a band edge whose last window row is
+       F + 20, served in full. Four and then three luma rows before the
+       first picture start after a core reset, then a 16x16 luma request at
+       1.5x whose window spans 18 rows.
+     - Outcomes of dropped rows
+   * - ``test=commit_race``
+     - A second commit against a picture start. With configuration A
+       pending, the COMMIT of B (which differs in SCALE_X and the X offsets)
+       starts 6 to 16 core edges before picture Q's start beat, one edge a
+       point, so that Q's take falls from five cycles before B's capture to
+       five after; the run fails unless offsets -1, 0 and 1 are met. At each
+       point Q's blocks must equal A's or B's output whole, COMMIT_BUSY must
+       read 1 after them if Q took A and 0 if it took B, and the next
+       picture R must be resampled with B.
+     - A commit close to a picture start
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
