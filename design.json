@@ -45,9 +45,7 @@
       "+test=bands +cases=band_1p5x",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=zeros +seed=1 +cases=zero_luma_2x,zero_chroma_1p5x,zero_edges",
-      "+test=dropped_rows",
-      "+test=commit_race"
+      "+test=zeros +seed=1 +cases=zero_luma_2x,zero_chroma_1p5x,zero_edges"
     ]
   },
   "spec": "doc/spec.rst",

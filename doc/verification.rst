@@ -316,8 +316,9 @@ Runs
        six Cr rows and one with six Cb and nine Cr rows, whose requests read
        only rows that were sent, and a full picture after them. Every
        chroma row that either half reached must come back as a credit.
-       Last, a clean picture.
-     - R3
+       Then a clean picture. Last, after both resets, the parts of
+       ``test=dropped_rows``.
+     - R3, outcomes of dropped rows
    * - ``test=ahb``
      - Reset values, read-back with unused bits 0, ID, ignored writes,
        ERROR for bad sizes and unmapped addresses, a write stalled behind
@@ -327,8 +328,9 @@ Runs
        cycles after it must not wait), STATUS read in each of the 16 cycles
        after a COMMIT (COMMIT_BUSY must be 1 in every one), back-to-back
        commits, a write in the first cycle after ``hresetn`` and a read
-       right behind a write.
-     - R6, R7
+       right behind a write. Last, after both resets, the sweep of
+       ``test=commit_race``.
+     - R6, R7, a commit close to a picture start
    * - ``test=resets``
      - A long core reset in mid-traffic with a commit written during it and
        a request and a picture start presented in the first cycle after it;
@@ -395,7 +397,11 @@ Runs
        it comes before the clear's cycle and kept from that cycle on.
      - Zero answer, STATUS[12]
    * - ``test=dropped_rows``
-     - Dropped base rows and their credits, each part with ERR_BASE_ROW
+     - The last part of ``test=errors``, which this name runs alone. Before
+       it the bench asserts ``hresetn`` and then ``core_rst_n``, waits for
+       the credits, checks that STATUS reads 0 and restarts its draws from
+       the seed, so the part sends the same traffic as when it runs alone.
+       Dropped base rows and their credits, each part with ERR_BASE_ROW
        read, every block bit-exact and every credit back, and a stop of 4,000
        cycles failing the run. A Cr row past the height of a 68x32 picture,
        then a 48x96 picture at 1.5x in which el0's Cb block at (0, 24, 16x8)
@@ -408,7 +414,11 @@ Runs
        1.5x whose window spans 18 rows.
      - Outcomes of dropped rows
    * - ``test=commit_race``
-     - A second commit against a picture start. With configuration A
+     - The last part of ``test=ahb``, which this name runs alone, after the
+       same resets as in ``test=errors``. In ``test=ahb`` the sweep meets
+       ``hclk`` at another phase, so a point can land one cycle from where
+       it lands alone. A second commit against a picture start. With
+       configuration A
        pending, the COMMIT of B (which differs in SCALE_X and the X offsets)
        starts 6 to 16 core edges before picture Q's start beat, one edge a
        point, so that Q's take falls from five cycles before B's capture to

@@ -1601,6 +1601,31 @@ module ilr_tb;
     expect_initial_credits();
   endtask
 
+  // restart the traffic generator's sequence from the run's seed
+  function automatic void seed_draws();
+    rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (rng == 0) rng = 1;
+  endfunction
+
+  // Put both domains and the draws back as they are after power-up, so that a part that also
+  // runs alone sends the same traffic and meets the same checks.
+  task automatic restart(string part);
+    logic [31:0] status;
+
+    ahb_acquire();
+    fabric_reset(2);
+    ahb_release();
+    core_reset(16);
+    expect_initial_credits();
+    seed_draws();
+
+    // check that no error bit or commit is left
+    read_status(status);
+    if ((status & (ERR_ALL | COMMIT_BUSY)) != 0)
+      fail($sformatf("%s: STATUS 0x%08h after both resets", part, status));
+    $display("%s: both resets done at cycle %0d, STATUS 0x%08h", part, cycle, status);
+  endtask
+
   task automatic test_cases(bit figures);
     string names [$];
     int first = 0;
@@ -3422,8 +3447,7 @@ module ilr_tb;
       $display("case folders read from '%s'", case_dir);
     end
     void'($value$plusargs("seed=%d", seed));
-    rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
-    if (rng == 0) rng = 1;
+    seed_draws();
     if (test_name == "workload" && case_list == "") case_list = "workload";
     config_2x = make_config(3, 48, 32, 32768, 32768);
     config_1p5x = make_config(3, 48, 32, 43691, 43691, 3, -5, -2, 7);
@@ -3435,8 +3459,16 @@ module ilr_tb;
       "cases": test_cases(1'b0);
       "pictures": test_pictures();
       "stalls": test_stalls();
-      "errors": test_errors();
-      "ahb": test_ahb();
+      "errors": begin
+        test_errors();
+        restart("dropped rows");
+        test_dropped_rows();
+      end
+      "ahb": begin
+        test_ahb();
+        restart("commit race");
+        test_commit_race();
+      end
       "resets": test_resets();
       "bands": test_bands();
       "random": test_random();
