@@ -5,18 +5,18 @@ The resampler is delivered as one flat hard macro, ``ilr``, for the decoder
 SoC's top level. This page lists what you need to place, connect, constrain
 and bring it up. Port meanings and register fields are in :doc:`interface`.
 
-Release 2.0 is a new base-layer layout of release 1.5's function whose one
-change is that each line buffer bank's clock is gated by its access (see
-Bank clock gates below, and :doc:`power`). Its ports, registers and outcomes
-are those of release 1.5, and its outline, port pins, pin order and M8 to
-M9 grid are those of release 1.5 as well, so your floorplan takes it in
-release 1.5's place; sign-off compares them with release 1.5's hand-off view
+Release 2.1 is a base-layer layout of release 1.5's function in which each
+line buffer bank's clock is gated by its access (see Bank clock gates below,
+and :doc:`power`), a dropped base row returns its credit, and a commit at a
+picture start is never lost (:doc:`interface`, Outcomes where requests
+meet). Its outline, port pins, pin order and M8 to M9 grid are those of
+releases 1.5 and 2.0, so your floorplan takes it in their place; sign-off compares them with release 1.5's hand-off view
 and finds no change. Every other figure of the hand-off is new with the new
 layout: the clock insertion and skew, the banks' leads, the timing models,
 the extraction, the power and the drop, and so your share of the drop limit.
-``make views`` writes the hand-off from the release 2.0 layout
-(``build/flow/13_spare.*``). The figures below are from release 2.0's run
-47 (its sign-off and ``make views`` on the working build, whose DEF run 48
+``make views`` writes the hand-off from the release 2.1 layout
+(``build/flow/13_spare.*``). The figures below are from release 2.1's run
+53 (its sign-off and ``make views`` on the working build, whose DEF run 54
 rebuilt byte-identical from a clean checkout) unless a line names another
 release.
 
@@ -134,14 +134,14 @@ prints the picks:
      - ``core_clk`` budgets count from
      - ``hclk`` budgets count from
    * - slow
-     - ``u_out_0.g_entry[14].value[7]$_DFF_P_/CLK``
-     - ``u_ahb.offset_q[7]$_SDFFE_PP0P_/CLK``
+     - ``u_out_1.g_entry[25].value[5]$_DFF_P_/CLK``
+     - ``u_ahb.hrdata_q[30]$_SDFFE_PP0P_/CLK``
    * - typical
-     - ``u_aligner.st08_shift[77]$_DFF_P_/CLK``
-     - ``u_cdc.shadow_cfg[40]$_DFF_P_/CLK``
+     - ``u_out_0.g_entry[6].value[24]$_DFF_P_/CLK``
+     - ``u_ahb.hrdata_q[5]$_SDFFE_PP0P_/CLK``
    * - fast
-     - ``u_packer.g_group[4].samples[0]$_DFF_P_/CLK``
-     - ``u_ahb.write_index[2]$_DFFE_PP_/CLK``
+     - ``u_out_1.out_entry[28]$_DFFE_PP_/CLK``
+     - ``u_ahb.offset_q[6]$_SDFFE_PP0P_/CLK``
 
 The sessions that write and check the views read the kit's sequential
 libraries with one change, made by ``scripts/views_liberty.py``. The clock
@@ -248,9 +248,9 @@ transition on every input and clock, which falls between the tables' points,
 5 fF on every output and no uncertainty. Each arc of the model may differ
 from the block's own timing of its path by 2 ps at most. That limit is a
 half of the hold slack that the block closes with at the fast corner, and
-more than twice the largest difference (0.68 ps), which comes from reading
+more than twice the largest difference (0.81 ps), which comes from reading
 the tables between their points. The largest difference of any arc of each
-model was this in ``make views`` of the release 2.0 layout (run 47, lines
+model was this in ``make views`` of the release 2.1 layout (run 53, lines
 ``check_views: MODE CORNER model, largest difference``):
 
 .. list-table::
@@ -261,17 +261,17 @@ model was this in ``make views`` of the release 2.0 layout (run 47, lines
      - Typical
      - Fast
    * - Functional, base grade
-     - 0.68 ps
-     - 0.54 ps
-     - 0.52 ps
+     - 0.81 ps
+     - 0.51 ps
+     - 0.50 ps
    * - Functional, fast grade
-     - 0.68 ps
-     - 0.54 ps
-     - 0.52 ps
+     - 0.81 ps
+     - 0.51 ps
+     - 0.50 ps
    * - Scan shift
-     - 0.68 ps
-     - 0.54 ps
-     - 0.52 ps
+     - 0.81 ps
+     - 0.51 ps
+     - 0.50 ps
 
 By arc, as model slack less the block's own slack (a positive figure means
 the model is optimistic), the largest differences were these in all three
@@ -285,21 +285,21 @@ modes (lines ``check_views: MODE CORNER model: ARC``):
      - Typical
      - Fast
    * - Setup
-     - -0.40 ps
-     - -0.31 ps
-     - +0.29 ps
+     - +0.46 ps
+     - +0.42 ps
+     - +0.32 ps
    * - Hold
-     - +0.43 ps
-     - +0.36 ps
-     - -0.26 ps
+     - -0.43 ps
+     - -0.39 ps
+     - -0.29 ps
    * - Clock-to-output, late
-     - -0.68 ps
-     - +0.54 ps
-     - +0.52 ps
+     - -0.81 ps
+     - +0.51 ps
+     - +0.50 ps
    * - Clock-to-output, early
-     - +0.64 ps
-     - -0.46 ps
-     - -0.45 ps
+     - +0.73 ps
+     - +0.44 ps
+     - -0.44 ps
 
 The check times the same paths again with the hand-off constraints' driving
 cell (``BUFx4_ASAP7_75t_L``) on every input and clock. Your delay
@@ -317,26 +317,25 @@ allow for it. It is the same in all three modes, to 0.01 ps (lines
      - Typical
      - Fast
    * - Setup
-     - -3.97 ps
-     - -4.24 ps
-     - -3.54 ps
+     - -6.11 ps
+     - -5.60 ps
+     - -4.55 ps
    * - Hold
-     - +7.60 ps
-     - +6.54 ps
-     - +5.17 ps
+     - +9.36 ps
+     - +7.74 ps
+     - +5.93 ps
    * - Clock-to-output, late
-     - -1.22 ps
-     - -0.90 ps
-     - -0.63 ps
+     - -1.16 ps
+     - -0.87 ps
+     - -0.61 ps
    * - Clock-to-output, early
-     - +3.08 ps
-     - +2.12 ps
-     - +1.46 ps
+     - +3.03 ps
+     - +2.08 ps
+     - +1.45 ps
 
-The largest hold figures are at ``el1_req_last`` falling, the largest setup
-figures at ``el0_tready`` (slow and fast) and ``bl_tdata[34]`` (typical)
-rising, and the largest clock-to-output figures at ``bl_tready`` rising.
-Release 1.1 read hold up to 8.89 ps better, at ``scan_in[6]``.
+The largest hold and setup figures are at ``scan_in[9]`` (rising at the slow
+and typical corners, falling at the fast one), and the largest
+clock-to-output figures at ``hrdata[5]`` rising.
 
 Clocks
 ------
@@ -349,14 +348,16 @@ bank clocks lead the block's registers by design. Balance to the registers,
 not to the banks, whose lead the models' insertion leaves out.
 
 Both grades run on the same clock tree; the grade changes the period alone.
-The figures below are the clock report of the release 2.0 layout from
-``make views`` in run 47, one session a corner (``grep '^clock'
+The figures below are the clock report of the release 2.1 layout from
+``make views`` in run 53, one session a corner (``grep '^clock'
 build/flow/logs/views_CORNER.log``), and, for the port registers, the lines
 ``views CORNER: CLOCK port registers`` of the same run. Insertion counts
 midway between each register's early and late arrival. The port registers
-are those that a port reaches through logic alone. Release 2.0's tree is
-built anew, so balance your tree to these figures, not to release 1.5's
-(mean 298.4, 228.2 and 189.4 ps for ``core_clk``).
+are those that a port reaches through logic alone. Release 2.1's tree is
+built anew, so balance your tree to these figures, not to release 2.0's
+(mean 328.1, 257.6 and 218.1 ps for ``core_clk``, 178.5, 137.4 and 113.4 ps
+for ``hclk``) or release 1.5's (mean 298.4, 228.2 and 189.4 ps for
+``core_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -370,54 +371,54 @@ built anew, so balance your tree to these figures, not to release 1.5's
      - Banks ahead of the mean
    * - ``core_clk``
      - slow
-     - 305.7 to 345.3 ps
-     - 328.1 ps
-     - 307.2 to 338.7 ps (31.5 ps)
-     - 58.5 to 112.6 ps
+     - 290.4 to 331.9 ps
+     - 311.5 ps
+     - 297.8 to 330.7 ps (32.9 ps)
+     - 69.0 to 110.4 ps
    * - ``core_clk``
      - typical
-     - 237.5 to 270.1 ps
-     - 257.6 ps
-     - 243.2 to 266.5 ps (23.3 ps)
-     - 46.5 to 87.9 ps
+     - 224.6 to 257.3 ps
+     - 241.5 ps
+     - 228.7 to 255.3 ps (26.6 ps)
+     - 52.5 to 85.9 ps
    * - ``core_clk``
      - fast
-     - 198.8 to 228.8 ps
-     - 218.1 ps
-     - 204.4 to 226.0 ps (21.6 ps)
-     - 39.0 to 74.1 ps
+     - 186.9 to 217.0 ps
+     - 203.0 ps
+     - 190.1 to 213.5 ps (23.4 ps)
+     - 42.7 to 72.2 ps
    * - ``hclk``
      - slow
-     - 172.1 to 181.4 ps
-     - 178.5 ps
-     - 172.2 to 180.8 ps (8.6 ps)
+     - 198.0 to 204.0 ps
+     - 201.1 ps
+     - 198.0 to 202.6 ps (4.6 ps)
      -
    * - ``hclk``
      - typical
-     - 134.8 to 142.3 ps
-     - 137.4 ps
-     - 134.8 to 140.1 ps (5.3 ps)
+     - 153.5 to 159.3 ps
+     - 155.7 ps
+     - 154.8 to 156.9 ps (2.2 ps)
      -
    * - ``hclk``
      - fast
-     - 110.5 to 119.2 ps
-     - 113.4 ps
-     - 110.5 to 116.2 ps (5.7 ps)
+     - 126.8 to 133.2 ps
+     - 129.3 ps
+     - 128.1 to 130.5 ps (2.4 ps)
      -
 
-All 274 port registers of ``core_clk`` lie within 20.9 ps (slow), 14.3 ps
-(typical) and 13.6 ps (fast) of the mean, and all 133 of ``hclk`` within
-6.3, 2.7 and 2.9 ps. The clock slew at the registers' pins is at most
-34.8 ps at the typical corner.
+All 273 port registers of ``core_clk`` lie within 19.1 ps (slow), 13.8 ps
+(typical) and 12.9 ps (fast) of the mean, and all 133 of ``hclk`` within
+3.1, 1.2 and 1.2 ps. The clock slew at the registers' pins is at most
+34.9 ps at the typical corner.
 
 Hold margin
 -----------
 
 Hold inside the block is repaired to 5 ps beyond the 10 ps uncertainty, and
-on paths from and to the ports to 10 ps. The block closes hold at +4.7 ps at
-the fast corner and +18.3 ps at the slow corner in both modes, the same at
+on paths from and to the ports to 10 ps. The block closes hold at +4.4 ps at
+the fast corner and +17.0 ps at the slow corner in both modes, the same at
 both grades, since hold does not depend on the period (sign-off of the
-release 2.0 layout, run 47). Flat timing of the SoC reads the
+release 2.1 layout, run 53). Flat timing of the SoC reads the
 block's internal paths as the block does: whatever your clock does ahead of
 the block's clock pins (its slew, its source latency and their variation) is
 common to both ends of every internal path, and reconvergence pessimism
@@ -427,9 +428,9 @@ registers' clock by 19 ps and no internal hold slack by 0.01 ps
 sign-off, which reads some paths between clock gates up to 4 ps worse.
 
 On your own paths into the block, timed through the model with a driver,
-hold reads up to 7.6 ps better than the block's own timing of the same path
-with that driver (the table above, release 2.0), and on paths from its
-outputs up to 3.1 ps better. Keep at least 8 ps of hold slack at the block's
+hold reads up to 9.4 ps better than the block's own timing of the same path
+with that driver (the table above, release 2.1), and on paths from its
+outputs up to 3.0 ps better. Keep at least 10 ps of hold slack at the block's
 inputs and 5 ps at your registers that its outputs reach, at every corner, or time those
 paths flat with ``ilr.v`` and the corner's SPEF before sign-off. Inside its
 own port paths the block keeps 10 ps, more than the largest of these.
@@ -438,7 +439,7 @@ Power
 -----
 
 The block's power and its own static drop, on the workload at each grade's
-period, are these (sign-off of the release 2.0 layout, run 47, checks
+period, are these (sign-off of the release 2.1 layout, run 53, checks
 ``power`` and ``ir``; ``signoff run signoff/ilr2.toml -D grade=GRADE --only
 power,ir --out build/signoff-power`` gives them again):
 
@@ -450,20 +451,20 @@ power,ir --out build/signoff-power`` gives them again):
      - VDD drop
      - VSS drop
    * - Base, 841.75 ps
-     - 56.76 mW
-     - 1.03% (7.2 mV)
-     - 1.12% (7.8 mV)
+     - 57.17 mW
+     - 0.95% (6.7 mV)
+     - 0.99% (7.0 mV)
    * - Fast, 769.23 ps
-     - 58.20 mW
-     - 1.11% (7.8 mV)
-     - 1.22% (8.5 mV)
+     - 58.64 mW
+     - 1.04% (7.3 mV)
+     - 1.05% (7.3 mV)
 
-Release 1.5 drew 87.21 mW and 91.52 mW, with drops of 1.58% and 1.64% on
-VSS. All of these are estimates. They rest on the specification's 4 mW for
+Release 2.0 drew 56.76 mW and 58.20 mW, with drops of 1.12% and 1.22% on
+VSS, and release 1.5 87.21 mW and 91.52 mW, with 1.58% and 1.64%. All of these are estimates. They rest on the specification's 4 mW for
 each bank, which is its estimate at 1.188 GHz, and on the memory's Liberty
 view, which charges 1.345 pJ on every edge of the bank's clock. The banks'
-share of the power on the workload is 44.20 mW at the base grade and
-44.47 mW at the fast grade, of which 40 mW is the fixed estimate. They
+share of the power on the workload is 44.19 mW at the base grade and
+44.46 mW at the fast grade, of which 40 mW is the fixed estimate. They
 assume that the supply enters only at bump sites over the M9 straps, each
 rail's sites on a 40 um lattice offset from the other rail's by half a
 pitch, with a pad at least 16 um long over each site (see :doc:`spec`,
@@ -471,16 +472,16 @@ Power grid, and the sources in ``signoff/ilr.common.toml``).
 
 If the banks draw more than that estimate, the drop grows with them. A
 static drop is linear in the currents, so at the fast grade the block's
-whole current could grow by a factor of 3 / 1.22 = 2.5 before its own drop
+whole current could grow by a factor of 3 / 1.05 = 2.9 before its own drop
 reached 3% on VSS. This is an estimate on an estimate: the banks' power at
 1.30 GHz must come from the memory's own data, and your share of the limit
 below shrinks with it.
 
 The drop limit of 3% per rail holds for the sum of the levels, from the
 package to the block's cells. At the fast grade the SoC's bumps, pads and
-any grid above the block may therefore take at most 1.89% of the supply on
-VDD and 1.78% on VSS, 13.2 mV and 12.5 mV at the typical 0.7 V; at the base
-grade 1.97% and 1.88% (13.8 mV and 13.2 mV).
+any grid above the block may therefore take at most 1.96% of the supply on
+VDD and 1.95% on VSS, 13.7 mV and 13.7 mV at the typical 0.7 V; at the base
+grade 2.05% and 2.01% (14.3 mV and 14.0 mV).
 
 Bank clock gates
 ----------------
@@ -498,11 +499,11 @@ the chain is still while the bank is idle. For the SoC this means:
   clocked in every shift cycle, as in release 1.5, and takes whatever the
   chains shift through its controls. The banks' contents are lost in scan
   test, as before.
-- The banks lead the registers' mean by 39.0 to 74.1 ps at the fast corner
+- The banks lead the registers' mean by 42.7 to 72.2 ps at the fast corner
   (release 1.5: 48.6 to 61.6 ps), above the specification's 32 ps. The
   lead is inside the block; balance your tree to the registers (Clocks).
-- The ten gates' enables have at least 173.6 ps of setup at the slow corner
-  at the fast grade and 188.4 ps of hold at the fast corner. They are
+- The ten gates' enables have at least 181.8 ps of setup at the slow corner
+  at the fast grade and 182.7 ps of hold at the fast corner. They are
   inside the block and need no constraint of yours.
 - The saving rests on the memory's Liberty view. If the memory that the
   SoC uses spends less energy on an edge while not enabled, the gates save
@@ -606,8 +607,8 @@ Spare cells
 -----------
 
 From release 1.4 on, the layout holds 43 groups of spare cells in its free
-space, tied off, for later metal-only fixes (:doc:`spares`). Release 2.0
-places the same groups on its own routed layout, all free, and every scan
+space, tied off, for later metal-only fixes (:doc:`spares`). Releases 2.0 and 2.1
+place the same groups on their own routed layouts, all free, and every scan
 enable branch that drives flops keeps two of its 24 loads free, so that a
 fix can join a group's two flops to the branch nearest them without a
 split. They change nothing at the ports. Each group has the same 22 cells
@@ -643,11 +644,11 @@ south-east corner. Each cell is ``spare_<group>_<cell>_<index>``
 ``make check-spares`` lists every group with its place.
 
 The netlist ``ilr.v`` holds the spares. In your flat timing and checks, the
-free spare registers (86 in release 1.4, 83 in release 1.5, 86 in release
-2.0) have their
+free spare registers (86 in release 1.4, 83 in release 1.5, 86 in releases
+2.0 and 2.1) have their
 clock, data, scan input and scan enable tied low and their outputs open:
 they are registers with no clock that start and end no path, and the free
-spare gates (860, then 850, and 860 in release 2.0) drive nothing. They are on no scan chain and
+spare gates (860, then 850, and 860 in releases 2.0 and 2.1) drive nothing. They are on no scan chain and
 behind no clock gate. The 16 chains are those of release 1.3 in release 1.4,
 and release 1.5 adds its three registers to chains 6 and 15.
 
@@ -674,7 +675,7 @@ three ``hclk`` cycles later before you treat the block as served or write
 CLEAR_ERRORS. ID is unchanged, since it has no revision field; on release
 1.4 parts STATUS[12] reads 0. No other register bit and no port changes.
 
-In release 2.0 ERR_ZERO is part of the RTL and built from the synthesized
+From release 2.0 on ERR_ZERO is part of the RTL and built from the synthesized
 logic; the spares below are those that release 1.5's fix used.
 
 The fix used 13 spares of three groups, all in the middle band and the open

@@ -1,6 +1,151 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 laid out again from its RTL with two mends of
+function, and the same outline, port pins, pin order and M8 to M9 grid as
+releases 1.5 and 2.0, so it drops into the SoC's floorplan in their place.
+Its sign-off configuration is release 2.0's, ``signoff/ilr2.toml``
+(``ilr2-base``, ``ilr2-fast``), with the ``[frozen]`` table that holds the
+ports, pins, pin order, outline and M8, V8 and M9 shapes to release 1.5's
+hand-off view. ``make signoff`` now also runs the bench in four states from
+unknown registers (``make four-state``), and fails if a control output is
+unknown once the resets have acted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - 52
+     - the bench's runs on the RTL before and after each mend
+     - each fault's test fails before its mend and passes after it
+     - seconds a run
+   * - 53
+     - the working build, ``signoff run signoff/ilr2.toml`` at each grade
+       (with the bench of release 2.0), ``--only
+       lock,design,bench,coverage,mutants,gatesim`` with the new bench, the
+       own checks and ``make views``
+     - every layout, timing, power and drop check passes at each grade; the
+       new bench passes on the RTL and both netlists, but its fourteen runs
+       broke the limit of twelve
+     - 30 minutes side by side on 7 threads, then 20
+   * - 54
+     - ``make signoff`` from a clean checkout of ``0546f2e``
+     - exit 0: SIGNOFF PASS at each grade, 30 passed with the lock and the
+       record; ``13_spare.def`` byte-identical to run 53's; own checks, the
+       four-state run and the DRC draws of seeds 1 to 8 pass
+     - 105 minutes, the sign-off runs 39 minutes side by side on 6 threads
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- Every base row that the block takes and drops returns the credit that the
+  base core spent on it: a row past the picture's height in each plane, and
+  a row before the first picture start after a core reset. A dropped Cb row
+  and Cr row of one index return one chroma credit, and a plane-3 row
+  returns none. Release 2.0 kept those credits, so later legal traffic could
+  stop: after one extra Cr row, a Cb request whose window needs all nine
+  chroma rows was never accepted. The packer pulses ``return_luma`` and
+  ``return_chroma``, and the row tracker sends the owed credits in cycles
+  with no other credit of their plane.
+- A commit whose handshake reaches the core side in the cycle in which a
+  picture start takes the pending configuration stays pending for the next
+  picture start. In release 2.0 the take acted a cycle late and cleared the
+  flag of the new commit, so that commit was lost with COMMIT_BUSY reading
+  0. ``cfg_take`` now acts at the allocation edge itself.
+- ``make signoff`` runs the four-state bench run among its own checks.
+- The bench's base core spends a credit on every dropped row but plane 3,
+  and the runs ``errors`` and ``ahb`` end with the dropped-rows part and the
+  commit race (:doc:`verification`).
+
+Figures beside release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - 2.0 base
+     - 2.0 fast
+     - 2.1 base
+     - 2.1 fast
+   * - Power on the workload (estimate)
+     - 56.76 mW
+     - 58.20 mW
+     - 57.17 mW
+     - 58.64 mW
+   * - Static IR drop, VDD and VSS (estimate)
+     - 1.03%, 1.12%
+     - 1.11%, 1.22%
+     - 0.95%, 0.99%
+     - 1.04%, 1.05%
+   * - Setup slack, SS
+     - +99.4 ps
+     - +26.9 ps
+     - +100.6 ps
+     - +28.1 ps
+   * - Hold slack, FF and SS
+     - +4.7, +18.3 ps
+     - same
+     - +4.4, +17.0 ps
+     - same
+   * - Banks' lead, fast corner
+     - 39.0 to 74.1 ps
+     - same
+     - 42.7 to 72.2 ps
+     - same
+   * - Placed cells (hold cells)
+     - 43,340 (1,039)
+     - same
+     - 44,044 (728)
+     - same
+   * - Standard-cell area
+     - 7,045.9 um\ :sup:`2`
+     - same
+     - 7,184.6 um\ :sup:`2`
+     - same
+   * - SLVT share
+     - 20.9%
+     - same
+     - 21.4%
+     - same
+   * - Free spares (flops), ties
+     - 946 (86), 129
+     - same
+     - 946 (86), 129
+     - same
+
+Masks
+~~~~~
+
+Every mask from the wells to M7 is new, since the layout is built again from
+the RTL. The M8, V8 and M9 shapes, the outline and the port pins are those
+of releases 1.5 and 2.0, shape for shape (sign-off's frozen table).
+
+Hand-off
+~~~~~~~~
+
+``make views`` writes the hand-off from release 2.1's
+``build/flow/13_spare.*``. Its clock, model, power and drop figures replace
+release 2.0's in :doc:`integration`.
+
+Open points
+~~~~~~~~~~~
+
+- The saving of the banks' clock gates rests on the memory's Liberty view,
+  as in release 2.0.
+- The proof gave no answer on a copy whose bank 0 gate takes bank 1's
+  enable; a copy with the gate left open fails with a counterexample.
+- Two mutants survive, as in release 2.0 (``rtl/ilr_req.sv`` line 290 and
+  ``rtl/ilr_packer.sv`` line 278).
+
 Release 2.0
 -----------
 
@@ -157,6 +302,10 @@ Open points
   enable; a copy with the gate left open fails with a counterexample.
 - Hold cells rose from 545 to 1,039, 231 of them at the aligner's
   first-word registers behind banks that lead by 65 to 74 ps.
+- Release 2.0 keeps the credit of a base row that it drops, so later legal
+  traffic can stop, and loses a second commit that reaches the core side in
+  the cycle in which a picture start takes the pending configuration.
+  Release 2.1's new layout mends both.
 
 Release 1.5
 -----------
@@ -374,6 +523,14 @@ Open points
   as a served block (:doc:`design_review`, M1).
 - The equivalence check failed on a copy with the cores' zero flags
   swapped by running out of its budget, not with a counterexample.
+- Release 1.5 has two faults of function, which ``make release-1.5`` still
+  builds at the head. It keeps the credit of a base row that it takes and
+  drops (a row past the picture's height, or before the first picture start
+  after a core reset), so later legal traffic can stop. It loses a second
+  commit that reaches the core side in the cycle in which a picture start
+  takes the pending configuration: COMMIT_BUSY then reads 0 and every later
+  picture keeps the earlier configuration. Release 2.1's new layout mends
+  both; release 1.5 gets no metal change for them.
 
 Release 1.4
 -----------

@@ -847,7 +847,7 @@ Hold
 Hold is repaired at both corners to a margin above the 10 ps uncertainty:
 10 ps on paths from and to ports, and 5 ps on paths inside the block. The
 10 ps exceed what a timing model with a lumped driver reads better than the
-block itself on a port path (up to 7.6 ps on the release 2.0 layout, 6.0 ps on that of release 1.2 and
+block itself on a port path (up to 9.4 ps on the release 2.1 layout, 7.6 ps on that of release 2.0, 6.0 ps on that of release 1.2 and
 8.9 ps on that of release 1.1, see :doc:`integration`). Inside the block no
 margin beyond the flow's own error is needed. Whatever the chip's clock does ahead of the block's clock pins
 (its slew, its source latency and their variation) is common to launch and

@@ -199,7 +199,7 @@ build the probes on it, which leaves the intakes' probe out.
        high in the low phase before that edge, or did not rise with one of
        them high
 
-The bank probe passes on every run of the release 2.0 RTL, and ``make
+The bank probe passes on every run of the RTL of releases 2.0 and 2.1, and ``make
 test-probes`` runs it on a copy whose gates take a constant 1 as enable
 (release 1.5's free-running bank clocks), where every run that reaches a
 bank fails.
@@ -457,15 +457,13 @@ are checked as in any other segment.
 Results
 -------
 
-All eleven runs pass on the RTL, in Verilator as the sign-off command builds
-the bench and in the simulator (``make -f tools/sim.mk sim``). Times are
-wall-clock seconds for the run alone, without the build, on a machine shared
-with other jobs. The Verilator times are those of the sign-off bench check,
-6.7 s for all runs together against the limit of 40 s in ``design.json``.
-The same check took 6.6 to 9.1 s in the three mutant runs, as the load of
-the machine varied. The tests added for the mutant draws on the final RTL
-and for the coverage gaps named below raised the core cycles of all runs
-from 332,309 to 390,060.
+All twelve runs pass on the RTL, in Verilator as the sign-off command builds
+the bench and in the simulator. Times are wall-clock seconds for the run
+alone, without the build, on a machine shared with other jobs: the
+Verilator times are those of the sign-off bench check of run 54 (16.0 s for
+all runs together against the limit of 40 s in ``design.json``), and the
+simulator times those of ``make probes`` in the same run, with the probes
+bound.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +475,7 @@ from 332,309 to 390,060.
      - Core cycles
      - Figures
    * - ``test=workload``
-     - 0.26
+     - 0.24
      - 0.6
      - 26,088
      - latency 21, block 96
@@ -487,67 +485,73 @@ from 332,309 to 390,060.
      - 7,868
      -
    * - ``test=cases``, chroma and error cases
-     - 0.11
-     - 0.2
+     - 0.13
+     - 0.4
      - 8,630
      -
    * - ``test=stalls``
-     - 1.04
-     - 1.4
+     - 1.12
+     - 1.2
      - 45,065
      -
    * - ``test=pictures``
-     - 0.40
-     - 0.7
+     - 0.57
+     - 0.5
      - 18,072
      -
-   * - ``test=errors``
-     - 0.50
-     - 1.2
-     - 38,150
+   * - ``test=errors``, with the dropped rows
+     - 1.19
+     - 1.1
+     - 52,059
      -
-   * - ``test=ahb``
-     - 0.09
-     - 0.1
-     - 4,223
+   * - ``test=ahb``, with the commit race
+     - 4.99
+     - 1.0
+     - 25,086
      -
    * - ``test=resets``
-     - 1.42
-     - 1.4
+     - 2.05
+     - 2.6
      - 67,995
      -
    * - ``test=bands``
-     - 1.64
-     - 2.6
+     - 2.65
+     - 2.8
      - 123,824
      -
    * - ``test=random``, seed 1
-     - 0.68
-     - 0.8
+     - 0.70
+     - 0.9
      - 33,587
      -
    * - ``test=random``, seed 2
-     - 0.53
+     - 0.39
      - 0.4
      - 16,558
      -
+   * - ``test=zeros``
+     - 1.96
+     - 2.1
+     - 78,047
+     -
    * - Total
-     - 6.7
-     - 9.6
-     - 390,060
+     - 16.0
+     - 13.8
+     - 502,879
      -
 
 ``sim-random`` (``test=resets`` from three random start states) and
 ``sim-x`` (``test=ahb`` in four states) pass. The sign-off coverage check
-gives 100% of the RTL's lines (1,017) and 98.7% of its branches (452 of
-458). With the bench as it stood before these tests it gave 99.4% and
-98.0% on the final RTL: the clamp of the rows that a band holds to the
+of run 54 gives 100% of the RTL's lines (1,043) and 98.7% of its branches
+(469 of 475); on release 1.2's RTL it gave 100% of 1,017 lines and 452 of
+458 branches, and 99.4% and 98.0% with the bench as it stood before the
+tests for the mutant draws: the clamp of the rows that a band holds to the
 picture's last row, and a row start without its flag, were never reached.
 Of the six branches left, five are the last ``else`` of a register update
 behind a clock gate that opens only for the conditions above it
-(``ilr_ahb`` line 178, ``ilr_posgen`` lines 269 and 458, ``ilr_rowtrack``
-lines 257 and 450), and one is the lower limit of a lane's window start in
-``ilr_posgen`` (line 340), which no run reaches.
+(``ilr_ahb`` line 178, ``ilr_posgen`` lines 270 and 459, ``ilr_rowtrack``
+lines 268 and 461), and one is the lower limit of a lane's window start in
+``ilr_posgen`` (line 341), which no run reaches.
 
 Mutants
 ~~~~~~~
@@ -619,9 +623,10 @@ one equivalent and one set aside in control logic.
      - 18
      - 93 and 95 listed below
 
-On release 2.0's RTL the default draw (run 47, both grades) caught 28 of
-30 over all modules, with one mutant proved equivalent and one set aside and
-redrawn, and 20 of 20 in control logic. The survivors are 17 and 22, below.
+On release 2.1's RTL and bench the default draw (run 54, both grades)
+caught 28 of 30 over all modules, with one mutant proved equivalent and one
+set aside and redrawn, and 20 of 20 in control logic, as on release 2.0's
+(run 47). The survivors are 17 and 22, below.
 No mutant of either draw lies in the banks' clock gates, and a gate that
 always opens (release 1.5's free-running bank clock) would change nothing
 at the ports, so the bench could not catch it; the bank probe in ``make

@@ -50,3 +50,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 49,2026-12-25,e8d5079,signoff --release,26.9,0.0,4.7,0,0,7045.9,43340,release bars at both grades in run 48's checkout after it ended: SIGNOFF PASS ilr2-base and ilr2-fast with 29 checks each in 26 min side by side on 7 threads
 50,2026-12-25,f3c3749,CI (clean checkout),,,,,,,,.ci/run with an empty HOME on 8 threads and no other run beside it: passed in 573 s
 51,2026-12-25,3a73f94,signoff (release 1.5 at the head),34.0,0.0,4.2,0,0,7161.8,44437,make release-1.5 rebuilt 15_metal.def byte-identical to run 46; signoff/ilr_metal.toml at both grades: SIGNOFF PASS ilr-metal-base and ilr-metal-fast with 30 checks each (lock and record of run 41); own checks of 1.5 not rerun
+52,2026-12-25,121d14e to 0546f2e,bench (RTL),,,,,,,,dropped-rows and commit race tests: on release 2.0's RTL errors fails (row beyond the picture's credit not returned) and dropped_rows alone stops (Cr row past the height keeps its credit); ahb and commit_race fail at offset 0 (COMMIT_BUSY 0 with B not taken); on the mended RTL all twelve runs and sim-x pass
+53,2026-12-25,working,signoff (working build),28.1,0.0,4.4,0,0,7184.6,44044,release 2.1 flow to 13_spare in about 4 min on 8 threads; sign-off at both grades with release 2.0's bench in the tree: 26 passed and bench coverage mutants gatesim failed on the old base model; --only function checks with the new bench: bench coverage mutants (28/30 and 20/20) gatesim pass and design failed on 14 runs (at most 12); make views passed
+54,2026-12-25,0546f2e,signoff (clean checkout),28.1,0.0,4.4,0,0,7184.6,44044,release 2.1: make signoff from a clean checkout in the project's folder ended with exit 0 after 105 min; 13_spare.def byte-identical to run 53; SIGNOFF PASS ilr2-base (57.17 mW) and ilr2-fast (58.64 mW) with 30 checks each (lock and record 17 of 17); IR 0.99/1.05%; hold cells 728; own checks and the four-state run pass; DRC draws of seeds 1 to 8 pass (374 of 667 windows judged over seeds 0 to 8)
