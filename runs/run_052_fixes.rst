@@ -116,6 +116,20 @@ Bench runs before and after (two-state, seconds in the simulator):
      - FAIL, offset 0
      - PASS, 1.2 s
 
+What the tests leave out
+------------------------
+
+The dropped-rows part drops no chroma row before the first picture start
+and no row of a picture that the next start closes early, and it checks
+that every credit comes back, not in which cycle. The commit race judges
+which configuration Q took from its output alone, since A and B differ
+only in SCALE_X and the X offsets, and its sweep is placed from the block's
+present latencies (capture three core edges after the toggle's ``hclk``
+edge, take two after the start beat); the run fails if the offsets -1, 0
+and 1 are not all met. Under Verilator its summary line prints the range
+of offsets in key order (``takes from 0 to -1``), while every point's own
+line gives its offset.
+
 What failed on the way
 ----------------------
 
