@@ -41,6 +41,17 @@ unknown once the resets have acted.
        record; ``13_spare.def`` byte-identical to run 53's; own checks, the
        four-state run and the DRC draws of seeds 1 to 8 pass
      - 105 minutes, the sign-off runs 39 minutes side by side on 6 threads
+   * - 55
+     - ``make release`` in the same checkout
+     - SIGNOFF PASS at each grade under the release bars, 30 passed
+     - 44 minutes side by side on 7 threads
+   * - 56
+     - ``.ci/run`` from a clean checkout of ``33c2ba1``, empty home folder
+     - passed
+     - 1,206 s on 8 threads, over the aim of 20 minutes by 6 s
+
+``runs/run_052_fixes.rst`` records the two faults, their tests before and
+after the mends, and what failed on the way.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

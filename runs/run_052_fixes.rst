@@ -164,7 +164,18 @@ sign-off's, the probes passed and failed on open gates, and the DRC draws
 of seeds 1 to 8 passed, 374 of the 667 windows judged over seeds 0 to 8.
 The mutant draw caught 28 of 30 and 20 of 20, with survivors 17 and 22 as
 in release 2.0, and coverage reached 100% of 1,043 lines and 469 of 475
-branches. ``runs/excerpts/signoff_2.1_fast.txt`` holds the check lines.
+branches. ``runs/excerpts/signoff_2.1_fast.txt`` holds the check lines. ``make
+release`` in the same checkout after it (run 55) gave SIGNOFF PASS for both
+grades under the release bars, 30 checks each, in 44 minutes side by side on
+7 threads.
+
+CI (``.ci/run`` from a clean checkout of ``33c2ba1`` with an empty home
+folder, 8 threads, nothing beside it) passed in 1,206 s (run 56), 6 s over
+its aim of 20 minutes, where release 2.0's took 573 s (run 50). Its sign-off
+part ended at 920 s with the mutant check (design 23 s, bench 467 s,
+coverage 472 s); the mutant runs repeat the ``ahb`` run, which the commit
+race took from 0.1 s to 5.0 s under Verilator (``walltime 4.986 s`` in run
+54's bench check). The cause was read from those times, not profiled.
 
 .. list-table::
    :header-rows: 1

@@ -53,3 +53,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 52,2026-12-25,121d14e to 0546f2e,bench (RTL),,,,,,,,dropped-rows and commit race tests: on release 2.0's RTL errors fails (row beyond the picture's credit not returned) and dropped_rows alone stops (Cr row past the height keeps its credit); ahb and commit_race fail at offset 0 (COMMIT_BUSY 0 with B not taken); on the mended RTL all twelve runs and sim-x pass
 53,2026-12-25,working,signoff (working build),28.1,0.0,4.4,0,0,7184.6,44044,release 2.1 flow to 13_spare in about 4 min on 8 threads; sign-off at both grades with release 2.0's bench in the tree: 26 passed and bench coverage mutants gatesim failed on the old base model; --only function checks with the new bench: bench coverage mutants (28/30 and 20/20) gatesim pass and design failed on 14 runs (at most 12); make views passed
 54,2026-12-25,0546f2e,signoff (clean checkout),28.1,0.0,4.4,0,0,7184.6,44044,release 2.1: make signoff from a clean checkout in the project's folder ended with exit 0 after 105 min; 13_spare.def byte-identical to run 53; SIGNOFF PASS ilr2-base (57.17 mW) and ilr2-fast (58.64 mW) with 30 checks each (lock and record 17 of 17); IR 0.99/1.05%; hold cells 728; own checks and the four-state run pass; DRC draws of seeds 1 to 8 pass (374 of 667 windows judged over seeds 0 to 8)
+55,2026-12-25,0546f2e,signoff --release,28.1,0.0,4.4,0,0,7184.6,44044,release bars at both grades in run 54's checkout after it ended: SIGNOFF PASS ilr2-base and ilr2-fast with 30 checks each in 44 min side by side on 7 threads
+56,2026-12-25,33c2ba1,CI (clean checkout),,,,,,,,.ci/run with an empty HOME on 8 threads and no other run beside it: passed in 1206 s (20.1 min; 6 s over the aim); mutant check 920 s of the sign-off part
