@@ -54,6 +54,11 @@ define run_equivalence
 endef
 comma := ,
 
+# Reading a proof that must fail (1 a layout, 2 the pin where it must
+# differ): its verdict line, then a difference (exit 1) found at that pin
+equiv_verdict = grep -h "Verdict" $(EQUIV_DIR)/equivalence.log | cut -c1-240
+equiv_differs_at = grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIV_DIR)/equivalence.log || { echo "the proof gave no counterexample"; exit 1; }; grep -q "differ at $(2)" $(EQUIV_DIR)/report.json || { echo "the counterexample is not at $(2)"; exit 1; }
+
 # Scan shift test of the final netlist: the simulator compiles and runs the
 # testbench in four states, and exits 1 on an error
 SCAN_SIM = poppy sim --timescale 1ns/1ps --threads 1
