@@ -423,12 +423,9 @@ equiv-bad-gate: $(BAD_GATE_DB)
 
 test-equiv: $(BAD_GATE_DB)
 	status=0; $(MAKE) --no-print-directory equiv-bad-gate > $(BUILD)/logs/equiv_bad_gate.log 2>&1 || status=$$?; \
-	grep -h "Verdict" $(BUILD)/eqcheck_bad_gate_enable/equivalence.log | cut -c1-240; \
+	$(call equiv_verdict,$(BAD_GATE_DB)); \
 	if [ $$status -eq 0 ]; then echo "test-equiv: the bad copy was proved equal"; exit 1; fi; \
-	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(BUILD)/eqcheck_bad_gate_enable/equivalence.log \
-	    || { echo "test-equiv: the proof gave no counterexample"; exit 1; }; \
-	grep -q "differ at u_linebuf.u_bank_0.u_ram.clk" $(BUILD)/eqcheck_bad_gate_enable/report.json \
-	    || { echo "test-equiv: the counterexample is not at bank 0's clock pin"; exit 1; }; \
+	$(call equiv_differs_at,$(BAD_GATE_DB),u_linebuf.u_bank_0.u_ram.clk); \
 	echo "test-equiv: failed with a counterexample at bank 0's clock pin, as expected"
 
 # The project's RTL against release 1.5's patched RTL, through the placed
