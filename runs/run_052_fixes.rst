@@ -235,3 +235,10 @@ The frozen table passed 7 of 7 against release 1.5's hand-off view with 0
 changes at both grades. Hold cells fell from 1,039 to 728, and the banks'
 leads lie closer together (42.7 to 72.2 ps at the fast corner, from
 ``make bank-report``).
+
+After run 56 the reading of ``make test-equiv``'s proof moved into the tools'
+include, so that the Makefile names no tool. Run again in run 54's checkout
+with that change, the bad copy failed with a counterexample at bank 0's
+clock pin (``test-equiv: failed with a counterexample at bank 0's clock pin,
+as expected``), and the same reading with bank 1's pin given failed (``the
+counterexample is not at u_linebuf.u_bank_1.u_ram.clk``).
