@@ -152,6 +152,7 @@ $(eval $(call layout_stage,13_zero,$(BUILD)/12_final.odb,eco_zero,flow/eco_commo
 $(eval $(call layout_stage,14_spare,$(BUILD)/13_zero.odb,spare,flow/eco_common.tcl))
 # Release 1.5's metal-only fix on the spares of release 1.4
 $(eval $(call layout_stage,15_metal,$(BUILD)/14_spare.odb,metal,flow/eco_common.tcl $(METAL_CONNECTIONS)))
+$(BUILD)/15_metal.odb: private LAYOUT_ENV += METAL_START=14_spare METAL_STAGE=15_metal
 
 $(BUILD)/13_zero.gds: $(BUILD)/13_zero.odb
 	$(call stream_gds,$(BUILD)/13_zero.def,$@)

@@ -4,12 +4,14 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set connections $::env(METAL_CONNECTIONS)
+set start_stage $::env(METAL_START)
+set metal_stage $::env(METAL_STAGE)
 set grade_flow $::env(GRADE)
 set spare_pattern {spare_*}
 set tie_pattern {spare_*_tie_*}
 
 set ::clock_tree_built 1
-open_stage 14_spare $corners
+open_stage $start_stage $corners
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,7 +29,7 @@ proc worst_ends {kind count} {
     }
     return $ends
 }
-read_spef [file join $flow_dir 14_spare.spef]
+read_spef [file join $flow_dir $start_stage.spef]
 time_ports_from_tree
 set setup_before [worst_ends max 400]
 set hold_before [worst_ends min 400]
@@ -220,10 +222,10 @@ if {[llength [$block getInsts]] != $start_count} {
 }
 
 # Write the layout, its netlist without the physical cells, and its extraction
-save_stage 15_metal
+save_stage $metal_stage
 set physical [lsort -unique [concat $filler_cells [list $tap_cell]]]
-write_verilog -remove_cells $physical [file join $flow_dir 15_metal.v]
-extract_and_read 15_metal
+write_verilog -remove_cells $physical [file join $flow_dir $metal_stage.v]
+extract_and_read $metal_stage
 
 # Wire length of each net of the fix, from its routed shapes
 proc routed_length {net} {
@@ -309,5 +311,5 @@ foreach {kind before} [list max $setup_before min $hold_before] {
 }
 lassign [slvt_cells] total slvt
 puts [format "metal: SLVT %.1f%% of %d cells" [expr {100.0 * [llength $slvt] / $total}] $total]
-report_stage 15_metal
+report_stage $metal_stage
 report_design_area
