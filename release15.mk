@@ -80,7 +80,7 @@ eco: $(BUILD)/13_zero.gds $(ECO_BUILD)/synth/$(TOP).v
 METAL_BUILD := build/metal-1.5
 METAL_SRC := $(METAL_BUILD)/src
 METAL_DESIGN := $(METAL_SRC)/design.json
-METAL_PATCHES := eco/metal_rtl.patch eco/metal_model.patch eco/metal_bench.patch
+METAL_PATCHES := eco/metal_rtl.patch eco/metal_model.patch eco/metal_bench.patch eco/mend_bench.patch
 METAL_CONNECTIONS := eco/metal_connections.txt
 METAL_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(METAL_DESIGN)'))['files']))")
 
