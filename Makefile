@@ -105,6 +105,7 @@ $(eval $(call layout_stage,13_spare,$(BUILD)/12_final.odb,spare,flow/eco_common.
 $(BUILD)/13_spare.odb: LAYOUT_ENV += SPARE_START=12_final SPARE_START_SPEF=final SPARE_STAGE=13_spare
 
 include release15.mk
+include release16.mk
 
 # The routed design that the checks, views and sign-off take: the database
 # with the spares by default, or the one before them with ROUTED_STAGE=12_final
@@ -158,8 +159,9 @@ check-routed: $(ROUTED_DB)
 # register, their ties, room on the nearest scan enable branch for each
 # group's flops, and no net shared with the start design. The check must fail
 # on a copy with the group in the middle of the east strip taken out.
-SPARE_START := $(BUILD)/$(if $(filter 14_spare 15_metal,$(ROUTED_STAGE)),13_zero,final).def
-SPARE_USED := $(if $(filter 15_metal,$(ROUTED_STAGE)),--used $(METAL_CONNECTIONS) --before $(BUILD)/14_spare.def)
+SPARE_START := $(BUILD)/$(if $(filter 14_spare 15_metal 16_mend,$(ROUTED_STAGE)),13_zero,final).def
+SPARE_USED := $(if $(filter 15_metal,$(ROUTED_STAGE)),--used $(METAL_CONNECTIONS) --before $(BUILD)/14_spare.def) \
+    $(if $(filter 16_mend,$(ROUTED_STAGE)),--used $(MEND_CONNECTIONS) --before $(BUILD)/15_metal.def)
 SPARE_ROOM := $(if $(filter 13_spare,$(ROUTED_STAGE)),--scan-room)
 check-spares: $(ROUTED_DB)
 	$(PYTHON) scripts/check_spares.py --def $(ROUTED_DEF) --start $(SPARE_START) --lef $(LEF_FILES) $(SPARE_USED) $(SPARE_ROOM)

@@ -1,12 +1,9 @@
 # Release 1.5 at the head of the project: the frozen sources of release 1.2
 # under frozen/, laid out to release 1.2's routed database, then release
 # 1.3's change, release 1.4's spares and release 1.5's metal fix, each a stage
-# on the database before it. The targets below run in a make of their own
-# with the build folder and the sources of release 1.5:
+# on the database before it. Release 1.6 (release16.mk) starts from it.
 #
-#   make release-1.5        the layout and the synthesis that sign-off compares with
-#   make signoff-1.5        its sign-off at both grades, then its own checks
-#   make release-bars-1.5   its release bars at both grades
+#   make release-1.5        the layout and the synthesis of release 1.5
 
 FROZEN_ROOT := frozen
 R15_BUILD := build/flow-1.5
@@ -14,16 +11,10 @@ R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_BUILD) SOURCE_ROOT=$(FROZEN_
     SIGNOFF_CONFIG=signoff/$(TOP)_metal.toml SIGNOFF_NAME=metal SCAN_SPARE_ROOM=0 PROBES_DESIGN=$(METAL_DESIGN) \
     PROBES_EXTRA=$(METAL_SRC)/tb/ilr_tb_probes.sv
 
-.PHONY: release-1.5 signoff-1.5 release-bars-1.5
+.PHONY: release-1.5
 
 release-1.5:
 	$(R15_MAKE) metal
-
-signoff-1.5:
-	$(R15_MAKE) signoff-metal
-
-release-bars-1.5:
-	$(R15_MAKE) release-metal
 
 # Release 1.3's change: the frozen sources with the patches of eco/ applied,
 # in a copy under build/, synthesized whole for sign-off's comparison; the
@@ -38,7 +29,6 @@ FROZEN_SOURCES := $(shell find $(FROZEN_ROOT) -type f -not -path '*__pycache__*'
 
 .PHONY: eco eco-src eco-synth equiv-eco spare equiv-spare
 .PHONY: metal metal-src metal-synth equiv-metal metal-masks test-metal-masks test-metal-bench metal-layout test-metal-layout
-.PHONY: signoff-metal release-metal
 
 # The changed design's sources and synthesis
 $(ECO_BUILD)/src.stamp: $(ECO_PATCHES) scripts/eco_design.py $(FROZEN_SOURCES) FORCE
@@ -172,45 +162,6 @@ equiv-spare: $(BUILD)/14_spare.odb $(ECO_BUILD)/synth/$(TOP).v
 # Equivalence of the metal fix's netlist with release 1.5's RTL
 equiv-metal: $(BUILD)/15_metal.odb $(METAL_BUILD)/synth/$(TOP).v
 	$(call run_eco_equivalence,$(BUILD)/15_metal.odb,$(METAL_RTL_FILES),$(METAL_BUILD))
-
-# Release 1.5's sign-off at both grades side by side, both modes and
-# every corner, then the own checks that it does not make; every part runs,
-# and any failure fails the target. Each grade's run takes THREADS cores.
-signoff-metal: metal
-	status=0; pids=""; \
-	for grade in $(GRADES); do \
-	    echo "signoff, $$grade grade"; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --out build/signoff-metal-$$grade \
-	        > build/signoff-metal-$$grade.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(GRADES); do grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" build/signoff-metal-$$grade.log; done; \
-	$(MAKE) --no-print-directory check-routed || status=1; \
-	$(MAKE) --no-print-directory check-spares || status=1; \
-	$(MAKE) --no-print-directory test-check-spares || status=1; \
-	$(MAKE) --no-print-directory equiv-metal || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory correlation || status=1; \
-	$(MAKE) --no-print-directory probes || status=1; \
-	$(MAKE) --no-print-directory test-metal-bench || status=1; \
-	$(MAKE) --no-print-directory metal-layout || status=1; \
-	$(MAKE) --no-print-directory test-metal-layout || status=1; \
-	$(MAKE) --no-print-directory metal-masks || status=1; \
-	$(MAKE) --no-print-directory test-metal-masks || status=1; \
-	$(MAKE) --no-print-directory drc-draws || status=1; \
-	exit $$status
-
-# Release 1.5's release bars at both grades, after its sign-off
-release-metal: metal
-	status=0; pids=""; \
-	for grade in $(GRADES); do \
-	    echo "release, $$grade grade"; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$$grade --release --out build/release-metal-$$grade \
-	        > build/release-metal-$$grade.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(GRADES); do grep -E "^SIGNOFF" build/release-metal-$$grade.log; done; \
-	exit $$status
 
 # The change's cells marked in red on the routed layout's cells
 doc/layout_eco.png: $(R15_BUILD)/13_zero.odb flow/picture_eco.tcl scripts/eco_picture.py
