@@ -414,3 +414,9 @@ cell spare_band4_invx2_1         metal_cfg_take_inverter
 pin metal_cfg_take_inverter A u_rowtrack._5089_/Y
 pin metal_cfg_take_inverter Y metal_cfg_take_n
 move u_cdc._303_ A2 metal_cfg_take_n
+
+# The take's register drives only its chain link now. Its data input moves
+# to the scan enable behind band4's buffer, 0 in functional mode, so that it
+# holds 0 and no longer looks like a copy of the picture grant. Its own
+# branch has no room for another load.
+move u_rowtrack.cfg_take$_DFF_P_ D metal_scan_en_buffer_band4/Y

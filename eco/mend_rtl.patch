@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ilr.sv b/rtl/ilr.sv
---- a/rtl/ilr.sv	2026-12-25 20:07:52.802956676 +0000
-+++ b/rtl/ilr.sv	2026-12-25 20:07:52.808222164 +0000
+--- a/rtl/ilr.sv	2026-12-25 20:58:56.350089311 +0000
++++ b/rtl/ilr.sv	2026-12-25 20:58:56.354597438 +0000
 @@ -93,6 +93,8 @@
    logic        base_ctx;
    logic        release_luma;
@@ -29,8 +29,8 @@ diff -ruN a/rtl/ilr.sv b/rtl/ilr.sv
      .credit_chroma     (bl_credit_chroma),
      .present           (present),
 diff -ruN a/rtl/ilr_packer.sv b/rtl/ilr_packer.sv
---- a/rtl/ilr_packer.sv	2026-12-25 20:07:52.802193625 +0000
-+++ b/rtl/ilr_packer.sv	2026-12-25 20:07:52.808405748 +0000
+--- a/rtl/ilr_packer.sv	2026-12-25 20:58:56.349504314 +0000
++++ b/rtl/ilr_packer.sv	2026-12-25 20:58:56.354721761 +0000
 @@ -25,6 +25,8 @@
    output logic        row_written,
    output logic [1:0]  row_plane,
@@ -100,8 +100,8 @@ diff -ruN a/rtl/ilr_packer.sv b/rtl/ilr_packer.sv
    assign start_beats = (start_plane == PLANE_Y) ? luma_beats : chroma_beats;
    assign start_phys = (start_plane == PLANE_Y) ? luma_next :
 diff -ruN a/rtl/ilr_rowtrack.sv b/rtl/ilr_rowtrack.sv
---- a/rtl/ilr_rowtrack.sv	2026-12-25 20:07:52.802597052 +0000
-+++ b/rtl/ilr_rowtrack.sv	2026-12-25 20:07:52.808023160 +0000
+--- a/rtl/ilr_rowtrack.sv	2026-12-25 20:58:56.349790080 +0000
++++ b/rtl/ilr_rowtrack.sv	2026-12-25 20:58:56.354439752 +0000
 @@ -23,6 +23,8 @@
    input  logic        row_ctx,
    output logic        release_luma,
@@ -132,20 +132,21 @@ diff -ruN a/rtl/ilr_rowtrack.sv b/rtl/ilr_rowtrack.sv
        if (allocate) begin
          cfg_seen <= 1'b1;
          base_ctx <= new_ctx;
-@@ -512,12 +516,10 @@
+@@ -512,11 +516,13 @@
        if (allocated[chroma_ptr] && chroma_done[chroma_ptr]) begin
          chroma_ptr <= !chroma_ptr;
        end
 -      if (luma_init != 5'd0) begin
 -        luma_init <= luma_init - 5'd1;
--      end
--      if (chroma_init != 4'd0) begin
--        chroma_init <= chroma_init - 4'd1;
--      end
 +      // A credit of a dropped row joins the credits still to send, and the
 +      // releases wait until they are sent.
-+      luma_init <= luma_init - 5'(luma_init != 5'd0) + 5'(return_luma);
-+      chroma_init <= chroma_init - 4'(chroma_init != 4'd0) + 4'(return_chroma);
++      if (luma_init != 5'd0 || return_luma) begin
++        luma_init <= luma_init - 5'(luma_init != 5'd0) + 5'(return_luma);
+       end
+-      if (chroma_init != 4'd0) begin
+-        chroma_init <= chroma_init - 4'd1;
++      if (chroma_init != 4'd0 || return_chroma) begin
++        chroma_init <= chroma_init - 4'(chroma_init != 4'd0) + 4'(return_chroma);
+       end
        credit_luma <= (luma_init != 5'd0) || luma_go;
        credit_chroma <= (chroma_init != 4'd0) || chroma_go;
-       release_luma <= luma_go;

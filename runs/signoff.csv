@@ -74,6 +74,36 @@ ilr-fast,setup_slack_ns,0.033873
 ilr-fast,synth_cells,36204
 ilr-fast,timed_endpoints,39272
 ilr-fast,wire_length_um,726921
+ilr-mend-base,bench_block_cycles,96
+ilr-mend-base,bench_latency_cycles,21
+ilr-mend-base,cell_area_um2,7161.84
+ilr-mend-base,core_area_um2,63186.5
+ilr-mend-base,die_area_um2,63186.5
+ilr-mend-base,excepted_endpoints,404
+ilr-mend-base,exceptions,10
+ilr-mend-base,hold_slack_ns,0.004194
+ilr-mend-base,max_delays_ns,0.84175
+ilr-mend-base,period_ns,0.84175
+ilr-mend-base,power_mw,87.231
+ilr-mend-base,setup_slack_ns,0.106538
+ilr-mend-base,synth_cells,36614
+ilr-mend-base,timed_endpoints,39366
+ilr-mend-base,wire_length_um,735104
+ilr-mend-fast,bench_block_cycles,96
+ilr-mend-fast,bench_latency_cycles,21
+ilr-mend-fast,cell_area_um2,7161.84
+ilr-mend-fast,core_area_um2,63186.5
+ilr-mend-fast,die_area_um2,63186.5
+ilr-mend-fast,excepted_endpoints,404
+ilr-mend-fast,exceptions,10
+ilr-mend-fast,hold_slack_ns,0.004194
+ilr-mend-fast,max_delays_ns,1.61098
+ilr-mend-fast,period_ns,0.76923
+ilr-mend-fast,power_mw,91.5403
+ilr-mend-fast,setup_slack_ns,0.034018
+ilr-mend-fast,synth_cells,36614
+ilr-mend-fast,timed_endpoints,39366
+ilr-mend-fast,wire_length_um,735104
 ilr-metal-base,bench_block_cycles,96
 ilr-metal-base,bench_latency_cycles,21
 ilr-metal-base,cell_area_um2,7161.84

@@ -28,8 +28,9 @@ except = [
     # the counts of credits still to send, whose next state now takes the
     # returned credits
     "u_rowtrack.luma_init*", "u_rowtrack.chroma_init*",
-    # the pending configuration's flag, cleared by the allocation itself
-    "u_cdc.cfg_pending_valid",
+    # the pending configuration's flag, cleared by the allocation itself, and
+    # the take's register, which no longer feeds it and holds 0
+    "u_cdc.cfg_pending_valid", "u_rowtrack.cfg_take",
     # the chain neighbours whose scan input now comes from a new register
     "u_posgen.second_row[3]", "u_posgen.second_read", "u_linebuf.u_bank_8.second_q",
     "u_packer.skid_count[0]", "u_packer.skid_count[1]", "u_linebuf.u_bank_7.first_q", "u_posgen.seq_slot[3]",
