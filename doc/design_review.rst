@@ -520,6 +520,47 @@ the 2.0 layout (run 47).
      - Sign-off's frozen table against release 1.5's hand-off view (ports,
        pins, pin order, outline, M8, V8 and M9 unchanged), run 47
 
+Release 1.6 metal mend
+----------------------
+
+The plan of release 1.6's mend (:doc:`mend`), its RTL patch and the
+interface page were read by one reviewer who had no part in them. The
+reviewer simulated the block's RTL with a bench of its own: every way a row
+is dropped (plane 3, past the height, before the first picture start, a
+picture closed early, back-to-back one-beat rows, a core reset in mid-row),
+returns that meet the initial grant and releases, and a commit captured at
+80 offsets around a picture's take, with release 1.5's RTL failing the take
+at the allocation edge. It found no credit lost or doubled within the
+count's range, never two pulses in a cycle, no deadlock, no commit lost or
+taken twice, and no other flag cleared a cycle after the edge that it
+answers. The finding below was fixed in the RTL and the connection list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With a 4-bit count of dropped Cb rows ahead of Cr rows, a base core
+       that sends 8 one-beat Cb rows and then 8 Cr rows after a core reset,
+       before the first picture start, got 9 chroma credits for 8 pairs,
+       and 9 lone Cb rows before a picture start got 8. A band's 8 Cb rows
+       before its Cr rows is an order that the credits allow, and the plan
+       counted only rows past the height.
+     - Moderate
+     - The count has 5 bits, exact while either half leads by at most 15,
+       from the reset to the first picture start and within each picture;
+       the plan says so. A lead of 16 still miscounts (16 Cb then 16 Cr
+       rows gave 17 credits); release 2.1's 12-bit count does not.
+     - The reviewer's cases on release 1.6's RTL: 8 then 8, 9 lone Cb rows
+       then a picture start, and two bands of 8 then 8 past the height give
+       the right counts (run 61); the bench's own dropped-rows part passes
+       in sign-off (run 62)
+
 Noted without a finding
 -----------------------
 

@@ -16,4 +16,5 @@ Inter-layer reference resampler
    eco
    spares
    metal
+   mend
    power

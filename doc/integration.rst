@@ -20,6 +20,13 @@ the extraction, the power and the drop, and so your share of the drop limit.
 rebuilt byte-identical from a clean checkout) unless a line names another
 release.
 
+If your SoC already holds release 1.5, release 1.6 mends the same two
+faults in release 1.5's metal layers (:doc:`mend`). Its outline, pins, base
+layers, clock trees and power grid are release 1.5's, so its clock figures
+and leads are release 1.5's too; its GDS, netlist and extraction are new.
+Its chroma credits for dropped rows are exact while either half leads by at
+most 15 rows (:doc:`release`, Release 1.6).
+
 The block has two speed grades on the one layout: ``core_clk`` at 841.75 ps
 (1.188 GHz) in the base grade and at 769.23 ps (1.30 GHz) in the fast grade.
 ``hclk`` is 3367 ps (297 MHz) in both. The layout is closed at the fast

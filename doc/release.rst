@@ -318,6 +318,265 @@ Open points
   the cycle in which a picture start takes the pending configuration.
   Release 2.1's new layout mends both.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's layout (commit ``5dd85b9``) with a metal-only
+mend of the two faults of function that release 2.1 mends in a new layout:
+every base row that the block takes and drops returns the credit that the
+base core spent on it, and a commit captured in the cycle of a picture's
+take stays pending for the next picture start. 77 spares of eight groups are
+renamed and joined by new wires on M2 to M7 and vias V1 to V6, and every cell of
+release 1.5, fill and taps included, keeps its master, place and
+orientation (:doc:`mend`). The RTL change is the patch
+``eco/mend_rtl.patch``, applied after release 1.5's patches to a copy under
+``build/mend-1.6/src``; the gates are the connection list
+``eco/mend_connections.txt``, which release 1.5's stage ``flow/metal.tcl``
+reads on the rebuilt ``15_metal`` database. Release 1.5's bench gets the
+dropped-rows part and the commit race of release 2.1's bench as the patch
+``eco/mend_bench.patch``. Release 1.6 has its own sign-off configuration,
+``signoff/ilr_mend.toml`` (``ilr-mend-base``, ``ilr-mend-fast``), with the
+locked limits, each grade's file, a ``[frozen]`` table that keeps release
+1.5's ports, logic, clock trees, base layers, pins, pin order, outline and V7
+to M9, and the mend's goals. The outline, port pins and top grid are release
+1.5's, so release 1.6 drops into the SoC in release 1.5's place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - 57
+     - ``make release-1.6`` with the dropped rows' terms unregistered
+     - the stage's timing missed setup by 537.4 ps at the fast grade
+     - 1 minute
+   * - 58
+     - the same with the terms registered and both flops of four groups
+     - ``make check-spares`` failed: 1,135 registers beyond 40 um of a free
+       spare flop
+     - 1 minute
+   * - 59
+     - one flop of most groups; ``signoff run signoff/ilr_mend.toml
+       --record`` at each grade
+     - slew failed at the count's clear (0.3335 ns, at most 0.32 ns); equiv
+       failed, since ``eco/mend_rtl.patch`` still held the first RTL
+     - stopped after 30 minutes
+   * - 60
+     - the clear from an ``INVx4`` and the patch made again; the same
+       sign-off
+     - equiv failed on ``drop_cr``: a start net held a row count compare
+     - stopped after 20 minutes
+   * - 61
+     - the Cr plane decoded from the plane bits, a 5-bit count; the
+       working build's frozen check, spare check and the review's cases
+     - pass
+     - minutes
+   * - 62
+     - ``make signoff-1.6`` from a clean checkout of ``81735d5``
+     - ``16_mend.def`` byte-identical to run 61's; SIGNOFF FAIL at each
+       grade, 28 passed: rtl (``u_rowtrack.allocated`` paired with the
+       take's idle register) and record (no row yet); the own proof gave
+       no answer in 2,476 s; stopped in the own checks
+     - 45 minutes
+   * - 63
+     - the take's register held at 0 and the counts' RTL enable kept; the
+       working build, ``signoff run signoff/ilr_mend.toml --record`` at each
+       grade and the own checks
+     - SIGNOFF PASS at each grade, 29 passed, record written; own checks
+       pass, the proof EQUIVALENT
+     - 43 minutes side by side on 6 threads each
+   * - 64
+     - ``make signoff-1.6`` from a clean checkout of ``f1e820b``
+     - ``16_mend.def`` byte-identical to run 63's; SIGNOFF PASS at each
+       grade, 30 passed with the lock and the record of run 63; every own
+       check passes; the DRC draws of seeds 1 to 8 had
+       not ended when this was written and are not judged
+     - sign-off 41 minutes side by side on 6 threads
+
+``runs/run_057_mend.rst`` records the two faults' tests before and after the
+mend and what failed on the way.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- The packer registers each dropped row start by plane (``return_luma``,
+  ``drop_cb``, ``drop_cr``) and keeps a 5-bit count of dropped Cb rows ahead
+  of dropped Cr rows. A dropped luma row returns a luma credit, a dropped Cb
+  row a chroma credit while the count is not negative, a dropped Cr row one
+  while it is not positive, and a plane-3 row none.
+- The row tracker adds the returned credits to its counts of initial
+  credits still to send, so each plane still sends at most one pulse a
+  cycle. Release 1.5 kept the credits, so later legal traffic could stop:
+  after one extra Cr row, a Cb request whose window needs all nine chroma
+  rows was never accepted.
+- ``cfg_take`` is the allocation's AND itself. In release 1.5 it acted a
+  cycle late and cleared the pending flag of a commit captured at the
+  allocation edge, so that commit was lost with COMMIT_BUSY reading 0.
+- Release 1.5's bench runs ``errors`` and ``ahb`` end with the dropped-rows
+  part and the commit race. On release 1.5's RTL they fail (``make
+  test-mend-bench``):
+
+  .. code-block:: text
+
+     FAIL  test=errors  BENCH FAIL errors: a row beyond the picture: credits
+       not returned: luma 1261 granted for 1241 rows, chroma 629 for 620
+       (1 and 0 taken by dropped rows)
+     FAIL  test=ahb  BENCH FAIL commit race, Q's take 0 core cycles after B's
+       capture: Q took A, but STATUS reads 0x00000000 after its blocks,
+       COMMIT_BUSY 0 with B not taken
+
+  On release 1.6's RTL and netlists all twelve runs pass (sign-off bench
+  and gatesim, run 63).
+- ``make signoff-1.5`` and ``make release-bars-1.5`` are removed: release
+  1.5's bench now fails on release 1.5, and release 1.6 replaces it.
+
+Masks to re-cut
+~~~~~~~~~~~~~~~
+
+``make mend-masks`` compared ``15_metal.gds`` with ``16_mend.gds`` in run 63. These
+twelve masks change; every other layer, from the wells to M9, is identical,
+M1 included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+     - Changed area
+   * - V1
+     - 21/0
+     - 0.189 um\ :sup:`2`
+   * - M2
+     - 20/0
+     - 4.601 um\ :sup:`2`
+   * - V2
+     - 25/0
+     - 0.350 um\ :sup:`2`
+   * - M3
+     - 30/0
+     - 9.025 um\ :sup:`2`
+   * - V3
+     - 35/0
+     - 0.268 um\ :sup:`2`
+   * - M4
+     - 40/0
+     - 18.179 um\ :sup:`2`
+   * - V4
+     - 45/0
+     - 0.200 um\ :sup:`2`
+   * - M5
+     - 50/0
+     - 9.139 um\ :sup:`2`
+   * - V5
+     - 55/0
+     - 0.215 um\ :sup:`2`
+   * - M6
+     - 60/0
+     - 44.043 um\ :sup:`2`
+   * - V6
+     - 65/0
+     - 0.299 um\ :sup:`2`
+   * - M7
+     - 70/0
+     - 28.300 um\ :sup:`2`
+
+Figures beside release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - 1.5, base (run 41)
+     - 1.5, fast (run 41)
+     - 1.6, base (run 63)
+     - 1.6, fast (run 63)
+   * - Worst setup slack, SS
+     - +106.5 ps
+     - +34.0 ps
+     - +106.5 ps
+     - +34.0 ps
+   * - Worst hold slack
+     - +4.2 ps
+     - +4.2 ps
+     - +4.2 ps
+     - +4.2 ps
+   * - Power on the workload (estimate)
+     - 87.208 mW
+     - 91.515 mW
+     - 87.231 mW
+     - 91.540 mW
+   * - Leakage (typical corner)
+     - 1.4353 mW
+     - 1.4353 mW
+     - 1.4353 mW
+     - 1.4353 mW
+   * - Static IR drop (estimate)
+     - 1.58%
+     - 1.64%
+     - 1.58%
+     - 1.64%
+   * - Registers; timed endpoints
+     - 8,440; 39,336
+     - same
+     - 8,447; 39,366
+     - same
+   * - Cells added, removed, moved, resized
+     - 13, 13, 0, 0
+     - same
+     - 77, 77, 0, 0
+     - same
+   * - Nets rerouted
+     - 38
+     - same
+     - 155
+     - same
+   * - Cell area
+     - 7,161.8 um\ :sup:`2`
+     - same
+     - 7,161.8 um\ :sup:`2`
+     - same
+   * - Wire length
+     - 732,164 um
+     - same
+     - 735,104 um
+     - same
+   * - Mutants found; coverage of lines, branches
+     - 28 of 30
+     - same
+     - 28 of 30 (survivors 18 and 23); 100%, 98.7%
+     - same
+
+The mend adds eight registers, and release 1.5's take register now holds 0.
+
+Hand-off
+~~~~~~~~
+
+The outline, port pins, pin order and M8 to M9 grid are release 1.5's
+(sign-off's frozen table), so the LEF abstract keeps release 1.5's pins.
+``make views`` wrote release 1.6's hand-off from ``build/flow-1.5/16_mend.*``
+on the working build (run 63): the GDS, the LEF abstract, the netlist, the
+extraction, the constraints and timing models of each grade's functional mode
+and of scan shift. Its check passed: 26 files of the hand-off list, each
+model within 2 ps of the block, and the constraints equal to the committed
+ones (40.8 minutes on 3 threads).
+
+Open points
+~~~~~~~~~~~
+
+- The count of dropped Cb rows ahead of Cr rows has 5 bits: 16 Cb rows and
+  then 16 Cr rows before the first picture start, or past the height,
+  return 17 chroma credits for 16 pairs. Release 2.1 counts in 12 bits.
+- The gates were joined to start nets found by simulating the netlist's
+  logic on random values; one match was wrong in a case that random values
+  do not reach, and only sign-off's proof showed it (run 60). Sign-off's
+  proof and the project's own decide every register in run 63.
+- Release 1.5's open points on ERR_BAND and ERR_ZERO stand.
+
 Release 1.5
 -----------
 
@@ -541,7 +800,7 @@ Open points
   commit that reaches the core side in the cycle in which a picture start
   takes the pending configuration: COMMIT_BUSY then reads 0 and every later
   picture keeps the earlier configuration. Release 2.1's new layout mends
-  both; release 1.5 gets no metal change for them.
+  both, and release 1.6 mends both in release 1.5's metal layers.
 
 Release 1.4
 -----------

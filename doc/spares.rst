@@ -187,6 +187,12 @@ do, the M1 mask itself is unchanged.
 - A spare in a lane's fence serves that lane's logic, so that the slice rule
   still holds.
 
+- A group that gives a flop keeps its other one wherever the check of the
+  spares' reach needs it: release 1.6's mend takes both flops of band9 and
+  one of each of five other groups, since a layout that took both flops of
+  four groups left 1,135 registers beyond 40 um of a free flop
+  (:doc:`mend`).
+
 The fix is then signed off like release 1.4, in a configuration of its own
 whose ``[frozen]`` table starts from the 1.4 database and keeps
 ``base_layers``: both grades, both modes, every corner, the layout and deck

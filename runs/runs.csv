@@ -55,3 +55,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 54,2026-12-25,0546f2e,signoff (clean checkout),28.1,0.0,4.4,0,0,7184.6,44044,release 2.1: make signoff from a clean checkout in the project's folder ended with exit 0 after 105 min; 13_spare.def byte-identical to run 53; SIGNOFF PASS ilr2-base (57.17 mW) and ilr2-fast (58.64 mW) with 30 checks each (lock and record 17 of 17); IR 0.99/1.05%; hold cells 728; own checks and the four-state run pass; DRC draws of seeds 1 to 8 pass (374 of 667 windows judged over seeds 0 to 8)
 55,2026-12-25,0546f2e,signoff --release,28.1,0.0,4.4,0,0,7184.6,44044,release bars at both grades in run 54's checkout after it ended: SIGNOFF PASS ilr2-base and ilr2-fast with 30 checks each in 44 min side by side on 7 threads
 56,2026-12-25,33c2ba1,CI (clean checkout),,,,,,,,.ci/run with an empty HOME on 8 threads and no other run beside it: passed in 1206 s (20.1 min; 6 s over the aim); mutant check 920 s of the sign-off part
+57,2026-12-25,working,16_mend (release 1.6),-537.4,-2748.4,5.3,,,7161.8,44437,first metal mend of release 1.5 with the dropped rows' terms unregistered: the stage's timing missed setup by 537.4 ps at the fast grade through the count and the credit muxes
+58,2026-12-25,working,16_mend (release 1.6),22.1,0.0,5.3,,,7161.8,44437,dropped row starts registered beside the packer; both flops of four spare groups taken: make check-spares failed with 1135 registers beyond 40 um of a free spare flop
+59,2026-12-25,working,signoff --record (stopped),22.1,0.0,5.3,0,,7161.8,44437,one flop of most groups: electrical failed (slew 0.3335 ns at the count's clear) and equiv failed on 31 registers (eco/mend_rtl.patch held run 57's RTL); stopped after 30 min
+60,2026-12-25,working,signoff --record (stopped),22.2,0.0,5.3,0,,7161.8,44437,clear from an INVx4 and the patch made again: equiv failed on u_packer.drop_cr (a start net matched by random values also held the Cr count's compare); own proof no answer at 3400 s; stopped
+61,2026-12-25,working,16_mend (release 1.6),22.1,0.0,5.3,,,7161.8,44437,Cr plane decoded from the plane bits and a 5-bit count after the review: frozen passes with 77 cells added and removed and 156 nets rerouted; check-spares passes (35.0 um); the reviewer's cases give the right credits within the count's range
+62,2026-12-25,81735d5,signoff (clean checkout),22.1,0.0,5.3,0,0,7161.8,44437,make signoff-1.6: 16_mend.def byte-identical to run 61; SIGNOFF FAIL at both grades with 28 passed: rtl (u_rowtrack.allocated against the take's idle register) and record (no row); own proof inconclusive at 2476 s; stopped in the own checks
+63,2026-12-25,f1e820b,signoff --record,34.0,0.0,4.2,0,0,7161.8,44437,release 1.6 on the working build: take register held at 0 and the counts' RTL enable kept; SIGNOFF PASS ilr-mend-base (87.23 mW) and ilr-mend-fast (91.54 mW) with 29 checks each in 43 min; IR 1.58/1.64%; 77 cells added and removed; 155 nets rerouted; own proof EQUIVALENT in about 90 s; own checks pass
+64,2026-12-25,f1e820b,signoff (clean checkout),34.0,0.0,4.2,0,0,7161.8,44437,release 1.6: make signoff-1.6 from a clean checkout in the project's folder; 16_mend.def byte-identical to run 63; SIGNOFF PASS ilr-mend-base and ilr-mend-fast with 30 checks each (lock and record 17 of 17) in 41 min; own checks pass (proof EQUIVALENT; scan shift 16/16; test-mend-bench fails on release 1.5 as expected); DRC draws of seeds 1 to 8 not ended when recorded
