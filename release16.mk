@@ -24,12 +24,13 @@ signoff-1.6:
 release-bars-1.6:
 	$(R16_MAKE) release-mend
 
-# Release 1.6's sources: release 1.5's copy with the mend's RTL patch,
-# synthesized whole for sign-off's comparison
+# Release 1.6's sources: release 1.5's copy with the mend's RTL patch and
+# the bench's test of the count of dropped chroma rows, synthesized whole for
+# sign-off's comparison
 MEND_BUILD := build/mend-1.6
 MEND_SRC := $(MEND_BUILD)/src
 MEND_DESIGN := $(MEND_SRC)/design.json
-MEND_PATCHES := eco/mend_rtl.patch
+MEND_PATCHES := eco/mend_rtl.patch eco/count_bench.patch
 MEND_CONNECTIONS := eco/mend_connections.txt
 MEND_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(MEND_DESIGN)'))['files']))")
 
