@@ -159,9 +159,10 @@ check-routed: $(ROUTED_DB)
 # register, their ties, room on the nearest scan enable branch for each
 # group's flops, and no net shared with the start design. The check must fail
 # on a copy with the group in the middle of the east strip taken out.
-SPARE_START := $(BUILD)/$(if $(filter 14_spare 15_metal 16_mend,$(ROUTED_STAGE)),13_zero,final).def
+SPARE_START := $(BUILD)/$(if $(filter 14_spare 15_metal 16_mend 17_count,$(ROUTED_STAGE)),13_zero,final).def
 SPARE_USED := $(if $(filter 15_metal,$(ROUTED_STAGE)),--used $(METAL_CONNECTIONS) --before $(BUILD)/14_spare.def) \
-    $(if $(filter 16_mend,$(ROUTED_STAGE)),--used $(MEND_CONNECTIONS) --before $(BUILD)/15_metal.def)
+    $(if $(filter 16_mend,$(ROUTED_STAGE)),--used $(MEND_CONNECTIONS) --before $(BUILD)/15_metal.def) \
+    $(if $(filter 17_count,$(ROUTED_STAGE)),--used $(MEND_CONNECTIONS) $(COUNT_CONNECTIONS) --before $(BUILD)/15_metal.def)
 SPARE_ROOM := $(if $(filter 13_spare,$(ROUTED_STAGE)),--scan-room)
 check-spares: $(ROUTED_DB)
 	$(PYTHON) scripts/check_spares.py --def $(ROUTED_DEF) --start $(SPARE_START) --lef $(LEF_FILES) $(SPARE_USED) $(SPARE_ROOM)

@@ -382,8 +382,8 @@ def main():
     parser.add_argument("--scan-fanout", type=int, default=24, help="most loads of a scan enable branch")
     parser.add_argument("--scan-room", action="store_true",
                         help="require room on each group's nearest flop branch for the group's spare flops")
-    parser.add_argument("--used", help="a fix's connection list, whose cell lines name the spares it took")
-    parser.add_argument("--before", help="DEF of the design before that fix, with every spare free")
+    parser.add_argument("--used", nargs="+", help="the connection lists of the fixes, whose cell lines name the spares they took")
+    parser.add_argument("--before", help="DEF of the design before the first of those fixes")
     args = parser.parse_args()
 
     check = Check()
@@ -394,11 +394,13 @@ def main():
         used = {}
         if args.used:
             before = read_layout(args.before, check) if check.expect(args.before, "--used needs --before") else None
-            names = read_used(args.used, check)
+            names = {}
+            for path in args.used:
+                names.update(read_used(path, check))
             if before is not None and names:
                 used = check_used(layout, before, sizes, names, check)
                 free = sum(1 for name in before.components if name.startswith(PREFIX)) - len(used)
-                say(f"{len(spares)} spare cells and ties left free of the {free + len(used)} before the fix")
+                say(f"{len(spares)} spare cells and ties left free of the {free + len(used)} before the fixes")
                 check.expect(len(spares) == free, f"{free} spares should be left free, not {len(spares)}")
         if check.expect(spares, f"no spares ({PREFIX}*) found"):
             for name, component in sorted(spares.items()):
