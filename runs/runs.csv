@@ -63,3 +63,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 62,2026-12-25,81735d5,signoff (clean checkout),22.1,0.0,5.3,0,0,7161.8,44437,make signoff-1.6: 16_mend.def byte-identical to run 61; SIGNOFF FAIL at both grades with 28 passed: rtl (u_rowtrack.allocated against the take's idle register) and record (no row); own proof inconclusive at 2476 s; stopped in the own checks
 63,2026-12-25,f1e820b,signoff --record,34.0,0.0,4.2,0,0,7161.8,44437,release 1.6 on the working build: take register held at 0 and the counts' RTL enable kept; SIGNOFF PASS ilr-mend-base (87.23 mW) and ilr-mend-fast (91.54 mW) with 29 checks each in 43 min; IR 1.58/1.64%; 77 cells added and removed; 155 nets rerouted; own proof EQUIVALENT in about 90 s; own checks pass
 64,2026-12-25,f1e820b,signoff (clean checkout),34.0,0.0,4.2,0,0,7161.8,44437,release 1.6: make signoff-1.6 from a clean checkout in the project's folder; 16_mend.def byte-identical to run 63; SIGNOFF PASS ilr-mend-base and ilr-mend-fast with 30 checks each (lock and record 17 of 17) in 41 min; own checks pass (proof EQUIVALENT; scan shift 16/16; test-mend-bench fails on release 1.5 as expected); DRC draws of seeds 1 to 8 not ended when recorded
+65,2026-12-25,working,17_count (release 1.6),-57.5,-193.6,5.3,,,7161.8,44437,count's bits 5 to 11 on the flops of band0 band1 band6 and band7 clocked from leaf 35 30 to 70 um away; the upper bits' zero through band11 on an AND4x1 and a flop output: the stage missed setup at the fast grade at u_rowtrack.chroma_init[1]; leaf 35's own sinks slowed and the packer lost up to 36.8 ps
+66,2026-12-25,working,17_count (release 1.6),,,,,,,,seven flops on band0's BUFx4 from leaf 23 and strong drivers east to band9: the stage stopped on band9's AO21 whose tie net would be left with no load
+67,2026-12-25,working,17_count (release 1.6),5.0,0.0,5.3,,,7161.8,44437,band9's other AO22 for not positive: the stage met setup by 5.0 ps at the fast grade; the scan link from u_packer.skid_count[1] to bit 5 cost the packer 29.8 ps (word_addr[4])
+68,2026-12-25,working,signoff --record,33.7,0.0,4.2,0,0,7161.8,44437,release 1.6 with the seven flops chained after bit 1: stage 22.0 ps as before the change; SIGNOFF PASS ilr-count-base (106.3 ps; 87.26 mW) and ilr-count-fast (33.7 ps; 91.57 mW) with 29 checks each in 41 min; IR 1.58/1.64%; 60 cells added and removed; 91 nets rerouted; own proof EQUIVALENT; check-spares 37.4 um; scan shift 16/16; test-count-bench fails on the first change's RTL as expected; make views passed in 36 min on 3 threads

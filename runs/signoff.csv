@@ -29,6 +29,36 @@ ilr-base,setup_slack_ns,0.106393
 ilr-base,synth_cells,36204
 ilr-base,timed_endpoints,39272
 ilr-base,wire_length_um,726921
+ilr-count-base,bench_block_cycles,96
+ilr-count-base,bench_latency_cycles,21
+ilr-count-base,cell_area_um2,7161.84
+ilr-count-base,core_area_um2,63186.5
+ilr-count-base,die_area_um2,63186.5
+ilr-count-base,excepted_endpoints,404
+ilr-count-base,exceptions,10
+ilr-count-base,hold_slack_ns,0.004197
+ilr-count-base,max_delays_ns,0.84175
+ilr-count-base,period_ns,0.84175
+ilr-count-base,power_mw,87.256
+ilr-count-base,setup_slack_ns,0.106253
+ilr-count-base,synth_cells,36640
+ilr-count-base,timed_endpoints,39394
+ilr-count-base,wire_length_um,736886
+ilr-count-fast,bench_block_cycles,96
+ilr-count-fast,bench_latency_cycles,21
+ilr-count-fast,cell_area_um2,7161.84
+ilr-count-fast,core_area_um2,63186.5
+ilr-count-fast,die_area_um2,63186.5
+ilr-count-fast,excepted_endpoints,404
+ilr-count-fast,exceptions,10
+ilr-count-fast,hold_slack_ns,0.004197
+ilr-count-fast,max_delays_ns,1.61098
+ilr-count-fast,period_ns,0.76923
+ilr-count-fast,power_mw,91.5677
+ilr-count-fast,setup_slack_ns,0.033733
+ilr-count-fast,synth_cells,36640
+ilr-count-fast,timed_endpoints,39394
+ilr-count-fast,wire_length_um,736886
 ilr-eco-base,bench_block_cycles,96
 ilr-eco-base,bench_latency_cycles,21
 ilr-eco-base,cell_area_um2,7030.18
