@@ -552,14 +552,17 @@ answers. The finding below was fixed in the RTL and the connection list.
        before its Cr rows is an order that the credits allow, and the plan
        counted only rows past the height.
      - Moderate
-     - The count has 5 bits, exact while either half leads by at most 15,
-       from the reset to the first picture start and within each picture;
-       the plan says so. A lead of 16 still miscounts (16 Cb then 16 Cr
-       rows gave 17 credits); release 2.1's 12-bit count does not.
+     - The count had 5 bits, exact while either half leads by at most 15.
+       A lead of 16 still miscounted: 16 Cb rows and a Cr row before the
+       first picture start returned 26 chroma credits for 25, and 24 Cr
+       rows and 5 Cb rows past the height returned 22 for 24 and stopped
+       the base stream. The second metal-only change widens the count to
+       12 bits, as release 2.1's.
      - The reviewer's cases on release 1.6's RTL: 8 then 8, 9 lone Cb rows
        then a picture start, and two bands of 8 then 8 past the height give
-       the right counts (run 61); the bench's own dropped-rows part passes
-       in sign-off (run 62)
+       the right counts (run 61). The bench's two inputs of a lead of 16 and
+       of 24 fail on the first change's RTL (``make test-count-bench``) and
+       pass in sign-off with the rest of the dropped-rows part (run 68)
 
 Noted without a finding
 -----------------------

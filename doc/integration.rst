@@ -22,10 +22,10 @@ release.
 
 If your SoC already holds release 1.5, release 1.6 mends the same two
 faults in release 1.5's metal layers (:doc:`mend`). Its outline, pins, base
-layers, clock trees and power grid are release 1.5's, so its clock figures
-and leads are release 1.5's too; its GDS, netlist and extraction are new.
-Its chroma credits for dropped rows are exact while either half leads by at
-most 15 rows (:doc:`release`, Release 1.6).
+layers, clock trees and power grid are release 1.5's, but for a spare
+buffer that clocks seven of the mend's registers from leaf 23, so its clock
+figures and the banks' leads are release 1.5's too; its GDS, netlist and
+extraction are new.
 
 The block has two speed grades on the one layout: ``core_clk`` at 841.75 ps
 (1.188 GHz) in the base grade and at 769.23 ps (1.30 GHz) in the fast grade.

@@ -325,21 +325,31 @@ Release 1.6 is release 1.5's layout (commit ``5dd85b9``) with a metal-only
 mend of the two faults of function that release 2.1 mends in a new layout:
 every base row that the block takes and drops returns the credit that the
 base core spent on it, and a commit captured in the cycle of a picture's
-take stays pending for the next picture start. 77 spares of eight groups are
-renamed and joined by new wires on M2 to M7 and vias V1 to V6, and every cell of
-release 1.5, fill and taps included, keeps its master, place and
-orientation (:doc:`mend`). The RTL change is the patch
-``eco/mend_rtl.patch``, applied after release 1.5's patches to a copy under
-``build/mend-1.6/src``; the gates are the connection list
-``eco/mend_connections.txt``, which release 1.5's stage ``flow/metal.tcl``
-reads on the rebuilt ``15_metal`` database. Release 1.5's bench gets the
-dropped-rows part and the commit race of release 2.1's bench as the patch
-``eco/mend_bench.patch``. Release 1.6 has its own sign-off configuration,
-``signoff/ilr_mend.toml`` (``ilr-mend-base``, ``ilr-mend-fast``), with the
-locked limits, each grade's file, a ``[frozen]`` table that keeps release
-1.5's ports, logic, clock trees, base layers, pins, pin order, outline and V7
-to M9, and the mend's goals. The outline, port pins and top grid are release
-1.5's, so release 1.6 drops into the SoC in release 1.5's place.
+take stays pending for the next picture start. The mend is two metal-only
+changes on release 1.5's spares (:doc:`mend`):
+
+- The first (``16_mend``) uses 77 spares of eight groups, from
+  ``eco/mend_rtl.patch`` and ``eco/mend_connections.txt``, and counts the
+  dropped Cb rows ahead of the dropped Cr rows in 5 bits.
+- The second (``17_count``) widens that count to 12 bits with 60 spares of
+  eight more groups, from ``eco/count_rtl.patch`` and
+  ``eco/count_connections.txt``.
+
+Both are runs of release 1.5's stage ``flow/metal.tcl``, and only route
+shapes of M2 to M7 and vias V1 to V6 change. Every cell of release 1.5, fill
+and taps included, keeps its master, place and orientation. The RTL patches
+are applied after release 1.5's to a copy under ``build/count-1.6/src``.
+Release 1.5's bench gets the dropped-rows part and the commit race of release
+2.1's bench (``eco/mend_bench.patch``), and release 1.6's bench two inputs
+that lead one chroma plane's dropped rows far ahead of the other's
+(``eco/count_bench.patch``). Release 1.6's sign-off configuration is
+``signoff/ilr_count.toml`` (``ilr-count-base``, ``ilr-count-fast``), with the
+locked limits, each grade's file, a ``[frozen]`` table that keeps the first
+change's ports, logic, clock trees, base layers, pins, pin order, outline and
+V7 to M9, and the second change's goals. The outline, port pins and top grid
+are release 1.5's, so release 1.6 drops into the SoC in release 1.5's place.
+The first change's own configuration, ``signoff/ilr_mend.toml``, last ran at
+commit ``f1e820b`` (runs 63 and 64) and is no longer run by make.
 
 .. list-table::
    :header-rows: 1
@@ -393,18 +403,53 @@ to M9, and the mend's goals. The outline, port pins and top grid are release
      - ``16_mend.def`` byte-identical to run 63's; SIGNOFF PASS at each
        grade, 30 passed with the lock and the record of run 63; every own
        check passes; the DRC draws of seeds 1 to 8 had
-       not ended when this was written and are not judged
+       not ended when that record was written and are not judged
      - sign-off 41 minutes side by side on 6 threads
-
+   * - 65
+     - the count's second change, its flops on leaf 35 and the zero
+       through band11
+     - the stage's timing missed setup by 57.5 ps at the fast grade
+     - 1 minute
+   * - 66
+     - the flops on band0's buffer from leaf 23, strong drivers east
+     - the stage stopped on a spare tie left with no load
+     - 1 minute
+   * - 67
+     - band9's other ``AO22``
+     - the stage met setup by 5.0 ps at the fast grade; the scan link from
+       ``skid_count[1]`` cost the packer 29.8 ps
+     - 1 minute
+   * - 68
+     - the flops chained after bit 1; the working build of ``c863191``,
+       ``signoff run signoff/ilr_count.toml --record`` at each grade, the
+       own checks and ``make views``
+     - SIGNOFF PASS at each grade, 29 passed, record written; own checks
+       pass, the proof EQUIVALENT; views pass
+     - 41 minutes side by side on 6 threads
+   * - 69
+     - ``make signoff-1.6`` from a clean checkout of ``24dba75``
+     - ``16_mend.def`` and ``17_count.def`` byte-identical to run 68's;
+       SIGNOFF PASS at each grade, 30 passed with the lock and the record of
+       run 68; every own check passes, and the DRC draws of seeds 1 to 8
+       pass; the target's exit status is 0
+     - 111 minutes (sign-off 41 minutes side by side on 6 threads, the DRC
+       draws about an hour)
+   * - 70
+     - ``make release-bars-1.6`` from a second clean checkout of
+       ``24dba75``, after run 69
+     - ``17_count.def`` byte-identical to run 68's; SIGNOFF PASS at each
+       grade under the release bars, 30 passed; the target's exit status is 0
+     - 35 minutes side by side on 7 threads
 ``runs/run_057_mend.rst`` records the two faults' tests before and after the
-mend and what failed on the way.
+first change and what failed on the way, and ``runs/run_065_count.rst`` the
+count's test and second change.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
 
 - The packer registers each dropped row start by plane (``return_luma``,
-  ``drop_cb``, ``drop_cr``) and keeps a 5-bit count of dropped Cb rows ahead
-  of dropped Cr rows. A dropped luma row returns a luma credit, a dropped Cb
+  ``drop_cb``, ``drop_cr``) and keeps a 12-bit count of dropped Cb rows ahead
+  of dropped Cr rows, as release 2.1 does. A dropped luma row returns a luma credit, a dropped Cb
   row a chroma credit while the count is not negative, a dropped Cr row one
   while it is not positive, and a plane-3 row none.
 - The row tracker adds the returned credits to its counts of initial
@@ -429,14 +474,32 @@ What changed, and why
        COMMIT_BUSY 0 with B not taken
 
   On release 1.6's RTL and netlists all twelve runs pass (sign-off bench
-  and gatesim, run 63).
+  and gatesim, run 68).
+- The first change counted in 5 bits, and the count wrapped: 16 Cb rows and
+  a Cr row before the first picture start returned 26 chroma credits for
+  25, and 24 Cr rows and 5 Cb rows past a picture's height returned 22 for
+  24, after which the base stream and both cores stopped. Release 1.6's
+  bench sends both orders in its errors run (``eco/count_bench.patch``),
+  and on the first change's RTL it fails (``make test-count-bench``):
+
+  .. code-block:: text
+
+     FAIL  test=errors  BENCH FAIL dropped rows ahead: 16 Cb rows and a Cr
+       row before the first picture start: 26 chroma credits against 25
+     FAIL  test=cr_rows_ahead  BENCH FAIL dropped rows ahead: 24 Cr rows and
+       5 Cb rows past the height: traffic stopped for 4000 cycles, base
+       holds 4 luma and 0 chroma credits after spending 0 and 24 on dropped
+       rows
+
+  The second change widens the count, and the first change's own sign-off
+  configuration is no longer run.
 - ``make signoff-1.5`` and ``make release-bars-1.5`` are removed: release
   1.5's bench now fails on release 1.5, and release 1.6 replaces it.
 
 Masks to re-cut
 ~~~~~~~~~~~~~~~
 
-``make mend-masks`` compared ``15_metal.gds`` with ``16_mend.gds`` in run 63. These
+``make mend-masks`` compared ``15_metal.gds`` with ``17_count.gds`` in run 68. These
 twelve masks change; every other layer, from the wells to M9, is identical,
 M1 included.
 
@@ -448,40 +511,40 @@ M1 included.
      - Changed area
    * - V1
      - 21/0
-     - 0.189 um\ :sup:`2`
+     - 0.289 um\ :sup:`2`
    * - M2
      - 20/0
-     - 4.601 um\ :sup:`2`
+     - 8.412 um\ :sup:`2`
    * - V2
      - 25/0
-     - 0.350 um\ :sup:`2`
+     - 0.457 um\ :sup:`2`
    * - M3
      - 30/0
-     - 9.025 um\ :sup:`2`
+     - 10.180 um\ :sup:`2`
    * - V3
      - 35/0
-     - 0.268 um\ :sup:`2`
+     - 0.326 um\ :sup:`2`
    * - M4
      - 40/0
-     - 18.179 um\ :sup:`2`
+     - 25.639 um\ :sup:`2`
    * - V4
      - 45/0
-     - 0.200 um\ :sup:`2`
+     - 0.253 um\ :sup:`2`
    * - M5
      - 50/0
-     - 9.139 um\ :sup:`2`
+     - 12.534 um\ :sup:`2`
    * - V5
      - 55/0
-     - 0.215 um\ :sup:`2`
+     - 0.258 um\ :sup:`2`
    * - M6
      - 60/0
-     - 44.043 um\ :sup:`2`
+     - 70.373 um\ :sup:`2`
    * - V6
      - 65/0
-     - 0.299 um\ :sup:`2`
+     - 0.361 um\ :sup:`2`
    * - M7
      - 70/0
-     - 28.300 um\ :sup:`2`
+     - 37.849 um\ :sup:`2`
 
 Figures beside release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,13 +556,13 @@ Figures beside release 1.5
    * - Figure
      - 1.5, base (run 41)
      - 1.5, fast (run 41)
-     - 1.6, base (run 63)
-     - 1.6, fast (run 63)
+     - 1.6, base (run 68)
+     - 1.6, fast (run 68)
    * - Worst setup slack, SS
      - +106.5 ps
      - +34.0 ps
-     - +106.5 ps
-     - +34.0 ps
+     - +106.3 ps
+     - +33.7 ps
    * - Worst hold slack
      - +4.2 ps
      - +4.2 ps
@@ -508,8 +571,8 @@ Figures beside release 1.5
    * - Power on the workload (estimate)
      - 87.208 mW
      - 91.515 mW
-     - 87.231 mW
-     - 91.540 mW
+     - 87.256 mW
+     - 91.568 mW
    * - Leakage (typical corner)
      - 1.4353 mW
      - 1.4353 mW
@@ -523,17 +586,17 @@ Figures beside release 1.5
    * - Registers; timed endpoints
      - 8,440; 39,336
      - same
-     - 8,447; 39,366
+     - 8,454; 39,394
      - same
    * - Cells added, removed, moved, resized
      - 13, 13, 0, 0
      - same
-     - 77, 77, 0, 0
+     - 137, 137, 0, 0 (77 and 60 in the two changes)
      - same
    * - Nets rerouted
      - 38
      - same
-     - 155
+     - 155 and 91 in the two changes
      - same
    * - Cell area
      - 7,161.8 um\ :sup:`2`
@@ -543,7 +606,7 @@ Figures beside release 1.5
    * - Wire length
      - 732,164 um
      - same
-     - 735,104 um
+     - 736,886 um
      - same
    * - Mutants found; coverage of lines, branches
      - 28 of 30
@@ -551,30 +614,31 @@ Figures beside release 1.5
      - 28 of 30 (survivors 18 and 23); 100%, 98.7%
      - same
 
-The mend adds eight registers, and release 1.5's take register now holds 0.
+The mend adds fifteen registers, and release 1.5's take register now holds 0.
 
 Hand-off
 ~~~~~~~~
 
 The outline, port pins, pin order and M8 to M9 grid are release 1.5's
 (sign-off's frozen table), so the LEF abstract keeps release 1.5's pins.
-``make views`` wrote release 1.6's hand-off from ``build/flow-1.5/16_mend.*``
-on the working build (run 63): the GDS, the LEF abstract, the netlist, the
+``make views`` wrote release 1.6's hand-off from ``build/flow-1.5/17_count.*``
+on the working build (run 68): the GDS, the LEF abstract, the netlist, the
 extraction, the constraints and timing models of each grade's functional mode
 and of scan shift. Its check passed: 26 files of the hand-off list, each
-model within 2 ps of the block, and the constraints equal to the committed
-ones (40.8 minutes on 3 threads).
+model within 2 ps of the block (0.71 ps at most), and the constraints equal
+to the committed ones (36 minutes on 3 threads).
 
 Open points
 ~~~~~~~~~~~
 
-- The count of dropped Cb rows ahead of Cr rows has 5 bits: 16 Cb rows and
-  then 16 Cr rows before the first picture start, or past the height,
-  return 17 chroma credits for 16 pairs. Release 2.1 counts in 12 bits.
+- The second change leaves the first change's OR2 of bit 4 and the low
+  bits' zero driving nothing, and clocks its seven flops through a spare
+  ``BUFx4`` from leaf 23, so the clock tree has one buffer more than
+  release 1.5's (:doc:`mend`).
 - The gates were joined to start nets found by simulating the netlist's
   logic on random values; one match was wrong in a case that random values
   do not reach, and only sign-off's proof showed it (run 60). Sign-off's
-  proof and the project's own decide every register in run 63.
+  proof and the project's own decide every register in runs 63 and 68.
 - Release 1.5's open points on ERR_BAND and ERR_ZERO stand.
 
 Release 1.5

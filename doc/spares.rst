@@ -188,10 +188,16 @@ do, the M1 mask itself is unchanged.
   still holds.
 
 - A group that gives a flop keeps its other one wherever the check of the
-  spares' reach needs it: release 1.6's mend takes both flops of band9 and
-  one of each of five other groups, since a layout that took both flops of
-  four groups left 1,135 registers beyond 40 um of a free flop
-  (:doc:`mend`).
+  spares' reach needs it: release 1.6's first change takes both flops of
+  band9 and one of each of six other groups, since a layout that took both
+  flops of four groups left 1,135 registers beyond 40 um of a free flop, and
+  its second change takes both flops of band0, band1 and band7 and one of
+  band6, the only choice left in the middle band that keeps every register
+  within reach (:doc:`mend`).
+- A flop far from any free clock leaf takes a leaf through a spare
+  ``BUFx4``, chosen so that the buffer stands one stage below a leaf's
+  parent, as the leaves that serve flops do. Release 1.6's second change
+  does this for its seven flops, from leaf 23.
 
 The fix is then signed off like release 1.4, in a configuration of its own
 whose ``[frozen]`` table starts from the 1.4 database and keeps
