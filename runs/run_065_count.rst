@@ -215,12 +215,17 @@ and applied the release bars at both grades, nothing open:
 
 The target ended with exit 0 after 35 minutes.
 
+CI
+--
+
+Run 71 was ``.ci/run`` with an empty ``HOME`` in a clean checkout of
+``8de3321``, after runs 69 and 70: it passed in 789 s. Its targets build
+release 2.1, whose files this work does not change; ``scripts/check_spares.py``
+now takes several connection lists after ``--used``, and CI calls it only
+without one.
+
 Not run
 -------
 
-- CI was not run here. Its targets build release 2.1, whose files this
-  work does not change; ``scripts/check_spares.py`` now takes several
-  connection lists after ``--used``; CI calls it only without one, and its
-  test of bad inputs (``make test-checks``) passed here.
 - The second change had no review by a reader who had no part in it; the
   proof and the bench's dropped-rows part cover its logic.

@@ -69,3 +69,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 68,2026-12-25,working,signoff --record,33.7,0.0,4.2,0,0,7161.8,44437,release 1.6 with the seven flops chained after bit 1: stage 22.0 ps as before the change; SIGNOFF PASS ilr-count-base (106.3 ps; 87.26 mW) and ilr-count-fast (33.7 ps; 91.57 mW) with 29 checks each in 41 min; IR 1.58/1.64%; 60 cells added and removed; 91 nets rerouted; own proof EQUIVALENT; check-spares 37.4 um; scan shift 16/16; test-count-bench fails on the first change's RTL as expected; make views passed in 36 min on 3 threads
 69,2026-12-26,24dba75,signoff (clean checkout),33.7,0.0,4.2,0,0,7161.8,44437,release 1.6: make signoff-1.6 from a clean checkout; 16_mend.def and 17_count.def byte-identical to run 68; SIGNOFF PASS ilr-count-base and ilr-count-fast with 30 checks each (lock and record 17 of 17) in 41 min; every own check passes (proof EQUIVALENT; scan shift 16/16; test-mend-bench and test-count-bench fail as expected); DRC draws of seeds 1 to 8 pass (380 of 667 windows judged with seed 0); target exit 0 after 111 min
 70,2026-12-26,24dba75,signoff --release (clean checkout),33.7,0.0,4.2,0,0,7161.8,44437,release 1.6: make release-bars-1.6 from a second clean checkout after run 69 ended; 17_count.def byte-identical to run 68; SIGNOFF PASS ilr-count-base and ilr-count-fast under the release bars with 30 checks each (lock and record 17 of 17); exit 0 in 35 min side by side on 7 threads
+71,2026-12-26,8de3321,CI (clean checkout),,,,,,,,.ci/run with an empty HOME in a clean checkout after runs 69 and 70: passed in 789 s (13.2 min)
