@@ -440,6 +440,22 @@ commit ``f1e820b`` (runs 63 and 64) and is no longer run by make.
      - ``17_count.def`` byte-identical to run 68's; SIGNOFF PASS at each
        grade under the release bars, 30 passed; the target's exit status is 0
      - 35 minutes side by side on 7 threads
+   * - 72
+     - ``make signoff-1.6`` from a clean checkout of ``841101f`` on a
+       replaced machine, with an empty build folder and no lock folder
+       beside the checkout
+     - every stage rebuilt from synthesis; ``16_mend.def`` and
+       ``17_count.def`` byte-identical to run 68's; SIGNOFF PASS at each
+       grade, 29 passed with the record (the lock not applicable); every own
+       check and the DRC draws of seeds 1 to 8 pass; exit 0
+     - 128 minutes on 6 threads
+   * - 74
+     - ``make release-bars-1.6`` from a clean checkout of ``841101f`` in
+       the project's folder, after run 72
+     - both DEFs byte-identical to run 68's; SIGNOFF PASS at each grade
+       under the release bars, 30 passed with the lock and the record; exit 0
+     - 52 minutes on 7 threads
+
 ``runs/run_057_mend.rst`` records the two faults' tests before and after the
 first change and what failed on the way, and ``runs/run_065_count.rst`` the
 count's test and second change.

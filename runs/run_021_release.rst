@@ -52,7 +52,7 @@ The flow against sign-off, worst slack of each timer (ps):
    slow hold      worst slack: flow 17.4, sign-off 18.5, gap -1.2; largest gap at one endpoint 1.7
 
 Run 22: ``signoff run signoff/ilr.toml --release`` and ``make views``
---------------------------------------------------------------------
+---------------------------------------------------------------------
 
 The release bars leave nothing open. The run passed in 711 seconds, and
 ``make views`` ran beside it and passed its check in 1,230 seconds. Its

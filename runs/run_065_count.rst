@@ -1,4 +1,4 @@
-Runs 65 to 71: release 1.6's count of dropped chroma rows widened to 12 bits
+Runs 65 to 74: release 1.6's count of dropped chroma rows widened to 12 bits
 =============================================================================
 
 Release 1.6's first metal-only change counted dropped Cb rows ahead of
@@ -223,6 +223,43 @@ Run 71 was ``.ci/run`` with an empty ``HOME`` in a clean checkout of
 release 2.1, whose files this work does not change; ``scripts/check_spares.py``
 now takes several connection lists after ``--used``, and CI calls it only
 without one.
+
+On a replaced machine
+---------------------
+
+The machine that ran runs 65 to 71 was replaced, and the next runs began with
+an empty build folder. Run 72, ``make signoff-1.6`` from a clean checkout of
+``841101f`` outside the project's folder on 6 threads, rebuilt every stage
+from synthesis in about 15 minutes, with ``16_mend.def`` (md5 ``1d12c2dc``)
+and ``17_count.def`` (md5 ``3d6f42f2``) byte-identical to run 68's, and gave
+run 68's figures:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ilr-count-base: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ilr-count-fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock was not applicable there, because that checkout had no lock folder
+beside it. Every own check passed as in run 69, the two checks of the failing
+benches failing as expected, and the DRC on the draws of seeds 1 to 8 passed
+with 380 of 667 windows judged. The target ended with exit 0 after 128
+minutes. Run 73, ``.ci/run`` with an empty ``HOME`` in a second clean
+checkout beside run 72, passed in 1,066 s.
+
+Run 74, ``make release-bars-1.6`` from a third clean checkout of ``841101f``
+in the project's folder on 7 threads after run 72 ended, rebuilt both DEFs
+byte-identical again and applied the release bars at both grades, the lock
+compared:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ilr-count-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ilr-count-fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The target ended with exit 0 after 52 minutes, 15 of them in the rebuild.
 
 Not run
 -------

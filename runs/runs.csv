@@ -29,9 +29,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 28,2026-12-23,1e1955d,signoff,33.9,0.0,4.2,0,0,,42934,release 1.2: make signoff from a clean checkout; final DEF identical to run 27 and GDS equal by strmcmp; SIGNOFF PASS at the base grade (setup +106.4 ps) and the fast grade (setup +33.9 ps) with 28 checks each; own checks pass; final netlist proved equal; 3051 s with CI and views beside it
 29,2026-12-23,1e1955d,signoff --release,33.9,0.0,4.2,0,0,,42934,release bars at both grades: SIGNOFF PASS with 28 checks each in 2939 s; make views passes beside it in 2123 s with its files identical to run 27's
 30,2026-12-23,1e1955d,signoff drc (seeds 1 to 8),,,,,0,,,DRC draws of seeds 1 to 8 on the release 1.2 layout: 368 of 667 windows judged over nine draws (55.2%); 0 markers; 221 of the 299 never judged lie over the banks; 5298 s on 4 cores a draw
-31,2026-12-24,697c92e,eco (trials A to D),22.0,0.0,5.2,0,,,43362,ECO stage of the zero answer on the rebuilt 1.2 database: trials at -300.1 and -114.1 ps (the rule's depth and loads on s3_luma/s3_ctx; OR into startable) then +22.3 ps with taps and the closed-flag entry; sign-off failures on a duplicate name, block_busy numbering, bench probes, scan enable fanout and 80 ps clock slew fixed in turn; flow figures of trial D
-32,2026-12-24,ddab3c9,signoff --record (base and fast),34.0,0.0,4.2,0,0,,43362,working checkout: ilr-eco SIGNOFF PASS at the base grade (setup +106.5 ps) and the fast grade (+34.0 ps) with 29 checks each and frozen 11 of 11; 428 cells added, 0 removed, 0 moved, 803 nets rerouted; area 7030.2 um2; own checks, make equiv-eco (EQUIVALENT), scan shift 16/16, probes and correlation (12.1 ps setup gap) pass
-33,2026-12-24,bc5e8db,signoff (clean checkout),34.0,0.0,4.2,0,0,,43362,release 1.3: make signoff from a clean checkout; 1.2 final DEF and changed DEF identical to the working build; SIGNOFF PASS ilr-eco-base and ilr-eco-fast with 29 checks each (record within 2%); own checks, make equiv-eco (EQUIVALENT), scan shift 16/16, correlation and probes (12 runs) pass; 119 min on 7 threads beside run 34 and CI
+31,2026-12-24,697c92e,eco (trials A to D),22.0,0.0,5.2,0,,,43362,"ECO stage of the zero answer on the rebuilt 1.2 database: trials at -300.1 and -114.1 ps (the rule's depth and loads on s3_luma/s3_ctx; OR into startable) then +22.3 ps with taps and the closed-flag entry; sign-off failures on a duplicate name, block_busy numbering, bench probes, scan enable fanout and 80 ps clock slew fixed in turn; flow figures of trial D"
+32,2026-12-24,ddab3c9,signoff --record (base and fast),34.0,0.0,4.2,0,0,,43362,"working checkout: ilr-eco SIGNOFF PASS at the base grade (setup +106.5 ps) and the fast grade (+34.0 ps) with 29 checks each and frozen 11 of 11; 428 cells added, 0 removed, 0 moved, 803 nets rerouted; area 7030.2 um2; own checks, make equiv-eco (EQUIVALENT), scan shift 16/16, probes and correlation (12.1 ps setup gap) pass"
+33,2026-12-24,bc5e8db,signoff (clean checkout),34.0,0.0,4.2,0,0,,43362,"release 1.3: make signoff from a clean checkout; 1.2 final DEF and changed DEF identical to the working build; SIGNOFF PASS ilr-eco-base and ilr-eco-fast with 29 checks each (record within 2%); own checks, make equiv-eco (EQUIVALENT), scan shift 16/16, correlation and probes (12 runs) pass; 119 min on 7 threads beside run 34 and CI"
 34,2026-12-24,bc5e8db,signoff --release,34.0,0.0,4.2,0,0,,43362,release bars at both grades on the changed database: SIGNOFF PASS with 29 checks each; 109 min on 7 threads beside run 33
 35,2026-12-24,working,signoff (spare trial),34.0,0.0,4.2,0,0,7161.8,44437,first spare layout (sites at the floorplan's points): ilr-spare-base and ilr-spare-fast 29 passed and failed on the record alone (no row yet); 1075 cells added; 170 nets rerouted; 87 of the 900 worst setup ends lost up to about 1 ps
 36,2026-12-24,working,signoff --record,34.0,0.0,4.2,0,0,7161.8,44437,release 1.4 stage (sites moved to the emptiest window): SIGNOFF PASS ilr-spare-base and ilr-spare-fast with 29 checks each; 1075 cells added (946 spares and 129 ties); 164 nets rerouted; own checks; check-spares; equiv-spare EQUIVALENT; scan shift 16/16; views check pass
@@ -70,3 +70,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 69,2026-12-26,24dba75,signoff (clean checkout),33.7,0.0,4.2,0,0,7161.8,44437,release 1.6: make signoff-1.6 from a clean checkout; 16_mend.def and 17_count.def byte-identical to run 68; SIGNOFF PASS ilr-count-base and ilr-count-fast with 30 checks each (lock and record 17 of 17) in 41 min; every own check passes (proof EQUIVALENT; scan shift 16/16; test-mend-bench and test-count-bench fail as expected); DRC draws of seeds 1 to 8 pass (380 of 667 windows judged with seed 0); target exit 0 after 111 min
 70,2026-12-26,24dba75,signoff --release (clean checkout),33.7,0.0,4.2,0,0,7161.8,44437,release 1.6: make release-bars-1.6 from a second clean checkout after run 69 ended; 17_count.def byte-identical to run 68; SIGNOFF PASS ilr-count-base and ilr-count-fast under the release bars with 30 checks each (lock and record 17 of 17); exit 0 in 35 min side by side on 7 threads
 71,2026-12-26,8de3321,CI (clean checkout),,,,,,,,.ci/run with an empty HOME in a clean checkout after runs 69 and 70: passed in 789 s (13.2 min)
+72,2026-12-26,841101f,signoff (clean checkout),33.7,0.0,4.2,0,0,7161.8,44437,release 1.6 on a replaced machine with an empty build folder: make signoff-1.6 from a clean checkout outside the project's folder (no lock folder beside it); every stage from synthesis rebuilt in about 15 minutes; 16_mend.def and 17_count.def byte-identical to run 68; SIGNOFF PASS ilr-count-base and ilr-count-fast with 29 checks each (lock not applicable; record 17 of 17) and run 68's figures; every own check passes; DRC draws of seeds 1 to 8 pass (380 of 667 windows); target exit 0 after 128 min
+73,2026-12-26,841101f,CI (clean checkout),,,,,,,,.ci/run with an empty HOME in a clean checkout on the replaced machine beside run 72: passed in 1066 s (17.8 min)
+74,2026-12-26,841101f,signoff --release (clean checkout),33.7,0.0,4.2,0,0,7161.8,44437,release 1.6 on the replaced machine: make release-bars-1.6 from a clean checkout in the project's folder after run 72 ended; every stage rebuilt from synthesis; 16_mend.def and 17_count.def byte-identical to run 68; SIGNOFF PASS ilr-count-base and ilr-count-fast under the release bars with 30 checks each (lock 2 of 2; record 17 of 17); exit 0 after 52 min on 7 threads
