@@ -73,3 +73,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 72,2026-12-26,841101f,signoff (clean checkout),33.7,0.0,4.2,0,0,7161.8,44437,release 1.6 on a replaced machine with an empty build folder: make signoff-1.6 from a clean checkout outside the project's folder (no lock folder beside it); every stage from synthesis rebuilt in about 15 minutes; 16_mend.def and 17_count.def byte-identical to run 68; SIGNOFF PASS ilr-count-base and ilr-count-fast with 29 checks each (lock not applicable; record 17 of 17) and run 68's figures; every own check passes; DRC draws of seeds 1 to 8 pass (380 of 667 windows); target exit 0 after 128 min
 73,2026-12-26,841101f,CI (clean checkout),,,,,,,,.ci/run with an empty HOME in a clean checkout on the replaced machine beside run 72: passed in 1066 s (17.8 min)
 74,2026-12-26,841101f,signoff --release (clean checkout),33.7,0.0,4.2,0,0,7161.8,44437,release 1.6 on the replaced machine: make release-bars-1.6 from a clean checkout in the project's folder after run 72 ended; every stage rebuilt from synthesis; 16_mend.def and 17_count.def byte-identical to run 68; SIGNOFF PASS ilr-count-base and ilr-count-fast under the release bars with 30 checks each (lock 2 of 2; record 17 of 17); exit 0 after 52 min on 7 threads
+75,2026-12-26,194228a,CI (clean checkout),,,,,,,,.ci/run with an empty HOME in a clean checkout on the replaced machine with no other run beside it: passed in 992 s (16.5 min)
