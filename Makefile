@@ -462,9 +462,9 @@ test-probes:
 	echo "test-probes: failed as expected"
 
 # Checks of every landing: the flow through placement with its own checks,
-# equivalence of its last netlist and early sign-off, and the bench, coverage
-# and mutants of the design
-ci: test-model test-checks place equiv early probes
+# equivalence of its last netlist and early sign-off, release 1.6's bench and
+# its faults, and the bench, coverage and mutants of the design
+ci: test-model test-checks place equiv early probes bench-1.6 test-bench-1.6
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D grade=$(GRADE) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Reference model tests and the case files against their generator, of the

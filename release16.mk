@@ -16,7 +16,7 @@ R16_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_BUILD) SOURCE_ROOT=$(FROZEN_
 .PHONY: release-1.6 signoff-1.6 release-bars-1.6
 .PHONY: mend mend-src test-mend-bench mend-layout test-mend-layout mend-masks test-mend-masks
 .PHONY: count count-src count-synth equiv-count test-count-bench count-layout test-count-layout
-.PHONY: signoff-count release-count
+.PHONY: signoff-count release-count bench-1.6 test-bench-1.6
 
 release-1.6:
 	$(R16_MAKE) count
@@ -156,6 +156,18 @@ test-count-bench: $(MEND_DESIGN)
 	        $(COUNT_BENCH_CHECK)/cr_rows_ahead.log \
 	    || { echo "test-count-bench: the run of 24 Cr rows and 5 Cb rows did not stop"; exit 1; }; \
 	echo "test-count-bench: failed as expected"
+
+# Release 1.6's bench with the probes on release 1.6's RTL, which CI runs,
+# since no other target of CI reads the frozen sources or the patches
+bench-1.6: $(COUNT_DESIGN)
+	$(MAKE) --no-print-directory -f tools/sim.mk sim DESIGN=$(COUNT_DESIGN) SIM_BUILD=$(COUNT_BUILD)/sim \
+	    SIM_EXTRA=$(COUNT_SRC)/tb/ilr_tb_probes.sv
+
+# The same bench must fail on each one-line fault of tests/frozen_faults.py,
+# made in a copy of the frozen sources before the patches
+test-bench-1.6:
+	$(PYTHON) tests/frozen_faults.py --frozen $(FROZEN_ROOT) --work $(COUNT_BUILD)/faults \
+	    --patches $(ECO_PATCHES) $(METAL_PATCHES) $(MEND_PATCHES) $(COUNT_PATCHES)
 
 # The count's DEF against the first mend's
 count-layout: $(BUILD)/17_count.odb
