@@ -455,10 +455,18 @@ commit ``f1e820b`` (runs 63 and 64) and is no longer run by make.
      - both DEFs byte-identical to run 68's; SIGNOFF PASS at each grade
        under the release bars, 30 passed with the lock and the record; exit 0
      - 52 minutes on 7 threads
+   * - 76
+     - release 1.6's bench in the simulator on copies with three one-line
+       faults of the frozen RTL, then ``make bench-1.6`` and ``make
+       test-bench-1.6``, which CI now runs
+     - each fault fails 12 of 12 runs; no target of CI had built release
+       1.6's RTL before
+     - 1 minute
 
 ``runs/run_057_mend.rst`` records the two faults' tests before and after the
-first change and what failed on the way, and ``runs/run_065_count.rst`` the
-count's test and second change.
+first change and what failed on the way, ``runs/run_065_count.rst`` the
+count's test and second change, and ``runs/run_076_frozen_faults.rst`` the
+bench runs that CI makes on release 1.6's RTL.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

@@ -866,6 +866,53 @@ In ``test=zeros`` a zero block that follows its own core's 16x16 luma block
 starts 113 cycles after that block's first beat, against 96 between two
 normal blocks, because the decision waits for the block's last reads.
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6's RTL and bench are the frozen sources of release 1.2 with the
+patches of ``eco/`` applied to a copy under ``build/count-1.6/src``. Its
+sign-off runs the bench there, but outside CI. CI runs two targets on that
+copy, so that a change to ``frozen/`` or to a patch is simulated on every
+landing:
+
+- ``make bench-1.6`` runs every run of the copy's ``design.json`` with the
+  copy's probes bound in (about 15 s).
+- ``make test-bench-1.6`` makes each one-line fault of
+  ``tests/frozen_faults.py`` in a fresh copy of ``frozen/``, applies the
+  patches and runs the same bench, which must fail on each. It fails when a
+  fault's line no longer holds its text, since the fault would then not be
+  made.
+
+In run 76 each fault failed all 12 runs. The first failure of
+``test=workload`` is listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Fault in the frozen RTL
+     - First failure
+   * - ``ilr_posgen`` line 37, ``REF_BITS`` made ``POS_BITS + 16``
+     - Beat 0, a luma block at the picture's top left corner, in which
+       every lane gives ``0x33c``. The 14-bit reference columns and rows are
+       widened to 46 bits without their sign, so a window column or row left
+       of or above the picture counts as beyond its right or bottom edge.
+   * - ``ilr_lane`` line 78, the first tap of chroma phase 8 made -5
+     - Beat 1024, the first chroma block, in which lanes 1 and 3 come out
+       5 below their expected samples.
+   * - ``ilr_packer`` line 193, the first skid entry loaded when the skid
+       is not empty instead of when it is
+     - Beat 0, the first luma block. The first beat of every picture waits
+       for the picture's grant, so the skid must take it as its first entry.
+       With the fault that entry is not loaded from an empty skid and is
+       overwritten in a full one, so beats are lost or repeated on their way
+       to the line buffer.
+
+The same three lines stand in the project's RTL (``rtl/ilr_posgen.sv`` line
+38, ``rtl/ilr_lane.sv`` line 78 and ``rtl/ilr_packer.sv`` line 198), and the
+present bench fails all 12 runs on each of them too (run 76), although the
+sign-off mutant draw of CI holds none of them.
+
 What is not covered
 -------------------
 
