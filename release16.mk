@@ -157,8 +157,9 @@ test-count-bench: $(MEND_DESIGN)
 	    || { echo "test-count-bench: the run of 24 Cr rows and 5 Cb rows did not stop"; exit 1; }; \
 	echo "test-count-bench: failed as expected"
 
-# Release 1.6's bench with the probes on release 1.6's RTL, which CI runs,
-# since no other target of CI reads the frozen sources or the patches
+# Release 1.6's bench with the probes on release 1.6's RTL. With the fault
+# check below, it is the only part of CI that simulates the frozen sources
+# and the patches.
 bench-1.6: $(COUNT_DESIGN)
 	$(MAKE) --no-print-directory -f tools/sim.mk sim DESIGN=$(COUNT_DESIGN) SIM_BUILD=$(COUNT_BUILD)/sim \
 	    SIM_EXTRA=$(COUNT_SRC)/tb/ilr_tb_probes.sv
