@@ -76,3 +76,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 75,2026-12-26,194228a,CI (clean checkout),,,,,,,,.ci/run with an empty HOME in a clean checkout on the replaced machine with no other run beside it: passed in 992 s (16.5 min)
 76,2026-12-26,working,bench (simulator),,,,,,,,"release 1.6's bench on copies of its RTL with each of three one-line faults of the frozen RTL (the position generator's reference width, chroma phase 8's first tap, the first skid entry's load): each fails 12 of 12 runs, as does the present bench on the same faults in the project's RTL; CI had built no part of release 1.6; make bench-1.6 and make test-bench-1.6 added to CI; the fault check fails on a fault left unchanged and on a wrong line number"
 77,2026-12-26,62557e8,CI (clean checkout),,,,,,,,.ci/run with an empty HOME in a clean checkout with no other run beside it: passed in 745 s (12.4 min); bench-1.6 12 of 12 pass; test-bench-1.6 fails the bench on all 3 faults
+78,2026-12-26,0b30fc3,CI (clean checkout),,,,,,,,.ci/run with an empty HOME in a clean checkout with no other run beside it: passed in 760 s (12.7 min); bench-1.6 12 of 12 pass; test-bench-1.6 fails the bench on all 3 faults
